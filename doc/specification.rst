@@ -203,17 +203,59 @@ SDRAM, per channel                    32         40          ``sdram_subsystem``
 SDRAM is scrubbed by the controller, one held read-correct-write burst at a
 time (SDRAM controller, section *The scrub*).
 
-The following state is to be triplicated with voters: the frame sequencer,
-the SDRAM initialization and refresh sequencer, the register file, the SDRAM
-arbiter, the SpaceWire link state machine, the RMAP command sequencer with its
-write strobe and held address and data, the output link state machine, the
-lane alignment settings and training control, the clock monitor and the reset
-control. Each copy computes its next state from its own voter of all three
-copies. A consumer votes combinationally on three registered copies. Each
-copy has its own reset synchronizer in its own region, so one upset in a reset
-flop clears one copy only. Protected control that crosses a clock domain goes
-through three synchronizers, one per copy, and is voted after them. The units
-are written as separate modules so that each can be wrapped in this way.
+The following state is triplicated with voters: the frame sequencer with
+the front-end and back-end frame state and the frame descriptor, the SDRAM
+initialization and refresh sequencer and the arbiter and scheduler state of
+both channels, the register file with the table bank selects, the SpaceWire
+link state machine, the RMAP command sequencer with its write strobe and held
+address and data, the output link state machine, the lane alignment settings
+and training control, the clock monitor and the reset control.
+
+Triplication
+~~~~~~~~~~~~
+
+A protected unit keeps its state in a copy module (``*_copy``) that carries
+``keep_hierarchy`` and a ``COPY`` parameter, and its flops carry ``keep``.
+Each copy takes the registered state of all three copies, votes it with its
+own ``tmr_vote``, computes its next state from that vote and stores it. A
+single upset is therefore outvoted in the next cycle, and the three copies
+agree again within four cycles of their clock (one for self-voting state, the
+synchronizer depth for a synchronizer chain). The injection testbench checks
+this bound.
+
+The wrapper instantiates the copies in a generate loop named ``g_tmr``, so
+every protected cell of copy ``c`` has ``g_tmr[c]`` in its hierarchical name.
+The copy-count check, the region constraints and the upset list all find the
+copies by that name. Synthesis reads the design with its hierarchy
+(``read_slang --best-effort-hierarchy``), so the copies are optimized apart,
+and flattens the netlist only after ``synth_ecp5``.
+
+- A consumer votes combinationally on the three registered copies. A voted
+  value is never stored in a single flop of protected state, except in the I/O
+  registers listed below. The datapath may register voted control into its own
+  state, because an upset there spoils at most the frame that it reaches and
+  the watchdogs end that frame.
+- Each copy has its own reset synchronizer in its own region. The reset
+  controller gives every domain three copy resets (``rst_<domain>_copy``) and
+  a voted reset for the datapath. Majority is monotonic, so the voted reset
+  cannot glitch when the three copies are released together.
+- Protected control that crosses a clock domain goes through three
+  synchronizers, one per copy, each in the copy's own scope, and is voted after
+  them.
+
+Single registers after a voter:
+
+=====================================  ==========================================
+Register                               Recovery
+=====================================  ==========================================
+SDRAM command, address and DQ output   Rewritten every cycle. The mode register
+registers (both channels)              is rewritten at every front-end frame
+                                       boundary, so a corrupted command cannot
+                                       leave it wrong.
+Output link and SpaceWire output       Rewritten every bit. A wrong bit is a
+registers                              code or parity error at the receiver.
+Sensor reset and trigger outputs       Rewritten every cycle.
+=====================================  ==========================================
 
 The lane aligner checks the sync words of every lane on every line. A mismatch
 is a line error, and repeated errors request retraining before the next

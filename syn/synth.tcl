@@ -4,8 +4,15 @@ set out $::env(OUT)
 set rows $::env(IMAGE_ROWS)
 
 set root [file normalize [file dirname [info script]]/..]
-read_slang -D SYNTHESIS --top tof_top -G IMAGE_ROWS=$rows $root/rtl/common/ecp5_blackboxes.sv {*}$::env(RTL_FILES)
+read_slang --best-effort-hierarchy -D SYNTHESIS --top tof_top -G IMAGE_ROWS=$rows $root/rtl/common/ecp5_blackboxes.sv {*}$::env(RTL_FILES)
 hierarchy -check -top tof_top
 
-synth_ecp5 -top tof_top -nowidelut -json $out/tof_top.json
+synth_ecp5 -top tof_top -nowidelut
+
+# Triplicated copies keep their hierarchy through synth_ecp5, so each copy's voter
+# and next-state logic stay its own. The netlist is flattened only afterwards.
+setattr -mod -unset keep_hierarchy
+flatten
+delete t:$scopeinfo
+write_json $out/tof_top.json
 tee -o $out/stat.txt stat

@@ -1,4 +1,5 @@
 rtl/common/sync_bit.sv
+rtl/common/tmr_vote.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/bram_tdp.sv
