@@ -12,11 +12,11 @@ ROWS    ?= 480
 SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 
-.PHONY: test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr mutants model depth clean
+.PHONY: tmr-checks test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr mutants model depth clean
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
-CHECKS := pins lint model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 pack mutants
+CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 pack mutants
 
 test:
 	@mkdir -p $(BUILD)/logs
@@ -27,6 +27,21 @@ pins:
 
 lint:
 	python3 scripts/lint.py
+
+# The copy-count and region checks, each seen to pass on a triplicated counter
+# and to fail on the same counter with its copies merged or misplaced.
+TMRCASE := $(BUILD)/tmr_netlist
+tmr-checks:
+	mkdir -p $(TMRCASE)
+	VARIANT=kept OUT=$(TMRCASE)/kept.json yosys -q -c tests/cases/tmr_netlist/synth.tcl > $(TMRCASE)/kept.log 2>&1
+	VARIANT=merged OUT=$(TMRCASE)/merged.json yosys -q -c tests/cases/tmr_netlist/synth.tcl > $(TMRCASE)/merged.log 2>&1
+	python3 scripts/check_copies.py $(TMRCASE)/kept.json
+	! python3 scripts/check_copies.py $(TMRCASE)/merged.json
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --json $(TMRCASE)/kept.json \
+	  --pre-place syn/regions.py --pre-route syn/regions_fix.py --write $(TMRCASE)/placed.json > $(TMRCASE)/nextpnr.log 2>&1 || { tail -20 $(TMRCASE)/nextpnr.log; exit 1; }
+	python3 scripts/check_copies.py $(TMRCASE)/kept.json --routed $(TMRCASE)/placed.json
+	python3 scripts/check_regions.py $(TMRCASE)/placed.json constraints/regions.csv
+	! python3 scripts/check_regions.py $(TMRCASE)/placed.json tests/cases/tmr_netlist/regions_wrong.csv
 
 model-test:
 	$(MAKE) -C model test BUILD=$(BUILD)/model
@@ -65,11 +80,18 @@ pnr: $(BUILD)/synth/tof_top.json
 	@mkdir -p $(BUILD)/pnr
 	@for s in $(SEEDS); do \
 	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/tof_top.lpf \
-	      --placer static --seed $$s --report $(BUILD)/pnr/report_$$s.json \
+	      --placer static --pre-place syn/regions.py --pre-route syn/regions_fix.py \
+	      --seed $$s --report $(BUILD)/pnr/report_$$s.json \
 	      --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \
 	      > $(BUILD)/pnr/seed_$$s.log 2>&1; echo "seed $$s exit $$?" ) & \
 	done; wait
 	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
+	@for s in $(SEEDS); do \
+	  python3 scripts/check_copies.py $< --routed $(BUILD)/pnr/routed_$$s.json --require syn/protected_scopes.txt \
+	    > $(BUILD)/pnr/copies_$$s.txt || { tail -20 $(BUILD)/pnr/copies_$$s.txt; exit 1; }; \
+	  python3 scripts/check_regions.py $(BUILD)/pnr/routed_$$s.json constraints/regions.csv \
+	    > $(BUILD)/pnr/regions_$$s.txt || { tail -20 $(BUILD)/pnr/regions_$$s.txt; exit 1; }; \
+	done
 
 bitstream: pnr
 	ecppack $(BUILD)/pnr/tof_top_$(SEED).config $(BUILD)/pnr/tof_top.bit

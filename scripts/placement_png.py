@@ -1,6 +1,14 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed nextpnr-ecp5 JSON as a PNG, one colour per top-level instance."""
+"""Draw a placed or routed nextpnr-ecp5 JSON as a PNG, one colour per top-level instance.
 
+  placement_png.py design.json out.png [depth]
+  placement_png.py design.json out.png --copies regions.csv
+
+With --copies, the three copies of the protected state are drawn in their own
+colours over the rest of the design in grey, with the region outlines.
+"""
+
+import csv
 import json
 import re
 import struct
@@ -36,10 +44,24 @@ def unit_of(name, depth):
     return ".".join(parts[:depth]) if len(parts) > depth else "(top)"
 
 
+COPY_COLOURS = [(255, 60, 60), (60, 230, 60), (70, 140, 255)]
+OTHER = (90, 90, 90)
+
+
+def copy_of(name):
+    match = re.search(r"g_tmr\[(\d)\]", name)
+    return int(match.group(1)) if match else None
+
+
 def main():
     if len(sys.argv) < 3:
-        sys.exit("usage: placement_png.py design.json out.png [hierarchy depth]")
-    depth = int(sys.argv[3]) if len(sys.argv) > 3 else 1
+        sys.exit("usage: placement_png.py design.json out.png [hierarchy depth | --copies regions.csv]")
+    regions = None
+    depth = 1
+    if len(sys.argv) > 4 and sys.argv[3] == "--copies":
+        regions = [tuple(int(r[k]) for k in ("x0", "y0", "x1", "y1")) for r in csv.DictReader(open(sys.argv[4]))]
+    elif len(sys.argv) > 3:
+        depth = int(sys.argv[3])
     design = json.load(open(sys.argv[1]))
     module = next(iter(design["modules"].values()))
     placed = []
@@ -48,22 +70,39 @@ def main():
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
             hier = cell.get("attributes", {}).get("hdlname", name)
-            placed.append((int(match.group(1)), int(match.group(2)), unit_of(hier.replace(" ", "."), depth), cell["type"]))
+            if regions is not None:
+                copy = copy_of(name)
+                unit = "(rest of the design)" if copy is None else f"copy {copy}"
+            else:
+                unit = unit_of(hier.replace(" ", "."), depth)
+            placed.append((int(match.group(1)), int(match.group(2)), unit, cell["type"]))
     if not placed:
         sys.exit("placement_png: no placed cells in " + sys.argv[1])
-    width = (max(p[0] for p in placed) + 2) * SCALE
-    height = (max(p[1] for p in placed) + 2) * SCALE
+    width = (max([p[0] for p in placed] + [r[2] for r in regions or []]) + 2) * SCALE
+    height = (max([p[1] for p in placed] + [r[3] for r in regions or []]) + 2) * SCALE
     counts = {}
     for _, _, unit, _ in placed:
         counts[unit] = counts.get(unit, 0) + 1
     units = sorted(counts, key=lambda u: -counts[u])
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     pixels = [(16, 16, 16)] * (width * height)
+    if regions is not None:
+        colour = {u: (COPY_COLOURS[int(u[5])] if u.startswith("copy ") else OTHER) for u in units}
+        # the copies are drawn last, over the rest
+        placed.sort(key=lambda p: p[2].startswith("copy "))
     for x, y, unit, kind in placed:
         size = SCALE if kind in ("DP16KD", "MULT18X18D", "ALU54B", "EHXPLLL") else SCALE - 1
         for dy in range(size):
             for dx in range(size):
                 pixels[(y * SCALE + dy) * width + x * SCALE + dx] = colour[unit]
+    for index, (x0, y0, x1, y1) in enumerate(regions or []):
+        shade = tuple(min(255, v + 60) for v in COPY_COLOURS[index])
+        for x in range(x0 * SCALE, min(width, (x1 + 1) * SCALE)):
+            for y in (y0 * SCALE, min(height - 1, (y1 + 1) * SCALE - 1)):
+                pixels[y * width + x] = shade
+        for y in range(y0 * SCALE, min(height, (y1 + 1) * SCALE)):
+            for x in (x0 * SCALE, min(width - 1, (x1 + 1) * SCALE - 1)):
+                pixels[y * width + x] = shade
     write_png(sys.argv[2], width, height, pixels)
     for unit in units:
         r, g, b = colour[unit]

@@ -13,6 +13,6 @@ synth_ecp5 -top tof_top -nowidelut
 # and next-state logic stay its own. The netlist is flattened only afterwards.
 setattr -mod -unset keep_hierarchy
 flatten
-delete t:$scopeinfo
+delete {t:$scopeinfo}
 write_json $out/tof_top.json
 tee -o $out/stat.txt stat

@@ -1,0 +1,62 @@
+# nextpnr-ecp5 pre-route script: move a copy's cell that legalisation left outside
+# its region to the nearest free bel of the same kind inside it.
+# The placers honour the regions, but strict legalisation can push a cell a row or
+# two past a region's edge, so such cells are moved back here before routing.
+import csv
+import os
+import re
+
+regions_file = os.environ.get("TMR_REGIONS", "constraints/regions.csv")
+regions = {}
+with open(regions_file) as handle:
+    for row in csv.DictReader(handle):
+        regions[int(row["copy"])] = tuple(int(row[k]) for k in ("x0", "y0", "x1", "y1"))
+
+copy_scope = re.compile(r"g_tmr\[(\d)\]")
+bel_name = re.compile(r"X(\d+)/Y(\d+)/(.+)")
+
+
+def inside(region, x, y):
+    return region[0] <= x <= region[2] and region[1] <= y <= region[3]
+
+
+moved = 0
+stuck = []
+for name, cell in ctx.cells:
+    match = copy_scope.search(name)
+    if not match or not cell.bel:
+        continue
+    region = regions[int(match.group(1))]
+    x, y, site = bel_name.match(cell.bel).groups()
+    x, y = int(x), int(y)
+    if inside(region, x, y):
+        continue
+
+    old_bel = cell.bel
+    strength = cell.belStrength
+    if strength == STRENGTH_USER or "$nextpnr" in name:
+        stuck.append(name)
+        continue
+    candidates = sorted(((abs(cx - x) + abs(cy - y), cx, cy)
+                         for cx in range(region[0], region[2] + 1)
+                         for cy in range(region[1], region[3] + 1)))
+    ctx.unbindBel(old_bel)
+    placed = False
+    for _, cx, cy in candidates:
+        bel = "X%d/Y%d/%s" % (cx, cy, site)
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.bindBel(bel, cell, strength)
+        if ctx.isBelLocationValid(bel, False):
+            placed = True
+            break
+        ctx.unbindBel(bel)
+    if placed:
+        moved += 1
+    else:
+        ctx.bindBel(old_bel, cell, strength)
+        stuck.append(name)
+
+print("regions: %d cells moved back into their regions, %d could not be moved" % (moved, len(stuck)))
+for name in stuck[:20]:
+    print("regions: not moved: " + name)
