@@ -331,6 +331,38 @@ does not use. During configuration the pins have their weak pull-ups, so chip
 select is high and the SDRAM sees only deselect commands. Bank 8 must then run
 at 3.3 V, which the configuration flash shares.
 
+Floorplan
+---------
+
+The die is 126 tile columns by 95 tile rows. The three copies of the protected
+state sit in three bands that span the width of the die, with four empty rows
+between bands (``constraints/regions.csv``):
+
+=====  =============  ==============
+Copy   Columns        Rows
+=====  =============  ==============
+0      2 to 124       30 to 41
+1      2 to 124       46 to 57
+2      2 to 124       62 to 73
+=====  =============  ==============
+
+Bands that span the width let each unit's copies sit at the unit's own column,
+so the copies of one unit are at most 43 rows apart, less than half the die.
+The longest path from a copy to a consumer's voter runs from copy 2 to the
+SDRAM channel B registers on the top edge, about 73 rows, which is in the
+``sys`` domain. The SDRAM PHYs sit at the top and right edges, and the sensor
+receiver, link and SpaceWire at the left edge.
+
+nextpnr-ecp5 takes regions only through its Python API. The pre-place script
+``syn/regions.py`` creates one rectangular region per copy and constrains
+every cell whose name holds ``g_tmr[c]`` to region ``c``. Strict legalisation
+can leave a cell a row or two outside its region, so the pre-route script
+``syn/regions_fix.py`` moves such cells to the nearest free bel of the same
+kind inside the region. ``scripts/check_regions.py`` then checks every placed
+cell of every copy on the routed netlist. The heap placer could not place a
+small triplicated counter with these regions, so the flow uses the static
+placer.
+
 Departures from the architecture
 --------------------------------
 
