@@ -33,7 +33,8 @@ architecture. Where the covering test does not exist yet, the row says so.
      - Status byte after the pixels of every line packet, validity and counts
        in the trailer, invalid pixel code where a double error is found.
      - ``make -C tb/phase test`` (case ``errors``: SDRAM, reorder-buffer and
-       wiggling-table double errors), ``make -C tb/warp test`` (delay-buffer
+       wiggling-table double errors; case ``tables``: a double error found by
+       the wiggling-table scrub marks every line), ``make -C tb/warp test`` (delay-buffer
        double error), ``make -C tb/xcheck test``; at the top level
        ``make sim-r2`` (SDRAM double error in row 60 of subframe 7). The case
        ``tests/cases/r2_faults`` cannot run yet: the testbench has no path to

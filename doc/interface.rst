@@ -57,7 +57,8 @@ Registers
 Registers are 32-bit words at byte addresses, written and read through RMAP.
 Writes to undefined addresses are ignored and read zero. Every register takes
 effect at the next front-end frame start, when it is copied into the frame
-descriptor.
+descriptor. The register file is triplicated, so an upset in one copy of a
+register is never seen at its outputs.
 
 =========  ===========================  =====================  =========================
 Address    Field                        Reset                  Notes
@@ -79,6 +80,36 @@ Address    Field                        Reset                  Notes
 ``0x20``   trigger period               3,333,333              ``sys`` cycles (33.3 ms)
 =========  ===========================  =====================  =========================
 
+Bit 0 of ``0x04`` enables the SDRAM scrub and the wiggling-table scrub. The
+tap-table scrub always runs.
+
+Status registers are read only. Each holds two 16-bit counts that saturate at
+65535 and clear only at a reset of the domain that counts them (``core`` for
+the first three and the tap refusals, ``sys`` for the rest):
+
+=========  ===========================================  ====================================
+Address    Bits 15:0                                    Bits 31:16
+=========  ===========================================  ====================================
+``0x40``   tap-table words repaired by the scrub        tap-table double errors (scrub and
+                                                        pixel reads)
+``0x44``   line-buffer and band words corrected         line-buffer and band double errors
+``0x48``   delay-buffer words corrected                 delay-buffer double errors
+``0x4C``   row-reorder-buffer words corrected           row-reorder-buffer double errors
+``0x50``   wiggling-table words repaired by the scrub   wiggling-table double errors (scrub
+                                                        passes and pixel reads)
+``0x54``   SDRAM channel words corrected                SDRAM words with a double error
+``0x58``   tap-table writes refused (bank in use)       wiggling-table writes refused
+``0x5C``   tap-table writes lost at the full crossing   zero
+           FIFO (during a ``core`` reset)
+``0x60``   sensor line errors of the last trailer       zero
+``0x64``   single errors of the last trailer            zero
+``0x68``   double errors of the last trailer            zero
+=========  ===========================================  ====================================
+
+The core counts reach these registers through a handshake that repeats every
+few cycles, so a count read over RMAP is at most about 20 ``sys`` cycles old.
+A double error that stays in a table is counted again on every scrub pass.
+
 Table windows:
 
 ===========  ======================================  ==============================
@@ -90,6 +121,12 @@ Address      Word index                              Data
 ===========  ======================================  ==============================
 
 A write to the bank that the frame in flight uses is refused and counted.
+Both windows read back what was written, in either bank. The word returned is
+corrected for a single error, and bit 31 is set when it has a double error. A
+correction-table read is answered within about 70 ``sys`` cycles and a
+wiggling-table read within 16. A read that gets no answer within 1,023 ``sys``
+cycles, because ``core`` is in reset, reads zero. Addresses above the windows
+(``0x18000`` to ``0x1FFFF`` and ``0x21000`` up) read zero.
 
 Where requests meet
 -------------------
@@ -104,6 +141,17 @@ start                                                  between writes. The frame
 Register write during a frame                          No effect on that frame. The next frame
                                                        start takes it.
 Table write to the bank in use                         Refused and counted, table unchanged.
+Table read right after a table write of the same word  The read returns the new word. A
+                                                       correction-table read waits until the
+                                                       write has left the crossing FIFO.
+Table write during a table read of the same word       The read returns the old or the new
+                                                       word; the order is free.
+Scrub write-back and host write to one table word      The host word is kept. The scrub drops
+                                                       its write-back and reads the word again.
+Table read while the frame reads the same table        Both are served. The read takes a slot
+                                                       that the frame does not use.
+Register read while a table read is open               Not accepted. The RMAP target issues
+                                                       one read at a time.
 Table write to the other bank at a frame start that    The frame uses its recorded bank. The
 selects it                                             write is refused if it reaches the table
                                                        after the start, applied if before; the

@@ -123,8 +123,14 @@ From             To                Signal                                     Me
 sensor           core              pixels, line-end and header events         ``async_fifo``
 sys              sensor            sensor reset                               ``reset_sync`` on the sensor clock
 sensor           sys               clock-monitor toggle                       two-flop synchronizer, edge timing
-sys              core              register shadow (143 bits)                 toggle handshake, bus held stable
+sys              core              register shadow (106 bits)                 toggle handshake per copy, three
+                                                                              synchronizers, bus held stable
 sys              core              correction-table writes                    ``async_fifo``
+sys              core              correction-table read request              toggle per copy, three
+                                                                              synchronizers, address held
+core             sys               correction-table read answer               toggle per copy, three
+                                                                              synchronizers, data held
+core             sys               error and refusal counts (112 bits)        toggle handshake, bus held stable
 core             sys               frame events (available, cut, done)        ``async_fifo``, in order
 core             sys               rows of subframe 7 written, per buffer     Gray code, monotonic while read
 sys              core              buffer released, per buffer                toggle, two-flop synchronizer
@@ -203,6 +209,27 @@ SDRAM, per channel                    32         40          ``sdram_subsystem``
 SDRAM is scrubbed by the controller, one held read-correct-write burst at a
 time (SDRAM controller, section *The scrub*).
 
+The tap tables are scrubbed through the spare port B of their RAMs, one word
+every six or seven ``clk_core`` cycles, and a pass over the 8,192 words takes
+about 0.4 ms. The wiggling tables have no spare port, but the pixel pipeline
+never reads them in more than four cycles in a row, because a group of four
+pixels takes eight reorder-buffer reads. Every other cycle is a spare slot.
+The scrub reads one word of all four tables in a slot, corrects it in the
+pixel decoders and writes it back through the write port, so a pass over the
+256 words takes about 1,300 ``sys`` cycles. A host write takes precedence over
+a write-back, and a host write to any word between the read and the write-back
+makes the scrub read the word again, so a newer word is never overwritten.
+The wiggling scrub runs while control bit 0 (scrub enable) is set, like the
+SDRAM scrub. The tap scrub always runs.
+
+Both scrubs count what they repair, and a double error is never repaired. A
+double error that the wiggling scrub finds in the bank of the running frame
+counts in the frame's double errors and marks every line that follows with
+line status bit 2, so the frame is not valid. The tap scrub's double errors
+count in the front-end frame's double errors, which set trailer status bit 3.
+Read-back of either table window takes a spare slot the same way and returns
+the corrected word.
+
 The following state is triplicated with voters: the frame sequencer with
 the front-end and back-end frame state and the frame descriptor, the SDRAM
 initialization and refresh sequencer and the arbiter and scheduler state of
@@ -242,6 +269,25 @@ and flattens the netlist only after ``synth_ecp5``.
 - Protected control that crosses a clock domain goes through three
   synchronizers, one per copy, each in the copy's own scope, and is voted after
   them.
+
+The register file follows these rules with ``regfile_sys_copy`` (registers,
+shadow bundle, handshake toggles and read sequencer) and
+``regfile_core_copy`` (core shadow and the table read handshake). A copy
+samples the held bus of the other domain from the copy of its own index. All
+three load in the same cycle, so a word spoiled in one copy is outvoted in the
+next cycle. The
+error counters (``regfile_status``), the table write FIFO and its output
+register are not triplicated, because an upset there changes one count or one
+table word, which the host can read back. Until the reset controller supplies
+copy resets, the three copies of a domain share its reset.
+
+A correction-table read crosses to ``clk_core`` after every earlier table
+write has left the crossing FIFO (the sequencer waits 32 ``sys`` cycles after
+the last such write). The core copies give ``tap_correct`` the request, which
+is served in the next scrub read slot. An answer that has not come within 255
+``clk_core`` cycles is given as a double error, so a request lost to an upset
+in the single request flop of ``tap_correct`` cannot stall the handshake. In
+the unit testbenches a read takes at most 71 ``sys`` cycles.
 
 Single registers after a voter:
 
@@ -292,10 +338,29 @@ Address         Contents
 ``0x00018``     ``n1``, ``n2``, ``w1``, ``ashift``, ``eshift``
 ``0x0001C``     ``tap_bank``, ``wig_bank``
 ``0x00020``     trigger period in ``sys`` cycles
+``0x00040``     tap tables: corrected (15:0), double errors (31:16)
+``0x00044``     line buffers: corrected, double errors
+``0x00048``     delay buffer: corrected, double errors
+``0x0004C``     row reorder buffer: corrected, double errors
+``0x00050``     wiggling tables: corrected, double errors
+``0x00054``     SDRAM: corrected, double errors
+``0x00058``     refused table writes: tap (15:0), wiggling (31:16)
+``0x0005C``     tap table writes lost at the full crossing FIFO
+``0x00060``     sensor line errors of the last trailer
+``0x00064``     single errors of the last trailer
+``0x00068``     double errors of the last trailer
 ``0x10000``     correction tables, one 32-bit word per entry,
                 word index ``{bank, table, tap, column}``
 ``0x20000``     wiggling tables, word index ``{bank, frequency, index}``
 ==============  ========================================================
+
+Addresses ``0x00040`` to ``0x00068`` are read only. Their counts run from the
+reset of the domain that counts them and saturate at 65535. A table read goes
+through the SECDED decoder, so a single error is corrected in the word
+returned, and bit 31 is set when the word has a double error. Register reads
+take one cycle. A wiggling-table read takes at most 16 ``sys`` cycles and a
+correction-table read about 70 (below), and a table that does not answer
+within 1,023 cycles reads zero.
 
 Pins and banks
 --------------

@@ -376,8 +376,9 @@ touched it. The status follows the pixels because it is known only at the end
 of the line. Bit 1 of row ``y`` is set when any difference word of the row,
 in any subframe, is ``0x8002``. Bit 2 is set when any difference word of the
 row is ``0x8000``, or any SDRAM or reorder-buffer word of the row or any table
-read of its pixels had a double error. The phase unit sees only the words, so
-these rules are stated on the words.
+read of its pixels had a double error. It is also set on every line that
+follows a double error found by the wiggling-table scrub in the frame's bank.
+The phase unit sees only the words, so these rules are stated on the words.
 
 Trailer packet (20 bytes):
 
@@ -403,8 +404,9 @@ front-end frame takes no number.
 Status bit 2 is set when the line-error count is nonzero and bit 3 when the
 double-error count is nonzero. The counts saturate at 65535. They cover the
 decodes of the frame's own data, the warp's reads of its subframes and the
-phase unit's reads of its rows. The C++ model has no scrub, so errors that
-the scrub finds are not in its counts.
+phase unit's reads of its rows, and what the tap and wiggling scrubs find
+while the frame runs. The C++ model has no scrub, so errors that the scrub
+finds are not in its counts.
 
 Return lane
 -----------

@@ -35,10 +35,18 @@ module phase_unit (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // WIGGLING TABLE WRITES
+  input  logic        scrub_enable,
   input  logic        wig_wr_en,
   input  logic [9:0]  wig_wr_addr,      // {bank, freq, index}
   input  logic [15:0] wig_wr_data,
   output logic        wig_wr_refused,
+
+  // WIGGLING TABLE READ-BACK, held until served
+  input  logic        wig_rd_en,
+  input  logic [9:0]  wig_rd_addr_host, // {bank, freq, index}
+  output logic        wig_rd_valid,
+  output logic [15:0] wig_rd_data,
+  output logic        wig_rd_error,
 
   // PIXEL STREAM
   output logic        pu_valid,
@@ -52,7 +60,13 @@ module phase_unit (
 
   // ERROR COUNTS OF THE FRAME
   output logic [15:0] pu_err_single,
-  output logic [15:0] pu_err_double
+  output logic [15:0] pu_err_double,
+
+  // ERROR EVENTS BY MEMORY, for the status counters
+  output logic        rob_corrected,
+  output logic        rob_double_error,
+  output logic [2:0]  wig_corrected,    // scrub write-backs
+  output logic [3:0]  wig_double_error  // scrub and pixel reads
 );
   localparam int ROW_WORDS  = 1280;
   localparam int SF_WORDS   = 160;
@@ -559,23 +573,69 @@ module phase_unit (
   logic        wig_write_ok;
   logic [21:0] wig_rd_code [4];         // {freq, parity}
   logic [7:0]  wig_rd_addr [4];
+  logic        wig_wr_table [4];
+  logic [7:0]  wig_wr_word [4];
+  logic [21:0] wig_wr_code [4];
 
   assign wig_write_ok   = wig_wr_en && !rst && !(active && wig_wr_addr[9] == wig_bank);
   assign wig_wr_refused = wig_wr_en && !rst && active && wig_wr_addr[9] == wig_bank;
 
   secded_enc #(.DATA(16)) u_wig_enc (.data(wig_wr_data), .code(wig_code));
 
-  assign wig_rd_addr[0] = {wig_bank, p_phase1[15:9] + 7'(p_phase1[8])};
-  assign wig_rd_addr[1] = {wig_bank, p_phase1[15:9]};
-  assign wig_rd_addr[2] = {wig_bank, p_phase2[15:9] + 7'(p_phase2[8])};
-  assign wig_rd_addr[3] = {wig_bank, p_phase2[15:9]};
+  // SPARE TABLE SLOT
+  // A group of four pixels takes eight reorder-buffer reads, so the pixel
+  // pipeline never reads the tables in more than four cycles in a row. A
+  // cycle without a pixel reads either the host's word or one
+  // word of all four tables for the scrub. Both pass the pixel decoders two
+  // cycles later. The scrub writes a corrected word back through the write
+  // port, and gives way to a host write, after which it reads the word again.
+  logic        slot_host, slot_scrub;
+  logic [1:0]  host_q, scrub_q;         // slot kinds at the RAM output and decoder stages
+  logic        read_pending;
+  logic [9:0]  read_addr;               // {bank, freq, index}
+  logic [7:0]  scrub_addr;              // {bank, index / 2}
+  logic        scrub_dirty;             // a host write came after the slot
+  logic        fix_host, fix_scrub;
+  logic [15:0] fix_data [4];
+  logic [3:0]  fix_single, fix_double;
+  logic        scrub_write;
+  logic [2:0]  scrub_fixed, scrub_doubles;
+  logic        scrub_in_use;            // a double error in the bank of the frame
+
+  assign slot_host  = !p_valid && read_pending && host_q == 2'b00 && !fix_host;
+  assign slot_scrub = !p_valid && !slot_host && scrub_enable && scrub_q == 2'b00 && !fix_scrub;
+
+  always_comb begin
+    wig_rd_addr[0] = {wig_bank, p_phase1[15:9] + 7'(p_phase1[8])};
+    wig_rd_addr[1] = {wig_bank, p_phase1[15:9]};
+    wig_rd_addr[2] = {wig_bank, p_phase2[15:9] + 7'(p_phase2[8])};
+    wig_rd_addr[3] = {wig_bank, p_phase2[15:9]};
+    for (int t = 0; t < 4; t++) begin
+      if (slot_host)  wig_rd_addr[t] = {read_addr[9], read_addr[7:1]};
+      if (slot_scrub) wig_rd_addr[t] = scrub_addr;
+    end
+  end
+
+  // A host write has the write port. A scrub write-back that meets one is
+  // dropped, and the word is read again.
+  assign scrub_write = fix_scrub && !scrub_dirty && !wig_write_ok;
+
+  secded_enc #(.DATA(16)) u_fix_enc0 (.data(fix_data[0]), .code(wig_wr_code[0]));
+  secded_enc #(.DATA(16)) u_fix_enc1 (.data(fix_data[1]), .code(wig_wr_code[1]));
+  secded_enc #(.DATA(16)) u_fix_enc2 (.data(fix_data[2]), .code(wig_wr_code[2]));
+  secded_enc #(.DATA(16)) u_fix_enc3 (.data(fix_data[3]), .code(wig_wr_code[3]));
 
   for (genvar t = 0; t < 4; t++) begin : g_wig
+    logic host_here;
+
+    assign host_here       = wig_write_ok && wig_wr_addr[8] == 1'(t / 2) && wig_wr_addr[0] == 1'(t % 2);
+    assign wig_wr_table[t] = host_here || (scrub_write && fix_single[t]);
+    assign wig_wr_word[t]  = host_here ? {wig_wr_addr[9], wig_wr_addr[7:1]} : scrub_addr;
+
     bram_sdp #(.WIDTH(22), .DEPTH(256)) u_table (
       .clk(clk),
-      .wr_en(wig_write_ok && wig_wr_addr[8] == 1'(t / 2) && wig_wr_addr[0] == 1'(t % 2)),
-      .wr_addr({wig_wr_addr[9], wig_wr_addr[7:1]}),
-      .wr_data(wig_code),
+      .wr_en(wig_wr_table[t]), .wr_addr(wig_wr_word[t]),
+      .wr_data(host_here ? wig_code : wig_wr_code[t]),
       .rd_en(1'b1), .rd_addr(wig_rd_addr[t]), .rd_data(wig_rd_code[t])
     );
   end
@@ -638,6 +698,61 @@ module phase_unit (
     d_single <= wig_single;
     d_double <= wig_double;
   end
+
+  // SLOT RESULTS
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++) begin
+      fix_data[t]   <= wig_data[t];
+      fix_single[t] <= wig_single[t];
+      fix_double[t] <= wig_double[t];
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      host_q        <= '0;
+      scrub_q       <= '0;
+      fix_host      <= 1'b0;
+      fix_scrub     <= 1'b0;
+      read_pending  <= 1'b0;
+      read_addr     <= '0;
+      scrub_addr    <= '0;
+      scrub_dirty   <= 1'b0;
+      wig_rd_valid  <= 1'b0;
+      wig_rd_data   <= '0;
+      wig_rd_error  <= 1'b0;
+      scrub_fixed   <= '0;
+      scrub_doubles <= '0;
+      scrub_in_use  <= 1'b0;
+    end else begin
+      host_q        <= {host_q[0], slot_host};
+      scrub_q       <= {scrub_q[0], slot_scrub};
+      fix_host      <= host_q[1];
+      fix_scrub     <= scrub_q[1];
+      wig_rd_valid  <= 1'b0;
+      scrub_fixed   <= '0;
+      scrub_doubles <= '0;
+      scrub_in_use  <= 1'b0;
+
+      if (slot_scrub) scrub_dirty <= wig_write_ok;
+      else if (wig_write_ok) scrub_dirty <= 1'b1;
+
+      if (fix_host) begin
+        wig_rd_valid <= 1'b1;
+        wig_rd_data  <= fix_data[{read_addr[8], read_addr[0]}];
+        wig_rd_error <= fix_double[{read_addr[8], read_addr[0]}];
+        read_pending <= 1'b0;
+      end else if (wig_rd_en && !read_pending) begin
+        read_pending <= 1'b1;
+        read_addr    <= wig_rd_addr_host;
+      end
+
+      if (fix_scrub && !scrub_dirty && !wig_write_ok) begin
+        scrub_fixed   <= 3'($countones(fix_single));
+        scrub_doubles <= 3'($countones(fix_double));
+        scrub_in_use  <= active && scrub_addr[7] == wig_bank && fix_double != '0;
+        scrub_addr    <= scrub_addr + 8'd1;
+      end
+    end
 
   // INTERPOLATION
   logic        i_valid;
@@ -983,8 +1098,16 @@ module phase_unit (
   logic        fifo_empty;
   logic [37:0] fifo_head;
 
-  assign status = {line_memerr | o_memerr, line_lineerr | o_lineerr,
-                   !(line_invalid | o_invalid | line_memerr | o_memerr)};
+  // A double error that the scrub finds in the frame's own bank marks every
+  // line still to come, because any pixel may read that entry.
+  logic table_bad;
+
+  always_ff @(posedge clk)
+    if (rst || (be_start && !active)) table_bad <= 1'b0;
+    else if (scrub_in_use)            table_bad <= 1'b1;
+
+  assign status = {line_memerr | o_memerr | table_bad, line_lineerr | o_lineerr,
+                   !(line_invalid | o_invalid | line_memerr | o_memerr | table_bad)};
 
   always_ff @(posedge clk) begin
     if (rst || (be_start && !active)) begin
@@ -1037,7 +1160,7 @@ module phase_unit (
   // were already accepted, because a read client must take its data.
   logic pipeline_busy;
   logic rows_finished;
-  logic [2:0] single_add, double_add;   // error count increments
+  logic [3:0] single_add, double_add;   // error count increments
 
   assign pipeline_busy = read_running || (read_sf != 3'd0) || (reserved != 7'd0);
   assign rows_finished = (read_row >= rows) || (cut_pending && !read_running);
@@ -1051,7 +1174,8 @@ module phase_unit (
 
   assign be_done = active && !be_start && rows_finished && !pipeline_busy &&
                    (outstanding == 12'd0) && !c3_rdata_valid &&
-                   single_add == 3'd0 && double_add == 3'd0;
+                   single_add == 4'd0 && double_add == 4'd0 &&
+                   scrub_q == 2'b00 && !fix_scrub && scrub_fixed == 3'd0 && !scrub_in_use;
 
   // ERROR COUNTS
   // The increments are registered first, away from the decoders.
@@ -1061,10 +1185,11 @@ module phase_unit (
       single_add <= '0;
       double_add <= '0;
     end else begin
-      single_add <= 3'(dec_valid_q && dec_single_q) + (d_valid ? 3'($countones(d_single)) : 3'd0) +
-                    ((c3_rdata_valid && active) ? 3'(c3_rdata_single[0]) + 3'(c3_rdata_single[1]) : 3'd0);
-      double_add <= 3'(dec_valid_q && dec_double_q) + (d_valid ? 3'($countones(d_double)) : 3'd0) +
-                    3'(c3_rdata_valid && c3_rdata_error && active);
+      single_add <= 4'(dec_valid_q && dec_single_q) + (d_valid ? 4'($countones(d_single)) : 4'd0) +
+                    ((c3_rdata_valid && active) ? 4'(c3_rdata_single[0]) + 4'(c3_rdata_single[1]) : 4'd0) +
+                    (active ? 4'(scrub_fixed) : 4'd0);
+      double_add <= 4'(dec_valid_q && dec_double_q) + (d_valid ? 4'($countones(d_double)) : 4'd0) +
+                    4'(c3_rdata_valid && c3_rdata_error && active) + (scrub_in_use ? 4'(scrub_doubles) : 4'd0);
     end
 
   always_ff @(posedge clk)
@@ -1074,5 +1199,19 @@ module phase_unit (
     end else begin
       pu_err_single <= (17'(pu_err_single) + 17'(single_add) > 17'hFFFF) ? 16'hFFFF : pu_err_single + 16'(single_add);
       pu_err_double <= (17'(pu_err_double) + 17'(double_add) > 17'hFFFF) ? 16'hFFFF : pu_err_double + 16'(double_add);
+    end
+
+  // ERROR EVENTS
+  always_ff @(posedge clk)
+    if (rst) begin
+      rob_corrected    <= 1'b0;
+      rob_double_error <= 1'b0;
+      wig_corrected    <= '0;
+      wig_double_error <= '0;
+    end else begin
+      rob_corrected    <= dec_valid_q && dec_single_q;
+      rob_double_error <= dec_valid_q && dec_double_q;
+      wig_corrected    <= scrub_fixed;
+      wig_double_error <= 4'(scrub_doubles) + (d_valid ? 4'($countones(d_double)) : 4'd0);
     end
 endmodule

@@ -34,6 +34,13 @@ module tap_correct (
   output logic        tbl_wr_refused,
   output logic [15:0] tbl_refused_count,
 
+  // table read-back, held until served
+  input  logic        tbl_rd_en,
+  input  logic [12:0] tbl_rd_addr,
+  output logic        tbl_rd_valid,
+  output logic [11:0] tbl_rd_data,
+  output logic        tbl_rd_error,
+
   output logic        ecc_single,
   output logic        ecc_double,
 
@@ -99,6 +106,10 @@ module tap_correct (
   // The scrub walks every word of the eight RAMs through port B when no host
   // write uses it. A host write at any time between the scrub read and its
   // write-back cancels the write-back, so a newer word is never overwritten.
+  // A host read takes the next scrub read slot and goes through the same
+  // decoder, then returns without a write-back. A host write during it makes
+  // the read start again, so a read never returns a word older than a write
+  // that reached the table first.
   // The RAM outputs are registered before the word is selected and decoded,
   // because the block RAM output alone takes most of a cycle.
   typedef enum logic [2:0] {C_READ, C_CAPTURE, C_SELECT, C_SYNDROME, C_DECODE, C_DECIDE, C_FIX} scrub_t;
@@ -121,6 +132,10 @@ module tap_correct (
   logic [17:0] scrub_code;
   logic [17:0] scrub_fixed_code;
   logic        scrub_collides;
+  logic        read_pending;    // host read waiting for a slot
+  logic [12:0] read_addr;
+  logic        scrub_for_host;  // this pass serves the host read
+  logic [12:0] word_addr;
 
   // DECODE IN TWO STEPS
   // The decoder is too deep for one cycle from a register. The syndrome is
@@ -135,6 +150,9 @@ module tap_correct (
   assign scrub_data = scrub_raw ^ scrub_flip;
   secded_enc #(.DATA(12)) u_scrub_enc (.data(scrub_data_q), .code(scrub_fixed_code));
 
+  // The pass serves the host from its read cycle on, before scrub_for_host is set.
+  assign word_addr = (scrub_state == C_READ ? read_pending : scrub_for_host) ? read_addr : scrub_addr;
+
   // A write-back into the bank in use waits while port A reads the same word.
   assign scrub_collides = scrub_addr[12] == desc_tap_bank && px_valid
                           && px_col == scrub_addr[9:0];
@@ -144,7 +162,7 @@ module tap_correct (
       b_en[r] = 1'b0;
       b_we[r] = 1'b0;
     end
-    b_addr  = scrub_addr[9:0];
+    b_addr  = word_addr[9:0];
     b_wdata = scrub_code;
     if (host_write) begin
       b_en[tbl_wr_addr[12:10]] = 1'b1;
@@ -155,7 +173,7 @@ module tap_correct (
       b_en[scrub_addr[12:10]] = !scrub_collides;
       b_we[scrub_addr[12:10]] = !scrub_collides;
     end else if (scrub_state == C_READ) begin
-      b_en[scrub_addr[12:10]] = 1'b1;
+      b_en[word_addr[12:10]] = 1'b1;
     end
   end
 
@@ -163,7 +181,7 @@ module tap_correct (
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) scrub_words[r] <= b_rdata[r];
-    scrub_word     <= scrub_words[scrub_addr[12:10]];
+    scrub_word     <= scrub_words[word_addr[12:10]];
     scrub_syndrome <= scrub_word[17:12] ^ scrub_recoded[17:12];
     scrub_raw      <= scrub_word[11:0];
     scrub_data_q   <= scrub_data;
@@ -179,15 +197,25 @@ module tap_correct (
       scrub_dirty        <= 1'b0;
       scrub_single_pulse <= 1'b0;
       scrub_double_pulse <= 1'b0;
+      scrub_for_host     <= 1'b0;
+      read_pending       <= 1'b0;
+      read_addr          <= '0;
+      tbl_rd_valid       <= 1'b0;
+      tbl_rd_data        <= '0;
+      tbl_rd_error       <= 1'b0;
     end else begin
       scrub_single_pulse <= 1'b0;
       scrub_double_pulse <= 1'b0;
+      tbl_rd_valid       <= 1'b0;
       if (host_write) scrub_dirty <= 1'b1;
 
       case (scrub_state)
         C_READ: begin
           scrub_dirty <= 1'b0;
-          if (!host_write) scrub_state <= C_CAPTURE;
+          if (!host_write) begin
+            scrub_for_host <= read_pending;
+            scrub_state    <= C_CAPTURE;
+          end
         end
         C_CAPTURE:  scrub_state <= C_SELECT;
         C_SELECT:   scrub_state <= C_SYNDROME;
@@ -196,6 +224,12 @@ module tap_correct (
         C_DECIDE: begin
           if (scrub_dirty || host_write) begin
             scrub_state <= C_READ;          // read the word again
+          end else if (scrub_for_host) begin
+            tbl_rd_valid <= 1'b1;
+            tbl_rd_data  <= scrub_data_q;
+            tbl_rd_error <= scrub_double_q;
+            read_pending <= 1'b0;
+            scrub_state  <= C_READ;
           end else if (scrub_single_q) begin
             scrub_state <= C_FIX;
           end else begin
@@ -215,6 +249,11 @@ module tap_correct (
         end
         default: scrub_state <= C_READ;
       endcase
+
+      if (tbl_rd_en && !read_pending) begin
+        read_pending <= 1'b1;
+        read_addr    <= tbl_rd_addr;
+      end
     end
 
   // PIXEL PIPELINE

@@ -83,10 +83,26 @@ module tof_top #(
   logic        reg_rd_en, reg_rd_valid;
   logic [17:0] reg_rd_addr;
   logic [31:0] reg_rd_data;
+  logic        wig_rd_en, wig_rd_valid, wig_rd_error;
+  logic [9:0]  wig_rd_addr;
+  logic [15:0] wig_rd_data;
+  logic        tbl_rd_en, tbl_rd_valid, tbl_rd_error;
+  logic [12:0] tbl_rd_addr;
+  logic [11:0] tbl_rd_data;
+  logic        tc_ecc_single, tc_ecc_double;
+  logic        lb_ecc_single, lb_ecc_double, lb_overrun;
+  logic [15:0] warp_ecc_corrected, warp_ecc_double;
+  logic [15:0] sdram_single_count, sdram_double_count;
+  logic        lk_frame_start, lk_frame_end, lk_cut, lk_frame_done;
+  logic [15:0] lk_line_errors, lk_err_single, lk_err_double;
+  logic        pu_rob_corrected, pu_rob_double;
+  logic [2:0]  pu_wig_corrected;
+  logic [3:0]  pu_wig_double;
 
 
   regfile u_regs (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_core(clk_core), .rst_core(rst_core),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
+    .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy({3{rst_core}}),
     .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
     .rd_en(reg_rd_en), .rd_addr(reg_rd_addr), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
@@ -96,7 +112,20 @@ module tof_top #(
     .core_ur1(core_ur1), .core_ur2(core_ur2), .core_n1(core_n1), .core_n2(core_n2), .core_w1(core_w1),
     .core_ashift(core_ashift), .core_eshift(core_eshift), .core_tap_bank(core_tap_bank),
     .core_wig_bank(core_wig_bank),
-    .core_tbl_wr_en(tbl_wr_en), .core_tbl_wr_addr(tbl_wr_addr), .core_tbl_wr_data(tbl_wr_data)
+    .core_tbl_wr_en(tbl_wr_en), .core_tbl_wr_addr(tbl_wr_addr), .core_tbl_wr_data(tbl_wr_data),
+    .wig_rd_en(wig_rd_en), .wig_rd_addr(wig_rd_addr), .wig_rd_valid(wig_rd_valid),
+    .wig_rd_data(wig_rd_data), .wig_rd_error(wig_rd_error),
+    .core_tbl_rd_en(tbl_rd_en), .core_tbl_rd_addr(tbl_rd_addr), .core_tbl_rd_valid(tbl_rd_valid),
+    .core_tbl_rd_data(tbl_rd_data), .core_tbl_rd_error(tbl_rd_error),
+    .core_tap_corrected(tc_ecc_single), .core_tap_double(tc_ecc_double),
+    .core_lb_corrected(lb_ecc_single), .core_lb_double(lb_ecc_double),
+    .core_delay_corrected_count(warp_ecc_corrected), .core_delay_double_count(warp_ecc_double),
+    .core_tap_refused(tbl_wr_refused),
+    .rob_corrected(pu_rob_corrected), .rob_double(pu_rob_double),
+    .wig_corrected(pu_wig_corrected), .wig_double(pu_wig_double), .wig_refused(wig_wr_refused),
+    .sdram_corrected_count(sdram_single_count), .sdram_double_count(sdram_double_count),
+    .trailer_end(lk_frame_end), .trailer_line_errors(lk_line_errors),
+    .trailer_single(lk_err_single), .trailer_double(lk_err_double)
   );
 
   // SENSOR CONTROL
@@ -162,7 +191,6 @@ module tof_top #(
   logic        tc_hdr_valid, tc_hdr_error, tc_rx_aligned;
   logic [2:0]  tc_hdr_subframe;
   logic [11:0] tc_hdr_frame;
-  logic        tc_ecc_single, tc_ecc_double;
 
   tap_correct u_tapcorr (
     .clk(clk_core), .rst(rst_core),
@@ -175,6 +203,8 @@ module tof_top #(
     .desc_sat_level(desc_sat_level), .desc_ishift(desc_ishift_all),
     .tbl_wr_en(tbl_wr_en), .tbl_wr_addr(tbl_wr_addr), .tbl_wr_data(tbl_wr_data),
     .tbl_wr_refused(tbl_wr_refused), .tbl_refused_count(tbl_refused_count),
+    .tbl_rd_en(tbl_rd_en), .tbl_rd_addr(tbl_rd_addr), .tbl_rd_valid(tbl_rd_valid),
+    .tbl_rd_data(tbl_rd_data), .tbl_rd_error(tbl_rd_error),
     .ecc_single(tc_ecc_single), .ecc_double(tc_ecc_double),
     .tc_valid(tc_valid), .tc_a(tc_a), .tc_b(tc_b), .tc_int(tc_int), .tc_col(tc_col), .tc_row(tc_row),
     .tc_sol(tc_sol), .tc_eol(tc_eol),
@@ -204,7 +234,6 @@ module tof_top #(
   logic [6:0]  cur_rd_word, ref_rd_word;
   logic [63:0] cur_rd_data, ref_rd_data;
   logic [9:0]  cur_rows, ref_rows;
-  logic        lb_ecc_single, lb_ecc_double, lb_overrun;
   logic        mv_valid, mv_textured;
   logic [5:0]  mv_bi;
   logic [4:0]  mv_bj;
@@ -240,7 +269,6 @@ module tof_top #(
   logic [4:0]  fv_bj;
   logic [6:0]  fv_vx, fv_vy;
   logic        fv_novec;
-  logic [15:0] warp_ecc_corrected, warp_ecc_double;
 
   // The difference writer waits until the back end has released its buffer.
   logic warp_cmd_valid, warp_cmd_ready;
@@ -321,7 +349,6 @@ module tof_top #(
 
   // SDRAM
   logic        sdram_init_done;
-  logic [15:0] sdram_single_count, sdram_double_count;
 
   sdram_subsystem u_sdram (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_sdr(clk_sdr), .clk_core(clk_core), .rst_core(rst_core),
@@ -351,8 +378,6 @@ module tof_top #(
   logic [8:0]  pu_row;
   logic [2:0]  pu_status;
   logic [15:0] pu_err_single, pu_err_double;
-  logic        lk_frame_start, lk_frame_end, lk_cut, lk_frame_done;
-  logic [15:0] lk_line_errors, lk_err_single, lk_err_double;
   logic        link_ready, link_waiting, link_underrun;
 
   backend_ctrl #(.WATCHDOG_CYCLES(BE_WATCHDOG_CYCLES)) u_backend (
@@ -375,10 +400,15 @@ module tof_top #(
     .c3_cmd_valid(c3_cmd_valid), .c3_cmd_ready(c3_cmd_ready), .c3_cmd_addr(c3_cmd_addr),
     .c3_rdata_valid(c3_rdata_valid), .c3_rdata(c3_rdata), .c3_rdata_error(c3_rdata_error),
     .c3_rdata_single(c3_rdata_single), .c3_done(c3_done),
+    .scrub_enable(scrub_enable),
     .wig_wr_en(wig_wr_en), .wig_wr_addr(wig_wr_addr), .wig_wr_data(wig_wr_data), .wig_wr_refused(wig_wr_refused),
+    .wig_rd_en(wig_rd_en), .wig_rd_addr_host(wig_rd_addr), .wig_rd_valid(wig_rd_valid),
+    .wig_rd_data(wig_rd_data), .wig_rd_error(wig_rd_error),
     .pu_valid(pu_valid), .pu_ready(pu_ready), .pu_range(pu_range), .pu_conf(pu_conf), .pu_row(pu_row),
     .pu_sol(pu_sol), .pu_eol(pu_eol), .pu_status(pu_status),
-    .pu_err_single(pu_err_single), .pu_err_double(pu_err_double)
+    .pu_err_single(pu_err_single), .pu_err_double(pu_err_double),
+    .rob_corrected(pu_rob_corrected), .rob_double_error(pu_rob_double),
+    .wig_corrected(pu_wig_corrected), .wig_double_error(pu_wig_double)
   );
 
   link_tx u_link (

@@ -32,5 +32,16 @@ for name in ${CASES:-basic special errors cut ties flat reset}; do
   fi
 done
 
+# Read-back and scrub of the wiggling tables, on the basic case's tables.
+timeout 600 vvp -n "$out/tb_phase.vvp" +case="$out/basic" +tables > "$out/tables.log" 2>&1
+if [ $? -eq 0 ] && grep -qx PASS "$out/tables.log" && ! grep -q FAIL "$out/tables.log"; then
+  echo "PASS tables ($(grep -h 'table case' "$out/tables.log"))"
+  passed=$((passed + 1))
+else
+  grep -m 12 FAIL "$out/tables.log"
+  echo "FAIL tables (log $out/tables.log)"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

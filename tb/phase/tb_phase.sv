@@ -57,6 +57,14 @@ module tb_phase;
   logic [8:0]  pu_row;
   logic [2:0]  pu_status;
   logic [15:0] pu_err_single, pu_err_double;
+  logic        scrub_enable = 1'b0;
+  logic        wig_rd_en = 1'b0;
+  logic [9:0]  wig_rd_addr = '0;
+  logic        wig_rd_valid, wig_rd_error;
+  logic [15:0] wig_rd_data;
+  logic        rob_corrected, rob_double_error;
+  logic [2:0]  wig_corrected;
+  logic [3:0]  wig_double_error;
 
   phase_unit dut (
     .clk(clk), .rst(rst),
@@ -68,11 +76,16 @@ module tb_phase;
     .c3_cmd_valid(c3_cmd_valid), .c3_cmd_ready(c3_cmd_ready), .c3_cmd_addr(c3_cmd_addr),
     .c3_rdata_valid(c3_rdata_valid), .c3_rdata(c3_rdata), .c3_rdata_error(c3_rdata_error), .c3_rdata_single(c3_rdata_single),
     .c3_done(c3_done),
+    .scrub_enable(scrub_enable),
     .wig_wr_en(wig_wr_en), .wig_wr_addr(wig_wr_addr), .wig_wr_data(wig_wr_data),
     .wig_wr_refused(wig_wr_refused),
+    .wig_rd_en(wig_rd_en), .wig_rd_addr_host(wig_rd_addr), .wig_rd_valid(wig_rd_valid),
+    .wig_rd_data(wig_rd_data), .wig_rd_error(wig_rd_error),
     .pu_valid(pu_valid), .pu_ready(pu_ready), .pu_range(pu_range), .pu_conf(pu_conf),
     .pu_row(pu_row), .pu_sol(pu_sol), .pu_eol(pu_eol), .pu_status(pu_status),
-    .pu_err_single(pu_err_single), .pu_err_double(pu_err_double)
+    .pu_err_single(pu_err_single), .pu_err_double(pu_err_double),
+    .rob_corrected(rob_corrected), .rob_double_error(rob_double_error),
+    .wig_corrected(wig_corrected), .wig_double_error(wig_double_error)
   );
 
   // RANDOM STALLS
@@ -168,8 +181,21 @@ module tb_phase;
   logic [47:0] e;
   real    rate;
 
+  // With table_bad_expected set, every line must carry the memory error and
+  // the pixels are not compared.
+  bit     table_bad_expected = 1'b0;
+  int     bad_lines = 0;
+
   always @(posedge clk) begin
-    if (pu_valid && pu_ready) begin
+    if (pu_valid && pu_ready && table_bad_expected) begin
+      if (pu_eol && pu_status != 3'b100 && pu_status != 3'b110) begin
+        $display("FAIL row %0d: status %b after a table double error", pu_row, pu_status);
+        mismatches++;
+      end
+      if (pu_eol) bad_lines++;
+      if (pu_eol) lines_done++;
+      received++;
+    end else if (pu_valid && pu_ready) begin
       y = received / W;
       x = received % W;
       e = expect_px[received];
@@ -276,11 +302,151 @@ module tb_phase;
     end
   endtask
 
+  // The spare table slot relies on the pixel pipeline leaving a gap after at
+  // most four pixels.
+  int pixel_run = 0;
+
+  always @(posedge clk) begin
+    pixel_run <= dut.p_valid ? pixel_run + 1 : 0;
+    if (pixel_run > 4) begin
+      $display("FAIL %0d pixels in a row at the wiggling tables", pixel_run);
+      failures++;
+    end
+  end
+
+  // TABLE READ-BACK AND SCRUB
+  int longest_read = 0;
+  int corrected_total = 0, double_total = 0;
+
+  always @(posedge clk) begin
+    corrected_total <= corrected_total + int'(wig_corrected);
+    double_total    <= double_total + int'(wig_double_error);
+  end
+
+  function automatic logic [21:0] table_code(input logic [9:0] entry);
+    logic [7:0] addr;
+    addr = {entry[9], entry[7:1]};
+    case ({entry[8], entry[0]})
+      2'd0: return dut.g_wig[0].u_table.mem[addr];
+      2'd1: return dut.g_wig[1].u_table.mem[addr];
+      2'd2: return dut.g_wig[2].u_table.mem[addr];
+      default: return dut.g_wig[3].u_table.mem[addr];
+    endcase
+  endfunction
+
+  task automatic read_entry(input logic [9:0] entry, input bit double_expected);
+    int waited;
+    @(posedge clk);
+    wig_rd_en   <= 1'b1;
+    wig_rd_addr <= entry;
+    @(posedge clk);
+    wig_rd_en <= 1'b0;
+    waited = 1;
+    while (wig_rd_valid !== 1'b1 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > longest_read) longest_read = waited;
+    if (wig_rd_valid !== 1'b1 || wig_rd_error !== double_expected ||
+        (!double_expected && wig_rd_data != table_words[entry])) begin
+      $display("FAIL read of entry %h: valid %b error %b data %h want %h", entry, wig_rd_valid,
+               wig_rd_error, wig_rd_data, table_words[entry]);
+      failures++;
+    end
+  endtask
+
+  task automatic tables_case;
+    logic [9:0] planted [6];
+    logic [9:0] bad;
+
+    // every entry of both banks with the pipeline idle
+    for (int i = 0; i < 1024; i++) read_entry(10'(i), 1'b0);
+    $display("longest read while idle: %0d cycles", longest_read);
+    if (longest_read > 8) begin
+      $display("FAIL idle read took more than 8 cycles");
+      failures++;
+    end
+
+    // reads of both banks while a frame runs, which leaves only the spare slots
+    longest_read = 0;
+    frame = 0;
+    stalls = 1'b0;
+    fork
+      run_frame(1'b0);
+      begin
+        wait (received > 100);
+        for (int i = 0; i < 400; i++) read_entry(10'($urandom), 1'b0);
+      end
+    join
+    $display("longest read while streaming: %0d cycles", longest_read);
+    if (longest_read > 12) begin
+      $display("FAIL read while streaming took more than 12 cycles");
+      failures++;
+    end
+    if (received != int'(rows) * W) begin
+      $display("FAIL frame with reads: %0d pixels, want %0d", received, int'(rows) * W);
+      failures++;
+    end
+
+    // single errors in both banks and both frequencies, repaired and counted once
+    planted = '{10'h005, 10'h10A, 10'h2FF, 10'h380, 10'h0C3, 10'h244};
+    foreach (planted[i]) flip_table(planted[i], 22'(1) << (i * 4));
+    read_entry(planted[0], 1'b0);
+    corrected_total = 0;
+    scrub_enable = 1'b1;
+    repeat (3000) @(posedge clk);
+    if (corrected_total != 6) begin
+      $display("FAIL %0d scrub corrections counted, 6 planted", corrected_total);
+      failures++;
+    end
+    // the data bits are checked here, the check bits by the quiet second pass
+    foreach (planted[i]) begin
+      logic [21:0] code;
+      code = table_code(planted[i]);
+      if (code[15:0] != table_words[planted[i]]) begin
+        $display("FAIL entry %h not repaired", planted[i]);
+        failures++;
+      end
+    end
+    repeat (3000) @(posedge clk);
+    if (corrected_total != 6) begin
+      $display("FAIL %0d corrections after a second pass, 6 planted", corrected_total);
+      failures++;
+    end
+
+    // a double error in the frame's bank marks every line and the counts
+    bad = {params[8][0], 1'b1, 8'd77};
+    flip_table(bad, 22'h000003);
+    read_entry(bad, 1'b1);
+    double_total = 0;
+    table_bad_expected = 1'b1;
+    bad_lines = 0;
+    frame = 1;
+    run_frame(1'b0);
+    table_bad_expected = 1'b0;
+    if (bad_lines != int'(rows)) begin
+      $display("FAIL %0d of %0d lines marked after a table double error", bad_lines, rows);
+      failures++;
+    end
+    if (pu_err_double <= params[14][15:0] || double_total == 0) begin
+      $display("FAIL double error not counted: frame count %0d, events %0d", pu_err_double, double_total);
+      failures++;
+    end
+    $display("table case: %0d corrections, frame double count %0d", corrected_total, pu_err_double);
+  endtask
+
   initial begin
     #1;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     load_tables();
+    if ($test$plusargs("tables")) begin
+      tables_case();
+      failures += mismatches;
+      if (failures == 0) $display("PASS");
+      else $display("FAIL %0d errors", failures);
+      $finish;
+    end
     for (int f = 0; f < int'(params[12]); f++)
       flip_table(table_flip[f][33:24], table_flip[f][21:0]);
 

@@ -147,8 +147,23 @@ module tb_seq;
   logic        reg_rd_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // table read ports, left unanswered here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        rf_wig_rd_en, rf_tbl_rd_en;
+  logic [9:0]  rf_wig_rd_addr;
+  logic [12:0] rf_tbl_rd_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   regfile u_regs (
     .clk_sys(clk_sys), .rst_sys(rst_sys_dut), .clk_core(clk_core), .rst_core(rst_core_dut),
+    .rst_sys_copy({3{rst_sys_dut}}), .rst_core_copy({3{rst_core_dut}}),
+    .wig_rd_en(rf_wig_rd_en), .wig_rd_addr(rf_wig_rd_addr), .wig_rd_valid(1'b0), .wig_rd_data(16'd0), .wig_rd_error(1'b0),
+    .core_tbl_rd_en(rf_tbl_rd_en), .core_tbl_rd_addr(rf_tbl_rd_addr), .core_tbl_rd_valid(1'b0), .core_tbl_rd_data(12'd0),
+    .core_tbl_rd_error(1'b0), .core_tap_corrected(1'b0), .core_tap_double(1'b0), .core_lb_corrected(1'b0),
+    .core_lb_double(1'b0), .core_delay_corrected_count(16'd0), .core_delay_double_count(16'd0),
+    .core_tap_refused(1'b0), .rob_corrected(1'b0), .rob_double(1'b0), .wig_corrected(3'd0),
+    .wig_double(4'd0), .wig_refused(1'b0), .sdram_corrected_count(16'd0), .sdram_double_count(16'd0),
+    .trailer_end(1'b0), .trailer_line_errors(16'd0), .trailer_single(16'd0), .trailer_double(16'd0),
     .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
     .rd_en(1'b0), .rd_addr('0), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),

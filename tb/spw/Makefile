@@ -5,6 +5,7 @@ BUILD  ?= $(ROOT)/build/spw
 SPW    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/spw/files.f))
 COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv)
 WAIVE  := -Wno-UNUSEDSIGNAL
+REGFILE := $(ROOT)/rtl/common/tmr_vote.sv $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv regfile.sv)
 
 .PHONY: test lint timing mutants
 
@@ -13,7 +14,7 @@ test:
 
 lint:
 	verilator --lint-only -Wall $(WAIVE) --top-module spw_rmap $(ROOT)/rtl/sim/IDDRX2F.sv $(COMMON) $(SPW)
-	verilator --lint-only -Wall $(WAIVE) --top-module regfile $(COMMON) $(ROOT)/rtl/seq/regfile.sv
+	verilator --lint-only -Wall $(WAIVE) --top-module regfile $(COMMON) $(REGFILE)
 	iverilog -g2012 -o /dev/null -s spw_rmap $(ROOT)/rtl/sim/IDDRX2F.sv $(COMMON) $(SPW)
 	yosys -q -p "read_slang -D SYNTHESIS $(ROOT)/rtl/common/ecp5_blackboxes.sv $(COMMON) $(SPW); hierarchy -top spw_rmap"
 

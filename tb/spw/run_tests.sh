@@ -12,9 +12,10 @@ common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/co
 spw_rtl=${SPW_RTL:-$root/rtl/spw}
 spw=$(sed "s|^rtl/spw|$spw_rtl|" "$root/rtl/spw/files.f")
 sim="$root/rtl/sim/IDDRX2F.sv $root/rtl/sim/CLKDIVF.sv"
+regfile="$root/rtl/common/tmr_vote.sv $(sed -n "s|^rtl/seq/regfile|$root/rtl/seq/regfile|p" "$root/rtl/seq/files.f")"
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 --top-module tb_spw \
-     -Mdir "$out/obj" -o tb_spw $common $sim $spw "$root/rtl/seq/regfile.sv" \
+     -Mdir "$out/obj" -o tb_spw $common $sim $spw $regfile \
      "$root/tb/models/spw_host.sv" "$root/tb/spw/tb_spw.sv" > "$out/build.log" 2>&1; then
   grep -m 20 -i error "$out/build.log"
   echo "0 passed, 1 failed"

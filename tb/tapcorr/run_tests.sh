@@ -27,7 +27,7 @@ fi
 
 timeout 900 vvp -n "$out/tb_tap_correct.vvp" > "$out/run.log" 2>&1
 rc=$?
-grep -E "^(FAIL|[0-9]+ outputs|[0-9]+ passed)" "$out/run.log" | head -30
+grep -E "^(FAIL|longest|[0-9]+ outputs|[0-9]+ passed)" "$out/run.log" | head -30
 if [ $rc = 0 ] && grep -q "^[0-9]* passed, 0 failed$" "$out/run.log"; then result golden 0
 else result golden 1; fi
 

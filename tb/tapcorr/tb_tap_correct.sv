@@ -67,6 +67,10 @@ module tb_tap_correct;
   logic [11:0] tbl_wr_data = 0;
   logic        tbl_wr_refused;
   logic [15:0] tbl_refused_count;
+  logic        tbl_rd_en = 0;
+  logic [12:0] tbl_rd_addr = 0;
+  logic        tbl_rd_valid, tbl_rd_error;
+  logic [11:0] tbl_rd_data;
   logic        ecc_single, ecc_double;
   logic        tc_valid, tc_sol, tc_eol, tc_line_end, tc_line_end_error;
   logic        tc_hdr_valid, tc_hdr_error, tc_rx_aligned;
@@ -133,6 +137,32 @@ module tb_tap_correct;
       if (table_sel == 0) table_offset[bank][tap][col] = value;
       else                table_gain[bank][tap][col]   = value;
     end
+  endtask
+
+  // Reads one table word through the read port and checks it against the
+  // host's word. A word with a planted double error must come back flagged.
+  int longest_read = 0;
+
+  task automatic host_read(input int bank, input int table_sel, input int tap, input int col,
+                           input bit double_expected);
+    int waited, want;
+    tbl_rd_en   <= 1'b1;
+    tbl_rd_addr <= 13'((bank << 12) | (table_sel << 11) | (tap << 10) | col);
+    @(posedge clk);
+    tbl_rd_en <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (tbl_rd_valid !== 1'b1 && waited < 1000);
+    want = (table_sel == 0) ? table_offset[bank][tap][col] : table_gain[bank][tap][col];
+    if (waited > longest_read) longest_read = waited;
+    check(tbl_rd_valid === 1'b1, "read answered");
+    check(tbl_rd_error === double_expected, $sformatf("read error flag of bank %0d table %0d tap %0d column %0d",
+                                                      bank, table_sel, tap, col));
+    if (!double_expected)
+      check(int'(tbl_rd_data) == want, $sformatf("read of bank %0d table %0d tap %0d column %0d: %0d want %0d",
+                                                 bank, table_sel, tap, col, tbl_rd_data, want));
   endtask
 
   function automatic int signed12(input int value);
@@ -410,6 +440,38 @@ module tb_tap_correct;
           check(1'b0, $sformatf("bank 0 tap %0d column %0d differs from the host's word", t, x));
       end
     check(1'b1, "bank 0 contents");
+
+    // READ-BACK
+    // every word of both banks, the double error flagged, a single error
+    // corrected in the word returned
+    flip_bits(2, 33, 18'h00800);
+    flip_bits(5, 34, 18'h00001);
+    for (int r = 0; r < 8; r++)
+      for (int x = 0; x < WIDTH; x++)
+        host_read(r / 4, (r / 2) % 2, r % 2, x, r == 4 && x == 9);
+    $display("longest read while idle: %0d cycles", longest_read);
+    check(longest_read <= 16, "reads while idle answered within 16 cycles");
+
+    // reads while pixels stream and host writes reach the other bank, each
+    // read right after a write of the same word
+    skip_column = -1;
+    flip_bits(4, 9, 18'h00003);
+    longest_read = 0;
+    fork
+      drive_row(2, 1'b0);
+      for (int i = 0; i < 60; i++) begin
+        int t, x, value;
+        t = $urandom_range(1);
+        x = $urandom_range(WIDTH - 1);
+        value = $urandom_range(4095);
+        host_write(0, i % 2, t, x, value);
+        host_read(0, i % 2, t, x, 1'b0);
+        host_read(1, i % 2, t, x, 1'b0);
+      end
+    join
+    drain();
+    $display("longest read while streaming: %0d cycles", longest_read);
+    check(longest_read <= 40, "reads while streaming answered within 40 cycles");
 
     $display("%0d outputs checked, %0d single and %0d double error pulses", outputs, single_count,
              double_count);

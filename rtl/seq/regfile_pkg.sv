@@ -1,0 +1,62 @@
+// State types of the register file copies.
+package regfile_pkg;
+  typedef struct packed {
+    logic [11:0] sat_level;
+    logic [23:0] ishift;
+    logic [16:0] tex_threshold;
+    logic [15:0] ur1;
+    logic [15:0] ur2;
+    logic [2:0]  n1;
+    logic [2:0]  n2;
+    logic [4:0]  w1;
+    logic [3:0]  ashift;
+    logic [3:0]  eshift;
+    logic        tap_bank;
+    logic        wig_bank;
+  } shadow_t;
+
+  localparam int SHADOW_W = $bits(shadow_t);
+  localparam logic [SHADOW_W-1:0] SHADOW_RESET =
+    {12'd4094, {8{3'd5}}, 17'd2048, 16'd14990, 16'd19986, 3'd4, 3'd3, 5'd10, 4'd4, 4'd2, 1'b0, 1'b0};
+
+  // read sequencer states
+  localparam logic [1:0] R_IDLE = 2'd0, R_TAP_HOLD = 2'd1, R_TAP_WAIT = 2'd2, R_WIG_WAIT = 2'd3;
+
+  typedef struct packed {
+    logic        scrub_enable;
+    logic        sensor_enable;
+    logic        trigger_enable;
+    logic [31:0] trigger_period;
+    shadow_t     regs;
+    shadow_t     bundle;        // frozen while the shadow request is open
+    logic        req;           // shadow request toggle
+    logic        busy;
+    logic [1:0]  rd_state;
+    logic [17:0] rd_addr;
+    logic [31:0] rd_data;
+    logic        rd_valid;
+    logic [9:0]  rd_timer;
+    logic        treq;          // tap table read request toggle
+    logic [5:0]  quiet;         // cycles since the last tap table write
+    logic        wig_rd_en;
+  } sys_state_t;
+
+  localparam int SYS_W = $bits(sys_state_t);
+
+  typedef struct packed {
+    shadow_t     shadow;
+    logic        req_seen;
+    logic        ack;
+    logic        treq_seen;
+    logic        tack;
+    logic        tbl_rd_en;
+    logic        pending;       // table read issued, no answer yet
+    logic [7:0]  timer;
+    logic [12:0] tbl_rd_addr;
+    logic [12:0] tbl_rd_data;   // {double error, data}
+  } core_state_t;
+
+  localparam int CORE_W = $bits(core_state_t);
+
+  localparam int STATUS_WORDS = 11;  // from byte address 0x40
+endpackage

@@ -1,0 +1,2 @@
+ctx.addClock("clk_sys", 133)
+ctx.addClock("clk_core", 167)

@@ -74,6 +74,8 @@ names its run.
 | Vector sign (R6) | every block of the four translation cases | `runs/depth_error` |
 | Link protocol model | no error, liveness proved, 1.36 M states | `runs/formal_link` |
 | SDRAM scheduler model | no error, liveness proved, 5.6 M states | `runs/formal_sdram` |
+| Register file upsets | 1,184 single upsets, none seen at the outputs, every one repaired within four cycles | `make -C tb/regfile test` |
+| Out of context, register file, tap correction, phase unit | 157.5 (clk_sys) and 180.2 (clk_core), 186.8, 140.9 MHz on seed 1, all met on seeds 1 and 2 | `runs/regs_ooc` |
 | Planted bugs | 6 of 6 caught | `make mutants` |
 
 ## Known issues
@@ -83,12 +85,17 @@ Parts not built:
 - Triplication of the protected control with voters, separate regions and the
   netlist count of copies; upset injection into protected registers and RAM
   words; one reset synchronizer per copy (review cases S2, S3, S4 and R3 in
-  part). Only the output link's state machine is triplicated.
-- Scrub of the wiggling tables (the tap tables and the SDRAM are scrubbed).
-- RMAP read-back of the table windows (they read zero).
+  part). Only the output link's state machine and the register file are
+  triplicated, and the register file's three copies still share one reset per
+  domain.
 
 Figures missed or not yet measured:
 
+- The triplicated register file takes 4,876 LUTs and 2,077 FFs out of
+  context, against 250 LUTs and 465 FFs before (`runs/regs_ooc`). The
+  whole-design figures above predate it. Synthesis with it gives 40,564 LUT4
+  and 45,538 FFs, and packing 73,048 of 83,640 LUTs (87%). Place and route
+  has not been run with it.
 - Full-device timing is not closed: clk_core reaches 89.7 MHz against 125 on
   the best seed, and clk_sys meets 100 MHz on seed 1 only. The worst paths
   are front-end control crossing the die into the median and the warp, and
