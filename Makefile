@@ -12,6 +12,8 @@ ROWS    ?= 480
 SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 
+.DELETE_ON_ERROR:
+
 .PHONY: tmr-checks test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr mutants model depth clean
 
 # Everything CI runs. The checks are independent, so they run side by side and
@@ -62,11 +64,14 @@ sim-full:
 	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/full480 BUILD=$(BUILD)/top_full
 
 # SYNTHESIS
-$(BUILD)/synth/tof_top.json: $(RTL) syn/synth.tcl
+$(BUILD)/synth/tof_top.json: $(RTL) syn/synth.tcl syn/protected_scopes.txt scripts/check_copies.py
 	mkdir -p $(BUILD)/synth
 	RTL_FILES="$(RTL)" IMAGE_ROWS=$(ROWS) OUT=$(BUILD)/synth \
 	  yosys -c syn/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -30 $(BUILD)/synth/yosys.log; exit 1; }
 	python3 scripts/check_synth.py $(BUILD)/synth
+	python3 scripts/check_copies.py $@ --require syn/protected_scopes.txt --table $(BUILD)/synth/copies.csv > $(BUILD)/synth/copies.txt \
+	  || { tail -30 $(BUILD)/synth/copies.txt; exit 1; }
+	tail -3 $(BUILD)/synth/copies.txt
 
 synth: $(BUILD)/synth/tof_top.json
 
