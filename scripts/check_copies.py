@@ -3,7 +3,9 @@
 
   check_copies.py SYNTH.json [--routed ROUTED.json] [--require FILE] [--table OUT]
 
-Every flop under a g_tmr[c] scope is one copy of a protected register bit. Cells
+Every flop of a copy module is one copy of a protected register bit. Synthesis
+tags the cells of copy modules with tmr_copy before it flattens the netlist, and
+the copy index is that of the innermost g_tmr[c] scope in the cell's name. Cells
 are named inside their copy before the netlist is flattened, so the three copies
 of a bit carry the same name but for the copy index. The check fails when a
 register bit lacks a copy (copies merged), when a copy's flop is fed by another
@@ -37,6 +39,16 @@ def top_module(design):
 
 def copies_in(name):
     return {int(c) for c in COPY.findall(name)}
+
+
+def is_copy_cell(cell):
+    """Cells of copy modules carry tmr_copy, set by synthesis before flattening."""
+    return str(cell.get("attributes", {}).get("tmr_copy", "0")).strip("0") != ""
+
+
+def copy_index(name):
+    found = COPY.findall(name)
+    return int(found[-1]) if found else None
 
 
 def canonical(name):
@@ -74,13 +86,12 @@ def analyse(module):
     for name, cell in cells.items():
         if cell.get("type") not in FF_TYPES:
             continue
-        name_copies = copies_in(name)
-        if not name_copies:
+        if not is_copy_cell(cell):
             continue
-        if len(name_copies) > 1:
-            faults.append(f"{name}: cell name is in several copies")
+        copy = copy_index(name)
+        if copy is None:
+            faults.append(f"{name}: tagged as a copy cell but has no g_tmr scope in its name")
             continue
-        copy = next(iter(name_copies))
         key = canonical(name)
         registers[key][copy].append(name)
         scopes[scope_of(name)][copy] += 1
@@ -90,9 +101,11 @@ def analyse(module):
                 source = driver.get(bit) if isinstance(bit, int) else None
                 if source is None:
                     continue
-                other = copies_in(source) - {copy}
-                if other:
-                    faults.append(f"{name}: {port} of copy {copy} is driven by {source} of copy {sorted(other)[0]}")
+                if not is_copy_cell(cells[source]):
+                    continue
+                other = copy_index(source)
+                if other is not None and other != copy:
+                    faults.append(f"{name}: {port} of copy {copy} is driven by {source} of copy {other}")
 
     for key, by_copy in sorted(registers.items()):
         counts = [len(by_copy.get(c, [])) for c in range(3)]

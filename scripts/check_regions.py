@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that every placed cell of copy c lies in region c.
+"""Check that every placed cell of copy c (tagged tmr_copy, innermost g_tmr[c]) lies in region c.
 
   check_regions.py ROUTED.json REGIONS.csv
 
@@ -49,13 +49,13 @@ def main():
     counts = [0, 0, 0]
     bounds = [[None, None, None, None] for _ in range(3)]
     for name, cell in module.get("cells", {}).items():
-        copies = {int(c) for c in COPY.findall(name)}
-        if not copies:
+        if str(cell.get("attributes", {}).get("tmr_copy", "0")).strip("0") == "":
             continue
-        if len(copies) > 1:
-            faults.append(f"{name}: in several copies")
+        found = COPY.findall(name)
+        if not found:
+            faults.append(f"{name}: tagged as a copy cell but has no g_tmr scope in its name")
             continue
-        copy = copies.pop()
+        copy = int(found[-1])
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = BEL.match(bel)
         if not match:

@@ -49,8 +49,8 @@ OTHER = (90, 90, 90)
 
 
 def copy_of(name):
-    match = re.search(r"g_tmr\[(\d)\]", name)
-    return int(match.group(1)) if match else None
+    found = re.findall(r"g_tmr\[(\d)\]", name)
+    return int(found[-1]) if found else None
 
 
 def main():
@@ -71,7 +71,8 @@ def main():
         if match:
             hier = cell.get("attributes", {}).get("hdlname", name)
             if regions is not None:
-                copy = copy_of(name)
+                tagged = str(cell.get("attributes", {}).get("tmr_copy", "0")).strip("0") != ""
+                copy = copy_of(name) if tagged else None
                 unit = "(rest of the design)" if copy is None else f"copy {copy}"
             else:
                 unit = unit_of(hier.replace(" ", "."), depth)

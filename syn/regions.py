@@ -1,4 +1,5 @@
 # nextpnr-ecp5 pre-place script: every cell of copy c goes into region copy<c>.
+# Copy cells carry the tmr_copy attribute from synthesis; c is the innermost g_tmr[c].
 # Run from the repository root, which holds constraints/regions.csv.
 import csv
 import os
@@ -12,11 +13,20 @@ with open(regions_file) as handle:
                                     int(row["x1"]), int(row["y1"]))
 
 copy_scope = re.compile(r"g_tmr\[(\d)\]")
+
+
+def tagged(cell):
+    # nextpnr's attribute iterator works in a for loop, not in a generator
+    for key, value in cell.attrs:
+        if key == "tmr_copy":
+            return True
+    return False
+
 counts = [0, 0, 0]
 for name, cell in ctx.cells:
-    match = copy_scope.search(name)
-    if match:
-        copy = int(match.group(1))
+    found = copy_scope.findall(name)
+    if found and tagged(cell):
+        copy = int(found[-1])
         ctx.constrainCellToRegion(name, "copy%d" % copy)
         counts[copy] += 1
 

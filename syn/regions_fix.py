@@ -13,6 +13,15 @@ with open(regions_file) as handle:
         regions[int(row["copy"])] = tuple(int(row[k]) for k in ("x0", "y0", "x1", "y1"))
 
 copy_scope = re.compile(r"g_tmr\[(\d)\]")
+
+
+def tagged(cell):
+    # nextpnr's attribute iterator works in a for loop, not in a generator
+    for key, value in cell.attrs:
+        if key == "tmr_copy":
+            return True
+    return False
+
 bel_name = re.compile(r"X(\d+)/Y(\d+)/(.+)")
 
 
@@ -23,10 +32,10 @@ def inside(region, x, y):
 moved = 0
 stuck = []
 for name, cell in ctx.cells:
-    match = copy_scope.search(name)
-    if not match or not cell.bel:
+    found = copy_scope.findall(name)
+    if not found or not cell.bel or not tagged(cell):
         continue
-    region = regions[int(match.group(1))]
+    region = regions[int(found[-1])]
     x, y, site = bel_name.match(cell.bel).groups()
     x, y = int(x), int(y)
     if inside(region, x, y):
