@@ -5,7 +5,7 @@ export TMPDIR ?= /tmp
 UNITS   := common sensor tapcorr linebuf matcher median warp sdram phase link spw seq top
 RTL     := $(addprefix $(ROOT)/,$(shell cat $(foreach u,$(UNITS),rtl/$(u)/files.f) | awk '!seen[$$0]++'))
 SIMRTL  := $(addprefix $(ROOT)/,$(shell cat rtl/sim/files.f))
-UNIT_TB := common sensor tapcorr linebuf matcher median warp sdram phase link spw models/tests seq regfile xcheck
+UNIT_TB := common reset sensor tapcorr linebuf matcher median warp sdram phase link spw models/tests seq regfile xcheck
 JOBS    ?= 8
 
 ROWS    ?= 480

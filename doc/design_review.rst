@@ -112,20 +112,31 @@ architecture. Where the covering test does not exist yet, the row says so.
      - One upset in a reset synchronizer flop clears all three copies of the
        protected state.
      - high
-     - One reset synchronizer per copy in its own region; clock monitor and
-       reset control triplicated; reset flops in the upset list.
-     - Not built: the specification's protection plan carries the rule, the
-       triplication is not built.
+     - One reset synchronizer per copy and domain, each in its copy of
+       ``reset_ctrl``; a voted reset for the datapath; the clock monitor
+       triplicated, with the sensor reset of each copy taken from the voted
+       loss flag.
+     - ``make -C tb/reset test`` (every reset synchronizer, the divider, the
+       monitor state and both crossing synchronizers flipped in one copy in
+       mid-traffic: no voted reset, no other copy reset, copies agree within
+       the bound; the same flop flipped in two copies must reach the voted
+       reset); ``make -C tb/sensor test``, case ``upsets`` (sensor and core
+       copy resets of the receiver). Separate regions per copy are not built.
    * - S3
      - An upset in the lane alignment spoils every later frame with valid
        status.
      - high
-     - Sync words checked on every lane of every line; a mismatch is a line
-       error, which invalidates the lines that read it, and repeated errors
-       retrain the lanes before the next subframe 0. Triplicated alignment
-       settings remain to be built.
+     - The delay code, word offset, eye search, word slot, training control
+       and word skew are triplicated with voters. Sync words are still checked
+       on every lane of every line; a mismatch is a line error, which
+       invalidates the lines that read it, and repeated errors retrain the
+       lanes before the next subframe 0.
      - ``make -C tb/sensor test`` (corrupted sync word, a five-line error
-       burst with retraining).
+       burst with retraining; case ``upsets``: 18 single upsets in mid-traffic
+       with pixels, line flags and delay codes unchanged, no retraining and
+       copies agreeing within four cycles, and 4 during the power-up eye
+       search; case ``upsets_double``: the same bit in two copies must be
+       caught).
    * - S4
      - An upset in the RMAP target ends register access for good.
      - high

@@ -67,11 +67,25 @@ reach CLKDIV1. The CKE pins of both SDRAM channels are tied high on the board
 Reset plan
 ----------
 
-Every domain has one reset, asserted asynchronously and released
-synchronously to its own clock (``reset_sync``, three flops). ``sys``,
-``core`` and ``sdr`` leave reset when PLL A locks, ``io`` when PLL B locks.
-``sensor`` leaves reset when PLL A is locked and the clock monitor sees the
-forwarded clock running.
+Every domain has three copy resets (``rst_<domain>_copy[2:0]``) and one
+voted reset (``rst_<domain>``). Each copy reset comes from its own
+``reset_sync`` (three flops) in copy ``c`` of ``reset_ctrl``
+(``g_tmr[c].u_copy``), asserted asynchronously and released synchronously to
+the domain's clock. Copy ``c`` of every protected unit is reset by copy reset
+``c``, and the datapath by the majority of the three. ``sys`` and ``core``
+leave reset when PLL A locks, ``io`` when PLL B locks. ``sensor`` leaves reset
+when PLL A is locked and the clock monitor sees the forwarded clock running.
+``sdr`` has no reset, because its capture registers hold data for one cycle
+only.
+
+An upset in a reset synchronizer flop asserts its copy reset for at most one
+cycle, within two cycles of the upset. The voted reset stays low, because the
+other two copies hold it, and the copy that was reset takes the vote of the
+other two in the cycle after its release, so the copies agree again within
+four cycles. A copy reset also clears the synchronizers of its own copy, which
+refill within their depth after it. A voted reset cannot glitch, since the
+majority of three flops of one clock moves at most once when they all move
+the same way.
 
 What a reset of one domain alone does:
 
@@ -114,6 +128,15 @@ sensor clock. With no edge for 48 ``sys`` cycles (0.48 us, more than four
 toggle periods) it declares the clock lost, holds the sensor domain in reset
 and aborts the front-end frame. It releases the reset after 64 good edges.
 
+The monitor is triplicated with the reset control. Each copy has its own
+divider on the sensor clock, under its own power-on synchronizer, its own
+two-flop synchronizer of its divider's toggle, and its own edge timer and
+loss flag. The divider and the monitor state step from the copy's voter of
+all three copies. The sensor reset synchronizer of each copy takes the voted
+loss flag, so an upset in one copy's flag resets no sensor copy. The loss
+flag reaches ``clk_core`` through one synchronizer per copy
+(``sensor_lost_core_copy``) and is voted after them.
+
 Crossing list
 -------------
 
@@ -121,8 +144,16 @@ Crossing list
 From             To                Signal                                     Mechanism
 ===============  ================  =========================================  ================================
 sensor           core              pixels, line-end and header events         ``async_fifo``
-sys              sensor            sensor reset                               ``reset_sync`` on the sensor clock
-sensor           sys               clock-monitor toggle                       two-flop synchronizer, edge timing
+sensor           core              ``rx_aligned``, per copy                   ``sync_bit`` per copy, voted
+sensor           core              sensor copy resets (pixel unpack,          ``reset_sync`` per copy on the
+                                   ``rx_aligned`` synchronizers)              core clock, voted for the unpack
+core             sensor            core copy resets (pixel FIFO hold)         ``reset_sync`` per copy on the
+                                                                              sensor clock, voted
+sys              sensor            sensor copy resets, from the voted loss    ``reset_sync`` per copy on the
+                                   flag                                       sensor clock
+sensor           sys               clock-monitor toggle, per copy             ``sync_bit`` per copy, edge
+                                                                              timing
+sys              core              sensor clock lost, per copy                ``sync_bit`` per copy, voted
 sys              core              register shadow (106 bits)                 toggle handshake per copy, three
                                                                               synchronizers, bus held stable
 sys              core              correction-table writes                    ``async_fifo``
@@ -140,7 +171,8 @@ sdr              sys               SDRAM read data                            I/
 sys              io                link symbols                               ``async_fifo``
 io               sys               link state, credits                        two-flop synchronizers of
                                                                               quasi-static levels
-sys              core, io          resets                                     ``reset_sync`` per domain
+PLL locks        every domain      copy resets                                ``reset_sync`` per copy and
+                                                                              domain
 ===============  ================  =========================================  ================================
 
 Front end, back end and frame buffers
@@ -303,10 +335,20 @@ registers                              code or parity error at the receiver.
 Sensor reset and trigger outputs       Rewritten every cycle.
 =====================================  ==========================================
 
-The lane aligner checks the sync words of every lane on every line. A mismatch
-is a line error, and repeated errors request retraining before the next
-subframe-0 header, so an upset in the alignment state spoils the frames up to
-the next retraining only.
+The lane alignment is protected state in the sensor domain. Each lane keeps
+its eye search, delay code and word offset in ``sensor_lane_copy``, and the
+word slot, the training state and the per-lane word skew are kept in
+``sensor_train_copy``. The capture primitives, the bit history, the aligned
+word registers and the line checks stay single. The delay controls of the
+``DELAYF`` primitives (``LOADN``, ``MOVE``, ``DIRECTION``) are voted, not
+registered. With one copy upset the other two hold the vote, so ``MOVE`` sees
+no false edge.
+
+The lane aligner still checks the sync words of every lane on every line. A
+mismatch is a line error, and repeated errors request retraining before the
+next subframe-0 header. This covers what the copies cannot, such as an upset
+in a word register, the bit history or the delay line of a ``DELAYF`` itself,
+and such an upset spoils the frames up to the next retraining only.
 
 The RMAP target discards a packet and returns to idle after a timeout, so an
 upset in its state cannot end register access. A write is applied only after

@@ -1,4 +1,6 @@
+rtl/sensor/sensor_lane_copy.sv
 rtl/sensor/sensor_lane.sv
+rtl/sensor/sensor_train_copy.sv
 rtl/sensor/sensor_deframe.sv
 rtl/sensor/sensor_unpack.sv
 rtl/sensor/sensor_datapath.sv

@@ -7,12 +7,14 @@ module sensor_deframe #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         slot,
+  input  logic [2:0]   rst_copy,
   input  logic [95:0]  lane_words,   // lane l in bits 12l+11 to 12l
-  input  logic [7:0]   lane_locked,
+  input  logic [23:0]  lane_locked,  // copy c in bits 8c+7 to 8c
   input  logic         hold,         // pixel FIFO in reset, deliver nothing
-  output logic         train,        // pulse, restart every lane
-  output logic         aligned,
+  output logic         slot,         // word slot, one cycle in three
+  output logic [2:0]   slot_copy,
+  output logic [2:0]   train_copy,   // pulse, restart every lane
+  output logic [2:0]   aligned_copy,
   output logic         fifo_write,
   output logic [114:0] fifo_data     // {kind, row, group, data}
 );
@@ -46,28 +48,55 @@ module sensor_deframe #(
     if (rst) {second, third} <= '0;
     else     {second, third} <= {slot, second};
 
-  typedef enum logic [1:0] {D_TRAIN, D_DESKEW, D_RUN} state_t;
-  state_t state;
-  logic   retrain;                 // registered request, acted on next cycle
-  logic [1:0] unaligned_wait;      // slots left before aligned falls
+  localparam logic [1:0] D_RUN = 2'd2;
 
-  // DESKEW
-  logic [11:0] raw    [8];
-  logic [11:0] delay  [8][MAX_SKEW+1];
-  logic [1:0]  skew   [8];
-  logic [1:0]  seen_at[8];
-  logic [7:0]  seen;
-  logic [1:0]  skew_count;
-  logic [7:0]  raw_sync;
-  logic [7:0]  seen_next;
+  // TRAINING COPIES
+  // The word slot, the training state and the deskew settings are protected.
+  // The retrain request from the line checks below is registered by each copy
+  // and acted on in the next cycle.
+  localparam int WIDTH = 51;
 
-  always_comb begin
+  logic [11:0]      raw [8];
+  logic [7:0]       raw_sync;
+  logic             retrain_request;
+  logic [WIDTH-1:0] copy_state [3];
+
+  always_comb
     for (int l = 0; l < 8; l++) begin
       raw[l]      = lane_words[12*l +: 12];
       raw_sync[l] = raw[l] == SYNC0;
     end
-    seen_next = seen | raw_sync;
+
+  for (genvar c = 0; c < 3; c++) begin : g_tmr
+    sensor_train_copy #(.COPY(c), .MAX_SKEW(MAX_SKEW), .WIDTH(WIDTH)) u_copy (
+      .clk(clk), .rst(rst_copy[c]), .raw_sync(raw_sync), .lane_locked(lane_locked[8*c +: 8]),
+      .retrain_request(retrain_request),
+      .state_in(copy_state), .state(copy_state[c]), .slot(slot_copy[c]), .train(train_copy[c])
+    );
+
+    assign aligned_copy[c] = copy_state[c][42];
   end
+
+  // CONSUMER VOTER
+  logic [WIDTH-1:0] vote;
+  logic [1:0]       phase, state;
+  logic             retrain;
+  logic [15:0]      skew_bits;
+  logic [1:0]       skew [8];
+  logic [29:0]      unused_vote;
+
+  tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(copy_state[0]), .b(copy_state[1]), .c(copy_state[2]), .y(vote));
+
+  // same field order as the copies
+  assign {phase, state, retrain, unused_vote[29:0],
+          skew_bits} = vote;
+  assign slot = phase == 2'd2;
+
+  always_comb
+    for (int l = 0; l < 8; l++) skew[l] = skew_bits[2*l +: 2];
+
+  // DESKEW
+  logic [11:0] delay [8][MAX_SKEW+1];
 
   always_ff @(posedge clk)
     if (slot)
@@ -218,15 +247,15 @@ module sensor_deframe #(
   assign error_run_next = !error_total ? 5'd0 : (error_run == 5'd31) ? error_run : error_run + 5'd1;
   assign last_row       = expect_row == 9'(IMAGE_ROWS - 1);
 
+  // Training waits for the end of subframe 7, unless the lanes are plainly
+  // lost.
+  assign retrain_request = !retrain && second && line_active && line_last
+                           && (error_run_next >= 5'(LOST_LINES)
+                               || ((retrain_pending || error_run_next >= 5'(RETRAIN_LINES))
+                                   && kind == K_IMAGE && last_row && last_subframe == 3'd7));
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state           <= D_TRAIN;
-      retrain         <= 1'b0;
-      unaligned_wait  <= '0;
-      train           <= 1'b0;
-      aligned         <= 1'b0;
-      seen            <= '0;
-      skew_count      <= '0;
       in_line         <= 1'b0;
       index           <= '0;
       kind            <= K_DROP;
@@ -241,13 +270,8 @@ module sensor_deframe #(
       header_frame    <= '0;
       fifo_write      <= 1'b0;
       fifo_data       <= '0;
-      for (int l = 0; l < 8; l++) begin
-        skew[l]    <= '0;
-        seen_at[l] <= '0;
-        crc[l]     <= '0;
-      end
+      for (int l = 0; l < 8; l++) crc[l] <= '0;
     end else begin
-      train      <= 1'b0;
       fifo_write <= 1'b0;
 
       if (hold) begin
@@ -257,57 +281,11 @@ module sensor_deframe #(
       end
 
       if (retrain) begin
-        retrain         <= 1'b0;
-        state           <= D_TRAIN;
-        train           <= 1'b1;
-        unaligned_wait  <= 2'd2;
         in_line         <= 1'b0;
         discard         <= 1'b1;
         expect_header   <= 1'b1;
         error_run       <= '0;
         retrain_pending <= 1'b0;
-      end else if (slot) begin
-        // aligned falls two slots late, after the last line end has crossed
-        if (unaligned_wait == 2'd1) aligned <= 1'b0;
-        if (unaligned_wait != 2'd0) unaligned_wait <= unaligned_wait - 2'd1;
-
-        case (state)
-          D_TRAIN: begin
-            seen       <= '0;
-            skew_count <= '0;
-            if (lane_locked == 8'hFF) state <= D_DESKEW;
-          end
-
-          D_DESKEW: begin
-            // The last lane to show SYNC0 gets no delay, each earlier lane is
-            // delayed by the words it was early, so the line starts aligned.
-            if (seen == '0) begin
-              seen       <= raw_sync;
-              skew_count <= '0;
-              for (int l = 0; l < 8; l++) seen_at[l] <= '0;
-              if (raw_sync == 8'hFF) begin
-                for (int l = 0; l < 8; l++) skew[l] <= '0;
-                state   <= D_RUN;
-                aligned <= 1'b1;
-              end
-            end else if (skew_count == 2'(MAX_SKEW)) begin
-              retrain <= 1'b1;
-            end else begin
-              seen       <= seen_next;
-              skew_count <= skew_count + 2'd1;
-              for (int l = 0; l < 8; l++)
-                if (raw_sync[l] && !seen[l]) seen_at[l] <= skew_count + 2'd1;
-              if (seen_next == 8'hFF) begin
-                for (int l = 0; l < 8; l++)
-                  skew[l] <= seen[l] ? skew_count + 2'd1 - seen_at[l] : 2'd0;
-                state   <= D_RUN;
-                aligned <= 1'b1;
-              end
-            end
-          end
-
-          default: ;
-        endcase
       end else if (second && line_active) begin
         in_line    <= !line_last;
         index      <= word_index + 8'd1;
@@ -336,14 +314,6 @@ module sensor_deframe #(
           error_run <= error_run_next;
           if (error_run_next >= 5'(RETRAIN_LINES)) retrain_pending <= 1'b1;
 
-          // Training waits for the end of subframe 7, unless the lanes are
-          // plainly lost.
-          if (error_run_next >= 5'(LOST_LINES))
-            retrain <= 1'b1;
-          if ((retrain_pending || error_run_next >= 5'(RETRAIN_LINES)) && kind == K_IMAGE
-              && last_row && last_subframe == 3'd7)
-            retrain <= 1'b1;
-
           case (kind)
             K_IMAGE: begin
               if (!hold) begin
@@ -369,4 +339,7 @@ module sensor_deframe #(
         end
       end
     end
+
+  logic unused;
+  assign unused = ^unused_vote;
 endmodule

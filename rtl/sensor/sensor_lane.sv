@@ -6,15 +6,16 @@ module sensor_lane #(
   parameter int MAX_BAD_TAPS = 40   // 1 ns of closed eye
 ) (
   input  logic        clk,
-  input  logic        rst,
+  input  logic [2:0]  rst_copy,
   input  logic [3:0]  nibble,       // from IDDRX2F, first bit received in bit 3
   input  logic        slot,         // one cycle in three, word boundary
-  input  logic        train,        // restart the eye search
+  input  logic [2:0]  slot_copy,
+  input  logic [2:0]  train_copy,   // restart the eye search
   output logic        delay_loadn,
   output logic        delay_move,
   output logic        delay_down,
   output logic [11:0] word,         // aligned word, updated on slot
-  output logic        locked
+  output logic [2:0]  locked_copy   // each copy's vote
 );
   localparam logic [11:0] TRAINING = 12'h6B5;
 
@@ -38,185 +39,40 @@ module sensor_lane #(
     single_match = match != '0 && (match & (match - 12'd1)) == '0;
   end
 
-  // EYE SEARCH
-  typedef enum logic [3:0] {
-    S_LOAD, S_SETTLE, S_CHECK, S_EVAL, S_STEP_HIGH, S_STEP_LOW,
-    S_PICK, S_BACK_HIGH, S_BACK_LOW, S_VERIFY_SETTLE, S_VERIFY, S_LOCKED
-  } state_t;
+  // EYE SEARCH COPIES
+  localparam int WIDTH = 77;
 
-  state_t     state;
-  logic [3:0] count;
-  logic       check_ok;
-  logic [3:0] check_offset;
-  logic [3:0] offset;
-  logic [6:0] target;
-  logic [6:0] tap;          // delay code
+  logic [WIDTH-1:0] copy_state [3];
 
-  // longest run of good taps with one word offset
-  logic [7:0] run_length, best_length;
-  logic [6:0] run_start, best_start;
-  logic [3:0] run_offset;
-  logic [7:0] bad_taps;
-
-  logic       run_continues;
-  logic [7:0] next_length;
-  logic [6:0] next_start;
-
-  assign run_continues = check_ok && run_length != 0 && check_offset == run_offset;
-  assign next_length   = !check_ok ? 8'd0 : run_continues ? run_length + 8'd1 : 8'd1;
-  assign next_start    = run_continues ? run_start : tap;
-
-  logic [7:0] best_end;
-  logic [7:0] pick;
-
-  assign best_end = {1'b0, best_start} + best_length - 8'd1;
-
-  always_comb begin
-    if (best_length == 8'd128)
-      pick = 8'd64;
-    else if (best_start == 7'd0)
-      pick = (best_end + 8'd1 >= 8'(HALF_UI_TAPS)) ? best_end + 8'd1 - 8'(HALF_UI_TAPS) : 8'd0;
-    else if (best_end == 8'd127)
-      pick = ({1'b0, best_start} + 8'(HALF_UI_TAPS) - 8'd1 <= 8'd127)
-             ? {1'b0, best_start} + 8'(HALF_UI_TAPS) - 8'd1 : 8'd127;
-    else
-      pick = ({1'b0, best_start} + best_end) >> 1;
+  for (genvar c = 0; c < 3; c++) begin : g_tmr
+    sensor_lane_copy #(
+      .COPY(c), .HALF_UI_TAPS(HALF_UI_TAPS), .CHECK_WORDS(CHECK_WORDS),
+      .MIN_EYE_TAPS(MIN_EYE_TAPS), .MAX_BAD_TAPS(MAX_BAD_TAPS), .WIDTH(WIDTH)
+    ) u_copy (
+      .clk(clk), .rst(rst_copy[c]), .slot(slot_copy[c]), .train(train_copy[c]),
+      .match(match), .single_match(single_match), .match_offset(match_offset),
+      .state_in(copy_state), .state(copy_state[c]), .locked_vote(locked_copy[c])
+    );
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state       <= S_LOAD;
-      count       <= '0;
-      tap         <= '0;
-      delay_loadn <= 1'b0;
-      delay_move  <= 1'b0;
-      delay_down  <= 1'b0;
-      check_ok    <= 1'b0;
-      check_offset <= '0;
-      offset      <= '0;
-      target      <= '0;
-      run_length  <= '0;
-      run_start   <= '0;
-      run_offset  <= '0;
-      best_length <= '0;
-      best_start  <= '0;
-      bad_taps    <= '0;
-      locked      <= 1'b0;
-    end else if (train) begin
-      state       <= S_LOAD;
-      locked      <= 1'b0;
-      delay_loadn <= 1'b0;
-      delay_move  <= 1'b0;
-    end else if (slot) begin
-      case (state)
-        S_LOAD: begin
-          delay_loadn <= 1'b1;
-          delay_down  <= 1'b0;
-          tap         <= '0;
-          run_length  <= '0;
-          best_length <= '0;
-          best_start  <= '0;
-          bad_taps    <= '0;
-          count       <= '0;
-          state       <= S_SETTLE;
-        end
+  // CONSUMER VOTER
+  // The delay controls leave the fabric unregistered. With one copy upset the
+  // other two hold the vote, so MOVE cannot see a false edge.
+  logic [WIDTH-1:0] vote;
+  logic [3:0]       offset;
+  logic [6:0]       tap;   // delay code
+  logic [WIDTH-15:0] unused_vote;
 
-        S_SETTLE, S_VERIFY_SETTLE: begin
-          count <= count + 4'd1;
-          if (count == 4'd2) begin
-            count <= '0;
-            if (state == S_SETTLE) state <= S_CHECK;
-            else                   state <= S_VERIFY;
-          end
-        end
+  tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(copy_state[0]), .b(copy_state[1]), .c(copy_state[2]), .y(vote));
 
-        S_CHECK, S_VERIFY: begin
-          if (count == 4'd0) begin
-            check_ok     <= single_match;
-            check_offset <= match_offset;
-          end else begin
-            check_ok <= check_ok && match[check_offset];
-          end
-          count <= count + 4'd1;
-          if (count == 4'(CHECK_WORDS - 1)) begin
-            count <= '0;
-            if (state == S_CHECK) state <= S_EVAL;
-            else                  state <= S_LOCKED;
-          end
-        end
-
-        S_EVAL: begin
-          run_length <= next_length;
-          run_start  <= next_start;
-          run_offset <= check_offset;
-          if (!check_ok) bad_taps <= bad_taps + 8'd1;
-          if (next_length > best_length) begin
-            best_length <= next_length;
-            best_start  <= next_start;
-          end
-          if (tap == 7'd127) state <= S_PICK;
-          else               state <= S_STEP_HIGH;
-        end
-
-        S_STEP_HIGH: begin
-          delay_move <= 1'b1;
-          state      <= S_STEP_LOW;
-        end
-
-        S_STEP_LOW: begin
-          delay_move <= 1'b0;
-          tap        <= tap + 7'd1;
-          state      <= S_SETTLE;
-        end
-
-        S_PICK: begin
-          target     <= pick[6:0];
-          delay_down <= 1'b1;
-          // A narrow eye starts the search again. So do many bad steps,
-          // which are seen when the sweep began during line data rather
-          // than training words, and would leave a false edge.
-          if (best_length < 8'(MIN_EYE_TAPS) || bad_taps > 8'(MAX_BAD_TAPS)) begin
-            state       <= S_LOAD;
-            delay_loadn <= 1'b0;
-          end else begin
-            state <= S_BACK_HIGH;
-          end
-        end
-
-        S_BACK_HIGH: begin
-          if (tap == target) begin
-            state <= S_VERIFY_SETTLE;
-          end else begin
-            delay_move <= 1'b1;
-            state      <= S_BACK_LOW;
-          end
-        end
-
-        S_BACK_LOW: begin
-          delay_move <= 1'b0;
-          tap        <= tap - 7'd1;
-          state      <= S_BACK_HIGH;
-        end
-
-        S_LOCKED: begin
-          // A failed verify starts the search again.
-          if (!check_ok) begin
-            state       <= S_LOAD;
-            delay_loadn <= 1'b0;
-          end else begin
-            offset <= check_offset;
-            locked <= 1'b1;
-          end
-        end
-
-        default: state <= S_LOAD;
-      endcase
-    end
+  // same field order as the copies
+  assign {unused_vote[62:50], offset, unused_vote[49:43], tap, unused_vote[42:0],
+          delay_loadn, delay_move, delay_down} = vote;
 
   // ALIGNED WORD
   always_ff @(posedge clk)
     if (slot) word <= history[5'(offset) +: 12];
 
   logic unused;
-  assign unused = pick[7];
+  assign unused = ^{unused_vote, tap};
 endmodule

@@ -6,8 +6,10 @@ module sensor_rx #(
   input  logic [7:0]  sen_data,
   output logic        clk_sensor,
   input  logic        rst_sensor,
+  input  logic [2:0]  rst_sensor_copy,
   input  logic        clk_core,
   input  logic        rst_core,
+  input  logic [2:0]  rst_core_copy,
 
   output logic        px_valid,
   output logic [11:0] px_tap_a,
@@ -23,7 +25,8 @@ module sensor_rx #(
   output logic [2:0]  hdr_subframe,
   output logic [11:0] hdr_frame,
   output logic        hdr_error,
-  output logic        rx_aligned
+  output logic        rx_aligned,
+  output logic [2:0]  rx_aligned_copy
 );
   // CLOCKS
   logic eclk;
@@ -56,13 +59,13 @@ module sensor_rx #(
   end
 
   sensor_datapath #(.IMAGE_ROWS(IMAGE_ROWS)) u_datapath (
-    .clk_sensor(clk_sensor), .rst_sensor(rst_sensor), .nibbles(nibbles),
+    .clk_sensor(clk_sensor), .rst_sensor(rst_sensor), .rst_sensor_copy(rst_sensor_copy), .nibbles(nibbles),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_down(delay_down),
-    .clk_core(clk_core), .rst_core(rst_core),
+    .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
     .px_valid(px_valid), .px_tap_a(px_tap_a), .px_tap_b(px_tap_b),
     .px_col(px_col), .px_row(px_row), .px_sol(px_sol), .px_eol(px_eol),
     .line_end(line_end), .line_end_row(line_end_row), .line_end_error(line_end_error),
     .hdr_valid(hdr_valid), .hdr_subframe(hdr_subframe), .hdr_frame(hdr_frame),
-    .hdr_error(hdr_error), .rx_aligned(rx_aligned)
+    .hdr_error(hdr_error), .rx_aligned(rx_aligned), .rx_aligned_copy(rx_aligned_copy)
   );
 endmodule

@@ -44,7 +44,9 @@ module tof_top #(
   logic clk_core, clk_sys, clk_sdr, clk_io, eclk_io, clk_sensor;
   logic pll_a_lock, pll_b_lock;
   logic rst_core, rst_sys, rst_io, rst_sensor;
+  logic [2:0] rst_core_copy, rst_sys_copy, rst_io_copy, rst_sensor_copy;   // one per copy of protected state
   logic sensor_lost_sys, sensor_lost_core;
+  logic [2:0] sensor_lost_sys_copy, sensor_lost_core_copy;
 
   clock_gen u_clocks (
     .osc_25m(osc_25m), .clk_core(clk_core), .clk_sys(clk_sys), .clk_sdr(clk_sdr),
@@ -54,7 +56,10 @@ module tof_top #(
   reset_ctrl u_resets (
     .clk_sys(clk_sys), .clk_core(clk_core), .clk_io(clk_io), .clk_sensor(clk_sensor),
     .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
+    .rst_sys_copy(rst_sys_copy), .rst_core_copy(rst_core_copy), .rst_io_copy(rst_io_copy),
+    .rst_sensor_copy(rst_sensor_copy),
     .rst_sys(rst_sys), .rst_core(rst_core), .rst_io(rst_io), .rst_sensor(rst_sensor),
+    .sensor_lost_sys_copy(sensor_lost_sys_copy), .sensor_lost_core_copy(sensor_lost_core_copy),
     .sensor_lost_sys(sensor_lost_sys), .sensor_lost_core(sensor_lost_core)
   );
 
@@ -101,8 +106,8 @@ module tof_top #(
 
 
   regfile u_regs (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
-    .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy({3{rst_core}}),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
+    .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
     .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
     .rd_en(reg_rd_en), .rd_addr(reg_rd_addr), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
@@ -154,15 +159,16 @@ module tof_top #(
   logic [2:0]  hdr_subframe;
   logic [11:0] hdr_frame;
   logic        rx_aligned;
+  logic [2:0]  rx_aligned_copy;
 
   sensor_rx #(.IMAGE_ROWS(IMAGE_ROWS)) u_sensor (
     .sen_clk(sen_clk), .sen_data(sen_data), .clk_sensor(clk_sensor), .rst_sensor(rst_sensor),
-    .clk_core(clk_core), .rst_core(rst_core),
+    .rst_sensor_copy(rst_sensor_copy), .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
     .px_valid(px_valid), .px_tap_a(px_tap_a), .px_tap_b(px_tap_b), .px_col(px_col), .px_row(px_row),
     .px_sol(px_sol), .px_eol(px_eol),
     .line_end(line_end), .line_end_row(line_end_row), .line_end_error(line_end_error),
     .hdr_valid(hdr_valid), .hdr_subframe(hdr_subframe), .hdr_frame(hdr_frame), .hdr_error(hdr_error),
-    .rx_aligned(rx_aligned)
+    .rx_aligned(rx_aligned), .rx_aligned_copy(rx_aligned_copy)
   );
 
   // FRONT-END CONTROL

@@ -12,7 +12,7 @@ result() {
 }
 
 sim=$(sed "s|^|$root/|" "$root/rtl/sim/files.f")
-common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv"
+common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/tmr_vote.sv $root/rtl/common/async_fifo.sv"
 sensor=$(sed "s|^|$root/|" "$root/rtl/sensor/files.f")
 
 # LINT
@@ -74,7 +74,7 @@ grep -E "^(FAIL|pixels|rx_aligned|[0-9]+ passed)" "$out/stream.log" | head -30
 result stream $rc
 
 # The same stream on Verilator, whose scheduling differs from Icarus.
-if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_sensor_rx \
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
      -Mdir "$out/verilator" -o tb_sensor_rx $sim $common $sensor "$root/tb/sensor/tb_sensor_rx.sv" \
      > "$out/verilator_build.log" 2>&1; then
   timeout 3600 "$out/verilator/tb_sensor_rx" > "$out/stream_verilator.log" 2>&1
@@ -86,6 +86,21 @@ else
   rc=1
 fi
 result stream_verilator $rc
+
+# One bit of one copy of the protected state flipped at a time in mid-traffic.
+run upsets +upset=single
+rc=$?
+grep -E "^(FAIL|[0-9]+ upsets|[0-9]+ passed)" "$out/upsets.log" | head -30
+result upsets $rc
+
+# The same bit flipped in two copies is not masked, and the checks must see it.
+run upsets_double +upset=double
+rc=$?
+if [ $rc != 0 ] && grep -qE "FAIL.*(pixel value|line error flag|line end after)" "$out/upsets_double.log"; then
+  result "upsets_double caught" 0
+else
+  result "upsets_double caught" 1
+fi
 
 # The same testbench with a wrong expectation must fail on the named check.
 for mode in pixel flag; do

@@ -16,21 +16,21 @@ module sensor_rx_timing (
   logic [11:0] px_tap_a, px_tap_b, hdr_frame;
   logic [9:0]  px_col;
   logic [8:0]  px_row, line_end_row;
-  logic [2:0]  hdr_subframe;
+  logic [2:0]  hdr_subframe, rx_aligned_copy;
 
   sensor_rx u_rx (
     .sen_clk(sen_clk), .sen_data(sen_data), .clk_sensor(clk_sensor), .rst_sensor(rst_sensor),
-    .clk_core(clk_core), .rst_core(rst_core),
+    .rst_sensor_copy({3{rst_sensor}}), .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy({3{rst_core}}),
     .px_valid(px_valid), .px_tap_a(px_tap_a), .px_tap_b(px_tap_b), .px_col(px_col),
     .px_row(px_row), .px_sol(px_sol), .px_eol(px_eol),
     .line_end(line_end), .line_end_row(line_end_row), .line_end_error(line_end_error),
     .hdr_valid(hdr_valid), .hdr_subframe(hdr_subframe), .hdr_frame(hdr_frame),
-    .hdr_error(hdr_error), .rx_aligned(rx_aligned)
+    .hdr_error(hdr_error), .rx_aligned(rx_aligned), .rx_aligned_copy(rx_aligned_copy)
   );
 
   // Every output bit reaches the pin, so none is optimized away.
   always_ff @(posedge clk_core)
     digest <= ^{px_valid, px_tap_a, px_tap_b, px_col, px_row, px_sol, px_eol,
                 line_end, line_end_row, line_end_error, hdr_valid, hdr_subframe,
-                hdr_frame, hdr_error, rx_aligned};
+                hdr_frame, hdr_error, rx_aligned, rx_aligned_copy};
 endmodule

@@ -13,9 +13,16 @@ module tb_sensor_rx;
 
   // FAULT SELECTION
   // +break=pixel and +break=flag corrupt the testbench's own expectation, to
-  // show that the checks catch a wrong stream.
-  string break_mode;
+  // show that the checks catch a wrong stream. +upset=single flips one bit of
+  // one copy of the protected state at a time in mid-traffic, and
+  // +upset=double flips the same bit in two copies, which must be caught.
+  string break_mode, upset_mode;
+  bit    upset_single;
   initial if (!$value$plusargs("break=%s", break_mode)) break_mode = "";
+  initial begin
+    if (!$value$plusargs("upset=%s", upset_mode)) upset_mode = "";
+    upset_single = upset_mode == "single";
+  end
 
   // CHECK COUNTS
   int passed = 0;
@@ -26,8 +33,8 @@ module tb_sensor_rx;
     else begin
       failed++;
       if (failed <= 20) $display("FAIL %0t ps: %s", $realtime, what);
-      // a run with a broken expectation stops at its first failure
-      if (break_mode != "") begin
+      // a run with a broken expectation or a double upset stops at its first failure
+      if (break_mode != "" || upset_mode == "double") begin
         $display("%0d passed, %0d failed", passed, failed);
         $fatal(1, "sensor_rx testbench failed");
       end
@@ -67,6 +74,7 @@ module tb_sensor_rx;
   int mark_retrain_gap;   // idle after frame 0 subframe 7
   int mark_frame1;        // frame 1 subframe 0 header
   int mark_sensor_reset;  // rst_sensor pulse with the clock running
+  int mark_upsets;        // first upset, in frame 0 subframe 6
 
   function automatic void add_idle(input int n);
     for (int i = 0; i < n; i++) begin
@@ -135,6 +143,7 @@ module tb_sensor_rx;
     mark_core_reset = slots - 12 * LINE_WORDS - 50;
     add_subframe(0, 4, 40, -1, 0, 0);
     add_subframe(0, 5, 40, 8, 1, 5);
+    mark_upsets = slots + 40 + 3 * LINE_WORDS + 20;
     add_subframe(0, 6, 40, -1, 0, 0);
     add_subframe(0, 7, 40, -1, 0, 0);
     mark_retrain_gap = slots;
@@ -157,6 +166,7 @@ module tb_sensor_rx;
     expect_complete[1][3] = 1'b0;
     expect_complete[1][4] = 1'b1;
     if (break_mode == "flag") expect_error[0][0][5] = 1'b1;
+    if (break_mode != "" && upset_mode != "") $fatal(1, "+break and +upset are separate runs");
     $display("stream: %0d word slots", slots);
   end
 
@@ -232,59 +242,73 @@ module tb_sensor_rx;
   end
 
   // CORE CLOCK AND RESETS
+  // Each domain has three copy resets from three synchronizers, as the reset
+  // controller gives them, and a voted reset for the datapath.
   logic clk_core = 1'b0;
-  logic rst_core = 1'b0;
-  logic rst_sensor = 1'b0;
+  logic rst_core_in = 1'b0;
+  logic rst_sensor_in = 1'b0;
   logic clk_sensor;
+  logic [2:0] rst_core_copy, rst_sensor_copy;
+  logic rst_core, rst_sensor;
+
+  for (genvar c = 0; c < 3; c++) begin : g_reset
+    reset_sync u_core_sync (.clk(clk_core), .rst_in(rst_core_in), .rst_out(rst_core_copy[c]));
+    reset_sync u_sensor_sync (.clk(clk_sensor), .rst_in(rst_sensor_in), .rst_out(rst_sensor_copy[c]));
+  end
+
+  assign rst_core   = (rst_core_copy[0] & rst_core_copy[1]) | (rst_core_copy[1] & rst_core_copy[2])
+                      | (rst_core_copy[0] & rst_core_copy[2]);
+  assign rst_sensor = (rst_sensor_copy[0] & rst_sensor_copy[1]) | (rst_sensor_copy[1] & rst_sensor_copy[2])
+                      | (rst_sensor_copy[0] & rst_sensor_copy[2]);
 
   // power-on reset, asserted with an edge so that asynchronous resets act
   initial begin
     #1;
-    rst_core   = 1'b1;
-    rst_sensor = 1'b1;
+    rst_core_in   = 1'b1;
+    rst_sensor_in = 1'b1;
   end
 
   always #(CORE_PS / 2) clk_core = ~clk_core;
 
   initial begin
     repeat (10) @(posedge clk_core);
-    rst_core <= 1'b0;
+    rst_core_in <= 1'b0;
   end
 
   // Released on clk_sensor once it has run for a while, as the clock monitor does.
   initial begin
     #5_000_000;
     repeat (4) @(posedge clk_sensor);
-    rst_sensor <= 1'b0;
+    rst_sensor_in <= 1'b0;
   end
 
   initial begin
     wait (slot_index == mark_clock_stop && !clock_running);
     #2_000_000;
-    rst_sensor = 1'b1;
+    rst_sensor_in = 1'b1;
     wait (clock_running);
     #500_000;
     repeat (4) @(posedge clk_sensor);
-    rst_sensor <= 1'b0;
+    rst_sensor_in <= 1'b0;
   end
 
   initial begin
     wait (slot_index == mark_sensor_reset && mark_sensor_reset > 0);
     #1_700;
-    rst_sensor = 1'b1;
+    rst_sensor_in = 1'b1;
     #300_000;
     @(posedge clk_sensor);
-    rst_sensor <= 1'b0;
+    rst_sensor_in <= 1'b0;
   end
 
   initial begin
     wait (slot_index == mark_core_reset);
     // asserted away from the checker's clock edge, as an asynchronous reset may be
     @(negedge clk_core);
-    rst_core = 1'b1;
+    rst_core_in = 1'b1;
     @(posedge clk_core);
     repeat (20) @(posedge clk_core);
-    rst_core <= 1'b0;
+    rst_core_in <= 1'b0;
   end
 
   // DEVICE UNDER TEST
@@ -298,15 +322,16 @@ module tb_sensor_rx;
   logic [2:0]  hdr_subframe;
   logic [11:0] hdr_frame;
   logic        rx_aligned;
+  logic [2:0]  rx_aligned_copy;
 
   sensor_rx #(.IMAGE_ROWS(ROWS)) dut (
     .sen_clk(sen_clk), .sen_data(sen_data), .clk_sensor(clk_sensor), .rst_sensor(rst_sensor),
-    .clk_core(clk_core), .rst_core(rst_core),
+    .rst_sensor_copy(rst_sensor_copy), .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
     .px_valid(px_valid), .px_tap_a(px_tap_a), .px_tap_b(px_tap_b), .px_col(px_col),
     .px_row(px_row), .px_sol(px_sol), .px_eol(px_eol),
     .line_end(line_end), .line_end_row(line_end_row), .line_end_error(line_end_error),
     .hdr_valid(hdr_valid), .hdr_subframe(hdr_subframe), .hdr_frame(hdr_frame),
-    .hdr_error(hdr_error), .rx_aligned(rx_aligned)
+    .hdr_error(hdr_error), .rx_aligned(rx_aligned), .rx_aligned_copy(rx_aligned_copy)
   );
 
   // STREAM CHECKER
@@ -447,6 +472,143 @@ module tb_sensor_rx;
     if (dut.u_datapath.fifo_write && dut.u_datapath.fifo_full && !dut.u_datapath.u_fifo.wr_rst_all)
       check(1'b0, "pixel FIFO written while full");
 
+  // UPSETS
+  // One bit of one copy is flipped between clock edges, and every copy must
+  // agree again within four cycles of the clock of the flipped state. A copy
+  // reset also clears that copy's rx_aligned synchronizer in clk_core, which
+  // refills within eight more core cycles. While the upsets run, no domain
+  // reset and no fall of rx_aligned is allowed, and the delay codes must not
+  // move. The pixel and line checks above run throughout.
+  localparam int UPSETS = 18;
+
+  logic [7:0]   lane_agree;
+  logic         train_agree, aligned_agree;
+  logic [255:0] delay_codes;
+  bit           in_upsets = 1'b0;
+  int           upsets_done = 0;
+
+  for (genvar l = 0; l < 8; l++) begin : g_agree
+    assign lane_agree[l] =
+      dut.u_datapath.g_lane[l].u_lane.g_tmr[0].u_copy.state == dut.u_datapath.g_lane[l].u_lane.g_tmr[1].u_copy.state
+      && dut.u_datapath.g_lane[l].u_lane.g_tmr[0].u_copy.state == dut.u_datapath.g_lane[l].u_lane.g_tmr[2].u_copy.state;
+    assign delay_codes[32*l +: 32] = dut.g_pin[l].u_delay.code;
+  end
+
+  assign train_agree = dut.u_datapath.u_deframe.g_tmr[0].u_copy.state == dut.u_datapath.u_deframe.g_tmr[1].u_copy.state
+                       && dut.u_datapath.u_deframe.g_tmr[0].u_copy.state == dut.u_datapath.u_deframe.g_tmr[2].u_copy.state;
+  assign aligned_agree = rx_aligned_copy == 3'b000 || rx_aligned_copy == 3'b111;
+
+  // name, and whether the flipped state is in clk_core
+  function automatic string upset_name(input int k);
+    case (k)
+      0:  return "lane 2 copy 1 word offset under check";
+      1:  return "lane 2 copy 1 word offset";
+      2:  return "lane 5 copy 0 delay code";
+      3:  return "lane 6 copy 2 search state";
+      4:  return "lane 1 copy 0 delay step";
+      5:  return "lane 0 copy 2 locked";
+      6:  return "lane 4 copy 1 best eye start";
+      7:  return "deskew copy 1 lane 7 skew";
+      8:  return "training copy 0 state";
+      9:  return "training copy 2 word slot";
+      10: return "training copy 1 aligned";
+      11: return "training copy 0 retrain";
+      12: return "sensor reset synchronizer copy 1 first flop";
+      13: return "sensor reset synchronizer copy 2 last flop";
+      14: return "core reset synchronizer copy 0 first flop";
+      15: return "rx_aligned synchronizer copy 1";
+      16: return "pixel FIFO hold synchronizer copy 0 last flop";
+      default: return "unpack reset synchronizer copy 2 first flop";
+    endcase
+  endfunction
+
+  task automatic flip(input int k, input bit both);
+    case (k)
+      0: begin
+        dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[64] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[64];
+        if (both)
+          dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[64] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[64];
+      end
+      1:  dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[61] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[61];
+      2:  dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[48] = !dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[48];
+      3:  dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[74] = !dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[74];
+      4:  dut.u_datapath.g_lane[1].u_lane.g_tmr[0].u_copy.state[1]  = !dut.u_datapath.g_lane[1].u_lane.g_tmr[0].u_copy.state[1];
+      5:  dut.u_datapath.g_lane[0].u_lane.g_tmr[2].u_copy.state[3]  = !dut.u_datapath.g_lane[0].u_lane.g_tmr[2].u_copy.state[3];
+      6:  dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[19] = !dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[19];
+      7:  dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[14] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[14];
+      8:  dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[48] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[48];
+      9:  dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[49] = !dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[49];
+      10: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[42] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[42];
+      11: dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[46] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[46];
+      12: g_reset[1].u_sensor_sync.stage[0] = !g_reset[1].u_sensor_sync.stage[0];
+      13: g_reset[2].u_sensor_sync.stage[2] = !g_reset[2].u_sensor_sync.stage[2];
+      14: g_reset[0].u_core_sync.stage[0] = !g_reset[0].u_core_sync.stage[0];
+      15: dut.u_datapath.g_tmr[1].u_aligned.stage[0] = !dut.u_datapath.g_tmr[1].u_aligned.stage[0];
+      16: dut.u_datapath.g_tmr[0].u_core_reset.stage[2] = !dut.u_datapath.g_tmr[0].u_core_reset.stage[2];
+      default: dut.u_datapath.g_tmr[2].u_sensor_reset.stage[0] = !dut.u_datapath.g_tmr[2].u_sensor_reset.stage[0];
+    endcase
+  endtask
+
+  // Four more upsets land in the eye search after power-up, before the lanes
+  // lock. The eye-centre and training-count checks cover their outcome.
+  localparam int TRAINING_UPSETS = 4;
+  int training_upsets_done = 0;
+
+  initial begin
+    wait (upset_single);
+    for (int k = 0; k < TRAINING_UPSETS; k++) begin
+      wait (slot_index >= 1200 + 150 * k);
+      @(negedge clk_sensor);
+      case (k)
+        0: dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[47] = !dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[47];
+        1: dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[31] = !dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[31];
+        2: dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[75] = !dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[75];
+        default: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[47] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[47];
+      endcase
+      repeat (4) @(posedge clk_sensor);
+      #1;
+      check(lane_agree == 8'hFF && train_agree, $sformatf("copies agree 4 cycles after training upset %0d", k));
+      training_upsets_done++;
+    end
+  end
+
+  initial begin
+    logic [255:0] codes_before;
+    wait (upset_mode != "" && mark_upsets > 0);
+    wait (slot_index == mark_upsets);
+    in_upsets = 1'b1;
+    codes_before = delay_codes;
+    check(rx_aligned === 1'b1 && lane_agree == 8'hFF && train_agree && aligned_agree,
+          "copies agree and lanes aligned before the upsets");
+    for (int k = 0; k < (upset_mode == "double" ? 1 : UPSETS); k++) begin
+      bit core_side;
+      core_side = k == 14 || k == 15 || k == 17;
+      wait (slot_index >= mark_upsets + 120 * k);
+      if (core_side) @(negedge clk_core);
+      else           @(negedge clk_sensor);
+      flip(k, upset_mode == "double");
+      if (core_side) repeat (4) @(posedge clk_core);
+      else           repeat (4) @(posedge clk_sensor);
+      #1;
+      check(lane_agree == 8'hFF && train_agree, $sformatf("copies agree 4 cycles after upset of %s", upset_name(k)));
+      if (k == 15)
+        check(aligned_agree, $sformatf("rx_aligned copies agree 4 cycles after upset of %s", upset_name(k)));
+      repeat (8) @(posedge clk_core);
+      #1;
+      check(aligned_agree, $sformatf("rx_aligned copies agree after upset of %s", upset_name(k)));
+      upsets_done++;
+    end
+    check(delay_codes == codes_before, "delay codes unchanged by the upsets");
+    in_upsets = 1'b0;
+    $display("%0d upsets injected", upsets_done);
+  end
+
+  always @(posedge clk_core)
+    if (in_upsets) begin
+      check(!rst_core && !rst_sensor, "domain reset during the upsets");
+      check(rx_aligned === 1'b1, "rx_aligned fell during the upsets");
+    end
+
   task automatic finish_test();
     for (int f = 0; f < FRAMES; f++)
       for (int s = 0; s < 8; s++)
@@ -461,6 +623,11 @@ module tb_sensor_rx;
     // power-up, the error burst, the lost clock and the sensor reset train;
     // the core reset drops rx_aligned for a moment without training
     check(trainings == 5, $sformatf("rx_aligned rose %0d times, 5 expected", trainings));
+    if (upset_mode == "single") begin
+      check(upsets_done == UPSETS, $sformatf("%0d of %0d upsets injected", upsets_done, UPSETS));
+      check(training_upsets_done == TRAINING_UPSETS,
+            $sformatf("%0d of %0d training upsets injected", training_upsets_done, TRAINING_UPSETS));
+    end
     $display("pixels %0d, lines %0d, headers %0d, flagged lines %0d", pixels, lines, headers, error_lines);
     $display("delay steps %0d %0d %0d %0d %0d %0d %0d %0d, word skews %0d %0d %0d %0d %0d %0d %0d %0d",
              dut.u_datapath.g_lane[0].u_lane.tap, dut.u_datapath.g_lane[1].u_lane.tap,

@@ -3,10 +3,11 @@ BUILD  ?= $(ROOT)/build/seqtest/seq
 SEED   ?= 1
 
 COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv)
-SEQ    := $(COMMON) $(ROOT)/rtl/top/reset_ctrl.sv $(ROOT)/rtl/common/tmr_vote.sv \
+SEQ    := $(COMMON) $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/top/reset_ctrl_copy.sv $(ROOT)/rtl/top/reset_ctrl.sv \
           $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv \
           regfile.sv frame_seq.sv backend_ctrl.sv)
-RESETS := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv) $(ROOT)/rtl/top/reset_ctrl.sv
+RESETS := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv tmr_vote.sv) $(ROOT)/rtl/top/reset_ctrl_copy.sv \
+          $(ROOT)/rtl/top/reset_ctrl.sv
 VFLAGS := --binary --timing -Wall -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
           -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 4 waivers.vlt
 

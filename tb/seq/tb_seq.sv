@@ -134,11 +134,18 @@ module tb_seq;
   logic        lk_frame_start, lk_frame_end, lk_cut, lk_frame_done = 1'b0;
   logic [15:0] lk_line_errors, lk_err_single, lk_err_double;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] rst_sys_copy, rst_core_copy, rst_io_copy, rst_sensor_copy, sensor_lost_sys_copy, sensor_lost_core_copy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   reset_ctrl u_resets (
     .clk_sys(clk_sys), .clk_core(clk_core), .clk_io(clk_io), .clk_sensor(clk_sensor),
     .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
     .rst_sys(rst_sys), .rst_core(rst_core), .rst_io(rst_io), .rst_sensor(rst_sensor),
-    .sensor_lost_sys(sensor_lost_sys), .sensor_lost_core(sensor_lost_core)
+    .sensor_lost_sys(sensor_lost_sys), .sensor_lost_core(sensor_lost_core),
+    .rst_sys_copy(rst_sys_copy), .rst_core_copy(rst_core_copy), .rst_io_copy(rst_io_copy),
+    .rst_sensor_copy(rst_sensor_copy), .sensor_lost_sys_copy(sensor_lost_sys_copy),
+    .sensor_lost_core_copy(sensor_lost_core_copy)
   );
 
   /* verilator lint_off UNUSEDSIGNAL */

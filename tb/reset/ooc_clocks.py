@@ -1,0 +1,4 @@
+ctx.addClock("clk_sys", 133)
+ctx.addClock("clk_core", 167)
+ctx.addClock("clk_io", 100)
+ctx.addClock("clk_sensor", 100)

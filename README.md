@@ -61,6 +61,9 @@ names its run.
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches in over 3 million words | `make -C tb/xcheck test` |
 | Matcher cycles per full-width block row | 11,575 of 12,100 | `make -C tb/matcher test` |
 | Matcher out of context | 170.8 MHz (seed 1), 156.2 MHz (seed 2), target 167 | `runs/matcher_ooc` |
+| Sensor receiver fabric out of context, triplicated alignment | clk_sensor 105.5 MHz (target 100), clk_core 185.4 MHz (target 167), 675 FFs in each copy | `runs/tmr_sensor_resets` |
+| Reset control out of context, triplicated | clk_sys 245.9, clk_core 862.8, clk_io 1283.7, clk_sensor 280.7 MHz, 38 FFs in each copy | `runs/tmr_sensor_resets` |
+| Single upsets in the reset control and the lane alignment | 22 and 22 upsets (4 of the latter in the eye search), all masked | `make -C tb/reset test`, `make -C tb/sensor test` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
 | Synthesis, whole design | 36,078 LUT4, 1,297 distributed RAMs, 8,924 carry cells, 43,675 FFs, 128 DP16KD, 7 MULT18X18D | `runs/pnr_full` |
 | Placed and routed | 68,074 of 83,640 LUTs (81%), 128 of 208 block RAMs, 7 of 156 multipliers, 142 I/O sites | `runs/pnr_full` |
@@ -84,10 +87,11 @@ Parts not built:
 
 - Triplication of the protected control with voters, separate regions and the
   netlist count of copies; upset injection into protected registers and RAM
-  words; one reset synchronizer per copy (review cases S2, S3, S4 and R3 in
-  part). Only the output link's state machine and the register file are
-  triplicated, and the register file's three copies still share one reset per
-  domain.
+  words (review cases S4 and R3 in part). The output link's state machine,
+  the register file, the reset control with its clock monitor and the lane
+  alignment are triplicated; upsets are injected into the last three in their
+  unit testbenches (`make -C tb/regfile test`, `make -C tb/reset test`,
+  `make -C tb/sensor test`).
 
 Figures missed or not yet measured:
 
@@ -107,8 +111,13 @@ Figures missed or not yet measured:
   165.9 MHz against the 167 MHz target; the matcher's second seed reaches
   156.2 MHz. All meet 125 MHz.
 - LUTs above the requirements' estimates: the matcher about 32,000 against
-  16,000 and the phase unit about 12,500 against 6,500. The estimates are not
-  targets; the whole design fits.
+  16,000, the phase unit about 12,500 against 6,500, and the sensor receiver
+  with its triplicated alignment about 12,900 against 2,400. The estimates are
+  not targets; the whole design fits.
+- With the triplicated lane alignment the packed design takes 77,119 of 83,640
+  TRELLIS_COMB cells (92%), against 68,074 before, which leaves about 6,500
+  for the triplication that remains. One eye search shared by the eight lanes
+  would return most of the growth (`runs/tmr_sensor_resets`).
 - The pin count is 159, not the 177 of the requirements (arithmetic in the
   specification, section *Pins and banks*).
 - The full-size run (`make sim-full`, 17 minutes) is outside CI and had no
