@@ -162,10 +162,11 @@ sys              core              correction-table read request              to
 core             sys               correction-table read answer               toggle per copy, three
                                                                               synchronizers, data held
 core             sys               error and refusal counts (112 bits)        toggle handshake, bus held stable
-core             sys               frame events (available, cut, done)        ``async_fifo``, in order
+core             sys               frame events (available, cut, done)        ``frame_events_copy`` per copy,
+                                                                              in order
 core             sys               rows of subframe 7 written, per buffer     Gray code, monotonic while read
-sys              core              buffer released, per buffer                toggle, two-flop synchronizer
-core             sys               front-end frame start                      toggle, two-flop synchronizer
+sys              core              buffer released, per buffer                toggle, synchronizer per copy
+core             sys               front-end frame start                      toggle, synchronizer per copy
 core             sys               SDRAM clients 0 to 2                       ``async_fifo`` per client
 sdr              sys               SDRAM read data                            I/O register, fixed phase
 sys              io                link symbols                               ``async_fifo``

@@ -331,7 +331,7 @@ module tof_top #(
   logic        fe_frame_start_sys;
 
   frame_seq #(.IMAGE_ROWS(IMAGE_ROWS), .WATCHDOG_CYCLES(FE_WATCHDOG_CYCLES)) u_seq (
-    .clk_core(clk_core), .rst_core(rst_core),
+    .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
     .hdr_valid(tc_hdr_valid), .hdr_subframe(tc_hdr_subframe), .hdr_frame(tc_hdr_frame), .hdr_error(tc_hdr_error),
     .rx_aligned(tc_rx_aligned), .sensor_lost_core(sensor_lost_core),
     .warp_rows_done(warp_rows_done), .warp_sf_done(warp_sf_done), .warp_overrun(warp_overrun || lb_overrun),
@@ -345,7 +345,7 @@ module tof_top #(
     .desc_sat_level(desc_sat_level), .desc_ishift(desc_ishift), .desc_ishift_all(desc_ishift_all), .desc_tex_threshold(desc_tex_threshold),
     .desc_tap_bank(desc_tap_bank), .fe_frames_done(fe_frames_done), .fe_frames_aborted(fe_frames_aborted),
     .fe_watchdog(fe_watchdog),
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .link_up(link_up), .be_done(be_done),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy), .link_up(link_up), .be_done(be_done),
     .be_start(be_start), .be_buf(be_buf), .be_frame_no(be_frame_no), .be_sensor_frame(be_sensor_frame),
     .be_ur1(be_ur1), .be_ur2(be_ur2), .be_n1(be_n1), .be_n2(be_n2), .be_w1(be_w1),
     .be_ashift(be_ashift), .be_eshift(be_eshift), .be_wig_bank(be_wig_bank),
@@ -387,7 +387,7 @@ module tof_top #(
   logic        link_ready, link_waiting, link_underrun;
 
   backend_ctrl #(.WATCHDOG_CYCLES(BE_WATCHDOG_CYCLES)) u_backend (
-    .clk(clk_sys), .rst(rst_sys),
+    .clk(clk_sys), .rst(rst_sys), .rst_copy(rst_sys_copy),
     .be_start(be_start), .be_cut(be_cut), .link_up(link_up), .be_done(be_done), .be_watchdog(be_watchdog),
     .be_line_errors(be_line_errors), .be_fe_single(be_fe_single), .be_fe_double(be_fe_double),
     .phase_single_count(pu_err_single), .phase_double_count(pu_err_double),

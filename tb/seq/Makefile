@@ -2,14 +2,13 @@ ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/seqtest/seq
 SEED   ?= 1
 
-COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv)
-SEQ    := $(COMMON) $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/top/reset_ctrl_copy.sv $(ROOT)/rtl/top/reset_ctrl.sv \
-          $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv \
-          regfile.sv frame_seq.sv backend_ctrl.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv tmr_vote.sv reset_sync.sv async_fifo.sv)
+SEQ    := $(COMMON) $(ROOT)/rtl/top/reset_ctrl_copy.sv $(ROOT)/rtl/top/reset_ctrl.sv \
+          $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/seq/files.f))
 RESETS := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv tmr_vote.sv) $(ROOT)/rtl/top/reset_ctrl_copy.sv \
           $(ROOT)/rtl/top/reset_ctrl.sv
 VFLAGS := --binary --timing -Wall -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
-          -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 4 waivers.vlt
+          -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 2 waivers.vlt
 
 .PHONY: test build clean
 test: build
@@ -17,7 +16,7 @@ test: build
 
 build: $(BUILD)/seq/tb_seq $(BUILD)/resets/tb_reset_ctrl
 
-$(BUILD)/seq/tb_seq: tb_seq.sv seq_cases.svh waivers.vlt $(SEQ) | $(BUILD)
+$(BUILD)/seq/tb_seq: tb_seq.sv seq_cases.svh seq_upsets.svh waivers.vlt $(SEQ) | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_seq --Mdir $(BUILD)/seq -o tb_seq $(SEQ) tb_seq.sv \
 	  > $(BUILD)/seq.build.log 2>&1 || { tail -20 $(BUILD)/seq.build.log; exit 1; }
 

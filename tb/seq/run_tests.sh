@@ -7,7 +7,7 @@ failed=0
 
 cases="normal header_order header_error late_frame abort_sf7 link_down_handover link_loss
        fe_watchdog_header fe_watchdog_final be_watchdog reg_midframe reg_stream reg_decode
-       sensor_lost align_lost overrun abort_sf7_pending core_reset sys_reset"
+       sensor_lost align_lost overrun abort_sf7_pending core_reset sys_reset upset"
 reset_breaks="release lock lost held return false"
 
 result() {
@@ -76,13 +76,15 @@ done
 
 # CORRUPTED ENVIRONMENT
 # A stale row tag, a row count one short, a changed descriptor, a frame never
-# handed over, and a warp that ignores fe_diff_buf_owned as the top level's does.
+# handed over, a warp that ignores fe_diff_buf_owned as the top level's does,
+# and an upset repeated in one copy after every edge.
 seq=$out/seq/tb_seq
 caught_message "monitor row tags"    "back end read buffer 1 row 5"       "$out/logs/monitor_tags.log"     $seq +case=normal +monitor_break=tags
 caught_message "monitor rows ready"  "ahead of the"                       "$out/logs/monitor_rows.log"     $seq +case=normal +monitor_break=rows
 caught_message "monitor descriptor"  "back-end descriptor differs"        "$out/logs/monitor_desc.log"     $seq +case=normal +monitor_break=desc
 caught_message "monitor hand-over"   "never handed over"                  "$out/logs/monitor_handover.log" $seq +case=normal +monitor_break=handover
 caught_message "monitor overwrite"   "front end wrote buffer 0"           "$out/logs/monitor_ungated.log"  $seq +case=late_frame +monitor_break=ungated
+caught_message "monitor agreement"   "copies disagree 4 cycles"           "$out/logs/monitor_stuck.log"    $seq +case=upset +monitor_break=stuck
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -719,6 +719,119 @@
       $display("%s: note: the core shadow was all zeros for a few cycles after the sys reset", case_name);
   endtask
 
+  // SINGLE UPSETS
+  // One bit of one copy is inverted at a time, in every part of the
+  // sequencer, while frames run. The outputs must match the reference
+  // instance on every cycle, and the copies must agree again within four
+  // cycles.
+  task automatic upset_at_event(upset_t target, int copy);
+    do begin
+      @(posedge clk_core);
+      #1;
+    end while (!u_seq.g_tmr[0].u_front.stored.ev_wr);
+    flip(target, copy);
+    upsets_done++;
+    core_cycles(4);
+    #1 if (!core_copies_agree())
+      fail($sformatf("core copies disagree 4 cycles after an upset of %s at an event", target.name()));
+  endtask
+
+  // The buffer bit of every event word in one FIFO copy, inverted just
+  // after an event is written and before the back end reads it. The words
+  // stay wrong until written again and are outvoted at the read ports.
+  task automatic upset_after_write(int copy);
+    do begin
+      @(posedge clk_core);
+      #1;
+    end while (!u_seq.g_tmr[0].u_front.stored.ev_wr);
+    @(posedge clk_core);
+    #1;
+    flip(EVENT_WORDS, copy);
+    if (break_mode) flip(EVENT_WORDS, (copy + 1) % 3);
+    upsets_done++;
+  endtask
+
+  task automatic case_upset();
+    restart();
+    fork
+      repeat (3) send_frame();
+      begin
+        while (frames.size() < 1) @(posedge clk_core);
+        core_cycles(SF_PERIOD + 100);
+        upset(FE_RUN, 0);
+        core_cycles(37);
+        upset(FE_SUBFRAME, 1);
+        core_cycles(41);
+        upset(FE_OWNED, 2);
+        core_cycles(43);
+        upset(FE_DIFF_BUF, 0);
+        core_cycles(47);
+        upset(FE_FRAME_NO, 1);
+        core_cycles(53);
+        upset(FE_AGE, 2);
+        core_cycles(59);
+        upset(FE_LATE, 0);
+        core_cycles(61);
+        upset(FE_ISHIFT, 1);
+        core_cycles(67);
+        upset(FE_START_TOGGLE, 2);
+        core_cycles(71);
+        upset(FE_RELEASE_SYNC, 0);
+        core_cycles(73);
+        upset(WR_BIN, 1);
+        core_cycles(79);
+        upset(WR_FULL, 2);
+
+        // At the hand-over and at the done event of frame 0
+        upset_at_event(FE_EV_TYPE, 1);
+        upset_at_event(FE_EV_TYPE, 2);
+        upset_at_event(WR_BIN, 0);
+        upset_after_write(1);
+      end
+      begin
+        while (be_starts.size() < 1) @(posedge clk_sys);
+        sys_cycles(ROW_SYS * 3);
+        upset(BE_RUN, 1);
+        sys_cycles(31);
+        upset(BE_BUFFER, 0);
+        sys_cycles(37);
+        upset(BE_RELEASE, 1);
+        sys_cycles(41);
+        upset(BE_COUNT, 2);
+        sys_cycles(43);
+        upset(BE_ROWS_SYNC, 0);
+        sys_cycles(47);
+        upset(BE_START_SYNC, 1);
+        sys_cycles(53);
+        upset(RD_BIN, 2);
+        sys_cycles(59);
+        upset(RD_EMPTY, 0);
+        sys_cycles(61);
+        upset(BC_STATE, 1);
+        sys_cycles(67);
+        upset(BC_AGE, 2);
+        sys_cycles(71);
+        upset(BC_CUT_SENT, 0);
+        while (be_starts.size() < 2) @(posedge clk_sys);
+        sys_cycles(ROW_SYS * 5);
+        upset(BE_PENDING, 2);
+        upset(BE_RUN, 0);
+      end
+    join
+    wait_trailers(3, 60us);
+
+    expect_that(upsets_done == 29, $sformatf("%0d upsets made, expected 29", upsets_done));
+    expect_that(frames.size() == 3 && completed == 3 && fe_frames_done == 16'd3, "three frames did not complete");
+    expect_that(abort_times.size() == 0 && fe_watchdog_times.size() == 0 && be_watchdog_times.size() == 0,
+                "abort or watchdog after single upsets");
+    expect_that(lk_cut_times.size() == 0 && be_cut_times.size() == 0 && dropped.size() == 0 && abandoned.size() == 0,
+                "cut, dropped or abandoned frame after single upsets");
+    expect_that(output_mismatches == 0, $sformatf("%0d cycles with outputs unlike the reference", output_mismatches));
+    expect_trailer(0, 0, 1'b0, "frame 0");
+    expect_trailer(1, 1, 1'b0, "frame 1");
+    expect_trailer(2, 2, 1'b0, "frame 2");
+  endtask
+
   task automatic run_case(string name);
     case (name)
       "normal":             case_normal();
@@ -740,6 +853,7 @@
       "abort_sf7_pending":  case_abort_sf7_pending();
       "core_reset":         case_core_reset();
       "sys_reset":          case_sys_reset();
+      "upset":              case_upset();
       default:              fail({"unknown case ", name});
     endcase
   endtask

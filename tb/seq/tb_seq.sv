@@ -184,7 +184,7 @@ module tb_seq;
   );
 
   frame_seq #(.IMAGE_ROWS(ROWS), .WATCHDOG_CYCLES(FE_WD)) u_seq (
-    .clk_core(clk_core), .rst_core(rst_core_dut),
+    .clk_core(clk_core), .rst_core(rst_core_dut), .rst_core_copy({3{rst_core_dut}}),
     .hdr_valid(hdr_valid), .hdr_subframe(hdr_subframe), .hdr_frame(hdr_frame), .hdr_error(hdr_error),
     .rx_aligned(rx_aligned), .sensor_lost_core(sensor_lost_core),
     .warp_rows_done(warp_rows_done), .warp_sf_done(warp_sf_done), .warp_overrun(warp_overrun),
@@ -198,7 +198,7 @@ module tb_seq;
     .desc_sat_level(desc_sat_level), .desc_ishift(desc_ishift), .desc_ishift_all(desc_ishift_all),
     .desc_tex_threshold(desc_tex_threshold), .desc_tap_bank(desc_tap_bank),
     .fe_frames_done(fe_frames_done), .fe_frames_aborted(fe_frames_aborted), .fe_watchdog(fe_watchdog),
-    .clk_sys(clk_sys), .rst_sys(rst_sys_dut), .link_up(link_up), .be_done(be_done),
+    .clk_sys(clk_sys), .rst_sys(rst_sys_dut), .rst_sys_copy({3{rst_sys_dut}}), .link_up(link_up), .be_done(be_done),
     .be_start(be_start), .be_buf(be_buf), .be_frame_no(be_frame_no), .be_sensor_frame(be_sensor_frame),
     .be_ur1(be_ur1), .be_ur2(be_ur2), .be_n1(be_n1), .be_n2(be_n2), .be_w1(be_w1),
     .be_ashift(be_ashift), .be_eshift(be_eshift), .be_wig_bank(be_wig_bank),
@@ -207,7 +207,7 @@ module tb_seq;
   );
 
   backend_ctrl #(.WATCHDOG_CYCLES(BE_WD)) u_backend (
-    .clk(clk_sys), .rst(rst_sys_dut),
+    .clk(clk_sys), .rst(rst_sys_dut), .rst_copy({3{rst_sys_dut}}),
     .be_start(be_start), .be_cut(be_cut), .link_up(link_up), .be_done(be_done), .be_watchdog(be_watchdog),
     .be_line_errors(be_line_errors), .be_fe_single(be_fe_single), .be_fe_double(be_fe_double),
     .phase_single_count(phase_single_count), .phase_double_count(phase_double_count),
@@ -966,6 +966,7 @@ module tb_seq;
   endtask
 
   // CASES
+  `include "seq_upsets.svh"
   `include "seq_cases.svh"
 
   task automatic finish_run();

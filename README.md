@@ -88,9 +88,10 @@ Parts not built:
 - Triplication of the protected control with voters, separate regions and the
   netlist count of copies; upset injection into protected registers and RAM
   words (review cases S4 and R3 in part). The output link's state machine,
-  the register file, the reset control with its clock monitor and the lane
-  alignment are triplicated; upsets are injected into the last three in their
-  unit testbenches (`make -C tb/regfile test`, `make -C tb/reset test`,
+  the register file, the frame sequencer, the back-end control, the reset
+  control with its clock monitor and the lane alignment are triplicated;
+  upsets are injected into them in their unit testbenches
+  (`make -C tb/regfile test`, `make -C tb/seq test`, `make -C tb/reset test`,
   `make -C tb/sensor test`).
 
 Figures missed or not yet measured:
