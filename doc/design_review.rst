@@ -141,9 +141,13 @@ architecture. Where the covering test does not exist yet, the row says so.
      - An upset in the RMAP target ends register access for good.
      - high
      - A packet time-out returns the target to idle; a write is applied only
-       after its data CRC. Triplication of the command sequencer, its write
-       strobe and held data remains to be built.
-     - ``make -C tb/spw test``, cases ``timeout``, ``data_crc``, ``cut``.
+       after its data CRC. The command sequencer with its write strobe, held
+       command and write buffer, and the link state machine, are
+       triplicated with a voter in every copy.
+     - ``make -C tb/spw test``, cases ``timeout``, ``data_crc``, ``cut``,
+       ``upset_held`` (write strobe, state, status, address and data of each
+       copy flipped while a command with a bad data CRC is held),
+       ``upset_rmap``, ``upset_link``.
    * - S5
      - A host write to a correction table changes a frame in flight.
      - high

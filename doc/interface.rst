@@ -128,6 +128,11 @@ wiggling-table read within 16. A read that gets no answer within 1,023 ``sys``
 cycles, because ``core`` is in reset, reads zero. Addresses above the windows
 (``0x18000`` to ``0x1FFFF`` and ``0x21000`` up) read zero.
 
+An RMAP read takes one register word at a time. The register file must answer
+each word within 128 ``sys`` cycles of its request. If a word is later, the
+read reply ends with an EEP after the words already sent, and the late answer
+is dropped.
+
 Where requests meet
 -------------------
 

@@ -172,6 +172,9 @@ sdr              sys               SDRAM read data                            I/
 sys              io                link symbols                               ``async_fifo``
 io               sys               link state, credits                        two-flop synchronizers of
                                                                               quasi-static levels
+io               sys               SpaceWire characters                       ``async_fifo``
+sys              io                SpaceWire receiver enable                  two-flop synchronizer per copy,
+                                                                              voted after the three
 PLL locks        every domain      copy resets                                ``reset_sync`` per copy and
                                                                               domain
 ===============  ================  =========================================  ================================

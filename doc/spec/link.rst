@@ -92,11 +92,21 @@ lost after three code or disparity errors without a good triplet between them,
 or after 2,048 ``clk_io`` cycles (27 us, about 25 triplet periods) without a
 good triplet.
 
-The state and timer of the link state machine are triplicated. Each copy
-computes its next value from its own voter of all three, so an upset in one
-copy is outvoted and repaired on the next cycle. Copy 1 is stored inverted and
-copy 2 with every odd bit inverted. Identical copies were merged by synthesis
-into one, and these cannot be.
+The state and timer of the link state machine are triplicated in
+``link_state_copy`` modules (``g_tmr``). Each copy computes its next value
+from its own voter of all three, so an upset in one copy is outvoted and
+repaired on the next cycle. Each copy also has its own synchronizer of the
+``clk_sys`` reset. The copies are stored in the same encoding. When the design
+was read flat, the next-state logic of copies 1 and 2 was merged into that of
+copy 0 (1 LUT4 left in each), although the kept flops survived, which is why
+the copies used to be stored under inverting masks. Read with its hierarchy,
+every copy keeps its own 19 flops and 55 LUT4 (``make -C tb/link timing``,
+which then reaches 155.4 MHz in ``clk_sys`` and 122.4 MHz in ``clk_io``
+against 133 and 100).
+The case ``normal`` of ``make -C tb/link test`` flips a state bit of copy 1,
+a timer bit of copy 2 and the first reset synchronizer stage of copy 0 in UP.
+The copies must agree again within four ``clk_io`` cycles and the link must
+stay up.
 
 What the receiver must do
 -------------------------
@@ -196,6 +206,8 @@ Port                        Bits  Clock  Meaning
 ``clk_sys``, ``rst_sys``    1     sys
 ``clk_io``, ``eclk_io``,    1     io     75 MHz, its 150 MHz edge clock and reset
 ``rst_io``
+``rst_sys_copy``,           3     both   copy resets of the link state machine
+``rst_io_copy``
 ``pu_*``                          sys    pixel stream of the phase unit
 ``lk_frame_start``          1     sys    pulse, the header fields are valid
 ``lk_frame_number``         16    sys    frame number

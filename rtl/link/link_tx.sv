@@ -10,9 +10,11 @@ module link_tx #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_sys,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic [2:0]  rst_sys_copy,     // the link state machine copies
   input  logic        clk_io,
   input  logic        eclk_io,
   input  logic        rst_io,
+  input  logic [2:0]  rst_io_copy,
 
   // PIXEL STREAM
   input  logic        pu_valid,
@@ -111,7 +113,7 @@ module link_tx #(
   assign credit_behind = credit_ahead >= 8'd128;
 
   link_state #(.TRAIN_CYCLES(TRAIN_CYCLES), .WAIT_CYCLES(WAIT_CYCLES)) u_state (
-    .clk(clk_io), .rst(rst_link),
+    .clk(clk_io), .rst_io_copy(rst_io_copy), .rst_sys_copy(rst_sys_copy),
     .triplet_valid(triplet_valid), .triplet_lock(triplet_lock),
     .credit_behind(credit_behind), .return_sync(return_sync),
     .train(train), .wait_lock(wait_lock), .up(up)

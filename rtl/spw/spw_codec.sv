@@ -10,9 +10,11 @@ module spw_codec #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic       rst_sys,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic [2:0] rst_sys_copy,         // the link state machine copies
   input  logic       clk_io,
   input  logic       eclk_io,
   input  logic       rst_io,
+  input  logic [2:0] rst_io_copy,          // their receiver enable synchronizers
 
   input  logic       spw_din,
   input  logic       spw_sin,
@@ -35,13 +37,13 @@ module spw_codec #(
   localparam int CREDIT_MAX = 56;
   localparam int BUFFER_LOG2 = 6;
 
-  logic rx_enable, tx_enable, fct_enable;
+  logic rx_enable, rx_enable_io, tx_enable, fct_enable;
 
   // RECEIVER
-  logic       rx_enable_io, char_valid;
+  // The receiver enable crosses from the link state machine through one
+  // synchronizer per copy, voted in clk_io.
+  logic       char_valid;
   logic [9:0] char_code;
-
-  sync_bit u_enable_sync (.clk(clk_io), .rst(rst_io), .d(rx_enable), .q(rx_enable_io));
 
   spw_rx #(.DISCONNECT_CYCLES(DISCONNECT_CYCLES)) u_rx (
     .clk(clk_io), .eclk(eclk_io), .rst(rst_io), .enable(rx_enable_io),
@@ -74,10 +76,11 @@ module spw_codec #(
   logic [2:0] link_state;
 
   spw_link_fsm #(.RESET_CYCLES(RESET_CYCLES), .WAIT_CYCLES(WAIT_CYCLES)) u_fsm (
-    .clk(clk_sys), .rst(rst_sys), .link_enable(1'b1),
+    .clk(clk_sys), .rst_copy(rst_sys_copy), .clk_io(clk_io), .rst_io_copy(rst_io_copy), .link_enable(1'b1),
     .got_null(got_null), .got_fct(got_fct), .got_nchar(got_nchar), .got_time(got_time),
     .rx_error(rx_error), .credit_error(credit_error),
-    .state(link_state), .rx_enable(rx_enable), .tx_enable(tx_enable), .fct_enable(fct_enable), .run(run)
+    .state(link_state), .rx_enable(rx_enable), .rx_enable_io(rx_enable_io), .tx_enable(tx_enable),
+    .fct_enable(fct_enable), .run(run)
   );
 
   // RECEIVE BUFFER

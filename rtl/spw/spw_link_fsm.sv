@@ -1,10 +1,12 @@
-// SpaceWire link interface state machine with its reset, wait and connect time-outs.
+// Triplicated SpaceWire link interface state machine with its reset, wait and connect time-outs.
 module spw_link_fsm #(
   parameter int RESET_CYCLES = 640,        // 6.4 us in clk_sys
   parameter int WAIT_CYCLES  = 1280        // 12.8 us
 ) (
   input  logic       clk,                  // clk_sys
-  input  logic       rst,
+  input  logic [2:0] rst_copy,
+  input  logic       clk_io,
+  input  logic [2:0] rst_io_copy,
 
   input  logic       link_enable,
   input  logic       got_null,             // pulses from the receiver
@@ -16,81 +18,35 @@ module spw_link_fsm #(
 
   output logic [2:0] state,
   output logic       rx_enable,
+  output logic       rx_enable_io,         // voted after the three synchronizers
   output logic       tx_enable,
   output logic       fct_enable,           // Connecting and Run
   output logic       run
 );
-  localparam logic [2:0] ERROR_RESET = 3'd0, ERROR_WAIT = 3'd1, READY = 3'd2, STARTED = 3'd3,
-                         CONNECTING = 3'd4, RUN = 3'd5;
+  localparam logic [2:0] ERROR_RESET = 3'd0, STARTED = 3'd3, CONNECTING = 3'd4, RUN = 3'd5;
   localparam int TIMER = $clog2(WAIT_CYCLES + 1);
 
-  logic [TIMER-1:0] timer;
-  logic             null_seen;
-  logic             reset_done, wait_done;
-  logic             early_char;            // FCT, N-Char or time code before Run
+  // COPIES
+  logic [TIMER+3:0] stored [3];
+  logic [2:0]       enable_io;
 
-  assign reset_done = timer == TIMER'(RESET_CYCLES - 1);
-  assign wait_done  = timer == TIMER'(WAIT_CYCLES - 1);
-  assign early_char = got_nchar || got_time;
+  for (genvar c = 0; c < 3; c++) begin : g_tmr
+    spw_link_fsm_copy #(.RESET_CYCLES(RESET_CYCLES), .WAIT_CYCLES(WAIT_CYCLES), .TIMER(TIMER),
+                        .COPY(c)) u_copy (
+      .clk(clk), .rst(rst_copy[c]), .clk_io(clk_io), .rst_io(rst_io_copy[c]),
+      .stored_in(stored), .link_enable(link_enable),
+      .got_null(got_null), .got_fct(got_fct), .got_nchar(got_nchar), .got_time(got_time),
+      .rx_error(rx_error), .credit_error(credit_error),
+      .stored(stored[c]), .rx_enable_io(enable_io[c])
+    );
+  end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      state     <= ERROR_RESET;
-      timer     <= '0;
-      null_seen <= 1'b0;
-    end else begin
-      timer <= wait_done ? timer : timer + 1'b1;
-      if (state == ERROR_RESET) null_seen <= 1'b0;
-      else if (got_null)        null_seen <= 1'b1;
+  // CONSUMER VOTERS
+  tmr_vote #(.WIDTH(3)) u_state_vote (
+    .a(stored[0][TIMER+3:TIMER+1]), .b(stored[1][TIMER+3:TIMER+1]), .c(stored[2][TIMER+3:TIMER+1]), .y(state)
+  );
 
-      case (state)
-        ERROR_RESET:
-          if (reset_done) begin
-            state <= ERROR_WAIT;
-            timer <= '0;
-          end
-        ERROR_WAIT:
-          if (rx_error || got_fct || early_char) begin
-            state <= ERROR_RESET;
-            timer <= '0;
-          end else if (wait_done) begin
-            state <= READY;
-            timer <= '0;
-          end
-        READY:
-          if (rx_error || got_fct || early_char) begin
-            state <= ERROR_RESET;
-            timer <= '0;
-          end else if (link_enable) begin
-            state <= STARTED;
-            timer <= '0;
-          end
-        STARTED:
-          if (rx_error || got_fct || early_char || wait_done) begin
-            state <= ERROR_RESET;
-            timer <= '0;
-          end else if (null_seen || got_null) begin
-            state <= CONNECTING;
-            timer <= '0;
-          end
-        CONNECTING:
-          if (rx_error || early_char || wait_done) begin
-            state <= ERROR_RESET;
-            timer <= '0;
-          end else if (got_fct) begin
-            state <= RUN;
-          end
-        RUN:
-          if (rx_error || credit_error || !link_enable) begin
-            state <= ERROR_RESET;
-            timer <= '0;
-          end
-        default: begin
-          state <= ERROR_RESET;
-          timer <= '0;
-        end
-      endcase
-    end
+  tmr_vote u_enable_vote (.a(enable_io[0]), .b(enable_io[1]), .c(enable_io[2]), .y(rx_enable_io));
 
   assign rx_enable  = state != ERROR_RESET;
   assign tx_enable  = state == STARTED || state == CONNECTING || state == RUN;

@@ -1,17 +1,20 @@
-// SpaceWire RMAP target: codec, command sequencer and write buffer.
+// SpaceWire RMAP target: codec and triplicated command sequencer.
 module spw_rmap #(
-  parameter logic [7:0] LOGICAL_ADDRESS = 8'hFE,
-  parameter logic [7:0] KEY             = 8'h00,
-  parameter int         TIMEOUT_CYCLES  = 200_000
+  parameter logic [7:0] LOGICAL_ADDRESS  = 8'hFE,
+  parameter logic [7:0] KEY              = 8'h00,
+  parameter int         TIMEOUT_CYCLES   = 200_000,
+  parameter int         READ_WAIT_CYCLES = 128
 ) (
   input  logic        clk_sys,
-  // rst_sys clears the crossing FIFO asynchronously and the target on clk_sys
+  // rst_sys clears the crossing FIFO asynchronously and the codec on clk_sys
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_sys,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic [2:0]  rst_sys_copy,
   input  logic        clk_io,
   input  logic        eclk_io,
   input  logic        rst_io,
+  input  logic [2:0]  rst_io_copy,
 
   // PADS
   input  logic        spw_din,
@@ -30,41 +33,26 @@ module spw_rmap #(
 
   output logic        spw_run
 );
-  localparam int BUFFER_WORDS = 64;
-  localparam int INDEX = $clog2(BUFFER_WORDS);
-
   logic       rx_valid, rx_pop, tx_valid, tx_taken;
   logic [8:0] rx_data, tx_data;
 
   spw_codec u_codec (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy(rst_io_copy),
     .spw_din(spw_din), .spw_sin(spw_sin), .spw_dout(spw_dout), .spw_sout(spw_sout),
     .rx_valid(rx_valid), .rx_data(rx_data), .rx_pop(rx_pop),
     .tx_valid(tx_valid), .tx_data(tx_data), .tx_taken(tx_taken),
     .run(spw_run)
   );
 
-  // WRITE BUFFER
-  // Write data waits here until its data CRC and EOP have arrived.
-  logic             buffer_write;
-  logic [INDEX-1:0] buffer_write_index, buffer_read_index;
-  logic [31:0]      buffer_write_data;
-  (* ram_style = "distributed" *)
-  logic [31:0]      buffer [BUFFER_WORDS];
-
-  always_ff @(posedge clk_sys)
-    if (buffer_write) buffer[buffer_write_index] <= buffer_write_data;
-
+  // COMMAND SEQUENCER
   spw_rmap_seq #(
-    .LOGICAL_ADDRESS(LOGICAL_ADDRESS), .KEY(KEY), .BUFFER_WORDS(BUFFER_WORDS),
-    .TIMEOUT_CYCLES(TIMEOUT_CYCLES)
+    .LOGICAL_ADDRESS(LOGICAL_ADDRESS), .KEY(KEY), .TIMEOUT_CYCLES(TIMEOUT_CYCLES),
+    .READ_WAIT_CYCLES(READ_WAIT_CYCLES)
   ) u_seq (
-    .clk(clk_sys), .rst(rst_sys), .link_run(spw_run),
+    .clk(clk_sys), .rst_copy(rst_sys_copy), .link_run(spw_run),
     .in_valid(rx_valid), .in_data(rx_data), .in_pop(rx_pop),
     .out_valid(tx_valid), .out_data(tx_data), .out_taken(tx_taken),
-    .buffer_write(buffer_write), .buffer_write_index(buffer_write_index),
-    .buffer_write_data(buffer_write_data), .buffer_read_index(buffer_read_index),
-    .buffer_read_data(buffer[buffer_read_index]),
     .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
     .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(reg_rd_data),
     .reg_rd_valid(reg_rd_valid)

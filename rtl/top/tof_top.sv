@@ -418,7 +418,8 @@ module tof_top #(
   );
 
   link_tx u_link (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy(rst_io_copy),
     .pu_valid(pu_valid), .pu_ready(pu_ready), .pu_range(pu_range), .pu_conf(pu_conf), .pu_row(pu_row),
     .pu_sol(pu_sol), .pu_eol(pu_eol), .pu_status(pu_status),
     .lk_frame_start(lk_frame_start), .lk_frame_number(be_frame_no), .lk_rows(10'(IMAGE_ROWS)),
@@ -433,7 +434,8 @@ module tof_top #(
   logic spw_run;
 
   spw_rmap u_spw (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy(rst_io_copy),
     .spw_din(spw_din), .spw_sin(spw_sin), .spw_dout(spw_dout), .spw_sout(spw_sout),
     .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
     .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(reg_rd_data), .reg_rd_valid(reg_rd_valid),

@@ -3,7 +3,7 @@
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/backend
 LINK   := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/link/files.f))
-COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv tmr_vote.sv)
 SIM    := $(addprefix $(ROOT)/rtl/sim/,IDDRX2F.sv ODDRX2F.sv)
 
 .PHONY: test lint timing
@@ -20,7 +20,10 @@ lint:
 # ODDRX2F and IDDRX2F need pads, so fabric stand-ins take their place here.
 timing:
 	mkdir -p $(BUILD)/link_ooc
-	yosys -l $(BUILD)/link_ooc/yosys.log -q -p "read_slang $(ROOT)/tb/link/ooc_primitives.sv $(COMMON) $(LINK); synth_ecp5 -nowidelut -top link_tx -json $(BUILD)/link_ooc/in.json"
+	TMPDIR=/tmp yosys -l $(BUILD)/link_ooc/yosys.log -q -p "read_slang --best-effort-hierarchy $(ROOT)/tb/link/ooc_primitives.sv $(COMMON) $(LINK); \
+	  synth_ecp5 -nowidelut -top link_tx; tee -q -o $(BUILD)/link_ooc/stat.txt stat; \
+	  setattr -mod -unset keep_hierarchy; flatten; delete t:\$$scopeinfo; write_json $(BUILD)/link_ooc/in.json"
+	python3 $(ROOT)/tb/spw/copy_count.py $(BUILD)/link_ooc/in.json u_state
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --detailed-timing-report \
 	  --pre-pack $(ROOT)/tb/link/ooc_clocks.py \

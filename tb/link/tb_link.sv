@@ -48,7 +48,8 @@ module tb_link;
   wire         lnk_ret;
 
   link_tx #(.WIDTH(64), .TRAIN_CYCLES(300), .WAIT_CYCLES(600), .TIMEOUT_CYCLES(2048)) dut (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy({3{rst_io}}),
     .pu_valid(pu_valid), .pu_ready(pu_ready), .pu_range(pu_range), .pu_conf(pu_conf),
     .pu_row(pu_row), .pu_sol(pu_sol), .pu_eol(pu_eol), .pu_status(pu_status),
     .lk_frame_start(lk_frame_start), .lk_frame_number(lk_frame_number), .lk_rows(lk_rows),
@@ -235,7 +236,35 @@ module tb_link;
   bit seen_down = 1'b0;
   int upsets = 0;
   localparam int STATE_TOP = $clog2(600 + 1) + 1;     // timer bits of WAIT_CYCLES, then the state
-  logic [STATE_TOP:0] copy_difference;
+
+  // Called just after a flip at a falling clk_io edge: the copies must differ
+  // now and agree again within four clk_io cycles.
+  function automatic bit copies_agree();
+    return dut.u_state.stored[0] == dut.u_state.stored[1] && dut.u_state.stored[1] == dut.u_state.stored[2] &&
+           dut.u_state.g_tmr[0].u_copy.u_sys_reset.stage == dut.u_state.g_tmr[1].u_copy.u_sys_reset.stage &&
+           dut.u_state.g_tmr[1].u_copy.u_sys_reset.stage == dut.u_state.g_tmr[2].u_copy.u_sys_reset.stage;
+  endfunction
+
+  task automatic check_copies(input string what);
+    bit agrees;
+    #0.1;
+    if (copies_agree()) begin
+      $display("FAIL link state upset, %s, not planted", what);
+      failures++;
+    end
+    agrees = 1'b0;
+    for (int cycle = 0; cycle < 4 && !agrees; cycle++) begin
+      @(posedge clk_io);
+      #0.1;
+      agrees = copies_agree();
+    end
+    if (!agrees) begin
+      $display("FAIL link state upset, %s, not repaired in four cycles: %h %h %h", what,
+               dut.u_state.stored[0], dut.u_state.stored[1], dut.u_state.stored[2]);
+      failures++;
+    end
+  endtask
+
   always @(negedge link_up) if (name == "normal" && upsets != 0) begin
     $display("FAIL link went down after an upset");
     failures++;
@@ -292,16 +321,19 @@ module tb_link;
             wait (u_rx.line_packets == 1);
             @(negedge clk_io);
             // the top bit is a state bit, so the upset alone would leave UP
-            dut.u_state.g_copy[1].u_copy.stored[STATE_TOP] = !dut.u_state.g_copy[1].u_copy.stored[STATE_TOP];
+            dut.u_state.g_tmr[1].u_copy.saved[STATE_TOP] = !dut.u_state.g_tmr[1].u_copy.saved[STATE_TOP];
             upsets++;
+            check_copies("state of copy 1");
+            // a timer bit of copy 2
             @(negedge clk_io);
-            copy_difference = dut.u_state.g_copy[1].u_copy.stored ^ dut.u_state.g_copy[0].u_copy.stored;
-            if (copy_difference != '1) begin
-              $display("FAIL upset in link state copy 1 not repaired: %h, %h %h %h", copy_difference,
-                       dut.u_state.g_copy[0].u_copy.stored, dut.u_state.g_copy[1].u_copy.stored,
-                       dut.u_state.g_copy[2].u_copy.stored);
-              failures++;
-            end
+            dut.u_state.g_tmr[2].u_copy.saved[3] = !dut.u_state.g_tmr[2].u_copy.saved[3];
+            upsets++;
+            check_copies("timer of copy 2");
+            // the sys reset synchronizer of copy 0 resets that copy for one cycle
+            @(negedge clk_io);
+            dut.u_state.g_tmr[0].u_copy.u_sys_reset.stage[0] = 1'b1;
+            upsets++;
+            check_copies("reset synchronizer of copy 0");
           end
           if (f == 0 && name == "sysreset") begin
             // clk_sys is reset alone in mid-traffic, the sequencer with it

@@ -3,7 +3,7 @@
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/spw
 SPW    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/spw/files.f))
-COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv tmr_vote.sv)
 WAIVE  := -Wno-UNUSEDSIGNAL
 REGFILE := $(ROOT)/rtl/common/tmr_vote.sv $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv regfile.sv)
 
@@ -22,7 +22,10 @@ lint:
 # IDDRX2F needs a pad, so a fabric stand-in takes its place.
 timing:
 	mkdir -p $(BUILD)/ooc
-	yosys -l $(BUILD)/ooc/yosys.log -q -p "read_slang $(ROOT)/tb/spw/ooc_primitives.sv $(COMMON) $(SPW); synth_ecp5 -nowidelut -top spw_rmap -json $(BUILD)/ooc/in.json"
+	TMPDIR=/tmp yosys -l $(BUILD)/ooc/yosys.log -q -p "read_slang --best-effort-hierarchy $(ROOT)/tb/spw/ooc_primitives.sv $(COMMON) $(SPW); \
+	  synth_ecp5 -nowidelut -top spw_rmap; tee -q -o $(BUILD)/ooc/stat.txt stat; \
+	  setattr -mod -unset keep_hierarchy; flatten; delete t:\$$scopeinfo; write_json $(BUILD)/ooc/in.json"
+	python3 $(ROOT)/tb/spw/copy_count.py $(BUILD)/ooc/in.json u_codec.u_fsm u_seq
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
 	  --freq 133 --pre-pack $(ROOT)/tb/spw/ooc_clocks.py \
 	  --json $(BUILD)/ooc/in.json --write $(BUILD)/ooc/out.json \

@@ -7,14 +7,14 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv"
+common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv $root/rtl/common/tmr_vote.sv"
 # SPW_RTL points the build at a changed copy of rtl/spw (mutants.sh)
 spw_rtl=${SPW_RTL:-$root/rtl/spw}
 spw=$(sed "s|^rtl/spw|$spw_rtl|" "$root/rtl/spw/files.f")
 sim="$root/rtl/sim/IDDRX2F.sv $root/rtl/sim/CLKDIVF.sv"
 regfile="$root/rtl/common/tmr_vote.sv $(sed -n "s|^rtl/seq/regfile|$root/rtl/seq/regfile|p" "$root/rtl/seq/files.f")"
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 --top-module tb_spw \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 --top-module tb_spw \
      -Mdir "$out/obj" -o tb_spw $common $sim $spw $regfile \
      "$root/tb/models/spw_host.sv" "$root/tb/spw/tb_spw.sv" > "$out/build.log" 2>&1; then
   grep -m 20 -i error "$out/build.log"
@@ -22,7 +22,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 --top-
   exit 1
 fi
 
-for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit}; do
+for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit upset_rmap upset_held upset_link slow_read}; do
   timeout 600 "$out/obj/tb_spw" +case="$name" > "$out/$name.log" 2>&1
   if grep -qx PASS "$out/$name.log" && ! grep -q FAIL "$out/$name.log"; then
     echo "PASS $name"

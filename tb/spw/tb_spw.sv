@@ -1,6 +1,8 @@
 // SpaceWire RMAP target against the bit-level host model, one case per run.
 `timescale 1ns/1ps
 module tb_spw;
+  import spw_rmap_pkg::*;
+
   localparam logic [7:0] TARGET = 8'hFE, KEY = 8'h20, INITIATOR = 8'h40;
   localparam int TIMEOUT_CYCLES = 200_000;
 
@@ -32,12 +34,29 @@ module tb_spw;
   );
 
   spw_rmap #(.LOGICAL_ADDRESS(TARGET), .KEY(KEY), .TIMEOUT_CYCLES(TIMEOUT_CYCLES)) dut (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy({3{rst_io}}),
     .spw_din(host_d), .spw_sin(host_s), .spw_dout(dut_d), .spw_sout(dut_s),
     .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
-    .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(reg_rd_data),
-    .reg_rd_valid(reg_rd_valid), .spw_run(spw_run)
+    .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(target_rd_data),
+    .reg_rd_valid(target_rd_valid), .spw_run(spw_run)
   );
+
+  // READ DELAY
+  // read_delay holds every register file answer back by that many cycles, as
+  // a table window read through a crossing would.
+  int          read_delay = 0;
+  logic [32:0] read_line [$];
+  logic [32:0] read_late = '0;
+  logic [31:0] target_rd_data;
+  logic        target_rd_valid;
+
+  always @(posedge clk_sys) begin
+    read_line.push_back({reg_rd_valid, reg_rd_data});
+    while (read_line.size() > read_delay) read_late <= read_line.pop_front();
+  end
+
+  assign {target_rd_valid, target_rd_data} = read_delay == 0 ? {reg_rd_valid, reg_rd_data} : read_late;
 
   logic        scrub_enable, sensor_enable, trigger_enable, wig_wr_en, tbl_wr_en;
   logic [31:0] trigger_period;
@@ -112,7 +131,7 @@ module tb_spw;
     if (trace) $display("%0.3f us target %0d host %s", $realtime / 1000.0, dut.u_codec.u_fsm.state, u_host.state.name());
 
   always @(dut.u_seq.state)
-    if (trace) $display("%0.3f us sequencer %s status %0d", $realtime / 1000.0, dut.u_seq.state.name(), dut.u_seq.status);
+    if (trace) $display("%0.3f us sequencer %s status %0d", $realtime / 1000.0, dut.u_seq.state.name(), dut.u_seq.now.status);
 
   always @(posedge clk_io)
     if (trace && dut.u_codec.u_rx.char_valid)
@@ -532,6 +551,351 @@ module tb_spw;
     check(data.size() == 40 && data[0] == 8'h54 && data[39] == 8'h00, "reply completes with new credit");
   endtask
 
+  // UPSETS
+  // One bit of one copy is flipped by hierarchical reference between clock
+  // edges. The copies must agree again within four cycles of their clock.
+  int upsets = 0;
+
+  task automatic flip_sequencer(input int copy, input sequencer_t mask);
+    @(negedge clk_sys);
+    case (copy)
+      0:       dut.u_seq.g_tmr[0].u_copy.saved = dut.u_seq.g_tmr[0].u_copy.saved ^ mask;
+      1:       dut.u_seq.g_tmr[1].u_copy.saved = dut.u_seq.g_tmr[1].u_copy.saved ^ mask;
+      default: dut.u_seq.g_tmr[2].u_copy.saved = dut.u_seq.g_tmr[2].u_copy.saved ^ mask;
+    endcase
+    upsets++;
+  endtask
+
+  task automatic flip_sequencer_timer(input int copy, input int position);
+    @(negedge clk_sys);
+    case (copy)
+      0:       dut.u_seq.g_tmr[0].u_copy.saved_timer[position] = !dut.u_seq.g_tmr[0].u_copy.saved_timer[position];
+      1:       dut.u_seq.g_tmr[1].u_copy.saved_timer[position] = !dut.u_seq.g_tmr[1].u_copy.saved_timer[position];
+      default: dut.u_seq.g_tmr[2].u_copy.saved_timer[position] = !dut.u_seq.g_tmr[2].u_copy.saved_timer[position];
+    endcase
+    upsets++;
+  endtask
+
+  // The write buffer is memory: a flipped word is outvoted when it is read
+  // and rewritten by the next command, so it is not part of the agreement check.
+  task automatic flip_buffer(input int copy, input int word, input int position);
+    @(negedge clk_sys);
+    case (copy)
+      0:       dut.u_seq.g_tmr[0].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[0].u_copy.buffer[word][position];
+      1:       dut.u_seq.g_tmr[1].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[1].u_copy.buffer[word][position];
+      default: dut.u_seq.g_tmr[2].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[2].u_copy.buffer[word][position];
+    endcase
+    upsets++;
+  endtask
+
+  function automatic bit sequencer_agrees();
+    return dut.u_seq.stored[0] == dut.u_seq.stored[1] && dut.u_seq.stored[1] == dut.u_seq.stored[2] &&
+           dut.u_seq.timer[0] == dut.u_seq.timer[1] && dut.u_seq.timer[1] == dut.u_seq.timer[2];
+  endfunction
+
+  function automatic bit link_fsm_agrees();
+    return dut.u_codec.u_fsm.stored[0] == dut.u_codec.u_fsm.stored[1] &&
+           dut.u_codec.u_fsm.stored[1] == dut.u_codec.u_fsm.stored[2] &&
+           dut.u_codec.u_fsm.g_tmr[0].u_copy.rx_enable == dut.u_codec.u_fsm.g_tmr[1].u_copy.rx_enable &&
+           dut.u_codec.u_fsm.g_tmr[1].u_copy.rx_enable == dut.u_codec.u_fsm.g_tmr[2].u_copy.rx_enable;
+  endfunction
+
+  function automatic bit enable_sync_agrees();
+    return dut.u_codec.u_fsm.g_tmr[0].u_copy.u_enable_sync.stage == dut.u_codec.u_fsm.g_tmr[1].u_copy.u_enable_sync.stage &&
+           dut.u_codec.u_fsm.g_tmr[1].u_copy.u_enable_sync.stage == dut.u_codec.u_fsm.g_tmr[2].u_copy.u_enable_sync.stage;
+  endfunction
+
+  // Called just after a flip: the copies must differ now and agree again
+  // within four cycles.
+  task automatic check_repair(input string what, input int unit = 0);
+    bit differs, agrees;
+    #0.1;
+    differs = unit == 0 ? !sequencer_agrees() : unit == 1 ? !link_fsm_agrees() : !enable_sync_agrees();
+    check(differs, {what, ": upset planted"});
+    agrees = 1'b0;
+    for (int cycle = 0; cycle < 4 && !agrees; cycle++) begin
+      // the voted receiver enable must hold through a synchronizer upset
+      if (unit == 2) check(dut.u_codec.rx_enable_io, {what, ": voted receiver enable holds"});
+      if (unit == 2) @(posedge clk_io);
+      else           @(posedge clk_sys);
+      #1;
+      agrees = unit == 0 ? sequencer_agrees() : unit == 1 ? link_fsm_agrees() : enable_sync_agrees();
+    end
+    check(agrees, {what, ": copies agree within four cycles"});
+  endtask
+
+  task automatic wait_state(input state_t wanted, input realtime limit = 100_000);
+    realtime start;
+    start = $realtime;
+    while (dut.u_seq.state != wanted && $realtime - start < limit) @(posedge clk_sys);
+    check(dut.u_seq.state == wanted, $sformatf("sequencer reaches %s", wanted.name()));
+  endtask
+
+  // Sequencer fields, each with the state in which its upset is planted.
+  typedef struct {
+    string      name;
+    state_t     during;
+    sequencer_t mask;
+  } upset_t;
+
+  function automatic upset_t upset(input string name, input state_t during, input sequencer_t mask);
+    upset_t u;
+    u.name   = name;
+    u.during = during;
+    u.mask   = mask;
+    return u;
+  endfunction
+
+  task automatic write_upsets(output upset_t list [$]);
+    sequencer_t m;
+    list = {};
+    m = '0; m.state = state_t'(4'b0001);  list.push_back(upset("state in HEADER", HEADER, m));
+    m = '0; m.index = 5'd4;                list.push_back(upset("index in HEADER", HEADER, m));
+    m = '0; m.state = state_t'(4'b0111);  list.push_back(upset("state in DATA", DATA, m));
+    m = '0; m.target = 8'h01;              list.push_back(upset("target", DATA, m));
+    m = '0; m.instruction = 8'h20;         list.push_back(upset("instruction", DATA, m));
+    m = '0; m.key = 8'h80;                 list.push_back(upset("key", DATA, m));
+    m = '0; m.address = 32'h0000_0010;     list.push_back(upset("address", DATA, m));
+    m = '0; m.length = 24'h000004;         list.push_back(upset("length", DATA, m));
+    m = '0; m.reply_address[0] = 8'h01;    list.push_back(upset("reply address", DATA, m));
+    m = '0; m.transaction = 16'h0100;      list.push_back(upset("transaction", DATA, m));
+    m = '0; m.crc = 8'h40;                 list.push_back(upset("data CRC", DATA, m));
+    m = '0; m.count = 11'h002;             list.push_back(upset("count in DATA", DATA, m));
+    m = '0; m.word = 32'h0001_0000;        list.push_back(upset("word", DATA, m));
+    m = '0; m.held_valid = 1'b1;           list.push_back(upset("held byte valid", DATA, m));
+    m = '0; m.held = 9'h100;               list.push_back(upset("held byte end", DATA, m));
+    m = '0; m.status = 8'h04;              list.push_back(upset("status in TAIL", TAIL, m));
+    m = '0; m.state = state_t'(4'b0110);  list.push_back(upset("state in TAIL", TAIL, m));
+    m = '0; m.reg_wr_en = 1'b1;            list.push_back(upset("write strobe in TAIL", TAIL, m));
+    m = '0; m.count = 11'h001;             list.push_back(upset("count in APPLY", APPLY, m));
+    m = '0; m.reg_wr_en = 1'b1;            list.push_back(upset("write strobe in APPLY", APPLY, m));
+    m = '0; m.reg_wr_addr = 18'h00040;     list.push_back(upset("write address", APPLY, m));
+    m = '0; m.reg_wr_data = 32'h0000_0800; list.push_back(upset("write data", APPLY, m));
+    m = '0; m.state = state_t'(4'b0010);  list.push_back(upset("state in APPLY", APPLY, m));
+    m = '0; m.out_valid = 1'b1;            list.push_back(upset("output valid", REPLY_HEADER, m));
+    m = '0; m.out_data = 9'h101;           list.push_back(upset("output byte", REPLY_HEADER, m));
+    m = '0; m.state = state_t'(4'b1000);  list.push_back(upset("state in REPLY_HEADER", REPLY_HEADER, m));
+  endtask
+
+  task automatic read_upsets(output upset_t list [$]);
+    sequencer_t m;
+    list = {};
+    m = '0; m.reg_rd_en = 1'b1;            list.push_back(upset("read strobe", READ_FETCH, m));
+    m = '0; m.reg_rd_addr = 18'h00008;     list.push_back(upset("read address", READ_FETCH, m));
+    m = '0; m.read_wait = 8'h7E;           list.push_back(upset("read wait", READ_FETCH, m));
+    m = '0; m.index = 5'd1;                list.push_back(upset("index in READ_FETCH", READ_FETCH, m));
+    m = '0; m.state = state_t'(4'b0001);  list.push_back(upset("state in READ_FETCH", READ_FETCH, m));
+    m = '0; m.word = 32'h8000_0000;        list.push_back(upset("read word", READ_DATA, m));
+    m = '0; m.count = 11'h004;             list.push_back(upset("count in READ_DATA", READ_DATA, m));
+    m = '0; m.crc = 8'h01;                 list.push_back(upset("reply CRC", READ_DATA, m));
+    m = '0; m.out_data = 9'h0FF;           list.push_back(upset("read output byte", READ_DATA, m));
+    m = '0; m.length = 24'h000100;         list.push_back(upset("read length", READ_DATA, m));
+    m = '0; m.state = state_t'(4'b0100);  list.push_back(upset("state in REPLY_CRC", REPLY_CRC, m));
+  endtask
+
+  // Every write and read upset in turn, each in copy 0, 1 or 2 by turns.
+  // Writes of eight registers and a read of nine must match the fault-free
+  // outcome exactly.
+  task automatic case_upset_rmap();
+    upset_t      list [$];
+    logic [31:0] written [9];
+    bytes_t      data, reply;
+    int          copy;
+    wait_link(200_000);
+    written[0] = 32'h544F_4601;
+    for (int r = 1; r < 9; r++) written[r] = $urandom;
+    write_upsets(list);
+    foreach (list[u]) begin
+      copy = u % 3;
+      for (int r = 1; r < 9; r++) written[r] = $urandom;
+      data = {};
+      for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
+      writes = {};
+      transaction++;
+      u_host.send_packet(command(8'h7C, 32'h4, data));
+      wait_state(list[u].during);
+      if (list[u].during == APPLY) @(posedge clk_sys);  // the second word
+      flip_sequencer(copy, list[u].mask);
+      check_repair($sformatf("%s, copy %0d", list[u].name, copy));
+      get_reply(8'h7C, 0, reply);
+      check(writes.size() == 8, $sformatf("%s: %0d writes of 8", list[u].name, writes.size()));
+      foreach (writes[i])
+        check(writes[i] == {18'(4 * (i + 1)), written[i + 1]}, $sformatf("%s: write %0d", list[u].name, i));
+    end
+    // The buffer of one copy, between the data CRC and APPLY.
+    for (int word = 0; word < 8; word += 3) begin
+      copy = word % 3;
+      for (int r = 1; r < 9; r++) written[r] = $urandom;
+      data = {};
+      for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
+      writes = {};
+      transaction++;
+      u_host.send_packet(command(8'h7C, 32'h4, data));
+      wait_state(TAIL);
+      flip_buffer(copy, word, 3 * word + 1);
+      get_reply(8'h7C, 0, reply);
+      check(writes.size() == 8 && writes[word] == {18'(4 * (word + 1)), written[word + 1]},
+            $sformatf("buffer word %0d of copy %0d outvoted", word, copy));
+    end
+    read_upsets(list);
+    foreach (list[u]) begin
+      copy = (u + 1) % 3;
+      transaction++;
+      u_host.send_packet(command(8'h4C, 32'h0, none, 36));
+      wait_state(list[u].during);
+      if (list[u].during == READ_DATA) repeat (3) @(posedge clk_sys);
+      flip_sequencer(copy, list[u].mask);
+      check_repair($sformatf("%s, copy %0d", list[u].name, copy));
+      get_reply(8'h4C, 0, data);
+      check(data.size() == 36, $sformatf("%s: %0d bytes read of 36", list[u].name, data.size()));
+      for (int r = 0; r < 9 && 4 * r + 3 < data.size(); r++)
+        check({data[4 * r], data[4 * r + 1], data[4 * r + 2], data[4 * r + 3]} ==
+              (r == 0 ? written[0] : read_one_expected(8'(4 * r), written[r])),
+              $sformatf("%s: register %02x", list[u].name, 4 * r));
+    end
+    // The packet timer of each copy, in the middle of a write.
+    data = {};
+    for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
+    for (int position = 0; position < 18; position += 5) begin
+      copy = position % 3;
+      writes = {};
+      transaction++;
+      u_host.send_packet(command(8'h7C, 32'h4, data));
+      wait_state(DATA);
+      flip_sequencer_timer(copy, position);
+      check_repair($sformatf("packet timer bit %0d, copy %0d", position, copy));
+      get_reply(8'h7C, 0, reply);
+      check(writes.size() == 8, $sformatf("timer bit %0d: %0d writes of 8", position, writes.size()));
+      foreach (writes[i])
+        check(writes[i] == {18'(4 * (i + 1)), written[i + 1]}, $sformatf("timer bit %0d: write %0d", position, i));
+    end
+    check(upsets == 26 + 3 + 11 + 4, $sformatf("%0d upsets planted", upsets));
+  endtask
+
+  // A write with a bad data CRC is held open (no EOP yet) while the write
+  // strobe, state, status, held address and buffered data of one copy are
+  // flipped in turn. Nothing may be written, and the reply is status 4.
+  task automatic case_upset_held();
+    bytes_t packet, reply;
+    sequencer_t m;
+    wait_link(200_000);
+    writes = {};
+    transaction++;
+    packet = command(8'h7C, 32'h8, {word_bytes(32'h0000_0123), word_bytes(32'h0000_0456)}, 0, 2);
+    u_host.send_packet(packet, 1'b0);
+    wait_state(TAIL);
+    repeat (20) @(posedge clk_sys);
+    check(dut.u_seq.now.status == 8'd4, "bad data CRC held");
+    for (int copy = 0; copy < 3; copy++) begin
+      m = '0; m.reg_wr_en = 1'b1;            flip_sequencer(copy, m); check_repair($sformatf("held write strobe, copy %0d", copy));
+      m = '0; m.state = state_t'(4'b0110);  flip_sequencer(copy, m); check_repair($sformatf("held state to APPLY, copy %0d", copy));
+      m = '0; m.status = 8'h04;              flip_sequencer(copy, m); check_repair($sformatf("held status to OK, copy %0d", copy));
+      m = '0; m.address = 32'h0000_0004;     flip_sequencer(copy, m); check_repair($sformatf("held address, copy %0d", copy));
+      m = '0; m.reg_wr_addr = 18'h00008;     flip_sequencer(copy, m); check_repair($sformatf("held write address, copy %0d", copy));
+      m = '0; m.reg_wr_data = 32'h0000_0001; flip_sequencer(copy, m); check_repair($sformatf("held write data, copy %0d", copy));
+      flip_buffer(copy, 0, copy);
+      repeat (5) @(posedge clk_sys);
+      check(writes.size() == 0, $sformatf("no write while the bad command is held, copy %0d", copy));
+      check(dut.u_seq.state == TAIL, "the command is still held");
+    end
+    u_host.tx_queue.push_back(256);
+    get_reply(8'h7C, 4, reply);
+    check(writes.size() == 0, "no write from the held bad command");
+    read_words(32'h8, 2, values, 8'h4C);
+    check(values.size() == 2 && values[0] == 32'd4094 && values[1] == {8'd0, {8{3'd5}}}, "registers unchanged");
+  endtask
+
+  // Upsets in each copy of the link state machine in Run, and in each
+  // receiver enable synchronizer in clk_io. The link must stay up.
+  task automatic case_upset_link();
+    wait_link(200_000);
+    #5us;
+    for (int copy = 0; copy < 3; copy++) begin
+      @(negedge clk_sys);
+      case (copy)
+        0: dut.u_codec.u_fsm.g_tmr[0].u_copy.state[0] = !dut.u_codec.u_fsm.g_tmr[0].u_copy.state[0];
+        1: dut.u_codec.u_fsm.g_tmr[1].u_copy.state[2] = !dut.u_codec.u_fsm.g_tmr[1].u_copy.state[2];
+        2: dut.u_codec.u_fsm.g_tmr[2].u_copy.state[1] = !dut.u_codec.u_fsm.g_tmr[2].u_copy.state[1];
+      endcase
+      check_repair($sformatf("link state, copy %0d", copy), 1);
+      @(negedge clk_sys);
+      case (copy)
+        0: dut.u_codec.u_fsm.g_tmr[0].u_copy.timer[3] = !dut.u_codec.u_fsm.g_tmr[0].u_copy.timer[3];
+        1: dut.u_codec.u_fsm.g_tmr[1].u_copy.timer[10] = !dut.u_codec.u_fsm.g_tmr[1].u_copy.timer[10];
+        2: dut.u_codec.u_fsm.g_tmr[2].u_copy.timer[0] = !dut.u_codec.u_fsm.g_tmr[2].u_copy.timer[0];
+      endcase
+      check_repair($sformatf("link timer, copy %0d", copy), 1);
+      @(negedge clk_sys);
+      case (copy)
+        0: dut.u_codec.u_fsm.g_tmr[0].u_copy.null_seen = !dut.u_codec.u_fsm.g_tmr[0].u_copy.null_seen;
+        1: dut.u_codec.u_fsm.g_tmr[1].u_copy.null_seen = !dut.u_codec.u_fsm.g_tmr[1].u_copy.null_seen;
+        2: dut.u_codec.u_fsm.g_tmr[2].u_copy.null_seen = !dut.u_codec.u_fsm.g_tmr[2].u_copy.null_seen;
+      endcase
+      check_repair($sformatf("NULL seen, copy %0d", copy), 1);
+      @(negedge clk_sys);
+      case (copy)
+        0: dut.u_codec.u_fsm.g_tmr[0].u_copy.rx_enable = !dut.u_codec.u_fsm.g_tmr[0].u_copy.rx_enable;
+        1: dut.u_codec.u_fsm.g_tmr[1].u_copy.rx_enable = !dut.u_codec.u_fsm.g_tmr[1].u_copy.rx_enable;
+        2: dut.u_codec.u_fsm.g_tmr[2].u_copy.rx_enable = !dut.u_codec.u_fsm.g_tmr[2].u_copy.rx_enable;
+      endcase
+      check_repair($sformatf("receiver enable, copy %0d", copy), 1);
+      for (int stage = 0; stage < 2; stage++) begin
+        @(negedge clk_io);
+        case (copy)
+          0: dut.u_codec.u_fsm.g_tmr[0].u_copy.u_enable_sync.stage[stage] = !dut.u_codec.u_fsm.g_tmr[0].u_copy.u_enable_sync.stage[stage];
+          1: dut.u_codec.u_fsm.g_tmr[1].u_copy.u_enable_sync.stage[stage] = !dut.u_codec.u_fsm.g_tmr[1].u_copy.u_enable_sync.stage[stage];
+          2: dut.u_codec.u_fsm.g_tmr[2].u_copy.u_enable_sync.stage[stage] = !dut.u_codec.u_fsm.g_tmr[2].u_copy.u_enable_sync.stage[stage];
+        endcase
+        check_repair($sformatf("receiver enable synchronizer stage %0d, copy %0d", stage, copy), 2);
+      end
+      // register access goes on between the upsets
+      read_words(32'h0, 1, values, 8'h48);
+      check(values.size() == 1 && values[0] == 32'h544F_4601, $sformatf("read after link upsets in copy %0d", copy));
+    end
+    #20us;
+    check(spw_run && link_resets == 0 && u_host.restarts == 0, "link stays up through the upsets");
+  endtask
+
+  // Register words that arrive 100 cycles after their request are read
+  // correctly. At 200 cycles the reply ends with an EEP after the header, the
+  // late word is dropped, and the next read is correct.
+  task automatic case_slow_read();
+    logic [31:0] written [9];
+    bytes_t      packet;
+    realtime     start;
+    wait_link(200_000);
+    written[0] = 32'h544F_4601;
+    for (int r = 1; r < 9; r++) begin
+      written[r] = $urandom;
+      write_word(32'(4 * r), written[r], 8'h7C);
+    end
+    read_delay = 100;
+    read_words(32'h0, 9, values, 8'h4C);
+    check(values.size() == 9, $sformatf("%0d slow words of 9", values.size()));
+    foreach (values[r])
+      check(values[r] == (r == 0 ? written[0] : read_one_expected(8'(4 * r), written[r])),
+            $sformatf("slow read of register %02x", 4 * r));
+    read_delay = 200;
+    transaction++;
+    u_host.send_packet(command(8'h4C, 32'h0, none, 36));
+    start = $realtime;
+    while (u_host.packets.size() == 0 && $realtime - start < 100_000) #100;
+    check(u_host.packets.size() == 1, "reply to a read whose word is late");
+    if (u_host.packets.size() == 1) begin
+      packet = u_host.packets.pop_front();
+      check(u_host.packet_eep.pop_front(), "late word ends the reply with an EEP");
+      check(packet.size() == 12 && packet[3] == 8'd0, $sformatf("header only, %0d bytes", packet.size()));
+    end
+    check(dut.u_seq.state == IDLE, "sequencer idle after the late word");
+    #5us;
+    read_delay = 0;
+    read_words(32'h4, 8, values, 8'h4C);
+    check(values.size() == 8, "read after the late word");
+    foreach (values[r])
+      check(values[r] == read_one_expected(8'(4 * (r + 1)), written[r + 1]),
+            $sformatf("register %02x after the late word", 4 * (r + 1)));
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", name)) name = "start";
     check(crc8('{8'h01}) == 8'h91 && crc8('{8'h02}) == 8'hE3 && crc8('{8'h03}) == 8'h72, "CRC-8 table");
@@ -547,6 +911,10 @@ module tb_spw;
       "parity":     case_parity();
       "status":     case_status();
       "credit":     case_credit();
+      "upset_rmap": case_upset_rmap();
+      "upset_held": case_upset_held();
+      "upset_link": case_upset_link();
+      "slow_read":  case_slow_read();
       default:      check(1'b0, {"known case ", name});
     endcase
     if (name != "cut" && name != "restart" && name != "parity")

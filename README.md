@@ -88,11 +88,12 @@ Parts not built:
 - Triplication of the protected control with voters, separate regions and the
   netlist count of copies; upset injection into protected registers and RAM
   words (review cases S4 and R3 in part). The output link's state machine,
-  the register file, the frame sequencer, the back-end control, the reset
-  control with its clock monitor and the lane alignment are triplicated;
-  upsets are injected into them in their unit testbenches
-  (`make -C tb/regfile test`, `make -C tb/seq test`, `make -C tb/reset test`,
-  `make -C tb/sensor test`).
+  the register file, the frame sequencer, the back-end control, the SpaceWire
+  link state machine, the RMAP command sequencer, the reset control with its
+  clock monitor and the lane alignment are triplicated; upsets are injected
+  into them in their unit testbenches (`make -C tb/regfile test`,
+  `make -C tb/seq test`, `make -C tb/spw test`, `make -C tb/link test`,
+  `make -C tb/reset test`, `make -C tb/sensor test`).
 
 Figures missed or not yet measured:
 
@@ -111,6 +112,10 @@ Figures missed or not yet measured:
 - Out of context, the line buffers reach 139.6 MHz and the SDRAM client side
   165.9 MHz against the 167 MHz target; the matcher's second seed reaches
   156.2 MHz. All meet 125 MHz.
+- Out of context, the triplicated SpaceWire unit reaches 114.2 MHz in
+  `clk_sys` against the 133 MHz target (100 MHz clock). The worst path runs
+  from a copy's byte index through its voter and the reply byte multiplexer
+  (`rtl/spw/spw_rmap.rst`, section *Timing*).
 - LUTs above the requirements' estimates: the matcher about 32,000 against
   16,000, the phase unit about 12,500 against 6,500, and the sensor receiver
   with its triplicated alignment about 12,900 against 2,400. The estimates are
