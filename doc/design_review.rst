@@ -46,8 +46,11 @@ architecture. Where the covering test does not exist yet, the row says so.
      - Consumers vote combinationally; the mode register is rewritten at every
        front-end frame boundary.
      - Mode-register rewrite: ``make -C tb/sdram test``, case
-       ``frame_starts``. Voters and upset injection into the command I/O
-       register: not built.
+       ``frame_starts``. Voters: the same test, cases ``upset_sequencer``,
+       ``upset_arbiter``, ``upset_scrub`` and ``upset_scheduler`` (single
+       upsets in the SDRAM control copies, pins compared with a shadow
+       subsystem). Upset injection into the command I/O register itself: not
+       built.
    * - R4
      - Frame buffers without an owner: a late or aborted frame is overwritten.
      - high

@@ -116,12 +116,12 @@ reports full on its write side and empty on its read side while either side
 is in reset, and the SDRAM client ports hold ``cmd_ready`` and
 ``wdata_ready`` low until initialization is done.
 
-A crossing FIFO (``async_fifo``) resets both sides when either is reset. The
-write side's reset reaches the read side through a three-flop reset
-synchronizer, and the read side's reset reaches the write side through a
-two-flop one, so the read side always leaves reset after the write side has
-cleared its pointer. It never decodes a stale Gray pointer (design-review
-finding R7).
+A crossing FIFO (``async_fifo``, and ``sdram_fifo`` in the SDRAM client ports)
+resets both sides when either is reset. The write side's reset reaches the
+read side through a three-flop reset synchronizer, and the read side's reset
+reaches the write side through a two-flop one, so the read side always leaves
+reset after the write side has cleared its pointer. It never decodes a stale
+Gray pointer (design-review finding R7).
 
 The clock monitor in ``sys`` times the edges of a divide-by-16 toggle of the
 sensor clock. With no edge for 48 ``sys`` cycles (0.48 us, more than four
@@ -167,7 +167,7 @@ core             sys               frame events (available, cut, done)        ``
 core             sys               rows of subframe 7 written, per buffer     Gray code, monotonic while read
 sys              core              buffer released, per buffer                toggle, synchronizer per copy
 core             sys               front-end frame start                      toggle, synchronizer per copy
-core             sys               SDRAM clients 0 to 2                       ``async_fifo`` per client
+core             sys               SDRAM clients 0 to 2                       ``sdram_fifo`` per client
 sdr              sys               SDRAM read data                            I/O register, fixed phase
 sys              io                link symbols                               ``async_fifo``
 io               sys               link state, credits                        two-flop synchronizers of

@@ -57,6 +57,7 @@ Port                  Bits   Dir   Meaning
 ====================  =====  ====  ==========================================
 ``clk_sys``           1      in    controller clock, 100 MHz
 ``rst_sys``           1      in    controller reset
+``rst_sys_copy``      3      in    reset of each control copy
 ``clk_sdr``           1      in    read capture clock, ``clk_sys`` delayed
 ``clk_core``          1      in    clock of clients 0 to 2
 ``rst_core``          1      in    reset of clients 0 to 2
@@ -82,7 +83,8 @@ Both counters wrap, so a consumer takes the difference of two samples modulo
 Initialization and refresh sequencer
 ------------------------------------
 
-``sdram_sequencer`` owns initialization, refresh and the mode register. After
+The sequencer (``sdram_sequencer_copy``, three copies) owns initialization,
+refresh and the mode register. After
 ``rst_sys`` it issues NOP for the power-up wait, then issues
 PRECHARGE ALL, 8 AUTO REFRESH commands tRFC apart and LOAD MODE REGISTER.
 ``init_done`` rises tMRD after that. Until then the command FIFOs of the
@@ -96,10 +98,10 @@ sequencer then issues PRECHARGE ALL, waits tRP, issues AUTO REFRESH, waits
 tRFC, and, when a frame start is pending, issues LOAD MODE REGISTER and waits
 tMRD. It drops ``maint_req`` with the last wait.
 
-- The grant comes at most 45 cycles after the request. The longest wait is a
-  scrub that has just entered C: up to 13 cycles to its READ, 16 more to its
+- The grant comes at most 46 cycles after the request. The longest wait is a
+  scrub that has just entered C: up to 13 cycles to its READ, 17 more to its
   WRITE and 9 of write recovery, plus the command registers. Two AUTO REFRESH
-  commands are therefore at most 700 + 45 + 3 = 748 cycles apart, below the
+  commands are therefore at most 700 + 46 + 3 = 749 cycles apart, below the
   781 cycles (7.8125 us) that 8192 refreshes in 64 ms allow. The testbench
   checks every gap.
 - The mode register is rewritten at every front-end frame boundary, so an
@@ -110,7 +112,12 @@ Client ports
 ------------
 
 Each client port (``sdram_port``) contains its own crossing FIFOs
-(``async_fifo``) and its own reservation counter.
+(``sdram_fifo``) and its own reservation counter. ``sdram_fifo`` behaves as
+``async_fifo`` cycle for cycle, with the same reset handshake, but computes
+its full and empty flags from registered pointers only. Each side keeps the
+Gray code of its pointer plus one in a register, so the write or read enable
+only selects between two flags compared in the cycle before, and no adder
+lies between the client's enable and a flag.
 
 =================  ======  =====  ===========================================
 Store              Width   Depth  Contents
@@ -148,18 +155,24 @@ done FIFO          1       16     write clients, one token per burst
 The scrub
 ---------
 
-``sdram_scrub`` walks the whole memory one burst at a time, address 0 up to
+The scrub walks the whole memory one burst at a time, address 0 up to
 the last burst and round again. A timer requests one burst every 8,192 cycles
 (parameter ``SCRUB_INTERVAL``) while ``scrub_enable`` is high, so a full pass
 of 2^21 bursts takes 172 s and the scrub uses 1.56 MB/s. A request waits for
 its grant at the lowest priority, and the next interval counts from the grant.
 With no other traffic, consecutive scrub READ commands are exactly
 ``SCRUB_INTERVAL + 1`` cycles apart; a refresh or a client only widens a gap.
+The timer and the request decide what the arbiter does and are triplicated
+(``sdram_scrub_copy``). The address counter is single, like a client's own
+address counter, and advances on the voted grant.
 
 A scrub burst is one held read-correct-write transaction. It issues READ,
 collects the 8 words, and issues WRITE to the same bank, row and column before
-the column stage takes any other transaction. Each channel word is written
-back as:
+the column stage takes any other transaction. The scheduler knows that the
+eighth corrected word is in the write-back buffer from its own countdown
+(``to_scrub_write``), not from a flag of the data path, so that an upset in
+the single data path cannot hold C, and with it every refresh, for good.
+Each channel word is written back as:
 
 - the re-encoded corrected data when it was clean or had a single error,
 - the raw codeword when it had a double error, so that the error stays
@@ -201,23 +214,45 @@ ACT sets the entry, PRE clears it, PRECHARGE ALL clears all four. The table is
 read at the start of the cycle, so a stage sees a change one cycle after the
 command that made it. No stage bypasses it.
 
+Each entry also carries a ``match`` flag, set when its row is the row of the
+transaction in P. The scheduler compares every FIFO head and the scrub
+address with the table in every cycle and stores the results. The grant
+selects the results of its client into the ``match`` flags, and the ACT of
+P's bank sets its flag. This holds because P is empty in the cycle before a
+grant, so no ACT changes the table between the compare and the grant, and a
+head is popped only after its grant. The testbench asserts that P is empty
+whenever a grant is pending and that the flag of P's open bank agrees with
+the table. The hit test of P is then ``open`` and ``match`` of its bank.
+
+A client reset can change a FIFO head between the compare and the grant,
+because the FIFO's read side is reset at once. The granted transaction of
+that client then takes the stale head of the reset FIFO, as it did before,
+but its ``match`` flags belong to the head of the cycle before. It can then
+be issued to the open row of its bank instead of the stale row. Its read
+words and done token are dropped, and the command sequence stays legal for
+the part, but a write of that client lands at a mix of the two addresses
+(a weakness that the testbench does not reach).
+
 Bank timers, one set per bank, each counting down to zero:
 
-=================  =========================================================
-Timer              Loaded with, on
-=================  =========================================================
-``to_column``      tRCD on ACT
-``to_precharge``   tRAS on ACT, 8 on READ, 9 (8 + tWR - 1) on WRITE,
-                   whichever is larger
-``to_activate``    tRC on ACT, tRP on PRE
-=================  =========================================================
+==================  =========================================================
+Timer               Loaded with, on
+==================  =========================================================
+``to_column``       tRCD on ACT
+``to_precharge``    tRAS on ACT, 8 on READ, 9 (8 + tWR - 1) on WRITE,
+                    whichever is larger
+``to_activate``     tRC on ACT, tRP on PRE
+==================  =========================================================
 
 After a PRECHARGE ALL the sequencer's own waits, tRP and tRFC, cover the
-banks. A global ``to_any_activate`` timer is loaded with tRRD on every ACT. Two data
+banks. A global ``to_any_activate`` timer is loaded with tRRD on every ACT,
+and ``to_scrub_write`` with ``READ_LATENCY`` + 9 = 16 on a scrub's READ. Two data
 bus timers, ``to_next_read`` and ``to_next_write``, are loaded on every column
 command. After a write both get 8. After a read ``to_next_read`` gets 8 and
 ``to_next_write`` gets CL + 9 = 11, which leaves one idle cycle between the
-last read word and the first write word on the DQ pins.
+last read word and the first write word on the DQ pins. Every timer has a
+stored flag that is set while it is zero, computed with its next value, so
+the rules below test one flag instead of a four-bit compare.
 
 Rules of one cycle
 ^^^^^^^^^^^^^^^^^^
@@ -229,8 +264,8 @@ Rules of one cycle
 2. **Column.** C issues its column command when its bank's ``to_column`` and
    the data bus timer of its direction are zero and maintenance does not own
    the bus. A read or
-   write leaves C with that command. A scrub issues READ, waits until its eighth
-   word is corrected and ``to_next_write`` is zero, issues WRITE and leaves C
+   write leaves C with that command. A scrub issues READ, waits until
+   ``to_scrub_write`` and ``to_next_write`` are zero, issues WRITE and leaves C
    with it. C never yields to another transaction between the two.
 3. **Prepare.** P looks up its bank in the open-row table.
 
@@ -244,7 +279,7 @@ Rules of one cycle
      After the PRECHARGE ALL it finds its bank closed and activates it again.
 
 4. **Select.** When P is empty, no grant is pending and ``maint_req`` is low,
-   the arbiter (``sdram_arbiter``) grants the eligible request of highest
+   the arbiter (``sdram_arbiter_copy``) grants the eligible request of highest
    priority. The grant is registered, the client's FIFO head is popped in the
    next cycle and the transaction enters P one cycle after that. Nothing else
    pops that FIFO in between, so the head does not change. The order is
@@ -261,16 +296,24 @@ Because C issues a column command at most every 8 cycles and P uses the 7
 free command slots in between, the activation of the next bank is hidden behind
 the current burst.
 
+The bank and address outputs follow the transaction in P whenever no column
+or maintenance command goes out, so they change during NOPs, which the part
+ignores. A PRECHARGE of one bank drives only ``A10`` low and leaves the other
+address bits at P's row. This keeps the PRE and ACT conditions off all but
+one address bit.
+
 Read return
 ^^^^^^^^^^^
 
 Every READ starts 8 beats, and each beat carries the tag of its transaction
 (client, scrub, last) through a delay line of ``READ_LATENCY`` cycles (7, see
-*PHY*), counted from the data path's start register. A beat that leaves the
-line takes the decoded word of both channels in the same cycle. A client beat goes through one more register into that
-client's read data FIFO, and a scrub beat goes into the scrub's 8-word
-write-back buffer. The order of
-return is the order of the READ commands, so no reordering store is needed.
+*PHY*), counted from the data path's start register. That register takes
+the voted start register of the scheduler copies, one cycle later. A beat
+that leaves the line takes the decoded word of both channels in the same
+cycle. A client beat goes through one more register into that client's read
+data FIFO, and a scrub beat goes into the scrub's 8-word write-back buffer.
+The order of return is the order of the READ commands, so no reordering
+store is needed.
 
 Write data
 ^^^^^^^^^^
@@ -278,8 +321,8 @@ Write data
 The pump encodes both halves of every write word on its way into the staging
 FIFO. The data path registers the start of every column command, and a client
 WRITE then pops its 8 codewords in 8 cycles into the write data register,
-which lines up with the second command register. A scrub WRITE takes its words from the
-write-back buffer.
+which lines up with the third command register. A scrub WRITE takes its
+words from the write-back buffer.
 
 Buffer ownership rules
 ----------------------
@@ -332,8 +375,8 @@ What the model leaves out:
   left out,
 - clients 0 and 1 (the reference buffers follow the same ownership rules),
   the crossing FIFOs and the reservation counters,
-- the grant register of S, the second command register and the two-stage
-  decode, which add latency and reorder nothing,
+- the grant register of S, the second and third command registers and the
+  two-stage decode, which add latency and reorder nothing,
 - single upsets, which change no order and no ownership,
 - more than one bank, and a front-end generation count beyond 3, so a stale
   row three attempts old would pass the data check.
@@ -426,23 +469,30 @@ scheduler decides a READ:
 ===================================  ======================================
 Event                                Time
 ===================================  ======================================
-first command register, data path    edge ``n + 1``
+first command register and start     edge ``n + 1``
+register of the copies
+second command register, data path   edge ``n + 2``
 start register
-second command register, write       edge ``n + 2``
-data register
-I/O register, command on the pins    edge ``n + 3``
-SDRAM samples the command            ``n + 3.5``
-first word valid at the FPGA pins    ``n + 4.5`` + tAC + 2 ns to
-                                     ``n + 5.5`` + tOH + 2 ns
-capture register on ``clk_sdr``      ``n + 5`` + lag of ``clk_sdr``
-``clk_sys`` register                 edge ``n + 6``
-syndrome register                    edge ``n + 7``
-decoded word register                edge ``n + 8``
+third command register, write data   edge ``n + 3``
+register
+I/O register, command on the pins    edge ``n + 4``
+SDRAM samples the command            ``n + 4.5``
+first word valid at the FPGA pins    ``n + 5.5`` + tAC + 2 ns to
+                                     ``n + 6.5`` + tOH + 2 ns
+capture register on ``clk_sdr``      ``n + 6`` + lag of ``clk_sdr``
+``clk_sys`` register                 edge ``n + 7``
+syndrome register                    edge ``n + 8``
+decoded word register                edge ``n + 9``
 ===================================  ======================================
+
+The third command register was added with the triplication. It lets the
+data path register the voted start next to its write data multiplexer,
+because the path from the voter across to that multiplexer alone missed
+133 MHz.
 
 The 2 ns are the board delay of the clock out and the data back, 1 ns each
 *(assumed)*. The first word is valid at the pins from 2.4 ns to 9.7 ns after
-edge ``n + 5``. With about 1 ns of setup and hold at the input register,
+edge ``n + 6``. With about 1 ns of setup and hold at the input register,
 ``clk_sdr`` must lag ``clk_sys`` by 3.5 ns to 8.5 ns, and we aim for 6 ns. The
 capture register to ``clk_sys`` register path is a fixed-phase transfer
 between two outputs of PLL A, not a synchronizer, and has 10 ns less the lag
@@ -481,32 +531,119 @@ yet selected are discarded. A command given in the first cycle after the
 release waits only for ``cmd_ready``, and runs after the bursts that
 completed the old traffic.
 
+Triplication
+------------
+
+The control of both channels is triplicated by the rules of the
+specification (section *Protection*, *Triplication*). ``sdram_control``
+holds three copies, in ``g_tmr``, of each of these units:
+
+========================  ==============================================  ====
+Copy module               Stored state                                    Bits
+========================  ==============================================  ====
+``sdram_sequencer_copy``  state, wait and refresh counters, refreshes     57
+                          left, mode pending, ``init_done``,
+                          ``maint_req``, bus ownership, command and
+                          address registers
+``sdram_scrub_copy``      pacing timer and request                        14
+``sdram_arbiter_copy``    grant register                                  5
+``sdram_scheduler_copy``  P and C with the held scrub, open-row table     265
+                          with match flags, the compares of every head,
+                          bank and bus timers with zero flags, three
+                          command registers, the start register
+========================  ==============================================  ====
+
+The scrub copy has ``log2(SCRUB_INTERVAL)`` + 1 bits, 14 at the default
+interval. Each copy votes the stored state of all three copies with its own
+``tmr_vote``, computes its next state from that vote and stores it. The
+units of one copy are wired to each other through voted signals only, for
+example the scheduler copy ``c`` takes ``maint_req`` and the sequencer's
+command as voted by sequencer copy ``c``, and the arbiter copy ``c`` takes
+``sel_enable`` from scheduler copy ``c``. A single upset is therefore
+outvoted at the next edge, and the copies agree again one cycle after it.
+The command and start registers are rewritten every cycle, so the scheduler
+copies do not vote them for their own use.
+
+The single consumers vote in ``sdram_control``:
+
+- the client ports pop their FIFO heads on the voted grant, and the scrub
+  address advances on it,
+- ``init_done`` goes voted to the ports and to the top level. Each port
+  brings it into its client clock through its own single synchronizer, not
+  through three, because the port is single. An upset there changes
+  ``cmd_ready`` for two client cycles at most, and no command is granted
+  before initialization ends, because the sequencer owns the bus,
+- the command, bank and address go voted into the I/O registers of both
+  PHYs. These are the single registers after a voter of design-review
+  finding R3, rewritten every cycle,
+- the start register goes voted into the data path.
+
+Each copy is reset by its own bit of ``rst_sys_copy``. The top level ties all
+three to ``rst_sys`` until the reset controller supplies copy resets. The
+data path, the ports and the scrub address take ``rst_sys``.
+
+The client ports with their FIFOs, staging and reservation counters, the
+data path with its beat counters, read tags, SECDED, write-back buffer and
+error counts, and the scrub address stay single. An upset there can spoil
+data, and some of it lasts until a reset:
+
+- the staging read pointer of a write client shifts every later write burst
+  of that client by a word,
+- a read tag sends a burst's words to the wrong client or drops them, and the
+  port's counts of bursts in flight and of reserved words then stay off,
+- the scrub address skips or repeats part of a pass.
+
 Timing and size
 ---------------
 
 The subsystem alone was synthesized with ``synth_ecp5 -nowidelut`` and placed
 and routed out of context by ``tb/sdram/ooc.sh`` (nextpnr, static placer).
 That run keeps the I/O registers in the fabric and turns the DQ tristates into
-plain drivers, because it has no pads.
+plain drivers, because it has no pads. It reads the design with its
+hierarchy, keeps the control copies apart through ``synth_ecp5`` and
+flattens afterwards, as the full synthesis does. ``tb/sdram/ooc_copies.py``
+then counts the flip-flops of each copy in the netlist by their ``g_tmr``
+names and fails unless the three copies of every unit are present and
+equal. Client 3 runs in ``clk_sys``, so its port has to meet 133 MHz as
+well.
 
 ==========================  ==============  ==============
 Figure                      Result          Target
 ==========================  ==============  ==============
-``clk_sys``                 154.1 MHz       133 MHz
-``clk_core``                165.9 MHz       167 MHz
-LUT4, logic, carry and RAM  4,006
-flip-flops                  1,537
+``clk_sys``                 139.0 MHz       133 MHz
+``clk_core``                184.6 MHz       167 MHz
+LUT4, logic, carry and RAM  7,320
+flip-flops                  2,481
 block RAMs                  0
 ==========================  ==============  ==============
 
-``clk_core`` misses its target by 1%. Its critical path lies wholly inside
-the write side of a client's command FIFO (``async_fifo``), from the enable
-through the pointer adder and Gray code to the full flag. Earlier runs with
-the same client port logic reached 176 MHz to 187 MHz on that path.
+These are the figures of the default seed. Seeds 2 and 3 reach 135.6 and
+133.2 MHz on ``clk_sys`` and 183.5 and 181.8 MHz on ``clk_core``, so the
+margin on ``clk_sys`` is thin.
+
+Flip-flops of each copy in the netlist:
+
+========================  ======  ======  ======
+Copy module               Copy 0  Copy 1  Copy 2
+========================  ======  ======  ======
+``sdram_sequencer_copy``  56      56      56
+``sdram_scrub_copy``      14      14      14
+``sdram_arbiter_copy``    5       5       5
+``sdram_scheduler_copy``  265     265     265
+========================  ======  ======  ======
+
+The sequencer stores 57 bits, and synthesis removes its ``cs_n`` command
+bit, which is never high. The worst ``clk_sys`` paths run inside a
+scheduler copy, from the voted bank of P through the PRE and ACT conditions
+to the first command register, with about 80% of their delay in routing.
+The worst ``clk_core`` path runs from the ready synchronizer of a client
+port through its command FIFO enable to the reservation flag. With the
+control triplicated the unit grew from 4,013 to 7,320 LUT cells and from
+1,539 to 2,481 flip-flops. The record of the runs is in ``runs/sdram_ooc``.
 
 Every store of the controller is a FIFO or a small buffer in distributed RAM or
 flip-flops, so no block RAM is used and none needs SECDED. The routed delay of
-the capture register to ``clk_sys`` register path was 1.2 ns, within the 4 ns
+the capture register to ``clk_sys`` register path was 1.1 ns, within the 4 ns
 that a 6 ns lag leaves, but the out-of-context run does not time that path
 against the phase.
 
@@ -544,4 +681,32 @@ Case              Checks
                   cycle of ``cmd_ready``
 ``reset_core``    ``rst_core`` alone in mid-traffic while client 3 runs on
 ``bandwidth``     four clients streaming without gaps, at least 370 MB/s
+``upset_*``       single upsets in one unit's copies under traffic, see below
 ================  ===========================================================
+
+Every case also asserts that P is empty whenever a grant is pending, which
+the row match of the scheduler relies on.
+
+The four upset cases (``upset_sequencer``, ``upset_arbiter``,
+``upset_scrub``, ``upset_scheduler``) run in a second build that places a
+shadow subsystem, with its own two memory models, beside the one under
+test. Both get the same inputs. Traffic from all four clients runs with
+random gaps, the scrub on and a frame start every 150 to 350 cycles, so
+refreshes, mode register rewrites and scrub bursts fall among the upsets.
+Every 4 to 27 cycles one bit of one copy of the named unit, both drawn at
+random, is inverted at mid-cycle by a hierarchical reference. The cases
+fail when:
+
+- any SDRAM pin of either channel, or any client output, differs from the
+  shadow in any cycle,
+- the copies of any unit still differ four cycles after an upset, or differ
+  when no upset is pending,
+- a read word differs from what was written, or the memory models report a
+  violation,
+- fewer than 100 upsets were placed.
+
+``tb/sdram/mutants.sh`` plants faults in a copy of the RTL and requires the
+named case to fail. Two of them are in the triplication: a scheduler copy
+that votes only its own state, which ``upset_scheduler`` finds by the copies
+that stay apart, and a command voter that takes copy 0 twice, which it finds
+by the pins that differ from the shadow.

@@ -6,11 +6,10 @@ module sdram_data #(
   input  logic        clk,
   input  logic        rst,
 
-  // SCHEDULER
+  // SCHEDULER, voted start registers of the copies
   input  logic        wr_start_in,
   input  logic        rd_start_in,
   input  logic [2:0]  start_client_in,
-  output logic        scrub_ready,
 
   // CLIENT WRITE CODEWORDS, clients 0 and 2
   input  logic [79:0] word0,
@@ -38,7 +37,8 @@ module sdram_data #(
   localparam int SCRUB = 4;
 
   // START REGISTER
-  // Lines up with the scheduler's second command register.
+  // Lines up with the scheduler's third command register. It stands next to
+  // the write data multiplexer, away from the copies that it votes.
   logic       wr_start, rd_start;
   logic [2:0] start_client;
 
@@ -63,8 +63,8 @@ module sdram_data #(
   assign beat_active = wr_start || wr_busy;
   assign beat_client = wr_start ? start_client : wr_client;
   assign beat_index  = wr_start ? 3'd0 : wr_beat;
-  assign word0_pop   = beat_active && beat_client == 3'd0;
-  assign word2_pop   = beat_active && beat_client == 3'd2;
+  assign word0_pop   = wr_start ? start_client == 3'd0 : wr_busy && wr_client == 3'd0;
+  assign word2_pop   = wr_start ? start_client == 3'd2 : wr_busy && wr_client == 3'd2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -210,11 +210,6 @@ module sdram_data #(
   always_ff @(posedge clk)
     if (ret_valid && ret_client == 3'(SCRUB))
       scrub_buf[ret_beat] <= {got_double_b ? held_b : fix_b, got_double_a ? held_a : fix_a};
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) scrub_ready <= 1'b0;
-    else if (ret_valid && ret_client == 3'(SCRUB) && ret_beat == 3'(BURST - 1)) scrub_ready <= 1'b1;
-    else if (wr_start_in && start_client_in == 3'(SCRUB)) scrub_ready <= 1'b0;
 
   // ERROR COUNTS
   always_ff @(posedge clk or posedge rst)

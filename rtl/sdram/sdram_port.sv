@@ -57,7 +57,7 @@ module sdram_port #(
   assign cmd_push  = cmd_valid && cmd_ready;
 
   // The FIFOs ignore a write when full, so their enables leave out the flag.
-  async_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_cmd (
+  sdram_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_cmd (
     .wr_clk(clk), .wr_rst(rst), .wr_en(cmd_valid && ready && reserve_ok), .wr_data(cmd_addr[23:3]), .wr_full(cmd_full),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(head_pop), .rd_data(head_addr), .rd_empty(cmd_empty)
   );
@@ -105,7 +105,7 @@ module sdram_port #(
     assign resp_in = {resp_last, resp_single, resp_error, resp_data};
   end
 
-  async_fifo #(.WIDTH(RESP_WIDTH), .DEPTH_LOG2(RESP_LOG2)) u_resp (
+  sdram_fifo #(.WIDTH(RESP_WIDTH), .DEPTH_LOG2(RESP_LOG2)) u_resp (
     .wr_clk(sys_clk), .wr_rst(sys_rst), .wr_en(resp_take), .wr_data(resp_in), .wr_full(resp_full),
     .rd_clk(clk), .rd_rst(rst), .rd_en(!resp_empty), .rd_data(resp_out), .rd_empty(resp_empty)
   );
@@ -115,9 +115,32 @@ module sdram_port #(
   // covers words already taken that the write side cannot see yet.
   localparam int LIMIT = 2 ** RESP_LOG2 / 2;
   localparam int UNIT  = WRITE ? 1 : 8;
-  logic [RESP_LOG2:0] reserved, reserved_next;
+  localparam int COUNT = RESP_LOG2 + 1;
+  logic [COUNT-1:0] reserved, reserved_next;
 
-  assign reserved_next = reserved + (cmd_push ? (RESP_LOG2+1)'(UNIT) : '0) - (RESP_LOG2+1)'(!resp_empty);
+  // The four possible counts are formed and checked from the register, so the
+  // command push and the word take only select among them.
+  logic [COUNT-1:0] count_same, count_push, count_take, count_both;
+  logic             ok_same, ok_push, ok_take, ok_both, reserve_next;
+
+  assign count_same = reserved;
+  assign count_push = reserved + COUNT'(UNIT);
+  assign count_take = reserved - 1'b1;
+  assign count_both = reserved + COUNT'(UNIT - 1);
+
+  assign ok_same = int'(count_same) <= LIMIT - UNIT;
+  assign ok_push = int'(count_push) <= LIMIT - UNIT;
+  assign ok_take = int'(count_take) <= LIMIT - UNIT;
+  assign ok_both = int'(count_both) <= LIMIT - UNIT;
+
+  always_comb begin
+    case ({cmd_push, !resp_empty})
+      2'b10:   {reserved_next, reserve_next} = {count_push, ok_push};
+      2'b01:   {reserved_next, reserve_next} = {count_take, ok_take};
+      2'b11:   {reserved_next, reserve_next} = {count_both, ok_both};
+      default: {reserved_next, reserve_next} = {count_same, ok_same};
+    endcase
+  end
 
   // A controller reset loses every burst in flight, so it clears the count.
   // No command or response moves near its release, because ready is low.
@@ -127,7 +150,7 @@ module sdram_port #(
       reserve_ok <= 1'b1;
     end else begin
       reserved   <= reserved_next;
-      reserve_ok <= int'(reserved_next) + UNIT <= LIMIT;
+      reserve_ok <= reserve_next;
     end
 
   if (WRITE) begin : g_write
@@ -143,7 +166,7 @@ module sdram_port #(
 
     assign wdata_ready = ready && !data_full;
 
-    async_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) u_data (
+    sdram_fifo #(.WIDTH(64), .DEPTH_LOG2(5)) u_data (
       .wr_clk(clk), .wr_rst(rst), .wr_en(wdata_valid && ready), .wr_data(wdata), .wr_full(data_full),
       .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(data_pop), .rd_data(data_head), .rd_empty(data_empty)
     );
@@ -172,23 +195,30 @@ module sdram_port #(
     always_ff @(posedge sys_clk)
       if (data_pop) stage[stage_wr] <= {code_b, code_a};
 
+    // The word pop arrives late from the control voters, so it only selects
+    // between counts prepared without it.
+    logic [STAGE_LOG2:0] count_kept, count_taken;
+
+    assign count_kept  = client_rst ? stage_count - unclaimed : stage_count + (STAGE_LOG2+1)'(data_pop);
+    assign count_taken = count_kept - 1'b1;
+
     always_ff @(posedge sys_clk or posedge sys_rst)
       if (sys_rst) begin
         stage_count <= '0;
         unclaimed   <= '0;
         stage_wr    <= '0;
         stage_rd    <= '0;
-      end else if (client_rst) begin
-        // keep the words of selected bursts, drop the rest
-        stage_count <= stage_count - unclaimed - (STAGE_LOG2+1)'(word_take);
-        unclaimed   <= '0;
-        stage_wr    <= stage_wr - unclaimed[STAGE_LOG2-1:0];
-        if (word_take) stage_rd <= stage_rd + 1'b1;
       end else begin
-        stage_count <= stage_count + (STAGE_LOG2+1)'(data_pop) - (STAGE_LOG2+1)'(word_take);
-        unclaimed   <= unclaimed + (STAGE_LOG2+1)'(data_pop) - (head_pop ? (STAGE_LOG2+1)'(8) : '0);
-        if (data_pop) stage_wr <= stage_wr + 1'b1;
+        stage_count <= word_take ? count_taken : count_kept;
         if (word_take) stage_rd <= stage_rd + 1'b1;
+        if (client_rst) begin
+          // keep the words of selected bursts, drop the rest
+          unclaimed <= '0;
+          stage_wr  <= stage_wr - unclaimed[STAGE_LOG2-1:0];
+        end else begin
+          unclaimed <= unclaimed + (STAGE_LOG2+1)'(data_pop) - (head_pop ? (STAGE_LOG2+1)'(8) : '0);
+          if (data_pop) stage_wr <= stage_wr + 1'b1;
+        end
       end
   end else begin : g_read
     assign wdata_ready = 1'b0;

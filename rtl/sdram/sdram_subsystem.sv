@@ -8,6 +8,7 @@ module sdram_subsystem #(
 ) (
   input  logic        clk_sys,
   input  logic        rst_sys,
+  input  logic [2:0]  rst_sys_copy,   // one per control copy
   input  logic        clk_sdr,
   input  logic        clk_core,
   input  logic        rst_core,
@@ -81,7 +82,7 @@ module sdram_subsystem #(
   // CLIENT PORTS
   logic        head_valid [4];
   logic [23:3] head_addr [4];
-  logic [4:0]  grant;
+  logic [3:0]  grant;
   logic [79:0] word0, word2;
   logic        word0_pop, word2_pop;
   logic [3:0]  resp_push;
@@ -134,69 +135,26 @@ module sdram_subsystem #(
     .resp_push(resp_push[3]), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data)
   );
 
-  // SCRUB
-  logic        scrub_request;
-  logic [23:3] scrub_addr;
-
-  sdram_scrub #(.INTERVAL(SCRUB_INTERVAL)) u_scrub (
-    .clk(clk_sys), .rst(rst_sys), .enable(scrub_enable && init_done), .grant(grant[4]),
-    .request(scrub_request), .addr(scrub_addr)
-  );
-
-  // ARBITER
+  // CONTROL
   // The grant is registered and the FIFO head is popped one cycle later, to
   // keep the arbiter out of the FIFO read pointer paths. Nothing else pops
   // that FIFO in between, so its head does not change.
-  logic        sel_enable, sel_valid, sel_write;
-  logic [2:0]  sel_client;
-  logic [23:3] sel_addr;
-
-  sdram_arbiter u_arbiter (
-    .clk(clk_sys), .rst(rst_sys), .enable(sel_enable),
-    .request({scrub_request, head_valid[3], head_valid[2], head_valid[1], head_valid[0]}),
-    .grant(grant)
-  );
-
-  always_comb begin
-    sel_valid  = grant != '0;
-    sel_client = 3'd4;
-    sel_addr   = scrub_addr;
-    for (int i = 0; i < 4; i++)
-      if (grant[i]) begin
-        sel_client = 3'(i);
-        sel_addr   = head_addr[i];
-      end
-    sel_write = grant[0] || grant[2];
-  end
-
-  // SEQUENCER
-  logic        maint_req, maint_grant, seq_owns_bus;
-  logic [3:0]  seq_cmd;
-  logic [12:0] seq_addr;
-
-  sdram_sequencer #(
-    .POWERUP_CYCLES(POWERUP_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL)
-  ) u_sequencer (
-    .clk(clk_sys), .rst(rst_sys), .fe_frame_start(fe_frame_start), .maint_grant(maint_grant),
-    .maint_req(maint_req), .init_done(init_done), .owns_bus(seq_owns_bus),
-    .cmd(seq_cmd), .addr(seq_addr)
-  );
-
-  // SCHEDULER
-  logic        scrub_ready, wr_start, rd_start;
+  logic        wr_start, rd_start;
   logic [2:0]  start_client;
   logic [3:0]  cmd;
   logic [1:0]  cmd_ba;
   logic [12:0] cmd_addr;
 
-  sdram_scheduler u_scheduler (
-    .clk(clk_sys), .rst(rst_sys),
-    .sel_enable(sel_enable), .sel_valid(sel_valid), .sel_client(sel_client), .sel_write(sel_write),
-    .sel_addr(sel_addr),
-    .maint_req(maint_req), .maint_grant(maint_grant), .seq_owns_bus(seq_owns_bus),
-    .seq_cmd(seq_cmd), .seq_addr(seq_addr),
-    .scrub_ready(scrub_ready), .wr_start(wr_start), .rd_start(rd_start), .start_client(start_client),
-    .cmd(cmd), .cmd_ba(cmd_ba), .cmd_addr(cmd_addr)
+  sdram_control #(
+    .POWERUP_CYCLES(POWERUP_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL),
+    .SCRUB_INTERVAL(SCRUB_INTERVAL), .READ_LATENCY(READ_LATENCY)
+  ) u_control (
+    .clk(clk_sys), .rst(rst_sys), .rst_copy(rst_sys_copy),
+    .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start), .init_done(init_done),
+    .head_valid({head_valid[3], head_valid[2], head_valid[1], head_valid[0]}), .head_addr(head_addr),
+    .head_pop(grant[3:0]),
+    .cmd(cmd), .cmd_ba(cmd_ba), .cmd_addr(cmd_addr),
+    .wr_start(wr_start), .rd_start(rd_start), .start_client(start_client)
   );
 
   // DATA PATH
@@ -205,7 +163,7 @@ module sdram_subsystem #(
 
   sdram_data #(.READ_LATENCY(READ_LATENCY)) u_data (
     .clk(clk_sys), .rst(rst_sys),
-    .wr_start_in(wr_start), .rd_start_in(rd_start), .start_client_in(start_client), .scrub_ready(scrub_ready),
+    .wr_start_in(wr_start), .rd_start_in(rd_start), .start_client_in(start_client),
     .word0(word0), .word2(word2), .word0_pop(word0_pop), .word2_pop(word2_pop),
     .resp_push(resp_push), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data),
     .wr_code_a(wr_code_a), .wr_code_b(wr_code_b), .wr_enable(wr_enable),

@@ -357,7 +357,8 @@ module tof_top #(
   logic        sdram_init_done;
 
   sdram_subsystem u_sdram (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_sdr(clk_sdr), .clk_core(clk_core), .rst_core(rst_core),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy), .clk_sdr(clk_sdr), .clk_core(clk_core),
+    .rst_core(rst_core),
     .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start_sys), .init_done(sdram_init_done),
     .err_single_count(sdram_single_count), .err_double_count(sdram_double_count),
     .c0_cmd_valid(c0_cmd_valid), .c0_cmd_ready(c0_cmd_ready), .c0_cmd_addr(c0_cmd_addr),

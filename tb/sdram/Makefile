@@ -11,13 +11,14 @@ VFLAGS := --binary --timing -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno
 
 TESTS := write_alone read_alone all_clients ordering ecc refresh scrub frame_starts reset_sys reset_core \
          bandwidth
+UPSETS := upset_sequencer upset_arbiter upset_scrub upset_scheduler
 
 .PHONY: test build lint clean
 
 test: build lint
-	python3 run_tests.py $(BUILD) $(TESTS)
+	python3 run_tests.py $(BUILD) $(TESTS) $(addprefix shadow/,$(UPSETS))
 
-build: $(BUILD)/short/tb_sdram $(BUILD)/full/tb_sdram
+build: $(BUILD)/short/tb_sdram $(BUILD)/full/tb_sdram $(BUILD)/shadow/tb_sdram
 
 $(BUILD)/short/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/short
@@ -28,6 +29,11 @@ $(BUILD)/full/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/full
 	verilator $(VFLAGS) -Mdir $(BUILD)/full -o tb_sdram -GPOWERUP_CYCLES=20000 -GT_POWERUP=200000.0 \
 	  $(COMMON) $(SDRAM) $(MODEL) $(TB)
+
+# Second subsystem beside the first, for the upset cases
+$(BUILD)/shadow/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
+	mkdir -p $(BUILD)/shadow
+	verilator $(VFLAGS) -Mdir $(BUILD)/shadow -o tb_sdram -GSHADOW=1 $(COMMON) $(SDRAM) $(MODEL) $(TB)
 
 lint:
 	mkdir -p $(BUILD)

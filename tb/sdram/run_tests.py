@@ -21,7 +21,7 @@ def run(binary, name):
         detail = [l for l in lines if l.startswith("ERROR") or "%Fatal" in l or "%Error" in l]
         return False, "; ".join(detail[:4]) or f"exit {result.returncode}"
     summary = next((l for l in lines if l.startswith(f"{name}:")), "")
-    extra = [l for l in lines if l.startswith("refreshes ") or l.startswith("bandwidth ")]
+    extra = [l for l in lines if l.startswith(("refreshes ", "bandwidth ", "upsets "))]
     return True, " ".join([summary] + extra)
 
 
@@ -31,7 +31,9 @@ def main():
     build = Path(sys.argv[1])
     passed = failed = 0
     cases = [(build / "full" / "tb_sdram", "init")]
-    cases += [(build / "short" / "tb_sdram", name) for name in sys.argv[2:]]
+    for arg in sys.argv[2:]:
+        variant, _, name = arg.rpartition("/")
+        cases.append((build / (variant or "short") / "tb_sdram", name))
     for binary, name in cases:
         ok, text = run(binary, name)
         print(f"{'pass' if ok else 'FAIL'} {name}: {text}")

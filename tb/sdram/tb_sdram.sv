@@ -5,7 +5,8 @@ module tb_sdram #(
   parameter real T_POWERUP      = 5000.0,
   parameter real SDR_LAG        = 6.0,
   parameter int  SCRUB_INTERVAL = 48,
-  parameter int  SCRUB_GRANT_CYCLES = 1
+  parameter int  SCRUB_GRANT_CYCLES = 1,
+  parameter bit  SHADOW = 1'b0            // reference subsystem for the upset cases
 );
   // CLOCKS AND RESETS
   logic clk_sys = 1'b0, clk_sdr = 1'b0, clk_core = 1'b0;
@@ -60,7 +61,8 @@ module tb_sdram #(
   sdram_subsystem #(
     .POWERUP_CYCLES(POWERUP_CYCLES), .SCRUB_INTERVAL(SCRUB_INTERVAL), .IO_CELLS(1'b0)
   ) dut (
-    .clk_sys(clk_sys), .rst_sys(rst_sys), .clk_sdr(clk_sdr), .clk_core(clk_core), .rst_core(rst_core),
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}), .clk_sdr(clk_sdr), .clk_core(clk_core),
+    .rst_core(rst_core),
     .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start), .init_done(init_done),
     .err_single_count(err_single_count), .err_double_count(err_double_count),
     .c0_cmd_valid(c0_cmd_valid), .c0_cmd_ready(c0_cmd_ready), .c0_cmd_addr(c0_cmd_addr),
@@ -97,12 +99,22 @@ module tb_sdram #(
   secded_dec #(.DATA(32)) u_dec_a (.code(dec_in_a), .data(dec_out_a), .err_single(dec_single_a), .err_double(dec_double_a));
   secded_dec #(.DATA(32)) u_dec_b (.code(dec_in_b), .data(dec_out_b), .err_single(dec_single_b), .err_double(dec_double_b));
 
+  // Pokes for the shadow's memories, applied inside its own scope
+  int unsigned shadow_addr [$];
+  logic [79:0] shadow_word [$];
+  event        shadow_poke;
+
   task automatic poke_word(input int unsigned addr, input logic [63:0] value);
     enc_in_a = value[31:0];
     enc_in_b = value[63:32];
     #0.01;
     u_mem_a.poke(addr, enc_out_a);
     u_mem_b.poke(addr, enc_out_b);
+    if (SHADOW) begin
+      shadow_addr.push_back(addr);
+      shadow_word.push_back({enc_out_b, enc_out_a});
+      -> shadow_poke;
+    end
   endtask
 
   // Returns 0 clean, 1 corrected, 2 double, and the decoded word.
@@ -282,6 +294,22 @@ module tb_sdram #(
     if (dut.u_port3.resp_take && dut.u_port3.resp_full) fail("client 3 read FIFO full");
   end
 
+  // P is empty whenever a grant is pending, which the row match of the
+  // scheduler relies on.
+  always @(posedge clk_sys)
+    if (dut.u_control.g_tmr[0].u_scheduler.sel_valid && dut.u_control.g_tmr[0].u_scheduler.p_valid)
+      fail("grant while P holds a transaction");
+
+  // The stored row match of P's bank agrees with the open-row table.
+  always @(negedge clk_sys) begin
+    logic [1:0] bank;
+    bank = dut.u_control.g_tmr[0].u_scheduler.p_bank;
+    if (dut.u_control.g_tmr[0].u_scheduler.p_valid && dut.u_control.g_tmr[0].u_scheduler.row_open[bank]
+        && dut.u_control.g_tmr[0].u_scheduler.row_match[bank]
+           !== (dut.u_control.g_tmr[0].u_scheduler.open_row[bank] == dut.u_control.g_tmr[0].u_scheduler.p_row))
+      fail("row match of P differs from the open-row table");
+  end
+
   // No transfer is accepted in reset or before initialization. The check runs
   // at mid-cycle, when a reset asserted at the clock edge has settled.
   always @(negedge clk_core)
@@ -289,6 +317,166 @@ module tb_sdram #(
       fail("core client ready in reset or init");
   always @(negedge clk_sys)
     if ((rst_sys || !init_done) && c3_cmd_ready) fail("client 3 ready in reset or init");
+
+  // SHADOW
+  // A second subsystem with the same inputs and its own memories. The upset
+  // cases compare every pin and client output of the two in every cycle.
+  bit shadow_check = 1'b0;
+
+  if (SHADOW) begin : g_shadow
+    logic        ref_c0_cmd_ready, ref_c0_wdata_ready, ref_c0_done;
+    logic        ref_c1_cmd_ready, ref_c1_rdata_valid, ref_c1_rdata_error, ref_c1_done;
+    logic [63:0] ref_c1_rdata, ref_c3_rdata;
+    logic [1:0]  ref_c1_rdata_single, ref_c3_rdata_single;
+    logic        ref_c2_cmd_ready, ref_c2_wdata_ready, ref_c2_done;
+    logic        ref_c3_cmd_ready, ref_c3_rdata_valid, ref_c3_rdata_error, ref_c3_done;
+    logic        ref_init_done;
+    logic [15:0] ref_err_single_count, ref_err_double_count;
+    logic        ref_sda_clk, ref_sda_cs_n, ref_sda_ras_n, ref_sda_cas_n, ref_sda_we_n, ref_sda_dqm;
+    logic [1:0]  ref_sda_ba;
+    logic [12:0] ref_sda_a;
+    wire  [39:0] ref_sda_dq;
+    logic        ref_sdb_clk, ref_sdb_cs_n, ref_sdb_ras_n, ref_sdb_cas_n, ref_sdb_we_n, ref_sdb_dqm;
+    logic [1:0]  ref_sdb_ba;
+    logic [12:0] ref_sdb_a;
+    wire  [39:0] ref_sdb_dq;
+
+    sdram_subsystem #(
+      .POWERUP_CYCLES(POWERUP_CYCLES), .SCRUB_INTERVAL(SCRUB_INTERVAL), .IO_CELLS(1'b0)
+    ) u_ref (
+      .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}), .clk_sdr(clk_sdr), .clk_core(clk_core),
+      .rst_core(rst_core),
+      .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start), .init_done(ref_init_done),
+      .err_single_count(ref_err_single_count), .err_double_count(ref_err_double_count),
+      .c0_cmd_valid(c0_cmd_valid), .c0_cmd_ready(ref_c0_cmd_ready), .c0_cmd_addr(c0_cmd_addr),
+      .c0_wdata_valid(c0_wdata_valid), .c0_wdata_ready(ref_c0_wdata_ready), .c0_wdata(c0_wdata),
+      .c0_done(ref_c0_done),
+      .c1_cmd_valid(c1_cmd_valid), .c1_cmd_ready(ref_c1_cmd_ready), .c1_cmd_addr(c1_cmd_addr),
+      .c1_rdata_valid(ref_c1_rdata_valid), .c1_rdata(ref_c1_rdata), .c1_rdata_error(ref_c1_rdata_error),
+      .c1_rdata_single(ref_c1_rdata_single), .c1_done(ref_c1_done),
+      .c2_cmd_valid(c2_cmd_valid), .c2_cmd_ready(ref_c2_cmd_ready), .c2_cmd_addr(c2_cmd_addr),
+      .c2_wdata_valid(c2_wdata_valid), .c2_wdata_ready(ref_c2_wdata_ready), .c2_wdata(c2_wdata),
+      .c2_done(ref_c2_done),
+      .c3_cmd_valid(c3_cmd_valid), .c3_cmd_ready(ref_c3_cmd_ready), .c3_cmd_addr(c3_cmd_addr),
+      .c3_rdata_valid(ref_c3_rdata_valid), .c3_rdata(ref_c3_rdata), .c3_rdata_error(ref_c3_rdata_error),
+      .c3_rdata_single(ref_c3_rdata_single), .c3_done(ref_c3_done),
+      .sda_clk(ref_sda_clk), .sda_cs_n(ref_sda_cs_n), .sda_ras_n(ref_sda_ras_n), .sda_cas_n(ref_sda_cas_n),
+      .sda_we_n(ref_sda_we_n), .sda_dqm(ref_sda_dqm), .sda_ba(ref_sda_ba), .sda_a(ref_sda_a), .sda_dq(ref_sda_dq),
+      .sdb_clk(ref_sdb_clk), .sdb_cs_n(ref_sdb_cs_n), .sdb_ras_n(ref_sdb_ras_n), .sdb_cas_n(ref_sdb_cas_n),
+      .sdb_we_n(ref_sdb_we_n), .sdb_dqm(ref_sdb_dqm), .sdb_ba(ref_sdb_ba), .sdb_a(ref_sdb_a), .sdb_dq(ref_sdb_dq)
+    );
+
+    sdr_sdram #(.WIDTH(40), .T_POWERUP(T_POWERUP)) u_ref_mem_a (
+      .clk(ref_sda_clk), .cke(1'b1), .cs_n(ref_sda_cs_n), .ras_n(ref_sda_ras_n), .cas_n(ref_sda_cas_n), .we_n(ref_sda_we_n),
+      .ba(ref_sda_ba), .a(ref_sda_a), .dqm(ref_sda_dqm), .dq(ref_sda_dq)
+    );
+
+    sdr_sdram #(.WIDTH(40), .T_POWERUP(T_POWERUP)) u_ref_mem_b (
+      .clk(ref_sdb_clk), .cke(1'b1), .cs_n(ref_sdb_cs_n), .ras_n(ref_sdb_ras_n), .cas_n(ref_sdb_cas_n), .we_n(ref_sdb_we_n),
+      .ba(ref_sdb_ba), .a(ref_sdb_a), .dqm(ref_sdb_dqm), .dq(ref_sdb_dq)
+    );
+
+    always @(shadow_poke)
+      while (shadow_addr.size() != 0) begin
+        logic [79:0] word;
+        int unsigned addr;
+        addr = shadow_addr.pop_front();
+        word = shadow_word.pop_front();
+        u_ref_mem_a.poke(addr, word[39:0]);
+        u_ref_mem_b.poke(addr, word[79:40]);
+      end
+
+    logic [255:0] pins, ref_pins, clients, ref_clients;
+
+    assign ref_pins = {ref_sda_cs_n, ref_sda_ras_n, ref_sda_cas_n, ref_sda_we_n, ref_sda_dqm, ref_sda_ba, ref_sda_a, ref_sda_dq,
+                   ref_sdb_cs_n, ref_sdb_ras_n, ref_sdb_cas_n, ref_sdb_we_n, ref_sdb_dqm, ref_sdb_ba, ref_sdb_a, ref_sdb_dq} | 256'd0;
+    assign pins = {sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n,
+                       sda_dqm, sda_ba, sda_a, sda_dq,
+                       sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n,
+                       sdb_dqm, sdb_ba, sdb_a, sdb_dq} | 256'd0;
+    assign ref_clients = {ref_c0_cmd_ready, ref_c0_wdata_ready, ref_c0_done, ref_c1_cmd_ready, ref_c1_rdata_valid, ref_c1_rdata,
+                      ref_c1_rdata_error, ref_c1_rdata_single, ref_c1_done, ref_c2_cmd_ready, ref_c2_wdata_ready, ref_c2_done,
+                      ref_c3_cmd_ready, ref_c3_rdata_valid, ref_c3_rdata, ref_c3_rdata_error, ref_c3_rdata_single, ref_c3_done,
+                      ref_init_done, ref_err_single_count, ref_err_double_count} | 256'd0;
+    assign clients = {c0_cmd_ready, c0_wdata_ready, c0_done,
+                          c1_cmd_ready, c1_rdata_valid, c1_rdata,
+                          c1_rdata_error, c1_rdata_single, c1_done,
+                          c2_cmd_ready, c2_wdata_ready, c2_done,
+                          c3_cmd_ready, c3_rdata_valid, c3_rdata,
+                          c3_rdata_error, c3_rdata_single, c3_done,
+                          init_done, err_single_count, err_double_count} | 256'd0;
+
+    // Pins at mid-cycle of clk_sys, after the edge has settled
+    always @(negedge clk_sys)
+      if (shadow_check && pins !== ref_pins) fail($sformatf("pins differ from the shadow: %h", pins ^ ref_pins));
+
+    always @(negedge clk_sys or negedge clk_core)
+      if (shadow_check && clients !== ref_clients)
+        fail($sformatf("client outputs differ from the shadow: %h", clients ^ ref_clients));
+  end
+
+  // UPSETS
+  // One bit of one copy is inverted at mid-cycle, so the next edge steps
+  // every copy from a vote that includes it.
+  localparam int SEQUENCER_BITS = sdram_control_pkg::SEQUENCER_BITS;
+  localparam int ARBITER_BITS   = sdram_control_pkg::ARBITER_BITS;
+  localparam int SCRUB_BITS     = sdram_control_pkg::scrub_bits(SCRUB_INTERVAL);
+  localparam int SCHEDULER_BITS = sdram_control_pkg::SCHEDULER_BITS;
+
+  `define FLIP(UNIT, C) dut.u_control.g_tmr[C].UNIT.state_q[index] = !dut.u_control.g_tmr[C].UNIT.state_q[index]
+
+  task automatic flip(input string unit, input int copy, input int index);
+    case (unit)
+      "sequencer": case (copy) 0: `FLIP(u_sequencer, 0); 1: `FLIP(u_sequencer, 1); default: `FLIP(u_sequencer, 2); endcase
+      "arbiter":   case (copy) 0: `FLIP(u_arbiter, 0);   1: `FLIP(u_arbiter, 1);   default: `FLIP(u_arbiter, 2);   endcase
+      "scrub":     case (copy) 0: `FLIP(u_scrub, 0);     1: `FLIP(u_scrub, 1);     default: `FLIP(u_scrub, 2);     endcase
+      default:     case (copy) 0: `FLIP(u_scheduler, 0); 1: `FLIP(u_scheduler, 1); default: `FLIP(u_scheduler, 2); endcase
+    endcase
+  endtask
+
+  `define SAME(UNIT) (dut.u_control.g_tmr[0].UNIT.state_q == dut.u_control.g_tmr[1].UNIT.state_q \
+                      && dut.u_control.g_tmr[1].UNIT.state_q == dut.u_control.g_tmr[2].UNIT.state_q)
+
+  function automatic bit copies_agree();
+    return `SAME(u_sequencer) && `SAME(u_arbiter) && `SAME(u_scrub) && `SAME(u_scheduler);
+  endfunction
+
+  function automatic int unit_bits(input string unit);
+    case (unit)
+      "sequencer": return SEQUENCER_BITS;
+      "arbiter":   return ARBITER_BITS;
+      "scrub":     return SCRUB_BITS;
+      default:     return SCHEDULER_BITS;
+    endcase
+  endfunction
+
+  // Flips one bit at a time until stop is set, and waits after each for the
+  // copies to agree. A flip lands only where the copies already agree.
+  bit inject_stop = 1'b0;
+  int flips = 0, slowest_repair = 0;
+
+  task automatic inject(input string unit);
+    while (!inject_stop) begin
+      int copy, index, cycles;
+      repeat (4 + $urandom % 24) @(negedge clk_sys);
+      if (!copies_agree()) begin
+        fail("copies disagree before an upset");
+        break;
+      end
+      copy  = $urandom % 3;
+      index = $urandom % unit_bits(unit);
+      flip(unit, copy, index);
+      flips++;
+      cycles = 0;
+      while (!copies_agree() && cycles <= 4) begin
+        @(negedge clk_sys);
+        cycles++;
+      end
+      if (cycles > slowest_repair) slowest_repair = cycles;
+      if (!copies_agree()) fail($sformatf("%s copy %0d bit %0d: copies disagree 4 cycles after the upset",
+                                          unit, copy, index));
+    end
+  endtask
 
   // SEQUENCES
   task automatic reset_all();
@@ -581,6 +769,52 @@ module tb_sdram #(
     if (4.0 * bursts * 64.0 / (stop - start) * 1000.0 < 370.0) fail("below the 370 MB/s of the traffic estimate");
   endtask
 
+  // Traffic from every client with refreshes, mode register rewrites and the
+  // scrub, while single upsets land in one unit's copies. The shadow sees
+  // the same traffic without upsets.
+  task automatic test_upsets(input string unit);
+    if (!SHADOW) begin
+      fail("upset cases need the shadow build");
+      return;
+    end
+    shadow_check = 1'b1;
+    gap_percent = 20;
+    scrub_enable = 1'b1;
+    preload(32'hE00000, 48, 90);
+    preload(32'hE80000, 48, 91);
+    fork
+      begin
+        for (int i = 0; i < 48; i++) begin
+          write_burst(0, 32'hF00000 + 8 * i, 92);
+          write_burst(2, 32'hF80000 + 8 * i * 3, 93);
+          read_burst(1, 32'hE00000 + 8 * i);
+          read_burst(3, 32'hE80000 + 8 * (47 - i));
+        end
+        drain();
+        for (int i = 0; i < 48; i++) begin
+          read_burst(1, 32'hF80000 + 8 * i * 3);
+          read_burst(3, 32'hF00000 + 8 * i);
+        end
+        drain();
+        repeat (2 * SCRUB_INTERVAL) @(posedge clk_sys);
+        inject_stop = 1'b1;
+      end
+      repeat (12) begin
+        repeat (150 + $urandom % 200) @(posedge clk_sys);
+        @(posedge clk_sys) fe_frame_start <= 1'b1;
+        @(posedge clk_sys) fe_frame_start <= 1'b0;
+        if (inject_stop) break;
+      end
+      inject(unit);
+    join
+    scrub_enable = 1'b0;
+    repeat (8) @(posedge clk_sys);
+    checks++;
+    if (flips < 100) fail($sformatf("only %0d upsets", flips));
+    $display("upsets %0d in the %s copies, copies agree again after at most %0d cycles, %0d mode loads, %0d refreshes",
+             flips, unit, slowest_repair, mode_loads, refreshes);
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_alone";
@@ -599,6 +833,10 @@ module tb_sdram #(
       "reset_sys":    test_reset_sys();
       "reset_core":   test_reset_core();
       "bandwidth":    test_bandwidth();
+      "upset_sequencer": test_upsets("sequencer");
+      "upset_arbiter":   test_upsets("arbiter");
+      "upset_scrub":     test_upsets("scrub");
+      "upset_scheduler": test_upsets("scheduler");
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk_sys);

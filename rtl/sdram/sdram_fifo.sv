@@ -1,0 +1,103 @@
+// Gray-pointer crossing FIFO whose flags come from registered pointers only.
+module sdram_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty
+);
+  localparam int PTR = DEPTH_LOG2 + 1;
+
+  function automatic logic [PTR-1:0] gray(input logic [PTR-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // RESET HANDSHAKE
+  // A reset on either side resets both. The read side leaves reset only after
+  // the write side has, so it never decodes a stale write pointer.
+  logic wr_rst_far, wr_rst_all;
+  logic rd_rst_far, rd_rst_all;
+
+  reset_sync #(.STAGES(2)) u_rd_to_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_rst_far));
+  assign wr_rst_all = wr_rst | wr_rst_far;
+
+  reset_sync #(.STAGES(3)) u_wr_to_rd (.clk(rd_clk), .rst_in(wr_rst_all), .rst_out(rd_rst_far));
+  assign rd_rst_all = rd_rst | rd_rst_far;
+
+  // STORAGE
+  logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+
+  logic [PTR-1:0] wr_bin, wr_gray, wr_gray_ahead;
+  logic [PTR-1:0] rd_gray_wsync1, rd_gray_wsync2, full_at;
+  logic           wr_do;
+  logic [PTR-1:0] rd_bin, rd_gray, rd_gray_ahead;
+  logic [PTR-1:0] wr_gray_rsync1, wr_gray_rsync2;
+  logic           rd_do;
+
+  // WRITE SIDE
+  // Each side keeps the Gray code of its pointer plus one in a register, so
+  // the enable only selects between registered values and flags that were
+  // compared from registered pointers.
+
+  assign wr_do   = wr_en && !wr_full;
+  assign full_at = {~rd_gray_wsync2[PTR-1:PTR-2], rd_gray_wsync2[PTR-3:0]};
+
+  always_ff @(posedge wr_clk)
+    if (wr_do) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_rst_all)
+    if (wr_rst_all) begin
+      wr_bin         <= '0;
+      wr_gray        <= '0;
+      wr_gray_ahead  <= PTR'(1);
+      rd_gray_wsync1 <= '0;
+      rd_gray_wsync2 <= '0;
+      wr_full        <= 1'b1;
+    end else begin
+      rd_gray_wsync1 <= rd_gray;
+      rd_gray_wsync2 <= rd_gray_wsync1;
+      if (wr_do) begin
+        wr_bin        <= wr_bin + 1'b1;
+        wr_gray       <= wr_gray_ahead;
+        wr_gray_ahead <= gray(wr_bin + PTR'(2));
+        wr_full       <= wr_gray_ahead == full_at;
+      end else begin
+        wr_full       <= wr_gray == full_at;
+      end
+    end
+
+  // READ SIDE
+
+  assign rd_do   = rd_en && !rd_empty;
+  assign rd_data = mem[rd_bin[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge rd_clk or posedge rd_rst_all)
+    if (rd_rst_all) begin
+      rd_bin         <= '0;
+      rd_gray        <= '0;
+      rd_gray_ahead  <= PTR'(1);
+      wr_gray_rsync1 <= '0;
+      wr_gray_rsync2 <= '0;
+      rd_empty       <= 1'b1;
+    end else begin
+      wr_gray_rsync1 <= wr_gray;
+      wr_gray_rsync2 <= wr_gray_rsync1;
+      if (rd_do) begin
+        rd_bin        <= rd_bin + 1'b1;
+        rd_gray       <= rd_gray_ahead;
+        rd_gray_ahead <= gray(rd_bin + PTR'(2));
+        rd_empty      <= rd_gray_ahead == wr_gray_rsync2;
+      end else begin
+        rd_empty      <= rd_gray == wr_gray_rsync2;
+      end
+    end
+endmodule

@@ -90,10 +90,11 @@ Parts not built:
   words (review cases S4 and R3 in part). The output link's state machine,
   the register file, the frame sequencer, the back-end control, the SpaceWire
   link state machine, the RMAP command sequencer, the reset control with its
-  clock monitor and the lane alignment are triplicated; upsets are injected
+  clock monitor, the lane alignment and the SDRAM control (sequencer, scrub
+  pacing, arbiter and scheduler of both channels) are triplicated; upsets are injected
   into them in their unit testbenches (`make -C tb/regfile test`,
   `make -C tb/seq test`, `make -C tb/spw test`, `make -C tb/link test`,
-  `make -C tb/reset test`, `make -C tb/sensor test`).
+  `make -C tb/reset test`, `make -C tb/sensor test`, `make -C tb/sdram test`).
 
 Figures missed or not yet measured:
 
@@ -109,9 +110,8 @@ Figures missed or not yet measured:
   fixes that follow. Seed 4 had not finished routing.
 - No triplication regions and no floorplan exist yet, so the matcher spreads
   over most of the die.
-- Out of context, the line buffers reach 139.6 MHz and the SDRAM client side
-  165.9 MHz against the 167 MHz target; the matcher's second seed reaches
-  156.2 MHz. All meet 125 MHz.
+- Out of context, the line buffers reach 139.6 MHz against the 167 MHz
+  target and the matcher's second seed 156.2 MHz. All meet 125 MHz.
 - Out of context, the triplicated SpaceWire unit reaches 114.2 MHz in
   `clk_sys` against the 133 MHz target (100 MHz clock). The worst path runs
   from a copy's byte index through its voter and the reply byte multiplexer
