@@ -14,7 +14,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: tmr-checks test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr mutants model depth clean
+.PHONY: tmr-checks test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
@@ -97,6 +97,13 @@ pnr: $(BUILD)/synth/tof_top.json
 	  python3 scripts/check_regions.py $(BUILD)/pnr/routed_$$s.json constraints/regions.csv \
 	    > $(BUILD)/pnr/regions_$$s.txt || { tail -20 $(BUILD)/pnr/regions_$$s.txt; exit 1; }; \
 	done
+
+# OUT-OF-CONTEXT UNIT TIMING, outside CI, e.g. make ooc UNIT=linebuf
+UNIT      ?= matcher
+OOC_SEEDS ?= 1 2
+
+ooc:
+	python3 scripts/ooc.py $(UNIT) $(BUILD)/ooc/$(UNIT) $(OOC_SEEDS)
 
 bitstream: pnr
 	ecppack $(BUILD)/pnr/tof_top_$(SEED).config $(BUILD)/pnr/tof_top.bit

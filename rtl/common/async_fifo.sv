@@ -32,18 +32,24 @@ module async_fifo #(
   // STORAGE
   logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
 
-  logic [PTR-1:0] wr_bin, wr_gray, wr_bin_next, wr_gray_next;
-  logic [PTR-1:0] rd_gray_wsync1, rd_gray_wsync2;
-  logic           wr_do;
-  logic [PTR-1:0] rd_bin, rd_gray, rd_bin_next, rd_gray_next;
-  logic [PTR-1:0] wr_gray_rsync1, wr_gray_rsync2;
-  logic           rd_do;
+  function automatic logic [PTR-1:0] gray(input logic [PTR-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  logic [PTR-1:0] wr_bin, wr_gray, wr_gray_step, rd_gray_wsync1, rd_gray_wsync2, wr_limit;
+  logic           wr_do, full_stay, full_step;
+  logic [PTR-1:0] rd_bin, rd_gray, rd_gray_step, wr_gray_rsync1, wr_gray_rsync2;
+  logic           rd_do, empty_stay, empty_step;
 
   // WRITE SIDE
-
-  assign wr_do        = wr_en && !wr_full;
-  assign wr_bin_next  = wr_bin + PTR'(wr_do);
-  assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+  // The pointer and its successor are both held in Gray code, so each flag
+  // is one compare of registered pointers and the request only selects
+  // between two results. The request comes from far away in the register
+  // file, and an adder in this path did not close at the sys clock.
+  assign wr_do     = wr_en && !wr_full;
+  assign wr_limit  = {~rd_gray_wsync2[PTR-1:PTR-2], rd_gray_wsync2[PTR-3:0]};
+  assign full_stay = wr_gray == wr_limit;
+  assign full_step = wr_gray_step == wr_limit;
 
   always_ff @(posedge wr_clk)
     if (wr_do) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -52,36 +58,43 @@ module async_fifo #(
     if (wr_rst_all) begin
       wr_bin         <= '0;
       wr_gray        <= '0;
+      wr_gray_step   <= gray(PTR'(1));
       rd_gray_wsync1 <= '0;
       rd_gray_wsync2 <= '0;
       wr_full        <= 1'b1;
     end else begin
-      wr_bin         <= wr_bin_next;
-      wr_gray        <= wr_gray_next;
       rd_gray_wsync1 <= rd_gray;
       rd_gray_wsync2 <= rd_gray_wsync1;
-      wr_full        <= wr_gray_next == {~rd_gray_wsync2[PTR-1:PTR-2], rd_gray_wsync2[PTR-3:0]};
+      wr_full        <= wr_do ? full_step : full_stay;
+      if (wr_do) begin
+        wr_bin       <= wr_bin + PTR'(1);
+        wr_gray      <= wr_gray_step;
+        wr_gray_step <= gray(wr_bin + PTR'(2));
+      end
     end
 
   // READ SIDE
-
-  assign rd_do        = rd_en && !rd_empty;
-  assign rd_bin_next  = rd_bin + PTR'(rd_do);
-  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
-  assign rd_data      = mem[rd_bin[DEPTH_LOG2-1:0]];
+  assign rd_do      = rd_en && !rd_empty;
+  assign empty_stay = rd_gray == wr_gray_rsync2;
+  assign empty_step = rd_gray_step == wr_gray_rsync2;
+  assign rd_data    = mem[rd_bin[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst_all)
     if (rd_rst_all) begin
       rd_bin         <= '0;
       rd_gray        <= '0;
+      rd_gray_step   <= gray(PTR'(1));
       wr_gray_rsync1 <= '0;
       wr_gray_rsync2 <= '0;
       rd_empty       <= 1'b1;
     end else begin
-      rd_bin         <= rd_bin_next;
-      rd_gray        <= rd_gray_next;
       wr_gray_rsync1 <= wr_gray;
       wr_gray_rsync2 <= wr_gray_rsync1;
-      rd_empty       <= rd_gray_next == wr_gray_rsync2;
+      rd_empty       <= rd_do ? empty_step : empty_stay;
+      if (rd_do) begin
+        rd_bin       <= rd_bin + PTR'(1);
+        rd_gray      <= rd_gray_step;
+        rd_gray_step <= gray(rd_bin + PTR'(2));
+      end
     end
 endmodule

@@ -58,6 +58,36 @@ module line_buffers #(
 );
   localparam int BLOCK_ROWS = IMAGE_ROWS / 16;
 
+  // INPUT REGISTERS
+  // The sequencer and the tap correction sit far away, so their outputs are
+  // registered before any logic. The pixel stream passes the same stage as
+  // the subframe control, which keeps their order.
+  logic       sf_start_q, abort_q;
+  logic [2:0] subframe_q;
+  logic       ref_buf_q;
+  logic       pixel_q, eol_q;
+  logic [7:0] intensity_q;
+  logic [9:0] column_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sf_start_q <= 1'b0;
+      abort_q    <= 1'b0;
+      pixel_q    <= 1'b0;
+    end else begin
+      sf_start_q <= fe_sf_start;
+      abort_q    <= fe_abort;
+      pixel_q    <= tc_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    subframe_q  <= fe_subframe;
+    ref_buf_q   <= fe_ref_buf;
+    eol_q       <= tc_eol;
+    intensity_q <= tc_int;
+    column_q    <= tc_col;
+  end
+
   typedef enum logic [1:0] {IDLE, REFERENCE, MATCH} mode_t;
 
   mode_t       mode;
@@ -88,14 +118,14 @@ module line_buffers #(
   logic [63:0] cur_data;
 
   // FRONT-END EVENTS
-  assign start           = fe_sf_start && !fe_abort;
-  assign start_reference = start && fe_subframe == 3'd0;
-  assign start_match     = start && fe_subframe != 3'd0;
-  assign adopt_pass      = pass_fresh && buffer_select == fe_ref_buf;
+  assign start           = sf_start_q && !abort_q;
+  assign start_reference = start && subframe_q == 3'd0;
+  assign start_match     = start && subframe_q != 3'd0;
+  assign adopt_pass      = pass_fresh && buffer_select == ref_buf_q;
 
-  assign accept     = tc_valid && mode != IDLE && write_row < 10'(IMAGE_ROWS);
-  assign word_write = accept && tc_col[2:0] == 3'd7;
-  assign row_end    = accept && tc_eol;
+  assign accept     = pixel_q && mode != IDLE && write_row < 10'(IMAGE_ROWS);
+  assign word_write = accept && column_q[2:0] == 3'd7;
+  assign row_end    = accept && eol_q;
 
   assign release_row  = mt_blockrow_done && mode == MATCH && !pass_fresh;
   assign last_release = mt_blockrow_done && mode == MATCH && released == 6'(BLOCK_ROWS - 1);
@@ -105,7 +135,7 @@ module line_buffers #(
       mode        <= IDLE;
       ref_sf_done <= 1'b0;
       pass_fresh  <= 1'b0;
-    end else if (fe_abort) begin
+    end else if (abort_q) begin
       mode        <= IDLE;
       ref_sf_done <= 1'b0;
       pass_fresh  <= 1'b0;
@@ -125,22 +155,22 @@ module line_buffers #(
 
   always_ff @(posedge clk)
     if (start) begin
-      subframe      <= fe_subframe;
-      buffer_select <= fe_ref_buf;
+      subframe      <= subframe_q;
+      buffer_select <= ref_buf_q;
     end
 
   // The band is refilled from row 0 as soon as the reference is in SDRAM or
   // the last block row of a subframe is released, so that the next subframe
   // finds its top rows waiting.
-  assign pass_stop  = fe_abort || start_reference;
+  assign pass_stop  = abort_q || start_reference;
   assign pass_start = !pass_stop && ((start_match && !adopt_pass)
                    || (!start && writer_done && mode == REFERENCE)
                    || (!start && last_release && subframe != 3'd7));
-  assign pass_buf   = start_match ? fe_ref_buf : buffer_select;
+  assign pass_buf   = start_match ? ref_buf_q : buffer_select;
 
   // CURRENT ROW WRITES
   always_ff @(posedge clk)
-    if (accept) pixels <= {tc_int, pixels[55:8]};
+    if (accept) pixels <= {intensity_q, pixels[55:8]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -148,7 +178,7 @@ module line_buffers #(
       cur_rows  <= '0;
       row_end_q <= 1'b0;
       released  <= '0;
-    end else if (fe_abort || start) begin
+    end else if (abort_q || start) begin
       write_row <= '0;
       cur_rows  <= '0;
       row_end_q <= 1'b0;
@@ -165,7 +195,7 @@ module line_buffers #(
   // released by the matcher or read by the reference writer.
   logic first_word, match_overrun, reference_overrun, overrun;
 
-  assign first_word        = word_write && tc_col[9:3] == '0 && write_row >= 10'd32;
+  assign first_word        = word_write && column_q[9:3] == '0 && write_row >= 10'd32;
   assign match_overrun     = mode == MATCH && write_row[9:4] >= released + 6'd2;
   assign reference_overrun = mode == REFERENCE && writer_reading
                           && 10'(writer_row) + 10'd32 <= write_row;
@@ -188,9 +218,9 @@ module line_buffers #(
     .clk       (clk),
     .rst       (rst),
     .wr_en     (word_write),
-    .wr_bank   (tc_col[9:7]),
-    .wr_addr   ({write_row[4:0], tc_col[6:3]}),
-    .wr_data   ({tc_int, pixels}),
+    .wr_bank   (column_q[9:7]),
+    .wr_addr   ({write_row[4:0], column_q[6:3]}),
+    .wr_data   ({intensity_q, pixels}),
     .wr_poison (1'b0),
     .rd_en     (cur_rd_en || writer_grant),
     .rd_bank   (cur_word_sel[6:4]),
@@ -214,8 +244,8 @@ module line_buffers #(
     .clk            (clk),
     .rst            (rst),
     .job_start      (start_reference),
-    .job_buf        (fe_ref_buf),
-    .abort          (fe_abort),
+    .job_buf        (ref_buf_q),
+    .abort          (abort_q),
     .rows_ready     (cur_rows),
     .job_done       (writer_done),
     .reading        (writer_reading),

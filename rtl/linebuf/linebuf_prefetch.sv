@@ -42,7 +42,7 @@ module linebuf_prefetch #(
   logic [2:0]  burst_word;
   logic        row_end_q;
 
-  logic restart, cmd_accept, burst_complete, keep, issue;
+  logic restart, cmd_accept, burst_complete, keep, issue, row_room;
   logic [3:0] outstanding_next;
 
   assign restart        = pass_start || pass_stop;
@@ -54,8 +54,15 @@ module linebuf_prefetch #(
   // Rows below the matcher's lowest needed row, 16 n - 9 after n releases,
   // may be overwritten.
   assign limit = (released == '0) ? 10'(BAND_ROWS) : {released, 4'b0000} + 10'(BAND_ROWS - 9);
-  assign issue = active && enable && !restart && !c1_cmd_valid
-              && fetch_row < 10'(IMAGE_ROWS) && fetch_row < limit
+
+  // The row test is registered. A command is held for at least one cycle,
+  // so the row has moved at most once since the test, and a stale limit can
+  // only be lower, except in the cycle after a restart, when row 0 is below
+  // every limit.
+  always_ff @(posedge clk)
+    row_room <= fetch_row < 10'(IMAGE_ROWS) && fetch_row < limit;
+
+  assign issue = active && enable && !restart && !c1_cmd_valid && row_room
               && outstanding < 4'(INFLIGHT);
 
   // PASS STATE

@@ -42,8 +42,12 @@ module block_matcher #(
 
   // SUBFRAME CONTROL
 
-  // Subframe inputs are registered once, and every unit state is cleared
-  // by the registered flush.
+  // Subframe inputs pass a plain register first, because the sequencer
+  // drives them from across the die. Every unit state is then cleared by
+  // the registered flush.
+  logic        sf_start_in, abort_in;
+  logic [2:0]  subframe_in;
+  logic [16:0] threshold_in;
   logic        flush;
   logic        sf_start_q;
   logic [2:0]  subframe_q;
@@ -53,10 +57,17 @@ module block_matcher #(
   logic [16:0] tex_threshold;
 
   always_ff @(posedge clk) begin
-    flush       <= rst | fe_abort | fe_sf_start;
-    sf_start_q  <= fe_sf_start && !rst && !fe_abort;
-    subframe_q  <= fe_subframe;
-    threshold_q <= desc_tex_threshold;
+    sf_start_in  <= fe_sf_start;
+    abort_in     <= fe_abort;
+    subframe_in  <= fe_subframe;
+    threshold_in <= desc_tex_threshold;
+  end
+
+  always_ff @(posedge clk) begin
+    flush       <= rst | abort_in | sf_start_in;
+    sf_start_q  <= sf_start_in && !rst && !abort_in;
+    subframe_q  <= subframe_in;
+    threshold_q <= threshold_in;
   end
 
   // Loading starts four cycles after the subframe start, by which time the
@@ -148,7 +159,9 @@ module block_matcher #(
     job_go <= !flush && active && !job_busy && (job_settle == 2'd0) && !job_go
            && job_row_ready && job_order_ready && job_copy_ready;
 
-  assign job_start = job_go && !flush;
+  // Every register that job_start moves gives the flush priority, so the
+  // flush is left out of the start itself.
+  assign job_start = job_go;
 
   assign job_finish = job_busy && !cur_issuing && !ref_issuing
                    && (cur_token_valid == 4'd0) && (ref_token_valid == 4'd0);
@@ -161,6 +174,16 @@ module block_matcher #(
     else
       clamp_row = line[8:0];
   endfunction
+
+  // The first reference row of a job is prepared a cycle ahead. job_j
+  // moves only at a finish, and no job starts within three cycles of one.
+  logic signed [10:0] start_line;
+  logic [8:0]         start_row;
+
+  always_ff @(posedge clk) begin
+    start_line <= $signed({2'b00, job_j, 4'b0000}) - 11'sd9;
+    start_row  <= clamp_row($signed({2'b00, job_j, 4'b0000}) - 11'sd9);
+  end
 
   always_ff @(posedge clk)
     if (flush)
@@ -175,8 +198,6 @@ module block_matcher #(
       job_busy  <= 1'b0;
       job_count <= '0;
       jobs_done <= '0;
-      job_i     <= '0;
-      job_j     <= '0;
     end else if (job_start) begin
       job_busy    <= 1'b1;
       job_count   <= job_count + 11'd1;
@@ -185,8 +206,8 @@ module block_matcher #(
       cur_issuing <= 1'b1;
       ref_row     <= '0;
       ref_lane    <= '0;
-      ref_line    <= $signed({2'b00, job_j, 4'b0000}) - 11'sd9;
-      ref_rd_row  <= clamp_row($signed({2'b00, job_j, 4'b0000}) - 11'sd9);
+      ref_line    <= start_line;
+      ref_rd_row  <= start_row;
       if (job_i == 6'd0) begin
         ref_first_word <= 7'd0;
         ref_word       <= 7'd0;
@@ -222,12 +243,26 @@ module block_matcher #(
       if (job_finish) begin
         job_busy  <= 1'b0;
         jobs_done <= jobs_done + 11'd1;
-        if (job_i == 6'(BLOCK_COLS - 1)) begin
-          job_i <= '0;
-          job_j <= job_j + 5'd1;
-        end else begin
-          job_i <= job_i + 6'd1;
-        end
+      end
+    end
+  end
+
+  // The block position moves a cycle after the finish, because the finish
+  // test sits far from these registers. The settle time covers the cycle,
+  // and the readiness flags of the next job see the new row in time.
+  logic finish_q;
+
+  always_ff @(posedge clk) begin
+    finish_q <= job_finish && !flush;
+    if (flush) begin
+      job_i <= '0;
+      job_j <= '0;
+    end else if (finish_q) begin
+      if (job_i == 6'(BLOCK_COLS - 1)) begin
+        job_i <= '0;
+        job_j <= job_j + 5'd1;
+      end else begin
+        job_i <= job_i + 6'd1;
       end
     end
   end
@@ -376,6 +411,14 @@ module block_matcher #(
   always_ff @(posedge clk)
     scan_ready <= (search_count < BLOCKS) && (jobs_done > search_count);
 
+  // The search count sits far from the scan, so it counts a cycle late. A
+  // scan runs for hundreds of cycles after its first candidate, and a late
+  // count only holds a job back.
+  logic search_step;
+
+  always_ff @(posedge clk)
+    search_step <= op_valid && op_first && !flush;
+
   assign scan_start = active && !scan_busy && scan_ready;
   assign scan_down = ~(scan_k[0] ^ scan_i[0]);
 
@@ -434,7 +477,7 @@ module block_matcher #(
       scan_j       <= '0;
       search_count <= '0;
     end else begin
-      if (op_valid && op_first)
+      if (search_step)
         search_count <= search_count + 11'd1;
       if (scan_start) begin
         scan_busy <= 1'b1;

@@ -87,6 +87,19 @@ module subpixel_refine (
   end
 
   // TEXTURE
+  // The block's words come from the matcher's read register across the
+  // unit, so the texture takes them through a register of its own.
+  logic         tex_write;
+  logic [1:0]   tex_slot;
+  logic [4:0]   tex_place;
+  logic [63:0]  tex_data;
+
+  always_ff @(posedge clk) begin
+    tex_write <= cur_write && !flush;
+    tex_slot  <= cur_write_slot;
+    tex_place <= cur_write_place;
+    tex_data  <= cur_write_data;
+  end
 
   logic [63:0]  texture_half;
   logic [127:0] texture_last;
@@ -101,12 +114,12 @@ module subpixel_refine (
   logic [1:0]   texture_tag_slot [6];
   logic         texture_row_end;
 
-  assign texture_row = {cur_write_data, texture_half};
-  assign texture_row_end = cur_write && cur_write_place[0];
+  assign texture_row = {tex_data, texture_half};
+  assign texture_row_end = tex_write && tex_place[0];
 
   always_ff @(posedge clk) begin
-    if (cur_write && !cur_write_place[0])
-      texture_half <= cur_write_data;
+    if (tex_write && !tex_place[0])
+      texture_half <= tex_data;
     if (texture_row_end)
       texture_last <= texture_row;
     for (int u = 0; u < 15; u++)
@@ -114,7 +127,7 @@ module subpixel_refine (
                               ? texture_row[8*u+8 +: 8] - texture_row[8*u +: 8]
                               : texture_row[8*u +: 8] - texture_row[8*u+8 +: 8];
     for (int u = 0; u < 16; u++)
-      texture_diff[8*(15+u) +: 8] <= (cur_write_place[4:1] == 4'd0) ? 8'd0
+      texture_diff[8*(15+u) +: 8] <= (tex_place[4:1] == 4'd0) ? 8'd0
                                    : (texture_row[8*u +: 8] > texture_last[8*u +: 8])
                                    ? texture_row[8*u +: 8] - texture_last[8*u +: 8]
                                    : texture_last[8*u +: 8] - texture_row[8*u +: 8];
@@ -129,9 +142,9 @@ module subpixel_refine (
 
   always_ff @(posedge clk) begin
     texture_tag_valid[0] <= !flush && texture_row_end;
-    texture_tag_first[0] <= cur_write_place[4:1] == 4'd0;
-    texture_tag_last[0]  <= cur_write_place[4:1] == 4'd15;
-    texture_tag_slot[0]  <= cur_write_slot;
+    texture_tag_first[0] <= tex_place[4:1] == 4'd0;
+    texture_tag_last[0]  <= tex_place[4:1] == 4'd15;
+    texture_tag_slot[0]  <= tex_slot;
     for (int s = 1; s < 6; s++) begin
       texture_tag_valid[s] <= !flush && texture_tag_valid[s-1];
       texture_tag_first[s] <= texture_tag_first[s-1];

@@ -25,6 +25,39 @@ module vector_median #(
   output logic       fv_novec,
   output logic [5:0] fv_rows
 );
+  // INPUT REGISTERS
+  // The sequencer and the matcher sit far away, so every input is
+  // registered before any logic. The vectors and the line ends pass the same
+  // stage as the subframe control, which keeps their order.
+  logic       sf_start_q, abort_q, line_end_q;
+  logic [2:0] subframe_q;
+  logic       vector_q, textured_q;
+  logic [5:0] vector_bi_q;
+  logic [4:0] vector_bj_q;
+  logic [6:0] vector_dx_q, vector_dy_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sf_start_q <= 1'b0;
+      abort_q    <= 1'b0;
+      line_end_q <= 1'b0;
+      vector_q   <= 1'b0;
+    end else begin
+      sf_start_q <= fe_sf_start;
+      abort_q    <= fe_abort;
+      line_end_q <= tc_line_end;
+      vector_q   <= mv_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    subframe_q  <= fe_subframe;
+    vector_bi_q <= mv_bi;
+    vector_bj_q <= mv_bj;
+    vector_dx_q <= mv_dx;
+    vector_dy_q <= mv_dy;
+    textured_q  <= mv_textured;
+  end
+
   localparam int BLOCK_COLS = 40;
   localparam int BLOCK_ROWS = IMAGE_ROWS / 16;
   localparam int LAST_COL   = BLOCK_COLS - 1;
@@ -32,18 +65,22 @@ module vector_median #(
   localparam int VECTOR_MAX = 35;
   localparam int EVAL_LAST  = 13;           // nine candidates, then the cost pipeline
 
+  // A table, because Yosys builds n % 3 as a divider chain
   function automatic logic [1:0] mod3(input logic [4:0] n);
-    mod3 = 2'(n % 5'd3);
+    mod3 = 2'd0;
+    for (int k = 0; k < 32; k++)
+      if (n == 5'(k)) mod3 = 2'(k % 3);
   endfunction
 
   // The matcher never reports a component beyond 35 quarter pixels. Saturate
   // there anyway, because the warp's delay-buffer reach is derived from it.
+  // The function is written as a table of its 128 inputs, which maps to a
+  // few LUT levels instead of a negation and two compares in carry chains.
   function automatic logic [6:0] flip_sign(input logic [6:0] d);
-    logic signed [7:0] v;
-    v = -$signed({d[6], d});
-    if (v > 8'sd35)       flip_sign = 7'(VECTOR_MAX);
-    else if (v < -8'sd35) flip_sign = 7'(-VECTOR_MAX);
-    else                  flip_sign = v[6:0];
+    flip_sign = '0;
+    for (int k = -64; k < 64; k++)
+      if (d == 7'(k))
+        flip_sign = (-k > VECTOR_MAX) ? 7'(VECTOR_MAX) : (-k < -VECTOR_MAX) ? 7'(-VECTOR_MAX) : 7'(-k);
   endfunction
 
   // SUBFRAME STATE
@@ -56,25 +93,25 @@ module vector_median #(
   logic [5:0] zero_rows;
 
   always_ff @(posedge clk) begin
-    if (rst || fe_abort) begin
+    if (rst || abort_q) begin
       active     <= 1'b0;
       zero_mode  <= 1'b0;
       raw_any    <= 1'b0;
       line_count <= '0;
       zero_rows  <= '0;
-    end else if (fe_sf_start) begin
+    end else if (sf_start_q) begin
       active     <= 1'b1;
-      zero_mode  <= (fe_subframe == 3'd0);
+      zero_mode  <= (subframe_q == 3'd0);
       raw_any    <= 1'b0;
       line_count <= '0;
       zero_rows  <= '0;
     end else begin
-      if (active && !zero_mode && mv_valid) begin
+      if (active && !zero_mode && vector_q) begin
         raw_any <= 1'b1;
-        raw_bj  <= mv_bj;
-        raw_bi  <= mv_bi;
+        raw_bj  <= vector_bj_q;
+        raw_bi  <= vector_bi_q;
       end
-      if (active && zero_mode && tc_line_end) begin
+      if (active && zero_mode && line_end_q) begin
         line_count <= line_count + 4'd1;
         if (line_count == 4'd15) zero_rows <= zero_rows + 6'd1;
       end
@@ -87,14 +124,14 @@ module vector_median #(
   logic [5:0]  load_addr;
   logic [14:0] raw_rdata [0:2];
 
-  assign raw_wdata = {mv_textured, flip_sign(mv_dy), flip_sign(mv_dx)};
+  assign raw_wdata = {textured_q, flip_sign(vector_dy_q), flip_sign(vector_dx_q)};
 
   for (genvar s = 0; s < 3; s++) begin : g_raw
-    assign raw_we[s] = active && !zero_mode && mv_valid && (mod3(mv_bj) == 2'(s));
+    assign raw_we[s] = active && !zero_mode && vector_q && (mod3(vector_bj_q) == 2'(s));
     vector_store #(.WIDTH(15), .DEPTH(BLOCK_COLS)) u_store (
       .clk     (clk),
       .wr_en   (raw_we[s]),
-      .wr_addr (mv_bi),
+      .wr_addr (vector_bi_q),
       .wr_data (raw_wdata),
       .rd_addr (load_addr),
       .rd_data (raw_rdata[s])
@@ -109,13 +146,11 @@ module vector_median #(
   logic [1:0] task_slot;
   logic       tasks_left;
   logic [3:0] step;
-  logic [4:0] req_bj;
-  logic [5:0] req_bi;
+  logic [4:0] req_bj;                     // newest block row the task needs
+  logic [5:0] req_bi;                     // newest block column the task needs
   logic       median_ready, median_ready_q;
   logic       zero_ready, zero_ready_q;
 
-  assign req_bj = (task_j == 5'(LAST_ROW)) ? task_j : task_j + 5'd1;
-  assign req_bi = (task_i == 6'(LAST_COL)) ? task_i : task_i + 6'd1;
   assign median_ready = active && !zero_mode && tasks_left && raw_any &&
                         ((raw_bj > req_bj) || (raw_bj == req_bj && raw_bi >= req_bi));
   assign zero_ready = active && zero_mode && tasks_left && (6'(task_j) < zero_rows);
@@ -123,8 +158,8 @@ module vector_median #(
   // The ready flags are registered, so every change of the task pointer
   // passes through S_SETTLE before S_IDLE looks at them again.
   always_ff @(posedge clk) begin
-    median_ready_q <= median_ready && !(rst || fe_abort || fe_sf_start);
-    zero_ready_q   <= zero_ready && !(rst || fe_abort || fe_sf_start);
+    median_ready_q <= median_ready && !(rst || abort_q || sf_start_q);
+    zero_ready_q   <= zero_ready && !(rst || abort_q || sf_start_q);
   end
 
   // WINDOW LOAD
@@ -133,8 +168,6 @@ module vector_median #(
   logic       win_ok [0:8];
   logic [1:0] row_slot [0:2];
   logic       row_exists [0:2];
-  logic       col_exists;
-  logic [6:0] load_col;
   logic       load_ok;
   logic [1:0] load_pos;
 
@@ -146,13 +179,27 @@ module vector_median #(
   assign row_exists[2] = (task_j != 5'(LAST_ROW));
 
   // The column address is registered one step ahead of the store read.
-  assign load_col   = {1'b0, task_i} + 7'(step) - 7'd1;
-  assign col_exists = !load_col[6] && (load_col <= 7'(LAST_COL));
+  // Steps 0 to 2 of a load read columns task_i - 1 to task_i + 1. The task
+  // pointer settles two cycles before a load, so its neighbours are
+  // registered here and the step only selects among them.
+  logic [5:0] col_left, col_right;
+  logic       left_ok, right_ok;
 
   always_ff @(posedge clk) begin
-    load_addr <= col_exists ? load_col[5:0] : 6'd0;
-    load_ok   <= col_exists;
-    load_pos  <= step[1:0];
+    col_left  <= task_i - 6'd1;
+    col_right <= task_i + 6'd1;
+    left_ok   <= task_i != 6'd0;
+    right_ok  <= task_i != 6'(LAST_COL);
+  end
+
+  always_ff @(posedge clk) begin
+    case (step[1:0])
+      2'd0:    {load_addr, load_ok} <= {left_ok ? col_left : 6'd0, left_ok};
+      2'd1:    {load_addr, load_ok} <= {task_i, 1'b1};
+      2'd2:    {load_addr, load_ok} <= {right_ok ? col_right : 6'd0, right_ok};
+      default: {load_addr, load_ok} <= {6'd0, 1'b0};
+    endcase
+    load_pos <= step[1:0];
   end
 
   always_ff @(posedge clk)
@@ -236,12 +283,14 @@ module vector_median #(
   logic [14:0] filt_wdata;
 
   always_ff @(posedge clk) begin
-    if (rst || fe_abort || fe_sf_start) begin
+    if (rst || abort_q || sf_start_q) begin
       state      <= S_SETTLE;
       task_i     <= '0;
       task_j     <= '0;
       task_slot  <= '0;
-      tasks_left <= !(rst || fe_abort);
+      req_bi     <= 6'd1;
+      req_bj     <= (LAST_ROW == 0) ? 5'd0 : 5'd1;
+      tasks_left <= !(rst || abort_q);
       step       <= '0;
       fv_rows    <= '0;
     end else begin
@@ -269,11 +318,14 @@ module vector_median #(
           if (task_i == 6'(LAST_COL)) begin
             task_i    <= '0;
             task_j    <= task_j + 5'd1;
+            req_bi    <= 6'd1;
+            req_bj    <= (task_j + 5'd1 == 5'(LAST_ROW)) ? task_j + 5'd1 : task_j + 5'd2;
             task_slot <= (task_slot == 2'd2) ? 2'd0 : task_slot + 2'd1;
             fv_rows   <= fv_rows + 6'd1;
             if (task_j == 5'(LAST_ROW)) tasks_left <= 1'b0;
           end else begin
             task_i <= task_i + 6'd1;
+            req_bi <= (task_i + 6'd1 == 6'(LAST_COL)) ? task_i + 6'd1 : task_i + 6'd2;
           end
         end
         default: state <= S_SETTLE;

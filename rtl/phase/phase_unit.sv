@@ -68,6 +68,31 @@ module phase_unit (
   output logic [2:0]  wig_corrected,    // scrub write-backs
   output logic [3:0]  wig_double_error  // scrub and pixel reads
 );
+  // BACK-END CONTROL REGISTERS
+  // The control and descriptor inputs are registered before any logic,
+  // because their sources sit across the die.
+  logic        start_q, buf_q, cut_q;
+  logic [9:0]  rows_ready_q;
+  logic [15:0] desc_ur1_q, desc_ur2_q;
+  logic [2:0]  desc_n1_q, desc_n2_q;
+  logic [4:0]  desc_w1_q;
+  logic [3:0]  desc_ashift_q, desc_eshift_q;
+  logic        desc_wig_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+      cut_q   <= 1'b0;
+    end else begin
+      start_q <= be_start;
+      cut_q   <= be_cut;
+    end
+    buf_q        <= be_buf;
+    rows_ready_q <= be_rows_ready;
+    {desc_ur1_q, desc_ur2_q, desc_n1_q, desc_n2_q, desc_w1_q, desc_ashift_q, desc_eshift_q, desc_wig_bank_q} <=
+      {desc_ur1, desc_ur2, desc_n1, desc_n2, desc_w1, desc_ashift, desc_eshift, desc_wig_bank};
+  end
+
   localparam int ROW_WORDS  = 1280;
   localparam int SF_WORDS   = 160;
   localparam int FIFO_LOG2  = 6;
@@ -119,18 +144,18 @@ module phase_unit (
       ashift   <= '0;
       eshift   <= '0;
       wig_bank <= 1'b0;
-    end else if (be_start && !active) begin
+    end else if (start_q && !active) begin
       active   <= 1'b1;
       rows     <= be_rows;
-      ur1      <= desc_ur1;
-      ur2      <= desc_ur2;
+      ur1      <= desc_ur1_q;
+      ur2      <= desc_ur2_q;
       // No wrap count at all is taken as one, so a pixel always has a range.
-      n1_count <= (desc_n1 == 3'd0) ? 3'd1 : desc_n1;
-      n2_count <= (desc_n2 == 3'd0) ? 3'd1 : desc_n2;
-      w1       <= (desc_w1 > 5'd16) ? 5'd16 : desc_w1;
-      ashift   <= desc_ashift;
-      eshift   <= desc_eshift;
-      wig_bank <= desc_wig_bank;
+      n1_count <= (desc_n1_q == 3'd0) ? 3'd1 : desc_n1_q;
+      n2_count <= (desc_n2_q == 3'd0) ? 3'd1 : desc_n2_q;
+      w1       <= (desc_w1_q > 5'd16) ? 5'd16 : desc_w1_q;
+      ashift   <= desc_ashift_q;
+      eshift   <= desc_eshift_q;
+      wig_bank <= desc_wig_bank_q;
     end else if (be_done) begin
       active   <= 1'b0;
     end
@@ -157,7 +182,8 @@ module phase_unit (
       wrap2[n] <= times(ur2, n);
     end
 
-  assign be_busy = active;
+  // A start waits a cycle in its input register, and counts as busy there
+  assign be_busy = active || start_q;
 
   // SDRAM FETCH
   // Row y may be fetched into slot y[0] once subframe 7 has row y and the
@@ -174,8 +200,8 @@ module phase_unit (
   logic fetch_allowed;
 
   always_ff @(posedge clk)
-    fetch_allowed <= !rst && active && !be_start && (fetch_row < rows) &&
-                     (be_rows_ready > fetch_row) && (fetch_row < read_row + 10'd2) &&
+    fetch_allowed <= !rst && active && !start_q && (fetch_row < rows) &&
+                     (rows_ready_q > fetch_row) && (fetch_row < read_row + 10'd2) &&
                      !(c3_cmd_valid && c3_cmd_ready && fetch_burst == 8'(SF_WORDS - 1));
 
   assign fetch_ok = active && !cut_pending && fetch_allowed;
@@ -184,10 +210,10 @@ module phase_unit (
 
   // The rows of a buffer are one run of words, so the address only steps by 8.
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       fetch_row   <= '0;
       fetch_burst <= '0;
-      c3_cmd_addr <= be_buf ? 24'h200000 : 24'h100000;
+      c3_cmd_addr <= buf_q ? 24'h200000 : 24'h100000;
     end else if (c3_cmd_valid && c3_cmd_ready) begin
       c3_cmd_addr <= c3_cmd_addr + 24'd8;
       if (fetch_burst == 8'(SF_WORDS - 1)) begin
@@ -222,7 +248,7 @@ module phase_unit (
   secded_enc #(.DATA(64)) u_rob_enc (.data(rob_wr_data), .code(rob_wr_code));
 
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       recv_word         <= '0;
       recv_row          <= '0;
       slot_memory_error <= '0;
@@ -280,7 +306,7 @@ module phase_unit (
   logic start_ok;
 
   always_ff @(posedge clk)
-    start_ok <= !rst && active && !be_start && (read_row < rows) && (recv_row > read_row) &&
+    start_ok <= !rst && active && !start_q && (read_row < rows) && (recv_row > read_row) &&
                 (reserved <= 7'(FIFO_DEPTH - 4)) && (read_running || !cut_pending) &&
                 !(rob_rd_en && read_sf == 3'd7 && read_group == 8'(SF_WORDS - 1)) &&
                 !(rob_rd_en && read_sf == 3'd0);
@@ -289,7 +315,7 @@ module phase_unit (
   assign rob_rd_en   = group_start || (read_sf != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       read_row     <= '0;
       read_group   <= '0;
       read_sf      <= '0;
@@ -318,7 +344,7 @@ module phase_unit (
                                                        : group_base + 12'd1;
 
   always_ff @(posedge clk)
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       group_base  <= '0;
       rob_rd_addr <= '0;
     end else if (rob_rd_en) begin
@@ -334,7 +360,7 @@ module phase_unit (
   logic fifo_pop_q;
 
   always_ff @(posedge clk)
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       reserved   <= '0;
       fifo_pop_q <= 1'b0;
     end else begin
@@ -420,7 +446,7 @@ module phase_unit (
   logic        emit_first, emit_last, emit_memerr;
 
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       emit_running <= 1'b0;
       emit_index   <= '0;
     end else if (dec_valid_q && dec_sf_q == 3'd7) begin
@@ -1110,7 +1136,7 @@ module phase_unit (
                    !(line_invalid | o_invalid | line_memerr | o_memerr | table_bad)};
 
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       line_invalid <= 1'b0;
       line_memerr  <= 1'b0;
       line_lineerr <= 1'b0;
@@ -1135,7 +1161,7 @@ module phase_unit (
                                            out_row, o_sol, o_eol, status};
 
   always_ff @(posedge clk)
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       fifo_wr <= '0;
       fifo_rd <= '0;
     end else begin
@@ -1166,13 +1192,13 @@ module phase_unit (
   assign rows_finished = (read_row >= rows) || (cut_pending && !read_running);
 
   always_ff @(posedge clk) begin
-    if (rst || (be_start && !active))
+    if (rst || (start_q && !active))
       cut_pending <= 1'b0;
-    else if (be_cut && active)
+    else if (cut_q && active)
       cut_pending <= 1'b1;
   end
 
-  assign be_done = active && !be_start && rows_finished && !pipeline_busy &&
+  assign be_done = active && !start_q && rows_finished && !pipeline_busy &&
                    (outstanding == 12'd0) && !c3_rdata_valid &&
                    single_add == 4'd0 && double_add == 4'd0 &&
                    scrub_q == 2'b00 && !fix_scrub && scrub_fixed == 3'd0 && !scrub_in_use;
@@ -1181,7 +1207,7 @@ module phase_unit (
   // The increments are registered first, away from the decoders.
 
   always_ff @(posedge clk)
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       single_add <= '0;
       double_add <= '0;
     end else begin
@@ -1193,7 +1219,7 @@ module phase_unit (
     end
 
   always_ff @(posedge clk)
-    if (rst || (be_start && !active)) begin
+    if (rst || (start_q && !active)) begin
       pu_err_single <= '0;
       pu_err_double <= '0;
     end else begin

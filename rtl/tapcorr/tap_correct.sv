@@ -64,6 +64,16 @@ module tap_correct (
 );
   localparam int LATENCY = 10;
 
+  // FRONT-END CONTROL REGISTER
+  // The sequencer drives the abort from across the die, so it is registered
+  // here before any logic uses it. The descriptor fields apply to the pixel
+  // of their own cycle and are taken as they come.
+  logic abort_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) abort_q <= 1'b0;
+    else     abort_q <= fe_abort;
+
   // TABLE RAMS
   // RAM r holds bank r[2], table r[1] (offset 0, gain 1) and tap r[0].
   logic        a_en   [8];
@@ -314,7 +324,7 @@ module tap_correct (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) valid <= '0;
-    else     valid <= fe_abort ? '0 : {valid[LATENCY-1:1], px_valid};
+    else     valid <= abort_q ? LATENCY'(px_valid) : {valid[LATENCY-1:1], px_valid};
 
   always_ff @(posedge clk) begin
     s1_bank  <= desc_tap_bank;
@@ -402,17 +412,20 @@ module tap_correct (
     if (rst) begin
       line_end_q  <= '0;
       hdr_valid_q <= '0;
-    end else if (fe_abort) begin
-      line_end_q  <= '0;
-      hdr_valid_q <= '0;
+    end else if (abort_q) begin
+      line_end_q  <= LATENCY'(line_end);
+      hdr_valid_q <= LATENCY'(hdr_valid);
     end else begin
       line_end_q  <= {line_end_q[LATENCY-2:0], line_end};
       hdr_valid_q <= {hdr_valid_q[LATENCY-2:0], hdr_valid};
     end
 
-  assign tc_valid     = valid[LATENCY];
-  assign tc_line_end  = line_end_q[LATENCY-1];
-  assign tc_hdr_valid = hdr_valid_q[LATENCY-1];
+  // The abort acts a cycle after the sequencer raised it, so the output of
+  // that cycle is held back and the entry arriving with it is kept. The
+  // stream is then the same as with an unregistered abort.
+  assign tc_valid     = valid[LATENCY] && !abort_q;
+  assign tc_line_end  = line_end_q[LATENCY-1] && !abort_q;
+  assign tc_hdr_valid = hdr_valid_q[LATENCY-1] && !abort_q;
   assign {tc_col, tc_row, tc_sol, tc_eol, tc_line_end_row, tc_line_end_error,
           tc_hdr_subframe, tc_hdr_frame, tc_hdr_error, tc_rx_aligned} = side[LATENCY-1];
 endmodule

@@ -277,10 +277,16 @@ module tof_top #(
   logic        fv_novec;
 
   // The difference writer waits until the back end has released its buffer.
+  // The sequencer's flag is registered first, like every front-end control.
   logic warp_cmd_valid, warp_cmd_ready;
+  logic diff_buf_writable_q;
 
-  assign c2_cmd_valid   = warp_cmd_valid && fe_diff_buf_writable;
-  assign warp_cmd_ready = c2_cmd_ready && fe_diff_buf_writable;
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) diff_buf_writable_q <= 1'b0;
+    else          diff_buf_writable_q <= fe_diff_buf_writable;
+
+  assign c2_cmd_valid   = warp_cmd_valid && diff_buf_writable_q;
+  assign warp_cmd_ready = c2_cmd_ready && diff_buf_writable_q;
 
   vector_median #(.IMAGE_ROWS(IMAGE_ROWS)) u_median (
     .clk(clk_core), .rst(rst_core),

@@ -42,6 +42,7 @@ module delay_warp #(
   localparam int ROWS_HELD  = 60;
   localparam int BANK_WORDS = ROWS_HELD / 2 * WIDTH;
   localparam int LAST_ROW   = IMAGE_ROWS - 1;
+  localparam logic signed [10:0] LAST_LINE = 11'(LAST_ROW);
   localparam int LAST_COL   = WIDTH - 1;
   localparam int LAST_BLOCK = WIDTH / 16 - 1;
   // Largest row offset of a read below the output row: a vector component
@@ -65,12 +66,6 @@ module delay_warp #(
     else                          clamp_col = x[9:0];
   endfunction
 
-  function automatic logic [8:0] clamp_row(input logic signed [10:0] y);
-    if (y < 0)                        clamp_row = 9'd0;
-    else if (y > 11'(LAST_ROW))       clamp_row = 9'(LAST_ROW);
-    else                              clamp_row = y[8:0];
-  endfunction
-
   // Product of a 14-bit sample and a bilinear weight of 0 to 4, without a multiplier.
   function automatic logic [15:0] weigh(input logic [13:0] v, input logic [2:0] w);
     case (w)
@@ -82,6 +77,39 @@ module delay_warp #(
     endcase
   endfunction
 
+  // INPUT REGISTERS
+  // The sequencer and the tap correction sit far away, so their outputs are
+  // registered before any logic. The pixel stream passes the same stage as
+  // the subframe control, which keeps their order.
+  logic        sf_start_q, abort_q;
+  logic [2:0]  subframe_q;
+  logic        diff_buf_q;
+  logic        pixel_q, line_end_q, line_error_q;
+  logic [11:0] tap_a_q, tap_b_q;
+  logic [9:0]  column_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      sf_start_q <= 1'b0;
+      abort_q    <= 1'b0;
+      pixel_q    <= 1'b0;
+      line_end_q <= 1'b0;
+    end else begin
+      sf_start_q <= fe_sf_start;
+      abort_q    <= fe_abort;
+      pixel_q    <= tc_valid;
+      line_end_q <= tc_line_end;
+    end
+
+  always_ff @(posedge clk) begin
+    subframe_q   <= fe_subframe;
+    diff_buf_q   <= fe_diff_buf;
+    line_error_q <= tc_line_end_error;
+    tap_a_q      <= tc_a;
+    tap_b_q      <= tc_b;
+    column_q     <= tc_col;
+  end
+
   // SUBFRAME CONTROL
   logic       start;
   logic       restart;
@@ -90,15 +118,16 @@ module delay_warp #(
   logic       reads_left;
   logic       overwrite;
   logic       writer_done;
+  logic [8:0] writer_rows;
   logic       clear;
 
-  assign start   = fe_sf_start && !fe_abort;
+  assign start   = sf_start_q && !abort_q;
   assign restart = start && sf_run;
-  assign flush   = fe_abort || restart;
+  assign flush   = abort_q || restart;
   assign clear   = flush || rst;
 
   always_ff @(posedge clk)
-    if (rst || fe_abort) begin
+    if (rst || abort_q) begin
       sf_run <= 1'b0;
     end else if (start) begin
       sf_run <= 1'b1;
@@ -107,7 +136,7 @@ module delay_warp #(
     end
 
   always_ff @(posedge clk)
-    if (rst || fe_abort)            warp_overrun <= 1'b0;
+    if (rst || abort_q)           warp_overrun <= 1'b0;
     else if (restart || overwrite)  warp_overrun <= 1'b1;
 
   // DELAY BUFFER WRITE
@@ -122,8 +151,8 @@ module delay_warp #(
   logic [17:0] w_code_a, w_code_b;
   logic [17:0] code_a, code_b;
 
-  secded_enc #(.DATA(12)) u_enc_a (.data(tc_a), .code(code_a));
-  secded_enc #(.DATA(12)) u_enc_b (.data(tc_b), .code(code_b));
+  secded_enc #(.DATA(12)) u_enc_a (.data(tap_a_q), .code(code_a));
+  secded_enc #(.DATA(12)) u_enc_b (.data(tap_b_q), .code(code_b));
 
   logic [5:0]  next_slot;
 
@@ -132,7 +161,7 @@ module delay_warp #(
   // The row base moves with the slot, so a line may start in the cycle after
   // the previous line end.
   always_ff @(posedge clk)
-    if (rst || fe_abort) begin
+    if (rst || abort_q) begin
       wr_active <= 1'b0;
       wr_slot   <= '0;
       wr_base   <= '0;
@@ -140,8 +169,8 @@ module delay_warp #(
     end else if (start) begin
       wr_active <= 1'b1;
       wr_rows   <= '0;
-    end else if (wr_active && tc_line_end) begin
-      line_error[wr_slot] <= tc_line_end_error;
+    end else if (wr_active && line_end_q) begin
+      line_error[wr_slot] <= line_error_q;
       wr_slot             <= next_slot;
       wr_base             <= row_base(next_slot[5:1]);
       wr_rows             <= wr_rows + 10'd1;
@@ -149,9 +178,9 @@ module delay_warp #(
     end
 
   always_ff @(posedge clk) begin
-    w_en     <= wr_active && tc_valid && !fe_abort;
+    w_en     <= wr_active && pixel_q && !abort_q;
     w_bank   <= wr_slot[0];
-    w_addr   <= wr_base + 15'(tc_col);
+    w_addr   <= wr_base + 15'(column_q);
     w_code_a <= code_a;
     w_code_b <= code_b;
   end
@@ -188,18 +217,27 @@ module delay_warp #(
   logic              nxt_ready;
   logic [6:0]        s_vx, s_vy;
   logic              s_novec;
-  logic signed [10:0] s_row, s_row_next, s_col;
+  logic signed [10:0] s_row, s_col;
+  logic [8:0]        s_row_next;
   logic [8:0]        s_row0, s_row1;
   logic signed [7:0] s_off0, s_off1;
   logic [5:0]        s_slot0, s_slot1;
   logic [14:0]       s_base0, s_base1;
   logic              s_same;
   logic              rows_ok, rows_seen;
+  logic              row0_low, row0_high, row1_low, row1_high;
+  logic [5:0]        fv_rows_q;
   logic              s_error;
   logic [7:0]        s_group0, s_group1;
   logic signed [7:0] s_sum0, s_sum1;
   logic              transfer;
   logic              last_block;
+
+  // The median's row count is registered here, and cleared with the setup,
+  // so that the first row test of a subframe never sees the old count.
+  always_ff @(posedge clk)
+    if (rst || flush || start) fv_rows_q <= '0;
+    else                       fv_rows_q <= fv_rows;
 
   assign fv_bi      = nxt_i;
   assign fv_bj      = nxt_y[8:4];
@@ -216,7 +254,7 @@ module delay_warp #(
       rows_ok    <= 1'b0;
     end else begin
       case (setup_step)
-        4'd0: if (sf_run && nxt_pending && fv_rows > 6'(nxt_y[8:4])) begin
+        4'd0: if (sf_run && nxt_pending && fv_rows_q > 6'(nxt_y[8:4])) begin
           s_vx       <= fv_vx;
           s_vy       <= fv_vy;
           s_novec    <= fv_novec;
@@ -227,13 +265,18 @@ module delay_warp #(
           s_col      <= $signed({1'b0, nxt_i, 4'd0}) + 11'($signed(s_vx[6:2]));
           setup_step <= 4'd2;
         end
+        // The clamp compares are taken a step ahead of the clamp
         4'd2: begin
-          s_row_next <= s_row + 11'sd1;
+          s_row_next <= 9'(s_row + 11'sd1);
+          row0_low   <= s_row < 11'sd0;
+          row0_high  <= s_row > LAST_LINE;
+          row1_low   <= s_row < -11'sd1;
+          row1_high  <= s_row >= LAST_LINE;
           setup_step <= 4'd3;
         end
         4'd3: begin
-          s_row0     <= clamp_row(s_row);
-          s_row1     <= clamp_row(s_row_next);
+          s_row0     <= row0_low ? 9'd0 : row0_high ? 9'(LAST_ROW) : s_row[8:0];
+          s_row1     <= row1_low ? 9'd0 : row1_high ? 9'(LAST_ROW) : s_row_next;
           setup_step <= 4'd4;
         end
         4'd4: begin
@@ -277,7 +320,7 @@ module delay_warp #(
   logic [4:0]        cur_k;
   logic signed [10:0] cur_x;
   logic [9:0]        cur_col;
-  logic [8:0]        cur_y;
+  logic [10:0]       cur_limit, nxt_limit;     // write limit of the block's output row
   logic [14:0]       cur_base0, cur_base1;
   logic              cur_bank0, cur_same, cur_error, cur_novec;
   logic [1:0]        cur_fx, cur_fy;
@@ -293,12 +336,14 @@ module delay_warp #(
       cur_valid   <= 1'b0;
       nxt_pending <= start;
       nxt_y       <= '0;
+      nxt_limit   <= 11'(ROWS_HELD);
       nxt_i       <= '0;
       nxt_slot_y  <= wr_slot;
     end else if (start) begin
       cur_valid   <= 1'b0;
       nxt_pending <= 1'b1;
       nxt_y       <= '0;
+      nxt_limit   <= 11'(ROWS_HELD);
       nxt_i       <= '0;
       nxt_slot_y  <= wr_slot;
     end else begin
@@ -313,7 +358,7 @@ module delay_warp #(
         cur_k     <= '0;
         cur_x     <= s_col;
         cur_col   <= clamp_col(s_col);
-        cur_y     <= nxt_y;
+        cur_limit <= nxt_limit;
         cur_base0 <= s_base0;
         cur_base1 <= s_base1;
         cur_bank0 <= s_slot0[0];
@@ -328,6 +373,7 @@ module delay_warp #(
         if (nxt_i == 6'(LAST_BLOCK)) begin
           nxt_i      <= '0;
           nxt_y      <= nxt_y + 9'd1;
+          nxt_limit  <= (nxt_y >= 9'(REACH)) ? nxt_limit + 11'd1 : 11'(ROWS_HELD);
           nxt_slot_y <= (nxt_slot_y == 6'(ROWS_HELD - 1)) ? 6'd0 : nxt_slot_y + 6'd1;
         end else begin
           nxt_i <= nxt_i + 6'd1;
@@ -339,7 +385,7 @@ module delay_warp #(
   logic        r0_valid, r1_valid;
   logic [14:0] r0_addr0, r0_addr1;
   logic        r0_bank0;
-  logic [8:0]  r0_y, r1_y;
+  logic [10:0] r0_limit, r1_limit;
   logic [8:0]  r0_row0, r0_row1;
   logic [9:0]  r0_col;
   // Image rows and column at the bank ports, probed by the testbench read
@@ -356,7 +402,7 @@ module delay_warp #(
     r0_addr0 <= cur_base0 + 15'(cur_col);
     r0_addr1 <= cur_base1 + 15'(cur_col);
     r0_bank0 <= cur_bank0;
-    r0_y     <= cur_y;
+    r0_limit <= cur_limit;
     r0_row0  <= cur_row0;
     r0_row1  <= cur_row1;
     r0_col   <= cur_col;
@@ -364,7 +410,7 @@ module delay_warp #(
     r0_fy    <= cur_fy;
 
     r1_valid <= r0_valid && !clear;
-    r1_y     <= r0_y;
+    r1_limit <= r0_limit;
     r1_row0  <= r0_row0;
     r1_row1  <= r0_row1;
     r1_col   <= r0_col;
@@ -378,17 +424,19 @@ module delay_warp #(
   // A held row is destroyed when the row 60 below it is written. Every read
   // still to come is for an output row at or after the one at the bank ports,
   // and reaches at most REACH rows above it.
-  // The limit is registered. Being one cycle old it can only be lower, which
-  // flags earlier, never later.
-  logic [8:0]  oldest_y;
+  // The limit of output row y is y - REACH + ROWS_HELD, at least ROWS_HELD.
+  // It is kept with the row in every stage, so that the oldest one is only
+  // selected here. The limit is registered. Being one cycle old it can only
+  // be lower, which flags earlier, never later.
+  logic [10:0] oldest_limit;
   logic [10:0] write_limit;
   logic        reads_left_reg;
 
-  assign oldest_y   = r1_valid ? r1_y : r0_valid ? r0_y : cur_valid ? cur_y : nxt_y;
-  assign reads_left = nxt_pending || cur_valid || r0_valid || r1_valid;
+  assign oldest_limit = r1_valid ? r1_limit : r0_valid ? r0_limit : cur_valid ? cur_limit : nxt_limit;
+  assign reads_left   = nxt_pending || cur_valid || r0_valid || r1_valid;
 
   always_ff @(posedge clk) begin
-    write_limit    <= (oldest_y > 9'(REACH)) ? 11'(oldest_y) - 11'(REACH) + 11'(ROWS_HELD) : 11'(ROWS_HELD);
+    write_limit    <= oldest_limit;
     reads_left_reg <= reads_left;
   end
 
@@ -571,8 +619,8 @@ module delay_warp #(
     .rst            (rst),
     .start          (start),
     .flush          (flush),
-    .subframe       (fe_subframe),
-    .diff_buf       (fe_diff_buf),
+    .subframe       (subframe_q),
+    .diff_buf       (diff_buf_q),
     .pix_valid      (e5_valid),
     .pix_word       (e5_word),
     .space_ok       (space_ok),
@@ -583,9 +631,14 @@ module delay_warp #(
     .c2_wdata_ready (c2_wdata_ready),
     .c2_wdata       (c2_wdata),
     .c2_done        (c2_done),
-    .rows_done      (warp_rows_done),
+    .rows_done      (writer_rows),
     .sf_done        (warp_sf_done)
   );
 
   assign writer_done = warp_sf_done;
+
+  // The writer clears its row count a cycle after the sequencer's start or
+  // abort, so the count is held at zero in that cycle and never shows the
+  // rows of the subframe before.
+  assign warp_rows_done = (sf_start_q || abort_q) ? 9'd0 : writer_rows;
 endmodule

@@ -211,6 +211,9 @@ module tb_line_buffers;
     int needed_ref, first_ref, last_ref, cur_count, ref_count, cur_index, ref_index;
     longint ready_cur, ready_both;
     matcher_busy = 1;
+    // The line buffers register the subframe start, so their row counts
+    // clear a cycle after it. The matcher waits four cycles before it loads.
+    repeat (3) @(negedge clk);
     for (int j = 0; j < BLOCKS; j++) begin
       needed_ref = (16 * j + 25 < H) ? 16 * j + 25 : H;
       ready_cur = -1;

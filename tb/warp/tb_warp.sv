@@ -310,6 +310,7 @@ module tb_warp;
   int  row_seq = 0;
   int  drive_seq = 0;
   int  sf_base_seq = 0;
+  int  read_base_seq = 0;
   bit  overrun_seen = 1'b0;
   int  read_violations = 0;
   int  last_read  [0:479];
@@ -324,7 +325,7 @@ module tb_warp;
       rows[1] = int'(u_dut.r1_row1);
       for (int n = 0; n < 2; n++) begin
         int slot, seq;
-        seq = sf_base_seq + rows[n];
+        seq = read_base_seq + rows[n];
         slot = seq % HELD;
         if (written_seq[slot][u_dut.r1_col] != seq) begin
           read_violations++;
@@ -343,6 +344,9 @@ module tb_warp;
       written_seq[slot][col] = drive_seq;
       if (col == 0 && drive_seq - sf_base_seq < H) first_write[drive_seq - sf_base_seq] = cycle;
     end
+    // The warp registers fe_sf_start, so reads in the cycle after it still
+    // belong to the subframe before.
+    if (u_dut.start) read_base_seq = sf_base_seq;
   end
 
   // FAULT INJECTION

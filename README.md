@@ -26,6 +26,7 @@ log in `build/logs/`, and the run ends with one line per check and a count.
 | `make sim-full` | top-level testbench, full 640x480 depth frames |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pnr SEEDS="1 2 3 4"` | place and route, one process per seed |
+| `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit, seeds 1 and 2 |
 | `make model` | the two Murphi models (rumur, C at `-O2 -mcx16`), outside CI |
 | `make depth` | depth-error report of the model on the review scenes |
 | `make mutants` | the planted bugs of `tests/cases/mutants.csv` |
@@ -60,7 +61,7 @@ names its run.
 | Link deadline, simulated at full size | frame complete 13.1 and 12.8 ms after the final sensor line, of 20 | `runs/top_sim` (`make sim-full`) |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches in over 3 million words | `make -C tb/xcheck test` |
 | Matcher cycles per full-width block row | 11,575 of 12,100 | `make -C tb/matcher test` |
-| Matcher out of context | 170.8 MHz (seed 1), 156.2 MHz (seed 2), target 167 | `runs/matcher_ooc` |
+| Matcher out of context | 167.0 MHz (seed 1), 176.2 MHz (seed 2), target 167 | `runs/ooc_units` |
 | Sensor receiver fabric out of context, triplicated alignment | clk_sensor 105.5 MHz (target 100), clk_core 185.4 MHz (target 167), 675 FFs in each copy | `runs/tmr_sensor_resets` |
 | Reset control out of context, triplicated | clk_sys 245.9, clk_core 862.8, clk_io 1283.7, clk_sensor 280.7 MHz, 38 FFs in each copy | `runs/tmr_sensor_resets` |
 | Single upsets in the reset control and the lane alignment | 22 and 22 upsets (4 of the latter in the eye search), all masked | `make -C tb/reset test`, `make -C tb/sensor test` |
@@ -110,8 +111,11 @@ Figures missed or not yet measured:
   fixes that follow. Seed 4 had not finished routing.
 - No triplication regions and no floorplan exist yet, so the matcher spreads
   over most of the die.
-- Out of context, the line buffers reach 139.6 MHz against the 167 MHz
-  target and the matcher's second seed 156.2 MHz. All meet 125 MHz.
+- Out of context (`runs/ooc_units`), the line buffers (137.6 and 134.2 MHz)
+  and the phase unit (128.9 and 127.3 MHz against 133) miss a third above
+  their clocks on seeds 1 and 2, and the SDRAM client side reaches 133.2 MHz
+  against 133 on its worst of three seeds (`runs/sdram_ooc`). All meet their
+  own clocks.
 - Out of context, the triplicated SpaceWire unit reaches 114.2 MHz in
   `clk_sys` against the 133 MHz target (100 MHz clock). The worst path runs
   from a copy's byte index through its voter and the reply byte multiplexer
