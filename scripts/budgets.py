@@ -28,6 +28,7 @@ LINE_PACKET = 3 * W + 8
 FRAME_PACKET = 20
 PACKET_SYMBOLS = 2                  # start and end symbol on each lane
 DEADLINE_MS = 20.0
+PHASE_CYCLES_PIXEL = 4              # sys cycles per pixel in the phase unit
 
 
 # unit, requirements' estimate (LUTs, RAMs, mults), measured (LUTs, RAMs, mults)
@@ -38,7 +39,7 @@ RESOURCES = [
     ("Block matcher, subpixel refinement", (16000, 4, 8), ("32,204 packed", "0", "0")),
     ("Vector median, vector store", (2500, 4, 0), ("2,242", "0", "0")),
     ("Delay buffer, bilinear warp", (5000, 40, 28), ("3,779", "76", "0")),
-    ("Phase, unwrapping, correction", (6500, 10, 34), ("12,520", "14", "5")),
+    ("Phase, unwrapping, correction", (6500, 10, 34), ("5,836 packed", "14", "9")),
     ("SDRAM controller, SECDED, scrub, DMA", (7000, 16, 0), ("4,006", "0", "0")),
     ("SpaceWire/RMAP, output link, sequencer", (4500, 4, 0), ("2,979 without the sequencer", "0", "0")),
 ]
@@ -82,7 +83,9 @@ def main():
         ("Difference write", SUBFRAMES * W * H * 2, PIXEL_RATE * 2),
     ]
     link_line_s = (LINE_PACKET / LINK_LANES + PACKET_SYMBOLS) * 10 / LINK_BAUD
-    phase_peak = SUBFRAMES * W * 2 / link_line_s
+    phase_line_s = W * PHASE_CYCLES_PIXEL / SYS_HZ
+    pace_line_s = max(link_line_s, phase_line_s)
+    phase_peak = SUBFRAMES * W * 2 / pace_line_s
     clients.append(("Difference read by the phase unit", SUBFRAMES * W * H * 2, phase_peak))
     total = sum(c[1] for c in clients)
     budget = SDRAM_PEAK * SDRAM_EFFICIENCY
@@ -90,7 +93,7 @@ def main():
     phase_share = min(1.0, (budget - sensor_peak) / phase_peak)
 
     # link and deadline
-    frame_link_s = H * link_line_s + 2 * ((FRAME_PACKET / LINK_LANES + PACKET_SYMBOLS) * 10 / LINK_BAUD)
+    frame_link_s = H * pace_line_s + 2 * ((FRAME_PACKET / LINK_LANES + PACKET_SYMBOLS) * 10 / LINK_BAUD)
     start_s = warp_start * line_s + BLOCK * line_s   # first difference row of subframe 7 written
     slow_s = readout_s - start_s
     done_s = start_s + frame_link_s + slow_s * (1.0 - phase_share)
@@ -153,11 +156,18 @@ def main():
     text += rows([
         ("Figure", "Value"),
         ("Line packet", f"{LINE_PACKET} bytes, {link_line_s * 1e6:.1f} us"),
+        ("Link pace", f"{W / link_line_s / 1e6:.2f} Mpixel/s"),
+        (f"Phase unit, one pixel in {PHASE_CYCLES_PIXEL} sys cycles",
+         f"{SYS_HZ / PHASE_CYCLES_PIXEL / 1e6:.1f} Mpixel/s, a line in {phase_line_s * 1e6:.1f} us"),
         ("Frame on the link at full pace", f"{frame_link_s * 1e3:.2f} ms"),
         ("Back end starts after subframe 7 begins", f"{start_s * 1e3:.2f} ms"),
         ("Phase unit throttled during readout", f"{phase_share:.0%} for {slow_s * 1e3:.2f} ms"),
         ("Frame complete after the final sensor line", f"{after_last * 1e3:.2f} ms of {DEADLINE_MS:.0f} ms"),
+        ("Deadline margin", f"{DEADLINE_MS - after_last * 1e3:.2f} ms"),
     ])
+    text += ["",
+             "A line packet is sent without a pause once its first pixel is there, so the phase",
+             "unit must deliver a line at least as fast as the link sends it."]
     text += ["", "Resources", "---------", "",
              "The estimates are the requirements'. The measured figures are each unit synthesized",
              "alone with ``synth_ecp5 -nowidelut`` (LUT4 cells, or TRELLIS_COMB where the unit's run",
@@ -168,13 +178,13 @@ def main():
     for unit, est, meas in RESOURCES:
         table.append((unit, f"{est[0]:,}", str(est[1]), str(est[2]), meas[0], meas[1], meas[2]))
     total = [sum(e[1][i] for e in RESOURCES) for i in range(3)]
-    table.append(("Total", f"{total[0]:,}", str(total[1]), str(total[2]), "68,074 packed", "128", "7"))
+    table.append(("Total", f"{total[0]:,}", str(total[1]), str(total[2]), "78,697 packed", "128", "11"))
     table.append(("Device", f"{device[0]:,}", str(device[1]), str(device[2]), "", "", ""))
     text += rows(table)
     text.append("")
     out = ROOT / "doc/spec/budgets.rst"
     out.write_text("\n".join(text))
-    if held > 60 or row_lines >= 16 or after_last * 1e3 > DEADLINE_MS:
+    if held > 60 or row_lines >= 16 or after_last * 1e3 >= DEADLINE_MS or phase_line_s > link_line_s:
         print("budgets: a derived figure exceeds its limit")
         return 1
     return 0

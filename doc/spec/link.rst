@@ -57,8 +57,8 @@ receiver tells idle from training.
 
 The crossing FIFO underrun cannot happen in normal operation. A line packet is
 started only once its first pixel is at the framer. The phase unit then
-delivers the row at 50 Mpixel/s from its reorder buffer, and the framer
-writes 100 MB/s into the FIFO against the link's 60 MB/s. The testbench
+delivers the row at 25 Mpixel/s from its reorder buffer, and the framer
+writes 75 MB/s into the FIFO against the link's 60 MB/s. The testbench
 checks that no K30.7 is sent.
 
 Link states of the transmitter

@@ -129,7 +129,6 @@ module phase_unit (
   logic [4:0]  w1;
   logic [3:0]  ashift, eshift;
   logic        wig_bank;
-  logic [18:0] wrap1 [7];               // n * ur1
   logic [18:0] wrap2 [7];               // n * ur2
 
   always_ff @(posedge clk) begin
@@ -177,10 +176,7 @@ module phase_unit (
   endfunction
 
   always_ff @(posedge clk)
-    for (int n = 0; n < 7; n++) begin
-      wrap1[n] <= times(ur1, n);
-      wrap2[n] <= times(ur2, n);
-    end
+    for (int n = 0; n < 7; n++) wrap2[n] <= times(ur2, n);
 
   // A start waits a cycle in its input register, and counts as busy there
   assign be_busy = active || start_q;
@@ -268,7 +264,9 @@ module phase_unit (
 
   // REORDER BUFFER READ
   // Eight reads (one per subframe) give four pixels. A group of four output
-  // places is reserved in the FIFO before its first read.
+  // places is reserved in the FIFO before its first read. Groups start only
+  // in the first cycle of a pixel period and at least 16 cycles apart, so the
+  // pixel datapath receives one pixel in every fourth cycle at most.
   logic [11:0] rob_rd_addr;
   logic [71:0] rob_rd_code;
   logic        rob_rd_en;
@@ -278,6 +276,12 @@ module phase_unit (
   logic [6:0]  reserved;                // pixels in flight or in the FIFO
   logic        group_start;
   logic        fifo_pop;
+  logic [1:0]  slot;                    // cycle within the pixel period
+  logic [3:0]  group_wait;
+
+  always_ff @(posedge clk)
+    if (rst) slot <= '0;
+    else     slot <= slot + 2'd1;
 
   // Five banks of 512 words hold the 2560 words. nextpnr's static placer did
   // not converge on a single inferred memory of 2560 words. The banks read
@@ -311,8 +315,13 @@ module phase_unit (
                 !(rob_rd_en && read_sf == 3'd7 && read_group == 8'(SF_WORDS - 1)) &&
                 !(rob_rd_en && read_sf == 3'd0);
 
-  assign group_start = active && start_ok && (read_sf == 3'd0);
+  assign group_start = active && start_ok && (read_sf == 3'd0) && (slot == 2'd0) && (group_wait == 4'd0);
   assign rob_rd_en   = group_start || (read_sf != 3'd0);
+
+  always_ff @(posedge clk)
+    if (rst || (be_start && !active)) group_wait <= '0;
+    else if (group_start)             group_wait <= 4'd15;
+    else if (group_wait != 4'd0)      group_wait <= group_wait - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst || (start_q && !active)) begin
@@ -439,11 +448,16 @@ module phase_unit (
     end
 
   // EMIT FOUR PIXELS
+  // A pixel leaves in the first cycle of a period. The next group's words
+  // arrive 16 cycles later, after the fourth pixel has left.
   logic [63:0] emit [8];
   logic [7:0]  emit_double;
   logic [1:0]  emit_index;
   logic        emit_running;
   logic        emit_first, emit_last, emit_memerr;
+  logic        emit_now;
+
+  assign emit_now = emit_running && slot == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst || (start_q && !active)) begin
@@ -452,7 +466,7 @@ module phase_unit (
     end else if (dec_valid_q && dec_sf_q == 3'd7) begin
       emit_running <= 1'b1;
       emit_index   <= '0;
-    end else if (emit_running) begin
+    end else if (emit_now) begin
       emit_index <= emit_index + 2'd1;
       if (emit_index == 2'd3) emit_running <= 1'b0;
     end
@@ -471,15 +485,19 @@ module phase_unit (
   logic [15:0] s0_word [8];
 
   always_ff @(posedge clk) begin
-    s0_valid  <= !rst && emit_running;
-    s0_double <= |emit_double;
-    s0_memerr <= emit_memerr || (|emit_double);
-    s0_sol    <= emit_first && emit_index == 2'd0;
-    s0_eol    <= emit_last && emit_index == 2'd3;
-    for (int k = 0; k < 8; k++) s0_word[k] <= emit[k][16 * emit_index +: 16];
+    s0_valid <= !rst && emit_now;
+    if (emit_now) begin
+      s0_double <= |emit_double;
+      s0_memerr <= emit_memerr || (|emit_double);
+      s0_sol    <= emit_first && emit_index == 2'd0;
+      s0_eol    <= emit_last && emit_index == 2'd3;
+      for (int k = 0; k < 8; k++) s0_word[k] <= emit[k][16 * emit_index +: 16];
+    end
   end
 
   // STAGE 1: FLAGS AND I/Q
+  // The stage holds the pixel for its whole period, because the second
+  // frequency enters the rotation chain two cycles after the first.
   logic        s1_valid, s1_invalid, s1_saturated, s1_novec, s1_memerr, s1_lineerr, s1_sol, s1_eol;
   logic signed [13:0] s1_i1, s1_q1, s1_i2, s1_q2;
 
@@ -499,97 +517,138 @@ module phase_unit (
       if (s0_word[k] == 16'h8001) saturated = 1'b1;
       if (s0_word[k][13]) novec = 1'b1;
     end
-    s1_valid     <= !rst && s0_valid;
-    s1_invalid   <= invalid;
-    s1_saturated <= saturated;
-    s1_novec     <= novec;
-    s1_memerr    <= memerr;
-    s1_lineerr   <= lineerr;
-    s1_sol       <= s0_sol;
-    s1_eol       <= s0_eol;
-    s1_i1        <= e[0] - e[2];
-    s1_q1        <= e[1] - e[3];
-    s1_i2        <= e[4] - e[6];
-    s1_q2        <= e[5] - e[7];
+    s1_valid <= !rst && s0_valid;
+    if (s0_valid) begin
+      s1_invalid   <= invalid;
+      s1_saturated <= saturated;
+      s1_novec     <= novec;
+      s1_memerr    <= memerr;
+      s1_lineerr   <= lineerr;
+      s1_sol       <= s0_sol;
+      s1_eol       <= s0_eol;
+      s1_i1        <= e[0] - e[2];
+      s1_q1        <= e[1] - e[3];
+      s1_i2        <= e[4] - e[6];
+      s1_q2        <= e[5] - e[7];
+    end
   end
 
   // CORDIC
-  // A first stage folds the vector into the right half plane, then 16 rotations.
-  localparam int CORDIC_STAGES = 17;
-  logic               c_valid [CORDIC_STAGES + 1];
-  logic [5:0]         c_flags [CORDIC_STAGES + 1];   // line error, invalid, saturated, novec, memerr, sol
-  logic               c_eol   [CORDIC_STAGES + 1];
-  logic signed [19:0] c_x1 [CORDIC_STAGES + 1], c_y1 [CORDIC_STAGES + 1];
-  logic signed [19:0] c_x2 [CORDIC_STAGES + 1], c_y2 [CORDIC_STAGES + 1];
-  logic [19:0]        c_z1 [CORDIC_STAGES + 1], c_z2 [CORDIC_STAGES + 1];
+  // One chain of eight rotations serves both frequencies, in two passes
+  // (rotations 0 to 7, then 8 to 15). Frequency 1 is folded into the right
+  // half plane in the cycle after stage 1, frequency 2 two cycles later. The
+  // return path has one extra register, so a second pass enters one cycle
+  // after a first-pass cycle, and the four entries of a pixel take the four
+  // cycles of its period. The testbench asserts that entries never collide.
+  localparam int LOOP_STAGES = 8;
 
-  always_ff @(posedge clk) begin
-    c_valid[0] <= !rst && s1_valid;
-    c_flags[0] <= {s1_lineerr, s1_invalid, s1_saturated, s1_novec, s1_memerr, s1_sol};
-    c_eol[0]   <= s1_eol;
-    if (s1_i1 < 0) begin
-      c_x1[0] <= -(20'(s1_i1) <<< 2);
-      c_y1[0] <= -(20'(s1_q1) <<< 2);
-      c_z1[0] <= 20'h80000;
+  logic               fold_valid, fold_freq;
+  logic [6:0]         fold_flags;       // eol, line error, invalid, saturated, novec, memerr, sol
+  logic signed [19:0] fold_x, fold_y;
+  logic [19:0]        fold_z;
+  logic [1:0]         s1_later;         // s1_valid one and two cycles ago
+
+  always_ff @(posedge clk) begin : fold_stage
+    logic signed [13:0] i_value, q_value;
+    i_value = s1_later[1] ? s1_i2 : s1_i1;
+    q_value = s1_later[1] ? s1_q2 : s1_q1;
+    s1_later   <= rst ? 2'b00 : {s1_later[0], s1_valid};
+    fold_valid <= !rst && (s1_valid || s1_later[1]);
+    fold_freq  <= s1_later[1];
+    fold_flags <= {s1_eol, s1_lineerr, s1_invalid, s1_saturated, s1_novec, s1_memerr, s1_sol};
+    if (i_value < 0) begin
+      fold_x <= -(20'(i_value) <<< 2);
+      fold_y <= -(20'(q_value) <<< 2);
+      fold_z <= 20'h80000;
     end else begin
-      c_x1[0] <= 20'(s1_i1) <<< 2;
-      c_y1[0] <= 20'(s1_q1) <<< 2;
-      c_z1[0] <= 20'h00000;
-    end
-    if (s1_i2 < 0) begin
-      c_x2[0] <= -(20'(s1_i2) <<< 2);
-      c_y2[0] <= -(20'(s1_q2) <<< 2);
-      c_z2[0] <= 20'h80000;
-    end else begin
-      c_x2[0] <= 20'(s1_i2) <<< 2;
-      c_y2[0] <= 20'(s1_q2) <<< 2;
-      c_z2[0] <= 20'h00000;
+      fold_x <= 20'(i_value) <<< 2;
+      fold_y <= 20'(q_value) <<< 2;
+      fold_z <= 20'h00000;
     end
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_cordic
+  logic               loop_valid [LOOP_STAGES + 1];
+  logic               loop_pass  [LOOP_STAGES + 1];
+  logic               loop_freq  [LOOP_STAGES + 1];
+  logic [6:0]         loop_flags [LOOP_STAGES + 1];
+  logic signed [19:0] loop_x [LOOP_STAGES + 1], loop_y [LOOP_STAGES + 1];
+  logic [19:0]        loop_z [LOOP_STAGES + 1];
+  logic               back_valid, back_freq;
+  logic [6:0]         back_flags;
+  logic signed [19:0] back_x, back_y;
+  logic [19:0]        back_z;
+
+  always_comb begin
+    loop_valid[0] = fold_valid || back_valid;
+    loop_pass[0]  = !fold_valid;
+    loop_freq[0]  = fold_valid ? fold_freq : back_freq;
+    loop_flags[0] = fold_valid ? fold_flags : back_flags;
+    loop_x[0]     = fold_valid ? fold_x : back_x;
+    loop_y[0]     = fold_valid ? fold_y : back_y;
+    loop_z[0]     = fold_valid ? fold_z : back_z;
+  end
+
+  // The add or subtract of each rotation is one adder with the operand
+  // inverted and a carry in, so each rotation costs three carry chains.
+  for (genvar k = 1; k <= LOOP_STAGES; k++) begin : g_rotation
+    localparam int FIRST  = k - 1;
+    localparam int SECOND = k + 7;
+    logic signed [19:0] x_shift, y_shift;
+    logic [19:0]        angle;
+    logic               turn_down;      // y >= 0
+
+    assign x_shift   = loop_pass[k - 1] ? loop_x[k - 1] >>> SECOND : loop_x[k - 1] >>> FIRST;
+    assign y_shift   = loop_pass[k - 1] ? loop_y[k - 1] >>> SECOND : loop_y[k - 1] >>> FIRST;
+    assign angle     = loop_pass[k - 1] ? atan_step(SECOND) : atan_step(FIRST);
+    assign turn_down = !loop_y[k - 1][19];
+
     always_ff @(posedge clk) begin
-      c_valid[i + 1] <= !rst && c_valid[i];
-      c_flags[i + 1] <= c_flags[i];
-      c_eol[i + 1]   <= c_eol[i];
-      if (c_y1[i] >= 0) begin
-        c_x1[i + 1] <= c_x1[i] + (c_y1[i] >>> i);
-        c_y1[i + 1] <= c_y1[i] - (c_x1[i] >>> i);
-        c_z1[i + 1] <= c_z1[i] + atan_step(i);
-      end else begin
-        c_x1[i + 1] <= c_x1[i] - (c_y1[i] >>> i);
-        c_y1[i + 1] <= c_y1[i] + (c_x1[i] >>> i);
-        c_z1[i + 1] <= c_z1[i] - atan_step(i);
-      end
-      if (c_y2[i] >= 0) begin
-        c_x2[i + 1] <= c_x2[i] + (c_y2[i] >>> i);
-        c_y2[i + 1] <= c_y2[i] - (c_x2[i] >>> i);
-        c_z2[i + 1] <= c_z2[i] + atan_step(i);
-      end else begin
-        c_x2[i + 1] <= c_x2[i] - (c_y2[i] >>> i);
-        c_y2[i + 1] <= c_y2[i] + (c_x2[i] >>> i);
-        c_z2[i + 1] <= c_z2[i] - atan_step(i);
-      end
+      loop_valid[k] <= !rst && loop_valid[k - 1];
+      loop_pass[k]  <= loop_pass[k - 1];
+      loop_freq[k]  <= loop_freq[k - 1];
+      loop_flags[k] <= loop_flags[k - 1];
+      loop_x[k]     <= loop_x[k - 1] + (y_shift ^ {20{!turn_down}}) + 20'(!turn_down);
+      loop_y[k]     <= loop_y[k - 1] + (x_shift ^ {20{turn_down}}) + 20'(turn_down);
+      loop_z[k]     <= loop_z[k - 1] + (angle ^ {20{!turn_down}}) + 20'(!turn_down);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    back_valid <= !rst && loop_valid[LOOP_STAGES] && !loop_pass[LOOP_STAGES];
+    back_freq  <= loop_freq[LOOP_STAGES];
+    back_flags <= loop_flags[LOOP_STAGES];
+    back_x     <= loop_x[LOOP_STAGES];
+    back_y     <= loop_y[LOOP_STAGES];
+    back_z     <= loop_z[LOOP_STAGES];
   end
 
   // PHASE, AMPLITUDE AND TABLE ADDRESS
+  // Frequency 1 leaves the chain two cycles before frequency 2 and waits here.
   logic        p_valid;
   logic [5:0]  p_flags;
   logic        p_eol;
   logic [15:0] p_phase1, p_phase2;
   logic [16:0] p_ampsum;                // amp1 + amp2
+  logic [15:0] first_phase, first_amp;
 
   always_ff @(posedge clk) begin : phase_stage
-    logic [15:0] amp1, amp2;
-    amp1     = ((c_x1[16] >>> 2) > 20'sd65535) ? 16'hFFFF : 16'(c_x1[16] >>> 2);
-    amp2     = ((c_x2[16] >>> 2) > 20'sd65535) ? 16'hFFFF : 16'(c_x2[16] >>> 2);
-    p_valid  <= !rst && c_valid[16];
-    p_flags  <= c_flags[16];
-    p_eol    <= c_eol[16];
-    p_phase1 <= c_z1[16][19:4] + 16'(c_z1[16][3]);
-    p_phase2 <= c_z2[16][19:4] + 16'(c_z2[16][3]);
-    p_ampsum <= 17'(amp1) + 17'(amp2);
+    logic        finished;
+    logic [15:0] amp, phase;
+    finished = loop_valid[LOOP_STAGES] && loop_pass[LOOP_STAGES];
+    amp      = ((loop_x[LOOP_STAGES] >>> 2) > 20'sd65535) ? 16'hFFFF : 16'(loop_x[LOOP_STAGES] >>> 2);
+    phase    = loop_z[LOOP_STAGES][19:4] + 16'(loop_z[LOOP_STAGES][3]);
+    p_valid <= !rst && finished && loop_freq[LOOP_STAGES];
+    if (finished && !loop_freq[LOOP_STAGES]) begin
+      first_phase <= phase;
+      first_amp   <= amp;
+    end
+    if (finished && loop_freq[LOOP_STAGES]) begin
+      p_flags  <= loop_flags[LOOP_STAGES][5:0];
+      p_eol    <= loop_flags[LOOP_STAGES][6];
+      p_phase1 <= first_phase;
+      p_phase2 <= phase;
+      p_ampsum <= 17'(first_amp) + 17'(amp);
+    end
   end
 
   // WIGGLING TABLES
@@ -609,12 +668,11 @@ module phase_unit (
   secded_enc #(.DATA(16)) u_wig_enc (.data(wig_wr_data), .code(wig_code));
 
   // SPARE TABLE SLOT
-  // A group of four pixels takes eight reorder-buffer reads, so the pixel
-  // pipeline never reads the tables in more than four cycles in a row. A
-  // cycle without a pixel reads either the host's word or one
-  // word of all four tables for the scrub. Both pass the pixel decoders two
-  // cycles later. The scrub writes a corrected word back through the write
-  // port, and gives way to a host write, after which it reads the word again.
+  // A pixel reads the tables in one cycle of its four-cycle period. A cycle
+  // without a pixel reads either the host's word or one word of all four
+  // tables for the scrub. Both pass the pixel decoders two cycles later.
+  // The scrub writes a corrected word back through the write port, and gives
+  // way to a host write, after which it reads the word again.
   logic        slot_host, slot_scrub;
   logic [1:0]  host_q, scrub_q;         // slot kinds at the RAM output and decoder stages
   logic        read_pending;
@@ -889,164 +947,164 @@ module phase_unit (
   end
 
   // UNWRAPPING
-  // R2 grows with n2, so for each n1 the residual falls and then rises, and
-  // only the last R2 not above R1 and the first one above it can win. Each n1
-  // keeps the better of the two (the lower n2 on a tie), and a tournament
-  // over n1 keeps the lower n1 on a tie, which is the first pair in loop
-  // order. With ur2 = 0 every n2 ties, so one wrap is searched.
+  // With E = r1 + n1 * UR1 - r2, R1 - R2 = E - n2 * UR2 falls as n2 grows,
+  // so for each n1 only the last n2 with R2 not above R1 (below) and the first
+  // one above it (above) can win. Each n1 keeps the better of the two, the
+  // lower n2 on a tie. Two n1 are searched in each cycle of the pixel period,
+  // and a later pair replaces the best only when strictly lower, which keeps
+  // the first pair in loop order. With ur2 = 0 every n2 ties, so one wrap is
+  // searched.
   localparam logic [18:0] NO_PAIR = 19'h7FFFF;
-  localparam int U_LAST = 7;
 
-  logic        u_valid  [U_LAST + 1];
-  logic [5:0]  u_flags  [U_LAST + 1];
-  logic        u_eol    [U_LAST + 1];
-  logic [7:0]  u_ampsum [U_LAST + 1];
-  logic [15:0] u_range1 [U_LAST + 1], u_range2 [U_LAST + 1];
-  logic [2:0]  n2_search;
-
-  always_ff @(posedge clk)
-    n2_search <= (ur2 == 16'd0) ? 3'd1 : n2_count;
+  logic [2:0] n2_search;
+  logic [6:0] n2_outside;               // n2 not searched
 
   always_ff @(posedge clk) begin
-    u_valid[0]  <= !rst && g_valid;
-    u_flags[0]  <= g_flags;
-    u_eol[0]    <= g_eol;
-    u_ampsum[0] <= g_ampsum;
-    u_range1[0] <= g_range1;
-    u_range2[0] <= g_range2;
-    for (int s = 1; s <= U_LAST; s++) begin
-      u_valid[s]  <= !rst && u_valid[s - 1];
-      u_flags[s]  <= u_flags[s - 1];
-      u_eol[s]    <= u_eol[s - 1];
-      u_ampsum[s] <= u_ampsum[s - 1];
-      u_range1[s] <= u_range1[s - 1];
-      u_range2[s] <= u_range2[s - 1];
+    n2_search <= (ur2 == 16'd0) ? 3'd1 : n2_count;
+    for (int b = 0; b < 7; b++) n2_outside[b] <= b >= int'(n2_search);
+  end
+
+  // E for n1 = 2 * step and 2 * step + 1
+  logic               ua_valid;
+  logic [1:0]         ua_step;
+  logic signed [19:0] ua_even, ua_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ua_valid <= 1'b0;
+      ua_step  <= '0;
+    end else if (g_valid) begin
+      ua_valid <= 1'b1;
+      ua_step  <= '0;
+    end else if (ua_valid) begin
+      ua_step <= ua_step + 2'd1;
+      if (ua_step == 2'd3) ua_valid <= 1'b0;
+    end
+    if (g_valid) begin
+      ua_even <= 20'(g_range1) - 20'(g_range2);
+      ua_odd  <= 20'(g_range1) - 20'(g_range2) + 20'(ur1);
+    end else begin
+      ua_even <= ua_even + 20'({ur1, 1'b0});
+      ua_odd  <= ua_odd + 20'({ur1, 1'b0});
     end
   end
 
-  // candidates
-  logic [18:0] cand1 [7], cand2 [7];
+  // crossing, the first n2 whose R2 is above R1 or that is not searched
+  logic               ub_valid;
+  logic [1:0]         ub_step;
+  logic signed [19:0] ub_e [2];
+  logic [2:0]         ub_cross [2];
 
-  always_ff @(posedge clk)
-    for (int n = 0; n < 7; n++) begin
-      cand1[n] <= 19'(g_range1) + wrap1[n];
-      cand2[n] <= 19'(g_range2) + wrap2[n];
+  always_ff @(posedge clk) begin : crossing_stage
+    logic signed [19:0] e;
+    logic [2:0]         index;
+    ub_valid <= !rst && ua_valid;
+    ub_step  <= ua_step;
+    for (int l = 0; l < 2; l++) begin
+      e     = (l == 0) ? ua_even : ua_odd;
+      index = 3'd7;
+      for (int b = 6; b >= 0; b--)
+        if (n2_outside[b] || e < $signed({1'b0, wrap2[b]})) index = 3'(b);
+      ub_e[l]     <= e;
+      ub_cross[l] <= index;
     end
+  end
 
-  // differences R1 - R2, and the first n2 whose R2 is above R1 or that is
-  // not searched, as a one-hot word beside them
-  logic [19:0] difference [7][7];
-  logic [19:0] difference_next [7][7];
-  logic [6:0]  first_stop [7];
-  logic [6:0]  n2_outside;              // n2 not searched
+  // n2 * UR2 at the crossing and one below it, in the multipliers
+  logic               uc_valid;
+  logic [1:0]         uc_step;
+  logic signed [19:0] uc_e [2];
+  logic [2:0]         uc_cross [2];
+  logic [18:0]        uc_upper [2], uc_lower [2];
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < 7; b++) n2_outside[b] <= b >= int'(n2_search);
-
-  always_comb
-    for (int a = 0; a < 7; a++)
-      for (int b = 0; b < 7; b++)
-        difference_next[a][b] = {1'b0, cand1[a]} - {1'b0, cand2[b]};
-
-  always_ff @(posedge clk)
-    for (int a = 0; a < 7; a++) begin : stop_select
-      logic [6:0] stop;
-      logic       earlier;
-      for (int b = 0; b < 7; b++) stop[b] = n2_outside[b] || difference_next[a][b][19];
-      earlier = 1'b0;
-      for (int b = 0; b < 7; b++) begin
-        first_stop[a][b] <= stop[b] && !earlier;
-        earlier = earlier || stop[b];
-      end
-      for (int b = 0; b < 7; b++) difference[a][b] <= difference_next[a][b];
+  always_ff @(posedge clk) begin
+    uc_valid <= !rst && ub_valid;
+    uc_step  <= ub_step;
+    for (int l = 0; l < 2; l++) begin
+      uc_e[l]     <= ub_e[l];
+      uc_cross[l] <= ub_cross[l];
+      uc_upper[l] <= 19'(ub_cross[l]) * 19'(ur2);
+      uc_lower[l] <= 19'(ub_cross[l] - 3'd1) * 19'(ur2);
     end
+  end
 
-  // the crossing for each n1
-  logic [18:0] below_e [7];             // R1 - R2 at the last n2 not above R1
-  logic [19:0] above_d [7];             // R1 - R2 at the first n2 above R1
-  logic [2:0]  crossing [7];
-  logic [6:0]  below_ok, above_ok;
+  // residuals below and above the crossing
+  logic        ud_valid;
+  logic [1:0]  ud_step;
+  logic [18:0] ud_below [2], ud_above [2];
+  logic [18:0] ud_upper [2], ud_lower [2];
+  logic [1:0]  ud_below_ok, ud_above_ok, ud_searched;
 
-  always_ff @(posedge clk)
-    for (int a = 0; a < 7; a++) begin : crossing_select
-      logic [18:0] below;
-      logic [19:0] above;
-      logic [2:0]  index;
-      below = '0;
-      above = '0;
-      index = '0;
-      for (int b = 0; b < 7; b++)
-        if (first_stop[a][b]) begin
-          above = above | difference[a][b];
-          index = index | 3'(b);
-          if (b != 0) below = below | difference[a][(b + 6) % 7][18:0];
-        end
-      if (first_stop[a] == 7'd0) begin
-        // every R2 is at or below R1, which needs all seven searched
-        crossing[a] <= 3'd7;
-        below_ok[a] <= 1'b1;
-        above_ok[a] <= 1'b0;
-        below_e[a]  <= difference[a][6][18:0];
-        above_d[a]  <= '0;
+  always_ff @(posedge clk) begin
+    ud_valid <= !rst && uc_valid;
+    ud_step  <= uc_step;
+    for (int l = 0; l < 2; l++) begin
+      ud_below[l]    <= 19'(uc_e[l] - $signed({1'b0, uc_lower[l]}));
+      ud_above[l]    <= 19'($signed({1'b0, uc_upper[l]}) - uc_e[l]);
+      ud_upper[l]    <= uc_upper[l];
+      ud_lower[l]    <= uc_lower[l];
+      ud_below_ok[l] <= uc_cross[l] != 3'd0;
+      ud_above_ok[l] <= uc_cross[l] < n2_search;
+      ud_searched[l] <= {uc_step, 1'(l)} < n1_count;
+    end
+  end
+
+  // best n2 for each n1, with n2 * UR2 and whether R2 is above R1
+  logic        ue_valid;
+  logic [1:0]  ue_step;
+  logic [18:0] ue_resid [2], ue_wrap [2];
+  logic [1:0]  ue_above;
+
+  always_ff @(posedge clk) begin
+    ue_valid <= !rst && ud_valid;
+    ue_step  <= ud_step;
+    for (int l = 0; l < 2; l++)
+      if (!ud_searched[l]) begin
+        ue_resid[l] <= NO_PAIR;
+        ue_wrap[l]  <= '0;
+        ue_above[l] <= 1'b0;
+      end else if (ud_below_ok[l] && (!ud_above_ok[l] || ud_below[l] <= ud_above[l])) begin
+        ue_resid[l] <= ud_below[l];
+        ue_wrap[l]  <= ud_lower[l];
+        ue_above[l] <= 1'b0;
       end else begin
-        crossing[a] <= index;
-        below_ok[a] <= !first_stop[a][0];
-        above_ok[a] <= !(|(first_stop[a] & n2_outside));
-        below_e[a]  <= below;
-        above_d[a]  <= above;
+        ue_resid[l] <= ud_above[l];
+        ue_wrap[l]  <= ud_upper[l];
+        ue_above[l] <= 1'b1;
+      end
+  end
+
+  // best pair so far, in loop order
+  logic        best_valid;
+  logic [18:0] best_resid, best_wrap;
+  logic        best_above;
+
+  always_ff @(posedge clk) begin : best_stage
+    logic even_wins, odd_wins;
+    even_wins = ue_step == 2'd0 || ue_resid[0] < best_resid;
+    odd_wins  = even_wins ? ue_resid[1] < ue_resid[0] : ue_resid[1] < best_resid;
+    best_valid <= !rst && ue_valid && ue_step == 2'd3;
+    if (ue_valid) begin
+      if (odd_wins) begin
+        best_resid <= ue_resid[1];
+        best_wrap  <= ue_wrap[1];
+        best_above <= ue_above[1];
+      end else if (even_wins) begin
+        best_resid <= ue_resid[0];
+        best_wrap  <= ue_wrap[0];
+        best_above <= ue_above[0];
       end
     end
+  end
 
-  // residual above the crossing, in its own stage
-  logic [18:0] below_r [7], above_r [7];
-  logic [2:0]  crossing_r [7];
-  logic [6:0]  below_ok_r, above_ok_r;
+  // The pixel's other fields follow the search in three held copies, each
+  // loaded once in the pixel's period.
+  logic [30:0] held_a, held_b, held_c;  // flags, eol, ampsum, r2
 
-  always_ff @(posedge clk)
-    for (int a = 0; a < 7; a++) begin
-      below_r[a]    <= below_e[a];
-      above_r[a]    <= 19'(-above_d[a]);
-      crossing_r[a] <= crossing[a];
-      below_ok_r[a] <= below_ok[a];
-      above_ok_r[a] <= above_ok[a];
-    end
-
-  // best n2 for each n1
-  logic [18:0] tree_e  [4][7];
-  logic [2:0]  tree_n1 [4][7];
-  logic [2:0]  tree_n2 [4][7];
-
-  always_ff @(posedge clk)
-    for (int a = 0; a < 7; a++) begin
-      tree_n1[0][a] <= 3'(a);
-      if (a >= int'(n1_count)) begin
-        tree_e[0][a]  <= NO_PAIR;
-        tree_n2[0][a] <= 3'd0;
-      end else if (below_ok_r[a] && (!above_ok_r[a] || below_r[a] <= above_r[a])) begin
-        tree_e[0][a]  <= below_r[a];
-        tree_n2[0][a] <= crossing_r[a] - 3'd1;
-      end else begin
-        tree_e[0][a]  <= above_r[a];
-        tree_n2[0][a] <= crossing_r[a];
-      end
-    end
-
-  // tournament over n1, 7 to 4 to 2 to 1
-  for (genvar level = 0; level < 3; level++) begin : g_tree
-    localparam int WIDE = (level == 0) ? 7 : (level == 1) ? 4 : 2;
-    localparam int NEXT = (WIDE + 1) / 2;
-    always_ff @(posedge clk)
-      for (int j = 0; j < NEXT; j++) begin
-        if (2 * j + 1 < WIDE && tree_e[level][2 * j + 1] < tree_e[level][2 * j]) begin
-          tree_e[level + 1][j]  <= tree_e[level][2 * j + 1];
-          tree_n1[level + 1][j] <= tree_n1[level][2 * j + 1];
-          tree_n2[level + 1][j] <= tree_n2[level][2 * j + 1];
-        end else begin
-          tree_e[level + 1][j]  <= tree_e[level][2 * j];
-          tree_n1[level + 1][j] <= tree_n1[level][2 * j];
-          tree_n2[level + 1][j] <= tree_n2[level][2 * j];
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (g_valid)                       held_a <= {g_flags, g_eol, g_ampsum, g_range2};
+    if (ua_valid && ua_step == 2'd3)   held_b <= held_a;
+    if (ue_valid && ue_step == 2'd3)   held_c <= held_b;
   end
 
   // RANGE AND CONFIDENCE
@@ -1055,16 +1113,17 @@ module phase_unit (
   logic        b_eol;
   logic [7:0]  b_ampsum;
   logic [18:0] b_resid;
-  logic [18:0] b_full1, b_full2;
+  logic [18:0] b_full2;
+  logic        b_below;                 // R1 below R2
 
   always_ff @(posedge clk) begin
-    b_valid  <= !rst && u_valid[U_LAST];
-    b_flags  <= u_flags[U_LAST];
-    b_eol    <= u_eol[U_LAST];
-    b_ampsum <= u_ampsum[U_LAST];
-    b_resid  <= tree_e[3][0];
-    b_full1  <= 19'(u_range1[U_LAST]) + wrap1[tree_n1[3][0]];
-    b_full2  <= 19'(u_range2[U_LAST]) + wrap2[tree_n2[3][0]];
+    b_valid  <= !rst && best_valid;
+    b_flags  <= held_c[30:25];
+    b_eol    <= held_c[24];
+    b_ampsum <= held_c[23:16];
+    b_resid  <= best_resid;
+    b_full2  <= 19'(held_c[15:0]) + best_wrap;
+    b_below  <= best_above;
   end
 
   logic        h_valid;
@@ -1089,7 +1148,7 @@ module phase_unit (
     h_penalty  <= (pen > 19'd255) ? 8'd255 : pen[7:0];
     h_base     <= {1'b0, b_full2, 4'd0} + 24'd8;
     h_weighted <= 21'(b_resid[15:0]) * 21'(w1);
-    h_below    <= b_full1 < b_full2;
+    h_below    <= b_below;
   end
 
   logic        o_valid;

@@ -302,14 +302,25 @@ module tb_phase;
     end
   endtask
 
-  // The spare table slot relies on the pixel pipeline leaving a gap after at
-  // most four pixels.
-  int pixel_run = 0;
+  // The spare table slot and the shared rotation chain rely on pixels that
+  // are at least four cycles apart. A first pass and a returning second pass
+  // must never meet at the chain's input.
+  int pixel_gap = 4;
+  int chain_collisions = 0;
 
   always @(posedge clk) begin
-    pixel_run <= dut.p_valid ? pixel_run + 1 : 0;
-    if (pixel_run > 4) begin
-      $display("FAIL %0d pixels in a row at the wiggling tables", pixel_run);
+    pixel_gap <= dut.p_valid ? 1 : pixel_gap + 1;
+    if (dut.p_valid && pixel_gap < 4) begin
+      $display("FAIL pixels %0d cycles apart at the wiggling tables", pixel_gap);
+      failures++;
+    end
+    if (dut.g_valid && dut.ua_valid && dut.ua_step != 2'd3) begin
+      $display("FAIL a pixel reached the unwrapping search before the previous one was through");
+      failures++;
+    end
+    if (dut.fold_valid && dut.back_valid) begin
+      if (chain_collisions < 10) $display("FAIL two entries at the rotation chain input");
+      chain_collisions++;
       failures++;
     end
   end
@@ -497,11 +508,12 @@ module tb_phase;
         end
       end
       if (frame == 1) begin
-        // Pixel rate with no stall, from the first to the last pixel.
+        // Pixel rate with no stall, from the first to the last pixel. One
+        // pixel in four cycles gives 25 Mpixel/s, and the link needs 19.9.
         rate = real'(received - 1) / real'(last_cycle - first_cycle) * 100.0;
         $display("pixel rate %0.1f Mpixel/s", rate);
-        if (rate < 30.0) begin
-          $display("FAIL pixel rate below 30 Mpixel/s");
+        if (rate < 24.0) begin
+          $display("FAIL pixel rate below 24 Mpixel/s");
           failures++;
         end
       end

@@ -80,6 +80,7 @@ names its run.
 | SDRAM scheduler model | no error, liveness proved, 5.6 M states | `runs/formal_sdram` |
 | Register file upsets | 1,184 single upsets, none seen at the outputs, every one repaired within four cycles | `make -C tb/regfile test` |
 | Out of context, register file, tap correction, phase unit | 157.5 (clk_sys) and 180.2 (clk_core), 186.8, 140.9 MHz on seed 1, all met on seeds 1 and 2 | `runs/regs_ooc` |
+| Phase unit out of context, one pixel in four cycles | 137.8 and 140.8 MHz (seeds 1, 2), target 133; 5,836 LUTs, 14,172 before | `runs/phase_ooc` |
 | Planted bugs | 6 of 6 caught | `make mutants` |
 
 ## Known issues
@@ -121,9 +122,8 @@ Figures missed or not yet measured:
   from a copy's byte index through its voter and the reply byte multiplexer
   (`rtl/spw/spw_rmap.rst`, section *Timing*).
 - LUTs above the requirements' estimates: the matcher about 32,000 against
-  16,000, the phase unit about 12,500 against 6,500, and the sensor receiver
-  with its triplicated alignment about 12,900 against 2,400. The estimates are
-  not targets; the whole design fits.
+  16,000, and the sensor receiver with its triplicated alignment about 12,900
+  against 2,400. The estimates are not targets; the whole design fits.
 - With the triplicated lane alignment the packed design takes 77,119 of 83,640
   TRELLIS_COMB cells (92%), against 68,074 before, which leaves about 6,500
   for the triplication that remains. One eye search shared by the eight lanes
