@@ -129,17 +129,20 @@ architecture. Where the covering test does not exist yet, the row says so.
      - An upset in the lane alignment spoils every later frame with valid
        status.
      - high
-     - The delay code, word offset, eye search, word slot, training control
-       and word skew are triplicated with voters. Sync words are still checked
-       on every lane of every line; a mismatch is a line error, which
+     - The delay code, word offset, eye target, search step, word slot,
+       training control and word skew are triplicated with voters. The eye
+       search and the skew measurement are single, and a result that they
+       spoil fails the verify step or the line checks. Sync words are still
+       checked on every lane of every line; a mismatch is a line error, which
        invalidates the lines that read it, and repeated errors retrain the
        lanes before the next subframe 0.
      - ``make -C tb/sensor test`` (corrupted sync word, a five-line error
        burst with retraining; case ``upsets``: 18 single upsets in mid-traffic
        with pixels, line flags and delay codes unchanged, no retraining and
        copies agreeing within four cycles, and 4 during the power-up eye
-       search; case ``upsets_double``: the same bit in two copies must be
-       caught).
+       search; case ``upset_search``: an upset of the lane 2 search engine
+       fails one training, which is repeated; case ``upsets_double``: the
+       same bit in two copies must be caught).
    * - S4
      - An upset in the RMAP target ends register access for good.
      - high

@@ -306,16 +306,25 @@ and flattens the netlist only after ``synth_ecp5``.
   synchronizers, one per copy, each in the copy's own scope, and is voted after
   them.
 
-The register file follows these rules with ``regfile_sys_copy`` (registers,
-shadow bundle, handshake toggles and read sequencer) and
-``regfile_core_copy`` (core shadow and the table read handshake). A copy
-samples the held bus of the other domain from the copy of its own index. All
-three load in the same cycle, so a word spoiled in one copy is outvoted in the
-next cycle. The
-error counters (``regfile_status``), the table write FIFO and its output
-register are not triplicated, because an upset there changes one count or one
-table word, which the host can read back. Until the reset controller supplies
-copy resets, the three copies of a domain share its reset.
+The register file follows these rules with ``regfile_sys_copy`` (host
+registers, shadow bundle, handshake toggles and read sequencer state) and
+``regfile_core_copy`` (core shadow, handshake toggles and the pending flag of
+a table read). These registers set the camera for as long as the host leaves
+them, and a lost toggle or pending flag would stall every later table read,
+so they are triplicated. A copy samples the held bus of the other domain from
+the copy of its own index. All three load in the same cycle, so a word
+spoiled in one copy is outvoted in the next cycle.
+
+The read path of the register file is single and reads voted values only.
+It contains the read multiplexer and the reply register, the address, request
+and answer registers of a table read, both read time-outs and the count of
+cycles since the last table write. An upset there spoils one read reply (a
+wrong word, or a double error or zero after a time-out), and the next read
+loads the registers again. RMAP keeps no state in a reply. The error counters
+(``regfile_status``), the table write FIFO and its output register are not
+triplicated either, because an upset there changes one count or one table
+word, which the host can read back. Until the reset controller supplies copy
+resets, the three copies of a domain share its reset.
 
 A correction-table read crosses to ``clk_core`` after every earlier table
 write has left the crossing FIFO (the sequencer waits 32 ``sys`` cycles after
@@ -340,19 +349,33 @@ Sensor reset and trigger outputs       Rewritten every cycle.
 =====================================  ==========================================
 
 The lane alignment is protected state in the sensor domain. Each lane keeps
-its eye search, delay code and word offset in ``sensor_lane_copy``, and the
-word slot, the training state and the per-lane word skew are kept in
-``sensor_train_copy``. The capture primitives, the bit history, the aligned
-word registers and the line checks stay single. The delay controls of the
-``DELAYF`` primitives (``LOADN``, ``MOVE``, ``DIRECTION``) are voted, not
-registered. With one copy upset the other two hold the vote, so ``MOVE`` sees
-no false edge.
+its search step, delay code, eye target and word offset in
+``sensor_lane_copy``, and the word slot, the training state and the per-lane
+word skew are kept in ``sensor_train_copy``. These settings decide every word
+that the receiver delivers until the next training, so they are triplicated.
+A copy takes a new eye target, word offset or skew only in the step where the
+voted control commits it, and a locked lane no longer reads its search.
+
+The eye search of each lane (``sensor_eye_search``, with the scan counters,
+the run and best-eye accumulators and the centre arithmetic) and the skew
+measurement in ``sensor_deframe`` are single and step from the voted
+control. An upset there spoils one training result. A result that fails the
+verify step starts the search again. A result that passes with too little
+margin, or a wrong skew, gives sync-word and CRC errors on the lines, which
+request retraining as described below. An off-centre setting that still
+gives no errors stays until the next training.
+
+The capture primitives, the bit history, the aligned word registers and the
+line checks stay single. The delay controls of the ``DELAYF`` primitives
+(``LOADN``, ``MOVE``, ``DIRECTION``) are voted, not registered. With one copy
+upset the other two hold the vote, so ``MOVE`` sees no false edge.
 
 The lane aligner still checks the sync words of every lane on every line. A
 mismatch is a line error, and repeated errors request retraining before the
 next subframe-0 header. This covers what the copies cannot, such as an upset
-in a word register, the bit history or the delay line of a ``DELAYF`` itself,
-and such an upset spoils the frames up to the next retraining only.
+in a word register, the bit history, the search engine or the delay line of a
+``DELAYF`` itself, and such an upset spoils the frames up to the next
+retraining only.
 
 The RMAP target discards a packet and returns to idle after a timeout, so an
 upset in its state cannot end register access. A write is applied only after

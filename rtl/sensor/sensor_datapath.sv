@@ -39,7 +39,7 @@ module sensor_datapath #(
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
     sensor_lane u_lane (
-      .clk(clk_sensor), .rst_copy(rst_sensor_copy), .nibble(nibbles[4*l +: 4]),
+      .clk(clk_sensor), .rst(rst_sensor), .rst_copy(rst_sensor_copy), .nibble(nibbles[4*l +: 4]),
       .slot(slot), .slot_copy(slot_copy), .train_copy(train_copy),
       .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_down(delay_down[l]),
       .word(lane_words[12*l +: 12]), .locked_copy(lane_locked[l])

@@ -53,13 +53,16 @@ module sensor_deframe #(
   // TRAINING COPIES
   // The word slot, the training state and the deskew settings are protected.
   // The retrain request from the line checks below is registered by each copy
-  // and acted on in the next cycle.
-  localparam int WIDTH = 51;
+  // and acted on in the next cycle. The copies take the skew measurement from
+  // the single registers further down.
+  localparam int WIDTH = 25;
 
   logic [11:0]      raw [8];
   logic [7:0]       raw_sync;
   logic             retrain_request;
   logic [WIDTH-1:0] copy_state [3];
+  logic             seen_none, seen_all, skew_timeout;
+  logic [15:0]      skew_measured;
 
   always_comb
     for (int l = 0; l < 8; l++) begin
@@ -68,13 +71,15 @@ module sensor_deframe #(
     end
 
   for (genvar c = 0; c < 3; c++) begin : g_tmr
-    sensor_train_copy #(.COPY(c), .MAX_SKEW(MAX_SKEW), .WIDTH(WIDTH)) u_copy (
-      .clk(clk), .rst(rst_copy[c]), .raw_sync(raw_sync), .lane_locked(lane_locked[8*c +: 8]),
+    sensor_train_copy #(.COPY(c), .WIDTH(WIDTH)) u_copy (
+      .clk(clk), .rst(rst_copy[c]), .all_sync(raw_sync == 8'hFF), .lane_locked(lane_locked[8*c +: 8]),
       .retrain_request(retrain_request),
+      .seen_none(seen_none), .seen_all(seen_all), .skew_timeout(skew_timeout),
+      .skew_measured(skew_measured),
       .state_in(copy_state), .state(copy_state[c]), .slot(slot_copy[c]), .train(train_copy[c])
     );
 
-    assign aligned_copy[c] = copy_state[c][42];
+    assign aligned_copy[c] = copy_state[c][16];
   end
 
   // CONSUMER VOTER
@@ -83,17 +88,64 @@ module sensor_deframe #(
   logic             retrain;
   logic [15:0]      skew_bits;
   logic [1:0]       skew [8];
-  logic [29:0]      unused_vote;
+  logic [3:0]       unused_vote;
 
   tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(copy_state[0]), .b(copy_state[1]), .c(copy_state[2]), .y(vote));
 
   // same field order as the copies
-  assign {phase, state, retrain, unused_vote[29:0],
-          skew_bits} = vote;
+  assign {phase, state, retrain, unused_vote, skew_bits} = vote;
   assign slot = phase == 2'd2;
 
   always_comb
     for (int l = 0; l < 8; l++) skew[l] = skew_bits[2*l +: 2];
+
+  // SKEW MEASUREMENT
+  // The lanes seen with SYNC0 and the slot each was first seen in are
+  // single. An upset here spoils one deskew, which the line checks see as
+  // sync errors and retrain. The last lane to show SYNC0 gets no delay, each
+  // earlier lane is delayed by the words it was early.
+  localparam logic [1:0] D_TRAIN = 2'd0, D_DESKEW = 2'd1;
+
+  logic [7:0]  seen, seen_next;
+  logic [1:0]  skew_count;
+  logic [15:0] seen_at;
+
+  assign seen_next    = seen | raw_sync;
+  assign seen_none    = seen == '0;
+  assign seen_all     = seen_next == 8'hFF;
+  assign skew_timeout = skew_count == 2'(MAX_SKEW);
+
+  always_comb
+    for (int l = 0; l < 8; l++)
+      skew_measured[2*l +: 2] = seen[l] ? skew_count + 2'd1 - seen_at[2*l +: 2] : 2'd0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      seen       <= '0;
+      skew_count <= '0;
+      seen_at    <= '0;
+    end else if (slot && !retrain) begin
+      case (state)
+        D_TRAIN: begin
+          seen       <= '0;
+          skew_count <= '0;
+        end
+
+        D_DESKEW:
+          if (seen_none) begin
+            seen       <= raw_sync;
+            skew_count <= '0;
+            seen_at    <= '0;
+          end else if (!skew_timeout) begin
+            seen       <= seen_next;
+            skew_count <= skew_count + 2'd1;
+            for (int l = 0; l < 8; l++)
+              if (raw_sync[l] && !seen[l]) seen_at[2*l +: 2] <= skew_count + 2'd1;
+          end
+
+        default: ;
+      endcase
+    end
 
   // DESKEW
   logic [11:0] delay [8][MAX_SKEW+1];

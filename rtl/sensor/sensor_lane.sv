@@ -1,11 +1,14 @@
 // One sensor lane: eye search on the input delay and word alignment.
-module sensor_lane #(
+module sensor_lane
+  import sensor_lane_pkg::*;
+#(
   parameter int HALF_UI_TAPS = 66,  // half a 300 Mb/s bit in 25 ps delay steps
   parameter int CHECK_WORDS  = 8,
   parameter int MIN_EYE_TAPS = 8,
   parameter int MAX_BAD_TAPS = 40   // 1 ns of closed eye
 ) (
   input  logic        clk,
+  input  logic        rst,
   input  logic [2:0]  rst_copy,
   input  logic [3:0]  nibble,       // from IDDRX2F, first bit received in bit 3
   input  logic        slot,         // one cycle in three, word boundary
@@ -39,18 +42,22 @@ module sensor_lane #(
     single_match = match != '0 && (match & (match - 12'd1)) == '0;
   end
 
-  // EYE SEARCH COPIES
-  localparam int WIDTH = 77;
+  // SEARCH CONTROL COPIES
+  // The step, the delay code, the eye target and the word offset are
+  // protected. The copies take the scan counters and the eye centre from the
+  // single search engine below.
+  localparam int WIDTH = 26;
 
   logic [WIDTH-1:0] copy_state [3];
+  logic [3:0]       count, check_offset;
+  logic             check_ok, eye_ok;
+  logic [6:0]       pick_tap;
 
   for (genvar c = 0; c < 3; c++) begin : g_tmr
-    sensor_lane_copy #(
-      .COPY(c), .HALF_UI_TAPS(HALF_UI_TAPS), .CHECK_WORDS(CHECK_WORDS),
-      .MIN_EYE_TAPS(MIN_EYE_TAPS), .MAX_BAD_TAPS(MAX_BAD_TAPS), .WIDTH(WIDTH)
-    ) u_copy (
+    sensor_lane_copy #(.COPY(c), .CHECK_WORDS(CHECK_WORDS), .WIDTH(WIDTH)) u_copy (
       .clk(clk), .rst(rst_copy[c]), .slot(slot_copy[c]), .train(train_copy[c]),
-      .match(match), .single_match(single_match), .match_offset(match_offset),
+      .count(count), .check_ok(check_ok), .check_offset(check_offset), .pick_tap(pick_tap),
+      .eye_ok(eye_ok),
       .state_in(copy_state), .state(copy_state[c]), .locked_vote(locked_copy[c])
     );
   end
@@ -59,20 +66,32 @@ module sensor_lane #(
   // The delay controls leave the fabric unregistered. With one copy upset the
   // other two hold the vote, so MOVE cannot see a false edge.
   logic [WIDTH-1:0] vote;
+  step_t            step;
   logic [3:0]       offset;
-  logic [6:0]       tap;   // delay code
-  logic [WIDTH-15:0] unused_vote;
+  logic [6:0]       tap;      // delay code
+  logic [7:0]       unused_vote;
 
   tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(copy_state[0]), .b(copy_state[1]), .c(copy_state[2]), .y(vote));
 
   // same field order as the copies
-  assign {unused_vote[62:50], offset, unused_vote[49:43], tap, unused_vote[42:0],
-          delay_loadn, delay_move, delay_down} = vote;
+  assign step = step_t'(vote[25:22]);
+  assign {unused_vote[7:1], tap, offset, unused_vote[0], delay_loadn, delay_move, delay_down} = vote[21:0];
+
+  // SEARCH ENGINE
+  sensor_eye_search #(
+    .HALF_UI_TAPS(HALF_UI_TAPS), .CHECK_WORDS(CHECK_WORDS),
+    .MIN_EYE_TAPS(MIN_EYE_TAPS), .MAX_BAD_TAPS(MAX_BAD_TAPS)
+  ) u_search (
+    .clk(clk), .rst(rst), .slot(slot), .step(step), .tap(tap),
+    .match(match), .single_match(single_match), .match_offset(match_offset),
+    .count(count), .check_ok(check_ok), .check_offset(check_offset), .pick_tap(pick_tap),
+    .eye_ok(eye_ok)
+  );
 
   // ALIGNED WORD
   always_ff @(posedge clk)
     if (slot) word <= history[5'(offset) +: 12];
 
   logic unused;
-  assign unused = ^{unused_vote, tap};
+  assign unused = ^unused_vote;
 endmodule

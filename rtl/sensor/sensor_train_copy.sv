@@ -1,15 +1,20 @@
 // One copy of the word slot, lane training control and deskew, with its own voter.
 (* keep_hierarchy *)
 module sensor_train_copy #(
-  parameter int COPY     = 0,
-  parameter int MAX_SKEW = 3,
-  parameter int WIDTH    = 51
+  parameter int COPY  = 0,
+  parameter int WIDTH = 25
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic [7:0]       raw_sync,         // SYNC0 on each lane before deskew
+  input  logic             all_sync,         // SYNC0 on every lane before deskew
   input  logic [7:0]       lane_locked,
   input  logic             retrain_request,  // from the line checks
+
+  // from the single skew measurement
+  input  logic             seen_none,
+  input  logic             seen_all,
+  input  logic             skew_timeout,
+  input  logic [15:0]      skew_measured,
 
   input  logic [WIDTH-1:0] state_in [3],
   output logic [WIDTH-1:0] state,
@@ -23,26 +28,21 @@ module sensor_train_copy #(
 
   tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(state_in[0]), .b(state_in[1]), .c(state_in[2]), .y(vote));
 
-  logic [1:0]  phase, step, unaligned_wait, skew_count;
+  logic [1:0]  phase, step, unaligned_wait;
   logic        retrain, train_now, aligned;
-  logic [7:0]  seen;
-  logic [15:0] seen_at, skew;   // two bits per lane
+  logic [15:0] skew;   // two bits per lane
 
-  assign {phase, step, retrain, unaligned_wait, train_now, aligned, seen, skew_count, seen_at, skew} = vote;
+  assign {phase, step, retrain, unaligned_wait, train_now, aligned, skew} = vote;
   assign slot  = phase == 2'd2;
   assign train = train_now;
 
   // NEXT STATE
-  logic [1:0]  n_phase, n_step, n_unaligned_wait, n_skew_count;
+  logic [1:0]  n_phase, n_step, n_unaligned_wait;
   logic        n_retrain, n_train, n_aligned;
-  logic [7:0]  n_seen, seen_next;
-  logic [15:0] n_seen_at, n_skew;
-
-  assign seen_next = seen | raw_sync;
+  logic [15:0] n_skew;
 
   always_comb begin
-    {n_phase, n_step, n_retrain, n_unaligned_wait, n_train, n_aligned, n_seen, n_skew_count,
-     n_seen_at, n_skew} = vote;
+    {n_phase, n_step, n_retrain, n_unaligned_wait, n_train, n_aligned, n_skew} = vote;
 
     n_phase = slot ? 2'd0 : phase + 2'd1;
     n_train = 1'b0;
@@ -58,38 +58,24 @@ module sensor_train_copy #(
       if (unaligned_wait != 2'd0) n_unaligned_wait = unaligned_wait - 2'd1;
 
       case (step)
-        D_TRAIN: begin
-          n_seen       = '0;
-          n_skew_count = '0;
+        D_TRAIN:
           if (lane_locked == 8'hFF) n_step = D_DESKEW;
-        end
 
+        // The skew settings are taken from the measurement once, when the
+        // last lane has shown SYNC0.
         D_DESKEW: begin
-          // The last lane to show SYNC0 gets no delay, each earlier lane is
-          // delayed by the words it was early, so the line starts aligned.
-          if (seen == '0) begin
-            n_seen       = raw_sync;
-            n_skew_count = '0;
-            n_seen_at    = '0;
-            if (raw_sync == 8'hFF) begin
+          if (seen_none) begin
+            if (all_sync) begin
               n_skew    = '0;
               n_step    = D_RUN;
               n_aligned = 1'b1;
             end
-          end else if (skew_count == 2'(MAX_SKEW)) begin
+          end else if (skew_timeout) begin
             n_retrain = 1'b1;
-          end else begin
-            n_seen       = seen_next;
-            n_skew_count = skew_count + 2'd1;
-            for (int l = 0; l < 8; l++)
-              if (raw_sync[l] && !seen[l]) n_seen_at[2*l +: 2] = skew_count + 2'd1;
-            if (seen_next == 8'hFF)
-              for (int l = 0; l < 8; l++)
-                n_skew[2*l +: 2] = seen[l] ? skew_count + 2'd1 - seen_at[2*l +: 2] : 2'd0;
-            if (seen_next == 8'hFF) begin
-              n_step    = D_RUN;
-              n_aligned = 1'b1;
-            end
+          end else if (seen_all) begin
+            n_skew    = skew_measured;
+            n_step    = D_RUN;
+            n_aligned = 1'b1;
           end
         end
 
@@ -103,8 +89,7 @@ module sensor_train_copy #(
   (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst) state <= {2'd0, D_TRAIN, {(WIDTH - 4){1'b0}}};
-    else     state <= {n_phase, n_step, n_retrain, n_unaligned_wait, n_train, n_aligned, n_seen,
-                       n_skew_count, n_seen_at, n_skew};
+    else     state <= {n_phase, n_step, n_retrain, n_unaligned_wait, n_train, n_aligned, n_skew};
 
   logic unused;
   assign unused = ^{aligned, skew, COPY[0]};

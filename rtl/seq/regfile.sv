@@ -98,15 +98,21 @@ module regfile
     .status(status)
   );
 
-  // The status word is picked from the shared read address, so its
-  // multiplexer is not triplicated.
-  logic [31:0] status_word;
+  // READ ADDRESS AND TIMERS
+  // The address of an open table read, its time-outs and the count of cycles
+  // since the last tap table write are single. An upset in them spoils one
+  // table reply. The sys timer is cleared in every idle cycle, so it cannot
+  // hold a read open.
+  logic [12:0] read_addr;       // word address of the open table read
+  logic [9:0]  read_timer;
+  logic [5:0]  quiet;
+  logic        writes_drained, read_timeout;
+  logic [7:0]  answer_timer;    // clk_core, see the table read below
+  logic        answer_timeout;
 
-  always_comb begin
-    status_word = '0;
-    for (int i = 0; i < STATUS_WORDS; i++)
-      if (rd_addr[17:8] == 10'd0 && rd_addr[7:0] == 8'(8'h40 + 4 * i)) status_word = status[i];
-  end
+  assign writes_drained = quiet >= 6'd32;
+  assign read_timeout   = read_timer == '1;
+  assign answer_timeout = answer_timer == '1;
 
   // COPIES
   // Each copy steps from its own voter of all three. Every handshake toggle
@@ -131,10 +137,9 @@ module regfile
       .state_in(sys_copy), .state(sys_copy[c]),
       .ack_far(core_view.ack), .tack_far(core_view.tack),
       .ack_near(ack_sync[c]), .tack_near(tack_sync[c]),
-      .ack_in(ack_sync), .tack_in(tack_sync), .core_data_far(core_view.tbl_rd_data),
-      .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .rd_en(rd_en), .rd_addr(rd_addr),
-      .wig_rd_valid(wig_rd_valid), .wig_rd_data(wig_rd_data), .wig_rd_error(wig_rd_error),
-      .status_word(status_word)
+      .ack_in(ack_sync), .tack_in(tack_sync),
+      .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .rd_en(rd_en), .rd_addr(rd_addr[17:12]),
+      .writes_drained(writes_drained), .read_timeout(read_timeout), .wig_rd_valid(wig_rd_valid)
     );
 
     regfile_core_copy #(.COPY(c)) u_core (
@@ -143,8 +148,8 @@ module regfile
       .req_far(sys_view.req), .treq_far(sys_view.treq),
       .req_near(req_sync[c]), .treq_near(treq_sync[c]),
       .req_in(req_sync), .treq_in(treq_sync),
-      .bundle_far(sys_view.bundle), .addr_far(sys_view.rd_addr[14:2]),
-      .tbl_rd_valid(core_tbl_rd_valid), .tbl_rd_data(core_tbl_rd_data), .tbl_rd_error(core_tbl_rd_error)
+      .bundle_far(sys_view.bundle), .tbl_rd_valid(core_tbl_rd_valid),
+      .answer_timeout(answer_timeout)
     );
   end
 
@@ -162,14 +167,100 @@ module regfile
   assign trigger_enable = sys_state.trigger_enable;
   assign trigger_period = sys_state.trigger_period;
   assign rd_valid       = sys_state.rd_valid;
-  assign rd_data        = sys_state.rd_data;
   assign wig_rd_en      = sys_state.wig_rd_en;
-  assign wig_rd_addr    = sys_state.rd_addr[11:2];
+  assign wig_rd_addr    = read_addr[9:0];
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      read_addr  <= '0;
+      read_timer <= '0;
+      quiet      <= '0;
+    end else begin
+      if (sys_state.rd_state == R_IDLE && rd_en) read_addr <= rd_addr[14:2];
+      if (sys_state.rd_state == R_IDLE) read_timer <= '0;
+      else                              read_timer <= read_timer + 10'd1;
+      if (wr_en && wr_addr[17:15] == 3'b010) quiet <= '0;
+      else if (quiet != '1)                  quiet <= quiet + 6'd1;
+    end
 
   assign {core_sat_level, core_ishift, core_tex_threshold, core_ur1, core_ur2, core_n1, core_n2,
           core_w1, core_ashift, core_eshift, core_tap_bank, core_wig_bank} = core_state.shadow;
-  assign core_tbl_rd_en   = core_state.tbl_rd_en;
-  assign core_tbl_rd_addr = core_state.tbl_rd_addr;
+
+  // TABLE READ
+  // The request pulse, the address, the answer and its timer are single
+  // registers that step from the voted handshake. An upset in them spoils one
+  // table reply, and the toggles and pending flags in the copies keep the
+  // handshake going.
+  logic        treq_voted;
+  logic [12:0] table_word;      // {double error, data}, held while acknowledged
+
+  tmr_vote u_treq_vote (.a(treq_sync[0]), .b(treq_sync[1]), .c(treq_sync[2]), .y(treq_voted));
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      core_tbl_rd_en   <= 1'b0;
+      core_tbl_rd_addr <= '0;
+      table_word       <= '0;
+      answer_timer     <= '0;
+    end else begin
+      core_tbl_rd_en <= treq_voted != core_state.treq_seen;
+      if (treq_voted != core_state.treq_seen) answer_timer <= '0;
+      else if (core_state.pending)            answer_timer <= answer_timer + 8'd1;
+      if (treq_voted != core_state.treq_seen) core_tbl_rd_addr <= read_addr;
+      if (core_state.pending && core_tbl_rd_valid) table_word <= {core_tbl_rd_error, core_tbl_rd_data};
+      else if (core_state.pending && answer_timeout) table_word <= {1'b1, 12'd0};
+    end
+
+  // READ REPLY
+  // One read multiplexer and reply register serve the three copies and read
+  // only voted values. An upset here spoils one reply, and the next read
+  // loads the register again.
+  logic [31:0] status_word, local_word, reply;
+  logic        tack_voted;
+
+  always_comb begin
+    status_word = '0;
+    for (int i = 0; i < STATUS_WORDS; i++)
+      if (rd_addr[7:0] == 8'(8'h40 + 4 * i)) status_word = status[i];
+  end
+
+  always_comb begin
+    local_word = '0;
+    if (rd_addr[17:8] == 10'd0) begin
+      case (rd_addr[7:0])
+        8'h00: local_word = 32'h544F_4601;
+        8'h04: local_word = {29'd0, sys_state.trigger_enable, sys_state.sensor_enable, sys_state.scrub_enable};
+        8'h08: local_word = {20'd0, sys_state.regs.sat_level};
+        8'h0C: local_word = {8'd0, sys_state.regs.ishift};
+        8'h10: local_word = {15'd0, sys_state.regs.tex_threshold};
+        8'h14: local_word = {sys_state.regs.ur2, sys_state.regs.ur1};
+        8'h18: local_word = {8'd0, sys_state.regs.eshift, sys_state.regs.ashift, 3'd0, sys_state.regs.w1,
+                             1'b0, sys_state.regs.n2, 1'b0, sys_state.regs.n1};
+        8'h1C: local_word = {30'd0, sys_state.regs.wig_bank, sys_state.regs.tap_bank};
+        8'h20: local_word = sys_state.trigger_period;
+        default: ;
+      endcase
+      if (rd_addr[7:6] == 2'b01) local_word = status_word;
+    end
+  end
+
+  tmr_vote u_tack_vote (.a(tack_sync[0]), .b(tack_sync[1]), .c(tack_sync[2]), .y(tack_voted));
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) reply <= '0;
+    else if (sys_state.rd_state != R_IDLE && read_timeout) reply <= '0;
+    else
+      case (sys_state.rd_state)
+        R_IDLE:
+          if (rd_en && rd_addr[17:15] != 3'b010 && rd_addr[17:12] != 6'b100000) reply <= local_word;
+        R_TAP_WAIT:
+          if (tack_voted == sys_state.treq) reply <= {table_word[12], 19'd0, table_word[11:0]};
+        R_WIG_WAIT:
+          if (wig_rd_valid) reply <= {wig_rd_error, 15'd0, wig_rd_data};
+        default: ;
+      endcase
+
+  assign rd_data = reply;
 
   // TABLE WRITES
   // The writes and their crossing FIFO are datapath and not triplicated.

@@ -21,11 +21,9 @@ module regfile_core_copy
   input  logic [2:0]          req_in,
   input  logic [2:0]          treq_in,
   input  logic [SHADOW_W-1:0] bundle_far,       // sys copy COPY, held while the request is open
-  input  logic [12:0]         addr_far,
 
   input  logic                tbl_rd_valid,
-  input  logic [11:0]         tbl_rd_data,
-  input  logic                tbl_rd_error
+  input  logic                answer_timeout    // a table read open for 255 cycles
 );
   // SYNCHRONIZERS
   sync_bit u_req_sync  (.clk(clk), .rst(rst), .d(req_far),  .q(req_near));
@@ -45,8 +43,7 @@ module regfile_core_copy
   // copies load in the same cycle, so a word spoiled in one sys copy reaches
   // one core copy, which the other two outvote in the next cycle.
   always_comb begin
-    next           = voted;
-    next.tbl_rd_en = 1'b0;
+    next = voted;
 
     // shadow load
     next.req_seen = reqs[1];
@@ -57,26 +54,14 @@ module regfile_core_copy
 
     // table read
     next.treq_seen = reqs[0];
-    if (reqs[0] != voted.treq_seen) begin
-      next.tbl_rd_en   = 1'b1;
-      next.tbl_rd_addr = addr_far;
-    end
-    if (voted.pending) next.timer = voted.timer + 8'd1;
-    if (reqs[0] != voted.treq_seen) begin
-      next.pending = 1'b1;
-      next.timer   = '0;
-    end
+    if (reqs[0] != voted.treq_seen) next.pending = 1'b1;
 
     // A read that tap_correct lost, say to an upset of its single request
-    // flop, is answered here as a double error, so the handshake never stalls.
-    if (voted.pending && tbl_rd_valid) begin
-      next.tbl_rd_data = {tbl_rd_error, tbl_rd_data};
-      next.tack        = voted.treq_seen;
-      next.pending     = 1'b0;
-    end else if (voted.pending && voted.timer == '1) begin
-      next.tbl_rd_data = {1'b1, 12'd0};
-      next.tack        = voted.treq_seen;
-      next.pending     = 1'b0;
+    // flop, is closed after the time-out, so the handshake never stalls. The
+    // table word register answers it as a double error.
+    if (voted.pending && (tbl_rd_valid || answer_timeout)) begin
+      next.tack    = voted.treq_seen;
+      next.pending = 1'b0;
     end
   end
 

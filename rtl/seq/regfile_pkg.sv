@@ -32,12 +32,8 @@ package regfile_pkg;
     logic        req;           // shadow request toggle
     logic        busy;
     logic [1:0]  rd_state;
-    logic [17:0] rd_addr;
-    logic [31:0] rd_data;
     logic        rd_valid;
-    logic [9:0]  rd_timer;
     logic        treq;          // tap table read request toggle
-    logic [5:0]  quiet;         // cycles since the last tap table write
     logic        wig_rd_en;
   } sys_state_t;
 
@@ -49,11 +45,7 @@ package regfile_pkg;
     logic        ack;
     logic        treq_seen;
     logic        tack;
-    logic        tbl_rd_en;
     logic        pending;       // table read issued, no answer yet
-    logic [7:0]  timer;
-    logic [12:0] tbl_rd_addr;
-    logic [12:0] tbl_rd_data;   // {double error, data}
   } core_state_t;
 
   localparam int CORE_W = $bits(core_state_t);

@@ -1,4 +1,4 @@
-// One copy of the host registers and read sequencer, with its own voter.
+// One copy of the host registers, shadow handshake and read sequencer, with its own voter.
 (* keep_hierarchy *)
 module regfile_sys_copy
   import regfile_pkg::*;
@@ -20,18 +20,16 @@ module regfile_sys_copy
   output logic              tack_near,
   input  logic [2:0]        ack_in,
   input  logic [2:0]        tack_in,
-  input  logic [12:0]       core_data_far,      // core copy COPY, held while acknowledged
 
   input  logic              wr_en,
   input  logic [17:0]       wr_addr,
   input  logic [31:0]       wr_data,
   input  logic              rd_en,
-  input  logic [17:0]       rd_addr,
+  input  logic [17:12]      rd_addr,
+  input  logic              writes_drained,     // no tap table write for 32 cycles
+  input  logic              read_timeout,       // a table read open for 1023 cycles
 
-  input  logic              wig_rd_valid,
-  input  logic [15:0]       wig_rd_data,
-  input  logic              wig_rd_error,
-  input  logic [31:0]       status_word          // status word at rd_addr, zero elsewhere
+  input  logic              wig_rd_valid
 );
   // SYNCHRONIZERS
   sync_bit u_ack_sync  (.clk(clk), .rst(rst), .d(ack_far),  .q(ack_near));
@@ -45,29 +43,6 @@ module regfile_sys_copy
   tmr_vote #(.WIDTH(2)) u_ack_vote (
     .a({ack_in[0], tack_in[0]}), .b({ack_in[1], tack_in[1]}), .c({ack_in[2], tack_in[2]}), .y(acks)
   );
-
-  // LOCAL READ
-  logic [31:0] local_word;
-
-  always_comb begin
-    local_word = '0;
-    if (rd_addr[17:8] == 10'd0) begin
-      case (rd_addr[7:0])
-        8'h00: local_word = 32'h544F_4601;
-        8'h04: local_word = {29'd0, voted.trigger_enable, voted.sensor_enable, voted.scrub_enable};
-        8'h08: local_word = {20'd0, voted.regs.sat_level};
-        8'h0C: local_word = {8'd0, voted.regs.ishift};
-        8'h10: local_word = {15'd0, voted.regs.tex_threshold};
-        8'h14: local_word = {voted.regs.ur2, voted.regs.ur1};
-        8'h18: local_word = {8'd0, voted.regs.eshift, voted.regs.ashift, 3'd0, voted.regs.w1,
-                             1'b0, voted.regs.n2, 1'b0, voted.regs.n1};
-        8'h1C: local_word = {30'd0, voted.regs.wig_bank, voted.regs.tap_bank};
-        8'h20: local_word = voted.trigger_period;
-        default: ;
-      endcase
-      if (rd_addr[7:6] == 2'b01) local_word = status_word;
-    end
-  end
 
   // NEXT STATE
   always_comb begin
@@ -96,9 +71,6 @@ module regfile_sys_copy
       endcase
     end
 
-    if (wr_en && wr_addr[17:15] == 3'b010) next.quiet = '0;
-    else if (voted.quiet != '1)            next.quiet = voted.quiet + 6'd1;
-
     // shadow handshake
     if (!voted.busy && !wr_en) begin
       next.bundle = voted.regs;
@@ -109,13 +81,9 @@ module regfile_sys_copy
     end
 
     // read sequencer
-    if (voted.rd_state != R_IDLE) next.rd_timer = voted.rd_timer + 10'd1;
-
     case (voted.rd_state)
       R_IDLE:
         if (rd_en) begin
-          next.rd_addr  = rd_addr;
-          next.rd_timer = '0;
           if (rd_addr[17:15] == 3'b010) begin
             next.rd_state = R_TAP_HOLD;
           end else if (rd_addr[17:12] == 6'b100000) begin
@@ -123,14 +91,13 @@ module regfile_sys_copy
             next.wig_rd_en = 1'b1;
           end else begin
             next.rd_valid = 1'b1;
-            next.rd_data  = local_word;
           end
         end
 
       // The read waits until every earlier table write has left the crossing
       // FIFO (16 words at one per core cycle), so it never overtakes one.
       R_TAP_HOLD:
-        if (voted.quiet >= 6'd32 && acks[0] == voted.treq) begin
+        if (writes_drained && acks[0] == voted.treq) begin
           next.treq     = !voted.treq;
           next.rd_state = R_TAP_WAIT;
         end
@@ -138,23 +105,21 @@ module regfile_sys_copy
       R_TAP_WAIT:
         if (acks[0] == voted.treq) begin
           next.rd_valid = 1'b1;
-          next.rd_data  = {core_data_far[12], 19'd0, core_data_far[11:0]};
           next.rd_state = R_IDLE;
         end
 
       default:
         if (wig_rd_valid) begin
           next.rd_valid = 1'b1;
-          next.rd_data  = {wig_rd_error, 15'd0, wig_rd_data};
           next.rd_state = R_IDLE;
         end
     endcase
 
     // A table read that gets no answer, because the far side is in reset,
-    // returns zero rather than holding the RMAP target.
-    if (voted.rd_state != R_IDLE && voted.rd_timer == '1) begin
+    // is closed rather than holding the RMAP target. The reply register
+    // gives zero for it.
+    if (voted.rd_state != R_IDLE && read_timeout) begin
       next.rd_valid = 1'b1;
-      next.rd_data  = '0;
       next.rd_state = R_IDLE;
     end
   end

@@ -504,6 +504,37 @@ module tb_regfile;
     read_word({3'b010, 13'h0777, 2'b00}, value);
     check(value == {20'd0, tap_table[13'h0777]}, "table read after the upsets");
 
+    // SINGLE READ PATH
+    // An upset of the reply register or of the table word register while a
+    // reply is on its way spoils that reply only, and the copies are untouched.
+    fork
+      read_word(18'h08, value);
+      begin
+        @(posedge rd_valid);
+        #0.5;
+        dut.reply[5] = ~dut.reply[5];
+      end
+    join
+    check(value == (32'd1234 ^ 32'h20), $sformatf("reply register upset spoils its reply: %h", value));
+    check(copies_agree(), "copies untouched by a reply register upset");
+    read_word(18'h08, value);
+    check(value == 32'd1234, $sformatf("reply after a reply register upset: %h", value));
+
+    fork
+      read_word({3'b010, 13'h0555, 2'b00}, value);
+      begin
+        wait (core_tbl_rd_valid === 1'b1);
+        @(posedge clk_core);
+        #0.5;
+        dut.table_word[3] = ~dut.table_word[3];
+      end
+    join
+    check(value == {20'd0, tap_table[13'h0555] ^ 12'h008},
+          $sformatf("table word upset spoils its reply: %h want %h", value, {20'd0, tap_table[13'h0555] ^ 12'h008}));
+    check(copies_agree(), "copies untouched by a table word upset");
+    read_word({3'b010, 13'h0555, 2'b00}, value);
+    check(value == {20'd0, tap_table[13'h0555]}, $sformatf("table reply after a table word upset: %h", value));
+
     // a reset of core alone: the shadow is sent again
     @(posedge clk_core);
     rst_core <= 1'b1;

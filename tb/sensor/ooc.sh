@@ -3,8 +3,8 @@ set -e
 out=build/sensor/ooc
 mkdir -p $out
 yosys -q -l $out/sensor_datapath_yosys.log -s tb/sensor/ooc.ys
-# per copy: 8 lanes of 77 flops, training 51, two reset synchronizers of 3, one synchronizer of 2
-python3 tb/sensor/copy_ffs.py $out/sensor_datapath.json 675 > $out/copy_ffs.txt || { cat $out/copy_ffs.txt; exit 1; }
+# per copy: 8 lanes of 26 flops, training 25, two reset synchronizers of 3, one synchronizer of 2
+python3 tb/sensor/copy_ffs.py $out/sensor_datapath.json 241 > $out/copy_ffs.txt || { cat $out/copy_ffs.txt; exit 1; }
 cat $out/copy_ffs.txt
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --freq 100 --pre-pack tb/sensor/ooc_clocks.py \

@@ -93,6 +93,12 @@ rc=$?
 grep -E "^(FAIL|[0-9]+ upsets|[0-9]+ passed)" "$out/upsets.log" | head -30
 result upsets $rc
 
+# An upset of the single search engine fails one training, which is repeated.
+run upset_search +upset=search
+rc=$?
+grep -E "^(FAIL|[0-9]+ passed)|search upset|after the search upset" "$out/upset_search.log" | head -30
+result upset_search $rc
+
 # The same bit flipped in two copies is not masked, and the checks must see it.
 run upsets_double +upset=double
 rc=$?

@@ -16,12 +16,16 @@ module tb_sensor_rx;
   // show that the checks catch a wrong stream. +upset=single flips one bit of
   // one copy of the protected state at a time in mid-traffic, and
   // +upset=double flips the same bit in two copies, which must be caught.
+  // +upset=search flips a bit of the single search engine of one lane during
+  // its first training, which must fail that training and train again.
   string break_mode, upset_mode;
-  bit    upset_single;
+  bit    upset_single, upset_traffic, upset_search;
   initial if (!$value$plusargs("break=%s", break_mode)) break_mode = "";
   initial begin
     if (!$value$plusargs("upset=%s", upset_mode)) upset_mode = "";
-    upset_single = upset_mode == "single";
+    upset_single  = upset_mode == "single";
+    upset_traffic = upset_mode == "single" || upset_mode == "double";
+    upset_search  = upset_mode == "search";
   end
 
   // CHECK COUNTS
@@ -132,8 +136,8 @@ module tb_sensor_rx;
         for (int r = 0; r < ROWS; r++) expect_error[f][s][r] = 1'b0;
       end
 
-    // training after power-up
-    add_idle(3000);
+    // training after power-up, with room for a second search after a search upset
+    add_idle($test$plusargs("upset=search") ? 5500 : 3000);
 
     // frame 0: a CRC error, a bad sync word, a core reset, an error burst
     add_subframe(0, 0, 0, -1, 0, 0);
@@ -501,13 +505,13 @@ module tb_sensor_rx;
   // name, and whether the flipped state is in clk_core
   function automatic string upset_name(input int k);
     case (k)
-      0:  return "lane 2 copy 1 word offset under check";
-      1:  return "lane 2 copy 1 word offset";
+      0:  return "lane 2 copy 1 word offset low bit";
+      1:  return "lane 2 copy 1 word offset high bit";
       2:  return "lane 5 copy 0 delay code";
       3:  return "lane 6 copy 2 search state";
       4:  return "lane 1 copy 0 delay step";
       5:  return "lane 0 copy 2 locked";
-      6:  return "lane 4 copy 1 best eye start";
+      6:  return "lane 4 copy 1 eye target";
       7:  return "deskew copy 1 lane 7 skew";
       8:  return "training copy 0 state";
       9:  return "training copy 2 word slot";
@@ -525,21 +529,21 @@ module tb_sensor_rx;
   task automatic flip(input int k, input bit both);
     case (k)
       0: begin
-        dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[64] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[64];
+        dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[4] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[4];
         if (both)
-          dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[64] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[64];
+          dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[4] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[2].u_copy.state[4];
       end
-      1:  dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[61] = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[61];
-      2:  dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[48] = !dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[48];
-      3:  dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[74] = !dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[74];
+      1:  dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[5]  = !dut.u_datapath.g_lane[2].u_lane.g_tmr[1].u_copy.state[5];
+      2:  dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[10] = !dut.u_datapath.g_lane[5].u_lane.g_tmr[0].u_copy.state[10];
+      3:  dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[23] = !dut.u_datapath.g_lane[6].u_lane.g_tmr[2].u_copy.state[23];
       4:  dut.u_datapath.g_lane[1].u_lane.g_tmr[0].u_copy.state[1]  = !dut.u_datapath.g_lane[1].u_lane.g_tmr[0].u_copy.state[1];
       5:  dut.u_datapath.g_lane[0].u_lane.g_tmr[2].u_copy.state[3]  = !dut.u_datapath.g_lane[0].u_lane.g_tmr[2].u_copy.state[3];
-      6:  dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[19] = !dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[19];
+      6:  dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[18] = !dut.u_datapath.g_lane[4].u_lane.g_tmr[1].u_copy.state[18];
       7:  dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[14] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[14];
-      8:  dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[48] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[48];
-      9:  dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[49] = !dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[49];
-      10: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[42] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[42];
-      11: dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[46] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[46];
+      8:  dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[22] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[22];
+      9:  dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[23] = !dut.u_datapath.u_deframe.g_tmr[2].u_copy.state[23];
+      10: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[16] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[16];
+      11: dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[20] = !dut.u_datapath.u_deframe.g_tmr[0].u_copy.state[20];
       12: g_reset[1].u_sensor_sync.stage[0] = !g_reset[1].u_sensor_sync.stage[0];
       13: g_reset[2].u_sensor_sync.stage[2] = !g_reset[2].u_sensor_sync.stage[2];
       14: g_reset[0].u_core_sync.stage[0] = !g_reset[0].u_core_sync.stage[0];
@@ -549,8 +553,9 @@ module tb_sensor_rx;
     endcase
   endtask
 
-  // Four more upsets land in the eye search after power-up, before the lanes
-  // lock. The eye-centre and training-count checks cover their outcome.
+  // Four more upsets land in the lane search control and the training control
+  // after power-up, before the lanes lock. The eye-centre and training-count
+  // checks cover their outcome.
   localparam int TRAINING_UPSETS = 4;
   int training_upsets_done = 0;
 
@@ -560,10 +565,10 @@ module tb_sensor_rx;
       wait (slot_index >= 1200 + 150 * k);
       @(negedge clk_sensor);
       case (k)
-        0: dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[47] = !dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[47];
-        1: dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[31] = !dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[31];
-        2: dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[75] = !dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[75];
-        default: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[47] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[47];
+        0: dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[9]  = !dut.u_datapath.g_lane[3].u_lane.g_tmr[2].u_copy.state[9];
+        1: dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[2]  = !dut.u_datapath.g_lane[6].u_lane.g_tmr[0].u_copy.state[2];
+        2: dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[24] = !dut.u_datapath.g_lane[1].u_lane.g_tmr[1].u_copy.state[24];
+        default: dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[21] = !dut.u_datapath.u_deframe.g_tmr[1].u_copy.state[21];
       endcase
       repeat (4) @(posedge clk_sensor);
       #1;
@@ -574,7 +579,7 @@ module tb_sensor_rx;
 
   initial begin
     logic [255:0] codes_before;
-    wait (upset_mode != "" && mark_upsets > 0);
+    wait (upset_traffic && mark_upsets > 0);
     wait (slot_index == mark_upsets);
     in_upsets = 1'b1;
     codes_before = delay_codes;
@@ -603,6 +608,28 @@ module tb_sensor_rx;
     $display("%0d upsets injected", upsets_done);
   end
 
+  // SEARCH UPSET
+  // The bad-step count of the lane 2 search engine is raised past its limit
+  // while the eye is picked, so the copies reject this training result. The
+  // lane must search again, and the eye-centre check covers its new setting.
+  bit search_upset_done = 1'b0;
+  bit search_restarted = 1'b0;
+
+  initial begin
+    wait (upset_search);
+    wait (dut.u_datapath.g_lane[2].u_lane.step == sensor_lane_pkg::S_PICK);
+    @(negedge clk_sensor);
+    dut.u_datapath.g_lane[2].u_lane.u_search.bad_taps[6] = !dut.u_datapath.g_lane[2].u_lane.u_search.bad_taps[6];
+    search_upset_done = 1'b1;
+    $display("%0t ps: search upset in lane 2", $realtime);
+    wait (dut.u_datapath.g_lane[2].u_lane.step != sensor_lane_pkg::S_PICK);
+    search_restarted = dut.u_datapath.g_lane[2].u_lane.step == sensor_lane_pkg::S_LOAD;
+    check(search_restarted, "lane 2 searches again after the search upset");
+    check(rx_aligned !== 1'b1, "rx_aligned stays low while lane 2 searches again");
+    wait (dut.u_datapath.g_lane[2].u_lane.locked_copy == 3'b111);
+    $display("%0t ps: lane 2 locked after the search upset", $realtime);
+  end
+
   always @(posedge clk_core)
     if (in_upsets) begin
       check(!rst_core && !rst_sensor, "domain reset during the upsets");
@@ -628,6 +655,8 @@ module tb_sensor_rx;
       check(training_upsets_done == TRAINING_UPSETS,
             $sformatf("%0d of %0d training upsets injected", training_upsets_done, TRAINING_UPSETS));
     end
+    if (upset_mode == "search")
+      check(search_upset_done && search_restarted, "search upset injected and training repeated");
     $display("pixels %0d, lines %0d, headers %0d, flagged lines %0d", pixels, lines, headers, error_lines);
     $display("delay steps %0d %0d %0d %0d %0d %0d %0d %0d, word skews %0d %0d %0d %0d %0d %0d %0d %0d",
              dut.u_datapath.g_lane[0].u_lane.tap, dut.u_datapath.g_lane[1].u_lane.tap,

@@ -64,7 +64,7 @@ names its run.
 | Matcher out of context | 167.0 MHz (seed 1), 176.2 MHz (seed 2), target 167 | `runs/ooc_units` |
 | Sensor receiver fabric out of context, triplicated alignment | clk_sensor 105.5 MHz (target 100), clk_core 185.4 MHz (target 167), 675 FFs in each copy | `runs/tmr_sensor_resets` |
 | Reset control out of context, triplicated | clk_sys 245.9, clk_core 862.8, clk_io 1283.7, clk_sensor 280.7 MHz, 38 FFs in each copy | `runs/tmr_sensor_resets` |
-| Single upsets in the reset control and the lane alignment | 22 and 22 upsets (4 of the latter in the eye search), all masked | `make -C tb/reset test`, `make -C tb/sensor test` |
+| Single upsets in the reset control and the lane alignment | 22 and 22 upsets (4 of the latter during training), all masked | `make -C tb/reset test`, `make -C tb/sensor test` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
 | Synthesis, whole design | 36,078 LUT4, 1,297 distributed RAMs, 8,924 carry cells, 43,675 FFs, 128 DP16KD, 7 MULT18X18D | `runs/pnr_full` |
 | Placed and routed | 68,074 of 83,640 LUTs (81%), 128 of 208 block RAMs, 7 of 156 multipliers, 142 I/O sites | `runs/pnr_full` |
