@@ -18,7 +18,14 @@ SEED    ?= 1
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
-CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 pack mutants
+# Top-level cases beyond ci_short: register access, mid-frame writes, lost
+# clocks and links, and each domain's reset alone. They share one build.
+TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_link_loss \
+             out_link_silence out_link_cut out_link_cut_held reset_sensor reset_core reset_sys reset_sys_mid \
+             reset_io
+
+CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 \
+          $(addprefix sim-case-,$(TOP_CASES)) pack mutants
 
 test:
 	@mkdir -p $(BUILD)/logs
@@ -58,10 +65,16 @@ sim:
 
 # SDRAM double and single errors late in a frame (review finding R2)
 sim-r2:
-	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/r2_sdram BUILD=$(BUILD)/top_r2
+	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/r2_sdram BUILD=$(BUILD)/top
 
+sim-case-%:
+	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/$* BUILD=$(BUILD)/top
+
+# Full size, outside CI: the plain case, then credits withheld, SDRAM errors
+# and mid-frame table writes
 sim-full:
 	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/full480 BUILD=$(BUILD)/top_full
+	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/full_faults BUILD=$(BUILD)/top_full
 
 # SYNTHESIS
 $(BUILD)/synth/tof_top.json: $(RTL) syn/synth.tcl syn/protected_scopes.txt scripts/check_copies.py

@@ -24,8 +24,10 @@ architecture. Where the covering test does not exist yet, the row says so.
        frame descriptor is captured at the front-end start and travels with
        the frame to the back end.
      - ``make -C tb/seq test``, cases ``reg_midframe``, ``fe_watchdog_*``,
-       ``be_watchdog``. A mid-frame wiggling-table write through RMAP at the
-       top level is not yet run.
+       ``be_watchdog``; at the top level ``sim-case-mid_frame_writes``
+       (descriptor registers and both tables written through RMAP while both
+       ends run, every packet against the model) and ``make sim-full``
+       (``full_faults``).
    * - R2
      - Validity sent in the header, 11.7 ms before a double error in row 300
        is found.
@@ -58,7 +60,12 @@ architecture. Where the covering test does not exist yet, the row says so.
        frame keeps its buffer, a late frame cut with an invalid trailer.
      - ``make -C tb/seq test``, cases ``late_frame``, ``abort_sf7``,
        ``abort_sf7_pending``, ``core_reset``, ``sys_reset``; ``make model``
-       (SDRAM scheduler and link models).
+       (SDRAM scheduler and link models); at the top level
+       ``sim-case-out_link_cut_held`` (case A, a frame cut for its buffer
+       while credits are withheld, closed by its cut trailer, the next frames
+       exact), ``sim-case-out_link_cut`` (the same with the return lane lost
+       during the cut) and ``sim-case-clock_loss_line`` (case B, the
+       sensor clock lost in frame 0, frame 1 exact).
    * - R5
      - Textureless background blocks outvote a target corner in the median.
      - high
@@ -82,7 +89,13 @@ architecture. Where the covering test does not exist yet, the row says so.
        side; the front end discards pixels until a subframe-0 header.
      - ``make -C tb/common test`` (each side reset alone in mid-traffic, the
        all-ones Gray point, an access in the first cycle after each reset);
-       ``make -C tb/sensor test`` (each domain reset alone).
+       ``make -C tb/sensor test`` (each domain reset alone); at the top level
+       ``sim-case-reset_sensor``, ``reset_core``, ``reset_sys_mid`` and
+       ``reset_io`` (each domain alone in mid-traffic, with bound checks that
+       no crossing FIFO or SDRAM port takes a transfer in reset). No FIFO port
+       there was offered a transfer in the exact first cycle after release.
+       ``sim-case-reset_sys`` fails: a sys reset at the SDRAM clock edge
+       changes the SDRAM pins asynchronously (``runs/top_sim``).
    * - R8
      - No read port for refinement, stall at each row start: 15.85 line
        periods per block row.
@@ -110,7 +123,8 @@ architecture. Where the covering test does not exist yet, the row says so.
        frame, closes it with an invalid trailer and releases the buffer before
        the front end writes it.
      - ``make -C tb/seq test``, cases ``abort_sf7`` and
-       ``abort_sf7_pending``.
+       ``abort_sf7_pending``; at the top level ``sim-case-clock_loss_back``
+       (the clock lost in subframe 7 while the back end sends).
    * - S2
      - One upset in a reset synchronizer flop clears all three copies of the
        protected state.
@@ -153,14 +167,21 @@ architecture. Where the covering test does not exist yet, the row says so.
      - ``make -C tb/spw test``, cases ``timeout``, ``data_crc``, ``cut``,
        ``upset_held`` (write strobe, state, status, address and data of each
        copy flipped while a command with a bad data CRC is held),
-       ``upset_rmap``, ``upset_link``.
+       ``upset_rmap``, ``upset_link``;
+       at the top level ``sim-case-rmap_access`` (every error case of the
+       interface note, each followed by an access) and
+       ``sim-case-spw_link_loss`` (disconnect, silence, parity and escape
+       errors through a frame that arrives exactly).
    * - S5
      - A host write to a correction table changes a frame in flight.
      - high
      - Double-banked tables, bank recorded in the frame descriptor, writes to
        the bank in use refused and counted.
      - ``make -C tb/tapcorr test`` and ``make -C tb/phase test`` (refused
-       writes), ``make -C tb/xcheck test`` (tables written through the port).
+       writes), ``make -C tb/xcheck test`` (tables written through the port);
+       at the top level ``sim-case-mid_frame_writes`` and
+       ``sim-case-rmap_access`` (refused writes counted, frames unchanged).
+       The refusal counts cannot be read by RMAP.
    * - A1
      - A sensor line error could not reach the line status, since the
        delay-buffer word has no spare bit and the warp wrote 0x8000 for it.

@@ -581,6 +581,31 @@ void test_pipeline() {
   check(cut.aborted == 1 && cut.packets.size() == size_t(rows + 2) && get16(cut.packets[0], 1) == 0 &&
             cut.packets[0][11] == 0x11,
         "header error aborts the frame, the next one is frame 0");
+
+  // host writes reach the frame they name and no earlier one
+  PipelineOptions written = options;
+  RegisterChange change;
+  change.frame = planted("frames") ? 0 : 1;
+  change.regs.ur1 = 15001;
+  change.regs.tap_bank = 1;
+  written.register_changes.push_back(change);
+  TableWrite offset;
+  offset.frame = 1;
+  offset.bank = 1;
+  offset.column = 200;
+  offset.value = 300;
+  written.table_writes.push_back(offset);
+  TableWrite unused = offset;
+  unused.bank = 0;
+  unused.frame = 0;
+  unused.column = 201;
+  written.table_writes.push_back(unused);
+  PipelineResult later = run_pipeline(stream, written);
+  bool frame0_same = later.packets.size() == result.packets.size();
+  for (int i = 0; frame0_same && i < rows + 2; ++i) frame0_same &= later.packets[i] == result.packets[i];
+  check(frame0_same && get16(later.packets[0], 7) == 14990, "host writes for frame 1 leave frame 0 unchanged");
+  check(get16(later.packets[rows + 2], 7) == 15001 && later.packets[rows + 3 + 4] != result.packets[rows + 3 + 4],
+        "frame 1 takes its new register set and tap bank 1");
 }
 
 }  // namespace

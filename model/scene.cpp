@@ -297,6 +297,55 @@ bool parse_params(Config* config, Params* p, std::string* error) {
       return fail("bad fault: " + text);
     p->faults.push_back(f);
   }
+
+  // host writes between frames, as the testbench's RMAP script makes them
+  std::map<int, std::vector<std::pair<std::string, int>>> changes;
+  for (const std::string& text : config->all("frame_register")) {
+    int frame = 0, value = 0;
+    split_words(text, &words);
+    if (words.size() != 3 || !to_int(words[0], &frame) || !to_int(words[2], &value) || frame < 0)
+      return fail("frame_register = frame name value");
+    changes[frame].push_back({words[1], value});
+  }
+  tof::Registers running = p->regs;
+  for (const auto& [frame, list] : changes) {
+    for (const auto& [name, value] : list) {
+      tof::Registers& c = running;
+      if (name == "sat_level") c.sat_level = value;
+      else if (name == "ishift") c.ishift.fill(value);
+      else if (name == "tex_threshold") c.tex_threshold = value;
+      else if (name == "ur1") c.ur1 = value;
+      else if (name == "ur2") c.ur2 = value;
+      else if (name == "n1") c.n1 = value;
+      else if (name == "n2") c.n2 = value;
+      else if (name == "w1") c.w1 = value;
+      else if (name == "ashift") c.ashift = value;
+      else if (name == "eshift") c.eshift = value;
+      else if (name == "tap_bank") c.tap_bank = value & 1;
+      else if (name == "wig_bank") c.wig_bank = value & 1;
+      else return fail("frame_register names no register: " + name);
+    }
+    p->register_changes.push_back({frame, running});
+  }
+  for (const std::string& text : config->all("table_write")) {
+    tof::TableWrite w;
+    split_words(text, &words);
+    bool good = words.size() >= 2 && to_int(words[0], &w.frame) && w.frame >= 0;
+    if (good && words[1] == "tap" && words.size() == 7) {
+      good = to_int(words[2], &w.bank) && to_int(words[3], &w.table) && to_int(words[4], &w.tap) &&
+             to_int(words[5], &w.column) && to_int(words[6], &w.value) && w.table >= 0 && w.table <= 1 &&
+             w.tap >= 0 && w.tap <= 1 && w.column >= 0 && w.column < tof::kWidth;
+    } else if (good && words[1] == "wiggle" && words.size() == 6) {
+      w.wiggle = true;
+      good = to_int(words[2], &w.bank) && (words[3] == "f1" || words[3] == "f2") && to_int(words[4], &w.entry) &&
+             to_int(words[5], &w.value) && w.entry >= 0 && w.entry <= 255;
+      w.frequency = words[3] == "f2";
+    } else {
+      good = false;
+    }
+    if (!good || w.bank < 0 || w.bank > 1) return fail("bad table_write: " + text);
+    p->table_writes.push_back(w);
+  }
   return true;
 }
 
@@ -550,6 +599,8 @@ tof::PipelineOptions pipeline_options(const Params& params) {
   options.regs = params.regs;
   options.wiggle = wiggle_tables(params);
   options.faults = params.faults;
+  options.register_changes = params.register_changes;
+  options.table_writes = params.table_writes;
   return options;
 }
 

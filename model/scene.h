@@ -78,6 +78,8 @@ struct Params {
   std::vector<LineError> line_errors;
   std::vector<HeaderError> header_errors;
   std::vector<tof::Fault> faults;
+  std::vector<tof::RegisterChange> register_changes;
+  std::vector<tof::TableWrite> table_writes;
 };
 
 bool parse_params(Config* config, Params* params, std::string* error);

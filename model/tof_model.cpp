@@ -863,7 +863,6 @@ static uint64_t fault_mask(bool double_error, int shift) {
 PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& options) {
   const int rows = options.rows;
   const int block_rows = rows / kBlock;
-  const Registers& regs = options.regs;
   PipelineResult result;
 
   AssemblyResult assembly = assemble_frames(decode_lanes(stream), rows);
@@ -871,8 +870,22 @@ PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& opt
 
   Sdram sdram;
   WiggleTables wiggle = options.wiggle;
+  TapTables taps = options.taps;
   for (size_t number = 0; number < assembly.frames.size(); ++number) {
     const FrontFrame& frame = assembly.frames[number];
+    Registers regs = options.regs;
+    for (const RegisterChange& change : options.register_changes)
+      if (change.frame <= int(number)) regs = change.regs;
+    for (const TableWrite& write : options.table_writes) {
+      if (write.frame != int(number)) continue;
+      if (write.wiggle) {
+        wiggle.set(write.bank, write.frequency, write.entry, write.value);
+      } else if (write.table == 0) {
+        taps.offset[write.bank][write.tap][write.column] = write.value & 0xFFF;
+      } else {
+        taps.gain[write.bank][write.tap][write.column] = ((write.value & 0xFFF) ^ 0x800) - 0x800;
+      }
+    }
     const int frame_number = int(number & 0xFFFF);
     const int buffer = int(number & 1);
     FrameDebug debug;
@@ -881,7 +894,7 @@ PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& opt
 
     // front end
     std::array<CorrectedSubframe, kSubframes> corrected;
-    for (int k = 0; k < kSubframes; ++k) corrected[k] = correct_subframe(frame.subframes[k], options.taps, regs, k);
+    for (int k = 0; k < kSubframes; ++k) corrected[k] = correct_subframe(frame.subframes[k], taps, regs, k);
     write_reference(&sdram, buffer, corrected[0].intensity);
     Plane ref = read_reference(sdram, buffer, rows);
 

@@ -273,6 +273,22 @@ struct Fault {
   int entry = 0;     // wiggle
 };
 
+// HOST WRITES BETWEEN FRAMES
+// A register set takes effect from its front-end frame on. A table word is
+// written before its frame starts, and stays.
+struct RegisterChange {
+  int frame = 0;
+  Registers regs;
+};
+struct TableWrite {
+  int frame = 0;
+  bool wiggle = false;
+  int bank = 0;
+  int table = 0, tap = 0, column = 0;  // tap tables: 0 offset, 1 gain
+  int frequency = 0, entry = 0;         // wiggling tables
+  int value = 0;
+};
+
 // WHOLE PIPELINE
 struct PipelineOptions {
   int rows = 480;
@@ -280,6 +296,8 @@ struct PipelineOptions {
   TapTables taps;
   WiggleTables wiggle;
   std::vector<Fault> faults;
+  std::vector<RegisterChange> register_changes;  // by rising frame
+  std::vector<TableWrite> table_writes;
   bool zero_vectors = false;  // motion compensation off
   bool keep_debug = false;
 };

@@ -341,6 +341,30 @@ module OFS1P3BX #(
 endmodule
 
 (* blackbox *)
+module OFS1P3IX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3JX #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SP,
+  input  SCLK,
+  input  PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module BB (
   input  I,
   input  T,

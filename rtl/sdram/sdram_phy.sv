@@ -36,6 +36,10 @@ module sdram_phy #(
     assign sd_dq[i] = dq_enable[i] ? dq_out[i] : 1'bz;
   end
 
+  // The pin registers take their reset at a clock edge. An asynchronous reset
+  // could move chip select or a DQ driver inside the part's setup and hold
+  // window around its sampling edge.
+
   // Simulation always takes the fabric registers, which behave the same.
 `ifdef SYNTHESIS
   localparam bit CELLS = IO_CELLS;
@@ -50,9 +54,9 @@ module sdram_phy #(
 
     for (genvar i = 0; i < OUTS; i++) begin : g_out
       if (i == OUTS - 1) begin : g_set
-        OFS1P3BX u_reg (.SCLK(clk_sys), .SP(1'b1), .PD(rst), .D(out_d[i]), .Q(out_q[i]));
+        OFS1P3JX u_reg (.SCLK(clk_sys), .SP(1'b1), .PD(rst), .D(out_d[i]), .Q(out_q[i]));
       end else begin : g_clear
-        OFS1P3DX u_reg (.SCLK(clk_sys), .SP(1'b1), .CD(rst), .D(out_d[i]), .Q(out_q[i]));
+        OFS1P3IX u_reg (.SCLK(clk_sys), .SP(1'b1), .CD(rst), .D(out_d[i]), .Q(out_q[i]));
       end
     end
 
@@ -63,7 +67,7 @@ module sdram_phy #(
       // to the pin is not timed by nextpnr; the SDRAM note gives its budget.
       (* keep *) logic oe_q;
       (* keep *) logic out_bit;
-      always_ff @(posedge clk_sys or posedge rst)
+      always_ff @(posedge clk_sys)
         if (rst) oe_q <= 1'b0;
         else     oe_q <= wr_enable;
       always_ff @(posedge clk_sys) out_bit <= wr_code[i];
@@ -75,11 +79,11 @@ module sdram_phy #(
   end else begin : g_fabric
     assign sd_clk = ~clk_sys;
 
-    always_ff @(posedge clk_sys or posedge rst)
+    always_ff @(posedge clk_sys)
       if (rst) out_q <= {4'b1111, 1'b0, 2'b00, 13'h0000};
       else out_q <= out_d;
 
-    always_ff @(posedge clk_sys or posedge rst)
+    always_ff @(posedge clk_sys)
       if (rst) dq_enable <= '0;
       else dq_enable <= {40{wr_enable}};
 

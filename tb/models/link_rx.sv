@@ -56,6 +56,9 @@ module link_rx
   int      packet_count;        // packets received, dropped frames included
   int      line_packets;
   int      frames;              // frames handed over
+  realtime frame_header_times [$];   // arrival of each handed-over frame's header
+  realtime frame_trailer_times [$];  // and of its trailer
+  realtime header_time;
   int      frames_dropped;      // partial frames dropped at a loss of lock
   int      errors;
   int      lock_count;
@@ -92,9 +95,25 @@ module link_rx
   end
 
   // REPORTING
+  // Windows in which an error is reported without stopping the simulation
+  realtime tolerate_at [$];
+  realtime tolerate_for [$];
+
+  function automatic bit tolerated(input realtime now);
+    foreach (tolerate_at[i]) if (now >= tolerate_at[i] && now < tolerate_at[i] + tolerate_for[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic tolerate(input realtime start, input realtime length);
+    tolerate_at.push_back(start);
+    tolerate_for.push_back(length);
+  endtask
+
   task automatic report(input string what);
     errors++;
-    if (STOP_ON_ERROR) $fatal(1, "link_rx %s at %0.3f ns: %s", instance_name, $realtime, what);
+    if (tolerated($realtime)) $display("link_rx %s at %0.3f ns: %s, inside a disturbance window", instance_name,
+                                       $realtime, what);
+    else if (STOP_ON_ERROR) $fatal(1, "link_rx %s at %0.3f ns: %s", instance_name, $realtime, what);
     else $error("link_rx %s at %0.3f ns: %s", instance_name, $realtime, what);
   endtask
 
@@ -384,6 +403,7 @@ module link_rx
         end
         in_frame = 1'b1;
         frame_packets.delete();
+        header_time = $realtime;
       end
       8'h02: begin
         if (!in_frame) begin
@@ -424,6 +444,8 @@ module link_rx
       frame_packets.delete();
       in_frame = 1'b0;
       frames++;
+      frame_header_times.push_back(header_time);
+      frame_trailer_times.push_back($realtime);
     end
   endtask
 
@@ -497,6 +519,7 @@ module link_rx
     period = 1.0e3 / RETURN_RATE * (1.0 - return_ppm * 1.0e-6);
     forever begin
       logic [7:0] status, credit;
+      while (return_silent($realtime)) #(period);
       status = {6'd0, locked && !in_window($realtime, not_ready_at, not_ready_for), locked};
       credit = locked ? 8'(granted) : 8'd0;
       send_symbol(K28_1, 1'b1, period);
@@ -505,6 +528,20 @@ module link_rx
       send_symbol(K28_5, 1'b1, period);
     end
   end
+
+  // The return lane holds its level through each silent window.
+  realtime silent_at [$];
+  realtime silent_for [$];
+
+  function automatic bit return_silent(input realtime now);
+    foreach (silent_at[i]) if (in_window(now, silent_at[i], silent_for[i])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic silence_return(input realtime start, input realtime length);
+    silent_at.push_back(start);
+    silent_for.push_back(length);
+  endtask
 
   task automatic send_symbol(input logic [7:0] value, input bit k, input realtime period);
     logic [9:0] code;

@@ -161,7 +161,30 @@ module sdr_sdram #(
 
   // REPORTING
   string instance_name = $sformatf("%m");
+  // A controller that restarts after a reset of its own domain stops
+  // refreshing during its power-up wait. Inside a window given here that is
+  // reported without stopping, and the stored words are taken as lost.
+  realtime restart_at [$];
+  realtime restart_for [$];
+
+  task automatic allow_restart(input realtime start, input realtime length);
+    restart_at.push_back(start);
+    restart_for.push_back(length);
+  endtask
+
+  function automatic bit restarting(input realtime now);
+    foreach (restart_at[i]) if (now >= restart_at[i] && now < restart_at[i] + restart_for[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic violation(input string check, input string detail);
+    if (check == "refresh interval" && restarting($realtime)) begin
+      $display("sdr_sdram %s: %s at %0.3f ns: %s, inside a restart window, contents lost", instance_name, check,
+               $realtime, detail);
+      memory.delete();
+      last_refresh = $realtime;
+      return;
+    end
     violations++;
     if (STOP_ON_VIOLATION)
       $fatal(1, "sdr_sdram %s: %s violation at %0.3f ns: %s", instance_name, check, $realtime, detail);

@@ -29,6 +29,16 @@ module sensor_drv #(
   int          final_line_slots [$];
   realtime     final_line_times [$];
 
+  // Each depth frame of the stream, from its subframe-0 header to the end of
+  // the last image line of its subframe 7, or to the next subframe-0 header
+  // if it never reaches one. The counter is the header's low 8 bits.
+  int          line_start_slots [$];      // SYNC0 of every line
+  int          span_counter [$];
+  int          span_start_slots [$];
+  int          span_end_slots [$];
+  realtime     span_start_times [$];
+  realtime     span_end_times [$];
+
   // RUNTIME SETTINGS
   // Initialised where declared, so that a call at time zero is never undone.
   realtime unit_interval = 1.0e3 / BIT_RATE;
@@ -122,20 +132,55 @@ module sensor_drv #(
           if (at_slot == line_start + 2) begin
             line_type = word[11:9];
             if (word[11:9] == 3'b100) begin
-              if (subframe == 7 && last_image_end >= 0) final_line_slots.push_back(last_image_end);
+              if (subframe == 7 && last_image_end >= 0) close_frame(last_image_end);
               last_image_end = -1;
             end else if (word[11:9] == 3'b101) last_image_end = line_start + 164;
-          end else if (at_slot == line_start + 3 && line_type == 3'b100) subframe = int'(word[2:0]);
+          end else if (at_slot == line_start + 3 && line_type == 3'b100) begin
+            subframe = int'(word[2:0]);
+            if (subframe == 0) begin
+              if (span_end_slots.size() < span_start_slots.size()) span_end_slots.push_back(line_start);
+              span_start_slots.push_back(line_start);
+            end
+          end else if (at_slot == line_start + 4 && line_type == 3'b100 && subframe == 0) begin
+            span_counter.push_back(int'(word[7:0]));
+          end
         end else if (previous == 12'hfff && word == 12'h000) begin
           in_line = 1'b1;
           line_start = at_slot - 1;
+          line_start_slots.push_back(line_start);
         end
         previous = word;
         at_slot++;
       end
     end
-    if (subframe == 7 && last_image_end >= 0) final_line_slots.push_back(last_image_end);
+    if (subframe == 7 && last_image_end >= 0) close_frame(last_image_end);
+    if (span_end_slots.size() < span_start_slots.size()) span_end_slots.push_back(at_slot);
   endtask
+
+  task automatic close_frame(input int end_slot);
+    final_line_slots.push_back(end_slot);
+    if (span_end_slots.size() < span_start_slots.size()) span_end_slots.push_back(end_slot);
+  endtask
+
+  // Returns one word slot before the SYNC0 of the next line reaches the lanes.
+  task automatic wait_line_start();
+    int next;
+    next = -1;
+    foreach (line_start_slots[i])
+      if (start_slot >= 0 && start_slot + line_start_slots[i] > slot + 1) begin
+        next = start_slot + line_start_slots[i];
+        break;
+      end
+    if (next < 0) return;
+    wait (slot >= next - 1);
+  endtask
+
+  // Index of the latest frame span with this counter that started, -1 for none
+  function automatic int span_of(input int counter);
+    for (int i = span_start_times.size() - 1; i >= 0; i--)
+      if (span_counter[i] == counter) return i;
+    return -1;
+  endfunction
 
   // CLOCK CONTROL
   task automatic stop_clock();
@@ -258,6 +303,12 @@ module sensor_drv #(
           if (start_slot >= 0 && final_line_times.size() < final_line_slots.size() &&
               slot >= start_slot + final_line_slots[final_line_times.size()])
             final_line_times.push_back($realtime);
+          if (start_slot >= 0 && span_start_times.size() < span_start_slots.size() &&
+              slot >= start_slot + span_start_slots[span_start_times.size()])
+            span_start_times.push_back($realtime);
+          if (start_slot >= 0 && span_end_times.size() < span_end_slots.size() &&
+              slot >= start_slot + span_end_slots[span_end_times.size()])
+            span_end_times.push_back($realtime);
         end
       end
     end

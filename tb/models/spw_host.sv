@@ -19,7 +19,9 @@ module spw_host #(
   bit      error_seen = 1'b0;
   int      restarts = 0;                   // entries to RESET after the first start
   int      protocol_errors = 0;            // faults of the far end seen here
-  string   last_error = "";
+  /* verilator lint_off UNUSEDSIGNAL */
+  string   last_error = "";                // for the unit testbench's reports
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // TRANSMIT STATE
   int      tx_queue [$];                   // N-chars, END_EOP and END_EEP for the ends
@@ -27,6 +29,7 @@ module spw_host #(
   int      outstanding = 0;                // N-chars allowed to the far end
   bit      tx_on = 1'b0;
   bit      flip_parity = 1'b0;
+  bit      send_escape_error = 1'b0;      // ESC followed by EOP, once
   int      credit_limit = 56;              // N-chars the far end may have outstanding
   bit      tx_parity = 1'b0;
 
@@ -35,7 +38,10 @@ module spw_host #(
   bit      rx_bits [$];
   bit      aligned = 1'b0, escape = 1'b0, rx_parity = 1'b0;
   bit      got_null = 1'b0, got_fct = 1'b0;
-  realtime last_edge = 0, edge_interval = 0;
+  realtime last_edge = 0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  realtime edge_interval = 0;              // bit period as received
+  /* verilator lint_on UNUSEDSIGNAL */
   bit      armed = 1'b0;
   byte unsigned packet [$];
   byte unsigned packets [$][$];
@@ -108,6 +114,10 @@ module spw_host #(
         tx_parity = 1'b0;
         null_sent = 1'b0;
         #1;
+      end else if (send_escape_error && null_sent) begin
+        send_escape_error = 1'b0;
+        send_control(2'b11);
+        send_control(2'b01);
       end else if ((state == CONNECTING || state == RUN) && outstanding + 8 <= credit_limit && null_sent) begin
         outstanding += 8;
         send_control(2'b00);

@@ -25,8 +25,21 @@ missing_file = write("missing.txt", packets + [packets[-1]])
 extra_file = write("extra.txt", packets[: frames[-2] + 1])
 wrong_rows = write("rows.cfg", ["rows = 32"])
 
-base = ["+lanes=" + os.path.join(run, "lanes.txt"), "+tables=" + os.path.join(run, "tables.txt"),
-        "+stub_packets=" + os.path.join(run, "packets.txt")]
+# Frame-tolerant comparison: the stand-in sends its own packets, which may
+# differ from the expected ones, under a scene with disturbance windows.
+headers = [i for i, p in enumerate(packets) if p.startswith("01")]
+frame_of = lambda k: packets[headers[k]: frames[k] + 1]
+scene_text = open(scene).read().splitlines()
+early_window = write("early.cfg", scene_text + ["tb_spoil_us = 3000 3500"])
+late_window = write("late.cfg", scene_text + ["tb_spoil_us = 20000 20100"])
+all_window = write("all.cfg", scene_text + ["tb_spoil_us = 0 30000"])
+no_frame_1 = write("no_frame_1.txt", frame_of(0) + frame_of(2))
+repeated = write("repeated.txt", frame_of(0) + frame_of(0) + frame_of(1) + frame_of(2))
+frame_1 = frame_of(1)
+lost_line = write("lost_line.txt", frame_of(0) + frame_1[:11] + frame_1[12:] + frame_of(2))
+original = os.path.join(run, "packets.txt")
+
+base = ["+lanes=" + os.path.join(run, "lanes.txt"), "+tables=" + os.path.join(run, "tables.txt")]
 CASES = [
     ("good", [scene, os.path.join(run, "packets.txt")], [], "tb_top: PASS"),
     ("byte", [scene, byte_file], [], "packet 5 (line 4, pixel 5), byte 20: expected 10, got 00"),
@@ -36,10 +49,19 @@ CASES = [
     ("crc", [scene, os.path.join(run, "packets.txt")], ["+stub_bad_crc"], "CRC error"),
     ("refresh", [scene, os.path.join(run, "packets.txt")], ["+stub_skip_refresh"], "refresh interval violation"),
     ("deadline", [scene, os.path.join(run, "packets.txt")], ["+stub_hold_us=26000"], "misses the 20.0 ms deadline"),
+    ("window_missing", [all_window, original], ["+stub_packets=" + no_frame_1], "tb_top: PASS"),
+    ("window_byte", [early_window, byte_file], [],
+     "frame 0 (sensor fe): packet 5 (line 4, pixel 5), byte 20: expected 10, got 00"),
+    ("outside_missing", [late_window, original], ["+stub_packets=" + no_frame_1],
+     "frame 1 (sensor ff) is missing, and no window covers"),
+    ("window_repeated", [early_window, original], ["+stub_packets=" + repeated], "which the model does not have next"),
+    ("window_lost_line", [all_window, original], ["+stub_packets=" + lost_line], "a line lost or repeated"),
 ]
 
 passed = failed = 0
 for name, (scene_path, packet_path), extra, text in CASES:
+    if not any(word.startswith("+stub_packets=") for word in extra):
+        extra = extra + ["+stub_packets=" + original]
     args = [simulator, "+scene=" + scene_path, "+packets=" + packet_path] + base + extra
     try:
         result = subprocess.run(args, capture_output=True, text=True, timeout=600, cwd=work)

@@ -23,7 +23,8 @@ log in `build/logs/`, and the run ends with one line per check and a count.
 | Target | What it does |
 |---|---|
 | `make sim` | top-level testbench, 640 wide, 64 rows, three depth frames |
-| `make sim-full` | top-level testbench, full 640x480 depth frames |
+| `make sim-full` | top-level testbench, full 640x480 depth frames, plain and with faults |
+| `make sim-case-<name>` | one top-level case of `tests/cases` at 64 rows |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pnr SEEDS="1 2 3 4"` | place and route, one process per seed |
 | `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit, seeds 1 and 2 |
@@ -59,6 +60,8 @@ names its run.
 | SDRAM double error late in a frame (R2) | invalid pixel, line status and trailer counts identical to the model | `runs/top_sim` (`make sim-r2`) |
 | Full size, two 640x480 depth frames | 964 of 964 packets identical to the model | `runs/top_sim` (`make sim-full`) |
 | Link deadline, simulated at full size | frame complete 13.1 and 12.8 ms after the final sensor line, of 20 | `runs/top_sim` (`make sim-full`) |
+| Full size with withheld credits, SDRAM double and single errors, mid-frame table writes | 964 of 964 packets identical, complete 14.5 and 12.8 ms after the final sensor line | `runs/top_sim` (`make sim-full`, `full_faults`) |
+| RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone | 11 of 13 cases pass; `rmap_access` fails on table read-back, `reset_sys` on the SDRAM pins at reset | `runs/top_sim` (`make sim-case-<name>`) |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches in over 3 million words | `make -C tb/xcheck test` |
 | Matcher cycles per full-width block row | 11,575 of 12,100 | `make -C tb/matcher test` |
 | Matcher out of context | 167.0 MHz (seed 1), 176.2 MHz (seed 2), target 167 | `runs/ooc_units` |
@@ -97,6 +100,9 @@ Parts not built:
   into them in their unit testbenches (`make -C tb/regfile test`,
   `make -C tb/seq test`, `make -C tb/spw test`, `make -C tb/link test`,
   `make -C tb/reset test`, `make -C tb/sensor test`, `make -C tb/sdram test`).
+- The SDRAM command, address and DQ-enable output registers take `rst_sys`
+  asynchronously, so a sys reset can change the pins inside the part's setup
+  and hold window. The top-level case `reset_sys` fails on it.
 
 Figures missed or not yet measured:
 
@@ -130,8 +136,7 @@ Figures missed or not yet measured:
   would return most of the growth (`runs/tmr_sensor_resets`).
 - The pin count is 159, not the 177 of the requirements (arithmetic in the
   specification, section *Pins and banks*).
-- The full-size run (`make sim-full`, 17 minutes) is outside CI and had no
-  credit hold or SDRAM fault; those are covered by the 64-row cases only.
+- The full-size runs (`make sim-full`, about 25 minutes each) are outside CI.
 
 Checks not done or not complete:
 
@@ -145,8 +150,9 @@ Checks not done or not complete:
   (`tests/cases/r2_faults`) fails on purpose, because the testbench has no
   path to plant those faults; it is not in CI. Those errors are covered at
   unit level only.
-- A mid-frame wiggling-table write through SpaceWire at the top level (R1) is
-  not run; the sequencer test covers register writes only.
+- In the top-level reset cases no crossing-FIFO or SDRAM port was offered a
+  transfer in the exact first cycle after its reset, because the receivers
+  behind them realign first; the first-cycle access is made at the pins.
 - Line coverage, the netlist smoke test and the four-state Icarus run of the
   top level are not done. nextpnr's routed maximum delay between each pair of
   clocks is recorded, but not yet checked against a bound per crossing.

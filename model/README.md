@@ -110,15 +110,21 @@ an error.
 | `line_error` | | `frame subframe row crc\|code\|row [lane]`, repeatable |
 | `header_error` | | `frame subframe`, a CRC error in that header, repeatable |
 | `fault` | | `delay single\|double frame subframe a\|b row col`, `sdram single\|double frame subframe row col`, `wiggle single\|double frame f1\|f2 entry` |
+| `frame_register` | | `frame name value`, repeatable: the descriptor register `name` (as above, or `tap_bank`, `wig_bank`) takes `value` from that frame on |
+| `table_write` | | `frame tap bank table tap column value` or `frame wiggle bank f1\|f2 entry value`, repeatable: the word is written before that frame starts |
 
-The frame of a `line_error` or `header_error` counts the sensor's depth frames from 0. The frame of
+The frame of a `line_error` or `header_error` counts the sensor's depth frames from 0. The frame
+of a `frame_register` or `table_write` is a front-end frame number, as for a fault. These two keys
+state what host writes reach each frame, so that the top-level testbench can make the same writes
+through RMAP while frames are in flight; the model itself refuses nothing. The frame of
 a `fault` is the front-end frame number that the packets carry. Delay-buffer and SDRAM faults hit
 one frame, because those words are rewritten every frame. A wiggling-table fault stays from its
 frame on. An SDRAM fault flips the 16-bit lane of pixel `col` in its channel word.
 
 ## Limits
 
-- Tap-correction tables are zero in every scene, so the testbench needs no table load for them.
+- Tap-correction tables start at zero in every scene, so the testbench needs no table load for
+  them. A case changes them only through `table_write`.
 - There is no scrub, no reorder-buffer fault and no cut frame, so the trailer counts hold datapath
   decodes only and the cut bit is never set.
 - A frame aborted in subframe 7 has already started on the link in the RTL and ends with a cut
