@@ -1,4 +1,5 @@
 ROOT   := $(abspath .)
+SHELL  := /bin/bash
 BUILD  ?= $(ROOT)/build
 export TMPDIR ?= /tmp
 
@@ -103,13 +104,17 @@ pnr: $(BUILD)/synth/tof_top.json
 	      --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \
 	      > $(BUILD)/pnr/seed_$$s.log 2>&1; echo "seed $$s exit $$?" ) & \
 	done; wait
-	python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
-	@for s in $(SEEDS); do \
+	@python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt; timing=$${PIPESTATUS[0]}; \
+	for s in $(SEEDS); do \
 	  python3 scripts/check_copies.py $< --routed $(BUILD)/pnr/routed_$$s.json --require syn/protected_scopes.txt \
 	    > $(BUILD)/pnr/copies_$$s.txt || { tail -20 $(BUILD)/pnr/copies_$$s.txt; exit 1; }; \
 	  python3 scripts/check_regions.py $(BUILD)/pnr/routed_$$s.json constraints/regions.csv \
 	    > $(BUILD)/pnr/regions_$$s.txt || { tail -20 $(BUILD)/pnr/regions_$$s.txt; exit 1; }; \
-	done
+	  python3 scripts/unit_usage.py $(BUILD)/pnr/routed_$$s.json $(BUILD)/pnr/usage_$$s.csv > $(BUILD)/pnr/usage_$$s.txt; \
+	  python3 scripts/placement_png.py $(BUILD)/pnr/routed_$$s.json $(BUILD)/pnr/copies_$$s.png \
+	    --copies constraints/regions.csv > /dev/null; \
+	done; \
+	exit $$timing
 
 # OUT-OF-CONTEXT UNIT TIMING, outside CI, e.g. make ooc UNIT=linebuf
 UNIT      ?= matcher
