@@ -15,7 +15,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: tmr-checks test unit sim-r2 lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean
+.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
@@ -26,7 +26,7 @@ TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_li
              reset_io
 
 CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 \
-          $(addprefix sim-case-,$(TOP_CASES)) pack mutants
+          $(addprefix sim-case-,$(TOP_CASES)) upset-sample pack mutants
 
 test:
 	@mkdir -p $(BUILD)/logs
@@ -76,6 +76,30 @@ sim-case-%:
 sim-full:
 	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/full480 BUILD=$(BUILD)/top_full
 	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/full_faults BUILD=$(BUILD)/top_full
+
+# UPSET INJECTION
+# The injector's tables come from the elaborated design, so they follow the
+# triplicated copies without edits.
+UPSET_JOBS ?= 2
+
+upset-build:
+	python3 scripts/upsets.py list
+	python3 scripts/upsets.py gen
+	python3 scripts/upsets.py build
+
+# A fixed sample of every triplicated unit and every memory, the
+# delay-buffer and wiggling-table faults of review finding R2, and a
+# two-copy upset that must be reported unmasked
+upset-sample: upset-build
+	python3 scripts/upsets.py sample
+
+# Two copies of one bit flipped together must be reported unmasked
+upset-fail: upset-build
+	python3 scripts/upsets.py fail
+
+# Every listed flop and every memory place, outside CI
+upsets: upset-build
+	python3 scripts/upsets.py campaign --jobs $(UPSET_JOBS)
 
 # SYNTHESIS
 $(BUILD)/synth/tof_top.json: $(RTL) syn/synth.tcl syn/protected_scopes.txt scripts/check_copies.py

@@ -38,9 +38,9 @@ architecture. Where the covering test does not exist yet, the row says so.
        wiggling-table double errors; case ``tables``: a double error found by
        the wiggling-table scrub marks every line), ``make -C tb/warp test`` (delay-buffer
        double error), ``make -C tb/xcheck test``; at the top level
-       ``make sim-r2`` (SDRAM double error in row 60 of subframe 7). The case
-       ``tests/cases/r2_faults`` cannot run yet: the testbench has no path to
-       plant delay-buffer or table faults.
+       ``make sim-r2`` (SDRAM double error in row 60 of subframe 7) and
+       ``make upset-sample`` (case ``r2_faults``: delay-buffer, SDRAM and
+       wiggling-table double errors).
    * - R3
      - A registered voter flop turns AUTO REFRESH into LOAD MODE REGISTER with
        a stale address.
@@ -51,8 +51,8 @@ architecture. Where the covering test does not exist yet, the row says so.
        ``frame_starts``. Voters: the same test, cases ``upset_sequencer``,
        ``upset_arbiter``, ``upset_scrub`` and ``upset_scheduler`` (single
        upsets in the SDRAM control copies, pins compared with a shadow
-       subsystem). Upset injection into the command I/O register itself: not
-       built.
+       subsystem). Upsets in the command I/O registers:
+       ``make upsets`` (``runs/upsets``).
    * - R4
      - Frame buffers without an owner: a late or aborted frame is overwritten.
      - high

@@ -37,6 +37,9 @@ module tb_top #(
 `ifndef TB_STUB
   monitor u_monitor ();
 `endif
+`ifdef TB_UPSET
+  upset u_upset ();
+`endif
 
   tof_top #(
     .IMAGE_ROWS(IMAGE_ROWS)
@@ -228,6 +231,9 @@ module tb_top #(
       int frame, subframe, row, column, count;
       if (scene_keys[i] != "fault") continue;
       count = $sscanf(scene_values[i], "%s %s %d %d %d %d", memory, kind, frame, subframe, row, column);
+`ifdef TB_UPSET
+      if (memory != "sdram") continue;   // planted by u_upset
+`endif
       if (memory != "sdram")
         $fatal(1, "tb_top: fault '%s' needs a backdoor into the design that this testbench does not have",
                scene_values[i]);

@@ -31,6 +31,8 @@ log in `build/logs/`, and the run ends with one line per check and a count.
 | `make model` | the two Murphi models (rumur, C at `-O2 -mcx16`), outside CI |
 | `make depth` | depth-error report of the model on the review scenes |
 | `make mutants` | the planted bugs of `tests/cases/mutants.csv` |
+| `make upset-sample` | upset injection sample, `r2_faults` and the two-copy check (in CI) |
+| `make upsets` | the whole upset campaign, two simulations at a time, outside CI |
 | `make -C tb/warp test full` | the warp's long cases (Icarus, over an hour) |
 
 Tools: Yosys 0.69 with read_slang, Verilator 5.046, Icarus Verilog 13,
@@ -58,6 +60,9 @@ names its run.
 |---|---|---|
 | Top level against the bit-exact model | 198 of 198 packets identical, 3 depth frames of 64 rows, with a line error, clock drift, lane skew and withheld credits | `runs/top_sim` (`make sim`) |
 | SDRAM double error late in a frame (R2) | invalid pixel, line status and trailer counts identical to the model | `runs/top_sim` (`make sim-r2`) |
+| Delay-buffer, SDRAM and wiggling-table double errors (R2) | 198 of 198 packets identical to the model | `runs/upsets` (`make upset-sample`) |
+| Upsets in the triplicated link state | 48 of 48 bits masked, copies agree again after 1 cycle | `runs/upsets` (`make upsets`) |
+| Upsets in SECDED memories | every instance of every memory, data and check bits, both banks: corrected and counted or flagged as the model predicts, except wiggling-table bank 1 | `runs/upsets` (`make upsets`) |
 | Full size, two 640x480 depth frames | 964 of 964 packets identical to the model | `runs/top_sim` (`make sim-full`) |
 | Link deadline, simulated at full size | frame complete 13.1 and 12.8 ms after the final sensor line, of 20 | `runs/top_sim` (`make sim-full`) |
 | Full size with withheld credits, SDRAM double and single errors, mid-frame table writes | 964 of 964 packets identical, complete 14.5 and 12.8 ms after the final sensor line | `runs/top_sim` (`make sim-full`, `full_faults`) |
@@ -153,6 +158,10 @@ Checks not done or not complete:
 - In the top-level reset cases no crossing-FIFO or SDRAM port was offered a
   transfer in the exact first cycle after its reset, because the receivers
   behind them realign first; the first-cycle access is made at the pins.
+- One upset in the reset synchronizer of SDRAM port 2's command FIFO
+  (`u_sdram.u_port2.u_cmd.u_wr_to_rd`) stopped every SDRAM write for good in
+  the campaign, so the camera hung, and one in its write-data FIFO gave wrong
+  pixels without a flag (`runs/upsets`).
 - Line coverage, the netlist smoke test and the four-state Icarus run of the
   top level are not done. nextpnr's routed maximum delay between each pair of
   clocks is recorded, but not yet checked against a bound per crossing.
