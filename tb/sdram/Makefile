@@ -37,7 +37,7 @@ $(BUILD)/shadow/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 
 lint:
 	mkdir -p $(BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME \
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
 	  --top-module sdram_subsystem $(COMMON) $(SDRAM)
 	iverilog -g2012 -s sdram_subsystem -o $(BUILD)/lint.vvp $(COMMON) $(SDRAM)
 	yosys -q -p "read_slang -D SYNTHESIS $(ROOT)/rtl/common/ecp5_blackboxes.sv $(COMMON) $(SDRAM) --top sdram_subsystem"

@@ -68,41 +68,48 @@ run() {
   return 1
 }
 
-run stream
-rc=$?
-grep -E "^(FAIL|pixels|rx_aligned|[0-9]+ passed)" "$out/stream.log" | head -30
-result stream $rc
+# The Icarus runs are independent, so they run side by side.
+run_bg() {
+  local name=$1; shift
+  ( run "$name" "$@"; echo $? > "$out/$name.rc" ) &
+}
+rm -f "$out"/*.rc
+run_bg stream
+run_bg upsets +upset=single
+run_bg upset_search +upset=search
+run_bg upsets_double +upset=double
+run_bg break_pixel +break=pixel
+run_bg break_flag +break=flag
+rc_of() { cat "$out/$1.rc" 2>/dev/null || echo 1; }
 
 # The same stream on Verilator, whose scheduling differs from Icarus.
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
      -Mdir "$out/verilator" -o tb_sensor_rx $sim $common $sensor "$root/tb/sensor/tb_sensor_rx.sv" \
      > "$out/verilator_build.log" 2>&1; then
   timeout 3600 "$out/verilator/tb_sensor_rx" > "$out/stream_verilator.log" 2>&1
-  rc=$?
-  if [ $rc = 0 ] && grep -q "^[0-9]* passed, 0 failed$" "$out/stream_verilator.log"; then rc=0; else rc=1; fi
-  grep -E "^(FAIL|[0-9]+ passed)" "$out/stream_verilator.log" | head -10
+  rc_verilator=$?
+  if [ $rc_verilator = 0 ] && grep -q "^[0-9]* passed, 0 failed$" "$out/stream_verilator.log"; then rc_verilator=0; else rc_verilator=1; fi
 else
   grep -m 10 -i error "$out/verilator_build.log"
-  rc=1
+  rc_verilator=1
 fi
-result stream_verilator $rc
+wait
+
+grep -E "^(FAIL|pixels|rx_aligned|[0-9]+ passed)" "$out/stream.log" | head -30
+result stream $(rc_of stream)
+grep -E "^(FAIL|[0-9]+ passed)" "$out/stream_verilator.log" | head -10
+result stream_verilator $rc_verilator
 
 # One bit of one copy of the protected state flipped at a time in mid-traffic.
-run upsets +upset=single
-rc=$?
 grep -E "^(FAIL|[0-9]+ upsets|[0-9]+ passed)" "$out/upsets.log" | head -30
-result upsets $rc
+result upsets $(rc_of upsets)
 
 # An upset of the single search engine fails one training, which is repeated.
-run upset_search +upset=search
-rc=$?
 grep -E "^(FAIL|[0-9]+ passed)|search upset|after the search upset" "$out/upset_search.log" | head -30
-result upset_search $rc
+result upset_search $(rc_of upset_search)
 
 # The same bit flipped in two copies is not masked, and the checks must see it.
-run upsets_double +upset=double
-rc=$?
-if [ $rc != 0 ] && grep -qE "FAIL.*(pixel value|line error flag|line end after)" "$out/upsets_double.log"; then
+if [ "$(rc_of upsets_double)" != 0 ] && grep -qE "FAIL.*(pixel value|line error flag|line end after)" "$out/upsets_double.log"; then
   result "upsets_double caught" 0
 else
   result "upsets_double caught" 1
@@ -110,13 +117,11 @@ fi
 
 # The same testbench with a wrong expectation must fail on the named check.
 for mode in pixel flag; do
-  run "break_$mode" "+break=$mode"
-  rc=$?
   case $mode in
     pixel) want="pixel value row 9 col 77" ;;
     flag)  want="line error flag frame 0 subframe 0 row 5" ;;
   esac
-  if [ $rc != 0 ] && grep -q "$want" "$out/break_$mode.log"; then result "break_$mode caught" 0
+  if [ "$(rc_of break_$mode)" != 0 ] && grep -q "$want" "$out/break_$mode.log"; then result "break_$mode caught" 0
   else result "break_$mode caught" 1; fi
 done
 
