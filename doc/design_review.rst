@@ -161,13 +161,15 @@ architecture. Where the covering test does not exist yet, the row says so.
      - An upset in the RMAP target ends register access for good.
      - high
      - A packet time-out returns the target to idle; a write is applied only
-       after its data CRC. The command sequencer with its write strobe, held
-       command and write buffer, and the link state machine, are
-       triplicated with a voter in every copy.
+       after its data CRC. The command sequencer with its write strobe and
+       held command, and the link state machine, are triplicated with a
+       voter in every copy. The write buffer is kept once with SECDED, and
+       every word is checked before the write is applied.
      - ``make -C tb/spw test``, cases ``timeout``, ``data_crc``, ``cut``,
        ``upset_held`` (write strobe, state, status, address and data of each
        copy flipped while a command with a bad data CRC is held),
-       ``upset_rmap``, ``upset_link``;
+       ``upset_rmap``, ``upset_single`` (double error refused, reply upsets
+       seen as CRC errors), ``upset_link``;
        at the top level ``sim-case-rmap_access`` (every error case of the
        interface note, each followed by an access) and
        ``sim-case-spw_link_loss`` (disconnect, silence, parity and escape

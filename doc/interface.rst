@@ -129,7 +129,7 @@ cycles, because ``core`` is in reset, reads zero. Addresses above the windows
 (``0x18000`` to ``0x1FFFF`` and ``0x21000`` up) read zero.
 
 An RMAP read takes one register word at a time. The register file must answer
-each word within 128 ``sys`` cycles of its request. If a word is later, the
+each word within 1,100 ``sys`` cycles of its request. If a word is later, the
 read reply ends with an EEP after the words already sent, and the late answer
 is dropped.
 

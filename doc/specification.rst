@@ -380,6 +380,17 @@ retraining only.
 The RMAP target discards a packet and returns to idle after a timeout, so an
 upset in its state cannot end register access. A write is applied only after
 its data CRC checks.
+In the RMAP target the sequencer state, the input byte register, the command
+CRC, counts and checked header fields, the word being assembled, the write
+and read strobes, the held write address and data and the packet timer are
+triplicated, because they decide what is written or could hold register
+access. The reply fields, reply byte multiplexers, reply CRC, output data
+register, read address and read wait counter are single and read the voted
+state, because an upset there spoils one reply, which the host sees as a CRC
+error, a wrong read value or a lost reply. The write data are kept once in
+distributed RAM with SECDED, every word is checked before the first is
+applied and the write is applied from corrected data only, so a single upset
+is corrected and a double error refuses the write with status 1.
 
 The correction tables and the wiggling tables are double-banked. The bank in
 use is recorded in the frame descriptor at the front-end frame start, and a

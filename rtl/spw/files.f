@@ -6,5 +6,7 @@ rtl/spw/spw_fifo.sv
 rtl/spw/spw_codec.sv
 rtl/spw/spw_rmap_pkg.sv
 rtl/spw/spw_rmap_seq_copy.sv
+rtl/spw/spw_rmap_reply.sv
+rtl/spw/spw_rmap_buffer.sv
 rtl/spw/spw_rmap_seq.sv
 rtl/spw/spw_rmap.sv

@@ -1,9 +1,9 @@
-// SpaceWire RMAP target: codec and triplicated command sequencer.
+// SpaceWire RMAP target: codec and command sequencer.
 module spw_rmap #(
   parameter logic [7:0] LOGICAL_ADDRESS  = 8'hFE,
   parameter logic [7:0] KEY              = 8'h00,
   parameter int         TIMEOUT_CYCLES   = 200_000,
-  parameter int         READ_WAIT_CYCLES = 128
+  parameter int         READ_WAIT_CYCLES = 1100
 ) (
   input  logic        clk_sys,
   // rst_sys clears the crossing FIFO asynchronously and the codec on clk_sys
@@ -50,7 +50,7 @@ module spw_rmap #(
     .LOGICAL_ADDRESS(LOGICAL_ADDRESS), .KEY(KEY), .TIMEOUT_CYCLES(TIMEOUT_CYCLES),
     .READ_WAIT_CYCLES(READ_WAIT_CYCLES)
   ) u_seq (
-    .clk(clk_sys), .rst_copy(rst_sys_copy), .link_run(spw_run),
+    .clk(clk_sys), .rst(rst_sys), .rst_copy(rst_sys_copy), .link_run(spw_run),
     .in_valid(rx_valid), .in_data(rx_data), .in_pop(rx_pop),
     .out_valid(tx_valid), .out_data(tx_data), .out_taken(tx_taken),
     .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),

@@ -3,9 +3,9 @@
 ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/spw
 SPW    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/spw/files.f))
-COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv tmr_vote.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv async_fifo.sv tmr_vote.sv secded_enc.sv secded_dec.sv)
 WAIVE  := -Wno-UNUSEDSIGNAL
-REGFILE := $(ROOT)/rtl/common/tmr_vote.sv $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv regfile.sv)
+REGFILE := $(addprefix $(ROOT)/rtl/seq/,regfile_pkg.sv regfile_status.sv regfile_sys_copy.sv regfile_core_copy.sv regfile.sv)
 
 .PHONY: test lint timing mutants
 

@@ -8,6 +8,7 @@ passed=0
 failed=0
 
 common="$root/rtl/common/sync_bit.sv $root/rtl/common/reset_sync.sv $root/rtl/common/async_fifo.sv $root/rtl/common/tmr_vote.sv"
+common="$common $root/rtl/common/secded_enc.sv $root/rtl/common/secded_dec.sv"
 # SPW_RTL points the build at a changed copy of rtl/spw (mutants.sh)
 spw_rtl=${SPW_RTL:-$root/rtl/spw}
 spw=$(sed "s|^rtl/spw|$spw_rtl|" "$root/rtl/spw/files.f")
@@ -22,7 +23,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 --top-
   exit 1
 fi
 
-for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit upset_rmap upset_held upset_link slow_read}; do
+for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit upset_rmap upset_held upset_single upset_link slow_read}; do
   timeout 600 "$out/obj/tb_spw" +case="$name" > "$out/$name.log" 2>&1
   if grep -qx PASS "$out/$name.log" && ! grep -q FAIL "$out/$name.log"; then
     echo "PASS $name"

@@ -576,15 +576,11 @@ module tb_spw;
     upsets++;
   endtask
 
-  // The write buffer is memory: a flipped word is outvoted when it is read
-  // and rewritten by the next command, so it is not part of the agreement check.
-  task automatic flip_buffer(input int copy, input int word, input int position);
+  // The write buffer is single and corrected when it is read, so it is not
+  // part of the agreement check. position counts the 40 code word bits.
+  task automatic flip_buffer(input int word, input int position);
     @(negedge clk_sys);
-    case (copy)
-      0:       dut.u_seq.g_tmr[0].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[0].u_copy.buffer[word][position];
-      1:       dut.u_seq.g_tmr[1].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[1].u_copy.buffer[word][position];
-      default: dut.u_seq.g_tmr[2].u_copy.buffer[word][position] = !dut.u_seq.g_tmr[2].u_copy.buffer[word][position];
-    endcase
+    dut.u_seq.u_buffer.buffer[word][position] = !dut.u_seq.u_buffer.buffer[word][position];
     upsets++;
   endtask
 
@@ -652,28 +648,28 @@ module tb_spw;
     m = '0; m.state = state_t'(4'b0001);  list.push_back(upset("state in HEADER", HEADER, m));
     m = '0; m.index = 5'd4;                list.push_back(upset("index in HEADER", HEADER, m));
     m = '0; m.state = state_t'(4'b0111);  list.push_back(upset("state in DATA", DATA, m));
-    m = '0; m.target = 8'h01;              list.push_back(upset("target", DATA, m));
+    m = '0; m.target_ok = 1'b1;            list.push_back(upset("target check", DATA, m));
     m = '0; m.instruction = 8'h20;         list.push_back(upset("instruction", DATA, m));
-    m = '0; m.key = 8'h80;                 list.push_back(upset("key", DATA, m));
-    m = '0; m.address = 32'h0000_0010;     list.push_back(upset("address", DATA, m));
-    m = '0; m.length = 24'h000004;         list.push_back(upset("length", DATA, m));
-    m = '0; m.reply_address[0] = 8'h01;    list.push_back(upset("reply address", DATA, m));
-    m = '0; m.transaction = 16'h0100;      list.push_back(upset("transaction", DATA, m));
+    m = '0; m.key_ok = 1'b1;               list.push_back(upset("key check", DATA, m));
+    m = '0; m.address = 18'h00010;         list.push_back(upset("address", DATA, m));
+    m = '0; m.length = 13'h0004;           list.push_back(upset("length", DATA, m));
+    m = '0; m.address_high = 1'b1;         list.push_back(upset("high address", DATA, m));
+    m = '0; m.buffer_write = 1'b1;         list.push_back(upset("buffer write", DATA, m));
     m = '0; m.crc = 8'h40;                 list.push_back(upset("data CRC", DATA, m));
     m = '0; m.count = 11'h002;             list.push_back(upset("count in DATA", DATA, m));
     m = '0; m.word = 32'h0001_0000;        list.push_back(upset("word", DATA, m));
     m = '0; m.held_valid = 1'b1;           list.push_back(upset("held byte valid", DATA, m));
     m = '0; m.held = 9'h100;               list.push_back(upset("held byte end", DATA, m));
-    m = '0; m.status = 8'h04;              list.push_back(upset("status in TAIL", TAIL, m));
+    m = '0; m.status = 4'h4;               list.push_back(upset("status in TAIL", TAIL, m));
     m = '0; m.state = state_t'(4'b0110);  list.push_back(upset("state in TAIL", TAIL, m));
     m = '0; m.reg_wr_en = 1'b1;            list.push_back(upset("write strobe in TAIL", TAIL, m));
+    m = '0; m.fetch = 2'd2;                list.push_back(upset("fetch in VERIFY", VERIFY, m));
     m = '0; m.count = 11'h001;             list.push_back(upset("count in APPLY", APPLY, m));
     m = '0; m.reg_wr_en = 1'b1;            list.push_back(upset("write strobe in APPLY", APPLY, m));
     m = '0; m.reg_wr_addr = 18'h00040;     list.push_back(upset("write address", APPLY, m));
-    m = '0; m.reg_wr_data = 32'h0000_0800; list.push_back(upset("write data", APPLY, m));
+    m = '0; m.reg_wr_data = 32'h0000_0800;list.push_back(upset("write data", APPLY, m));
     m = '0; m.state = state_t'(4'b0010);  list.push_back(upset("state in APPLY", APPLY, m));
     m = '0; m.out_valid = 1'b1;            list.push_back(upset("output valid", REPLY_HEADER, m));
-    m = '0; m.out_data = 9'h101;           list.push_back(upset("output byte", REPLY_HEADER, m));
     m = '0; m.state = state_t'(4'b1000);  list.push_back(upset("state in REPLY_HEADER", REPLY_HEADER, m));
   endtask
 
@@ -681,15 +677,15 @@ module tb_spw;
     sequencer_t m;
     list = {};
     m = '0; m.reg_rd_en = 1'b1;            list.push_back(upset("read strobe", READ_FETCH, m));
-    m = '0; m.reg_rd_addr = 18'h00008;     list.push_back(upset("read address", READ_FETCH, m));
-    m = '0; m.read_wait = 8'h7E;           list.push_back(upset("read wait", READ_FETCH, m));
+    m = '0; m.instruction = 8'h04;         list.push_back(upset("increment", READ_FETCH, m));
+    m = '0; m.status = 4'h2;               list.push_back(upset("status in READ_FETCH", READ_FETCH, m));
     m = '0; m.index = 5'd1;                list.push_back(upset("index in READ_FETCH", READ_FETCH, m));
     m = '0; m.state = state_t'(4'b0001);  list.push_back(upset("state in READ_FETCH", READ_FETCH, m));
-    m = '0; m.word = 32'h8000_0000;        list.push_back(upset("read word", READ_DATA, m));
+    m = '0; m.word = 32'h8000_0000;        list.push_back(upset("word in READ_DATA", READ_DATA, m));
     m = '0; m.count = 11'h004;             list.push_back(upset("count in READ_DATA", READ_DATA, m));
     m = '0; m.crc = 8'h01;                 list.push_back(upset("reply CRC", READ_DATA, m));
-    m = '0; m.out_data = 9'h0FF;           list.push_back(upset("read output byte", READ_DATA, m));
-    m = '0; m.length = 24'h000100;         list.push_back(upset("read length", READ_DATA, m));
+    m = '0; m.out_armed = 1'b1;            list.push_back(upset("read output armed", READ_DATA, m));
+    m = '0; m.length = 13'h0100;           list.push_back(upset("read length", READ_DATA, m));
     m = '0; m.state = state_t'(4'b0100);  list.push_back(upset("state in REPLY_CRC", REPLY_CRC, m));
   endtask
 
@@ -722,9 +718,8 @@ module tb_spw;
       foreach (writes[i])
         check(writes[i] == {18'(4 * (i + 1)), written[i + 1]}, $sformatf("%s: write %0d", list[u].name, i));
     end
-    // The buffer of one copy, between the data CRC and APPLY.
+    // One bit of a buffer word, between the data CRC and APPLY.
     for (int word = 0; word < 8; word += 3) begin
-      copy = word % 3;
       for (int r = 1; r < 9; r++) written[r] = $urandom;
       data = {};
       for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
@@ -732,10 +727,10 @@ module tb_spw;
       transaction++;
       u_host.send_packet(command(8'h7C, 32'h4, data));
       wait_state(TAIL);
-      flip_buffer(copy, word, 3 * word + 1);
+      flip_buffer(word, 5 * word + 1);
       get_reply(8'h7C, 0, reply);
       check(writes.size() == 8 && writes[word] == {18'(4 * (word + 1)), written[word + 1]},
-            $sformatf("buffer word %0d of copy %0d outvoted", word, copy));
+            $sformatf("buffer word %0d corrected", word));
     end
     read_upsets(list);
     foreach (list[u]) begin
@@ -756,8 +751,8 @@ module tb_spw;
     // The packet timer of each copy, in the middle of a write.
     data = {};
     for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
-    for (int position = 0; position < 18; position += 5) begin
-      copy = position % 3;
+    for (int position = 0; position < 10; position += 3) begin
+      copy = position / 3 % 3;
       writes = {};
       transaction++;
       u_host.send_packet(command(8'h7C, 32'h4, data));
@@ -788,12 +783,12 @@ module tb_spw;
     check(dut.u_seq.now.status == 8'd4, "bad data CRC held");
     for (int copy = 0; copy < 3; copy++) begin
       m = '0; m.reg_wr_en = 1'b1;            flip_sequencer(copy, m); check_repair($sformatf("held write strobe, copy %0d", copy));
-      m = '0; m.state = state_t'(4'b0110);  flip_sequencer(copy, m); check_repair($sformatf("held state to APPLY, copy %0d", copy));
-      m = '0; m.status = 8'h04;              flip_sequencer(copy, m); check_repair($sformatf("held status to OK, copy %0d", copy));
-      m = '0; m.address = 32'h0000_0004;     flip_sequencer(copy, m); check_repair($sformatf("held address, copy %0d", copy));
+      m = '0; m.state = state_t'(4'b0110);   flip_sequencer(copy, m); check_repair($sformatf("held state to APPLY, copy %0d", copy));
+      m = '0; m.status = 4'h4;               flip_sequencer(copy, m); check_repair($sformatf("held status to OK, copy %0d", copy));
+      m = '0; m.address = 18'h00004;         flip_sequencer(copy, m); check_repair($sformatf("held address, copy %0d", copy));
       m = '0; m.reg_wr_addr = 18'h00008;     flip_sequencer(copy, m); check_repair($sformatf("held write address, copy %0d", copy));
       m = '0; m.reg_wr_data = 32'h0000_0001; flip_sequencer(copy, m); check_repair($sformatf("held write data, copy %0d", copy));
-      flip_buffer(copy, 0, copy);
+      flip_buffer(copy, 5 * copy);
       repeat (5) @(posedge clk_sys);
       check(writes.size() == 0, $sformatf("no write while the bad command is held, copy %0d", copy));
       check(dut.u_seq.state == TAIL, "the command is still held");
@@ -803,6 +798,108 @@ module tb_spw;
     check(writes.size() == 0, "no write from the held bad command");
     read_words(32'h8, 2, values, 8'h4C);
     check(values.size() == 2 && values[0] == 32'd4094 && values[1] == {8'd0, {8{3'd5}}}, "registers unchanged");
+  endtask
+
+  // Upsets in the single logic. Two bits of one buffered word refuse the
+  // whole write with status 1. A flipped reply byte or reply CRC spoils only
+  // that reply, which the host sees as a CRC error, a flipped read word gives
+  // one wrong value, and the next command is served as usual.
+  task automatic case_upset_single();
+    logic [31:0] written [9];
+    bytes_t      data, reply, packet;
+    realtime     start;
+    wait_link(200_000);
+    for (int r = 1; r < 9; r++) begin
+      written[r] = $urandom;
+      write_word(32'(4 * r), written[r], 8'h7C);
+    end
+
+    // DOUBLE ERROR IN THE BUFFER
+    data = {};
+    for (int r = 1; r < 9; r++) data = {data, word_bytes(~written[r])};
+    writes = {};
+    transaction++;
+    u_host.send_packet(command(8'h7C, 32'h4, data));
+    wait_state(TAIL);
+    flip_buffer(5, 3);
+    flip_buffer(5, 36);
+    get_reply(8'h7C, 1, reply);
+    check(writes.size() == 0, $sformatf("double error: %0d writes of 0", writes.size()));
+    read_words(32'h4, 8, values, 8'h4C);
+    check(values.size() == 8, "read after the double error");
+    foreach (values[r])
+      check(values[r] == read_one_expected(8'(4 * (r + 1)), written[r + 1]),
+            $sformatf("register %02x unchanged by the refused write", 4 * (r + 1)));
+
+    // REPLY BYTE
+    // The status byte is flipped while it waits to be taken.
+    data = {};
+    for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
+    writes = {};
+    transaction++;
+    u_host.send_packet(command(8'h7C, 32'h4, data));
+    start = $realtime;
+    while (!(dut.u_seq.state == REPLY_HEADER && dut.u_seq.now.index == 5'd3 && dut.u_seq.now.out_valid) &&
+           $realtime - start < 100_000) @(posedge clk_sys);
+    @(negedge clk_sys);
+    dut.u_seq.u_reply.out_data[0] = !dut.u_seq.u_reply.out_data[0];
+    upsets++;
+    start = $realtime;
+    while (u_host.packets.size() == 0 && $realtime - start < 100_000) #100;
+    check(u_host.packets.size() == 1, "reply with a flipped status byte");
+    if (u_host.packets.size() == 1) begin
+      packet = u_host.packets.pop_front();
+      void'(u_host.packet_eep.pop_front());
+      check(packet.size() == 8 && packet[3] == 8'd1, "status byte flipped on the link");
+      if (packet.size() == 8) check(packet[7] != crc8(packet[0:6]), "host sees a header CRC error");
+    end
+    check(writes.size() == 8, $sformatf("flipped reply byte: %0d writes of 8", writes.size()));
+
+    // REPLY CRC
+    transaction++;
+    u_host.send_packet(command(8'h4C, 32'h4, none, 32));
+    wait_state(READ_DATA);
+    repeat (3) @(posedge clk_sys);
+    @(negedge clk_sys);
+    dut.u_seq.u_reply.reply_crc[2] = !dut.u_seq.u_reply.reply_crc[2];
+    upsets++;
+    start = $realtime;
+    while (u_host.packets.size() == 0 && $realtime - start < 100_000) #100;
+    check(u_host.packets.size() == 1, "reply with a flipped CRC");
+    if (u_host.packets.size() == 1) begin
+      packet = u_host.packets.pop_front();
+      void'(u_host.packet_eep.pop_front());
+      check(packet.size() == 45 && packet[11] == crc8(packet[0:10]), "read reply header intact");
+      if (packet.size() == 45) begin
+        check(packet[44] != crc8(packet[12:43]), "host sees a data CRC error");
+        for (int r = 0; r < 8; r++)
+          check({packet[12 + 4 * r], packet[13 + 4 * r], packet[14 + 4 * r], packet[15 + 4 * r]} ==
+                read_one_expected(8'(4 * (r + 1)), written[r + 1]), $sformatf("read word %0d", r));
+      end
+    end
+
+    // READ WORD
+    // A flipped read word is sent with a matching CRC, so the host reads one
+    // wrong value.
+    transaction++;
+    u_host.send_packet(command(8'h4C, 32'h4, none, 32));
+    wait_state(READ_DATA);
+    @(negedge clk_sys);
+    dut.u_seq.u_reply.read_word[31] = !dut.u_seq.u_reply.read_word[31];
+    upsets++;
+    get_reply(8'h4C, 0, data);
+    check(data.size() == 32, "read with a flipped read word");
+    for (int r = 0; r < 8 && 4 * r + 3 < data.size(); r++)
+      check({data[4 * r], data[4 * r + 1], data[4 * r + 2], data[4 * r + 3]} ==
+            (read_one_expected(8'(4 * (r + 1)), written[r + 1]) ^ (r == 0 ? 32'h8000_0000 : 32'h0)),
+            $sformatf("read word %0d with the first flipped", r));
+
+    read_words(32'h4, 8, values, 8'h4C);
+    check(values.size() == 8, "read after the reply upsets");
+    foreach (values[r])
+      check(values[r] == read_one_expected(8'(4 * (r + 1)), written[r + 1]),
+            $sformatf("register %02x after the reply upsets", 4 * (r + 1)));
+    check(upsets == 5, $sformatf("%0d upsets planted", upsets));
   endtask
 
   // Upsets in each copy of the link state machine in Run, and in each
@@ -856,8 +953,8 @@ module tb_spw;
     check(spw_run && link_resets == 0 && u_host.restarts == 0, "link stays up through the upsets");
   endtask
 
-  // Register words that arrive 100 cycles after their request are read
-  // correctly. At 200 cycles the reply ends with an EEP after the header, the
+  // Register words that arrive 1,000 cycles after their request are read
+  // correctly. At 1,200 cycles the reply ends with an EEP after the header, the
   // late word is dropped, and the next read is correct.
   task automatic case_slow_read();
     logic [31:0] written [9];
@@ -869,13 +966,13 @@ module tb_spw;
       written[r] = $urandom;
       write_word(32'(4 * r), written[r], 8'h7C);
     end
-    read_delay = 100;
+    read_delay = 1000;
     read_words(32'h0, 9, values, 8'h4C);
     check(values.size() == 9, $sformatf("%0d slow words of 9", values.size()));
     foreach (values[r])
       check(values[r] == (r == 0 ? written[0] : read_one_expected(8'(4 * r), written[r])),
             $sformatf("slow read of register %02x", 4 * r));
-    read_delay = 200;
+    read_delay = 1200;
     transaction++;
     u_host.send_packet(command(8'h4C, 32'h0, none, 36));
     start = $realtime;
@@ -913,6 +1010,7 @@ module tb_spw;
       "credit":     case_credit();
       "upset_rmap": case_upset_rmap();
       "upset_held": case_upset_held();
+      "upset_single": case_upset_single();
       "upset_link": case_upset_link();
       "slow_read":  case_slow_read();
       default:      check(1'b0, {"known case ", name});

@@ -128,9 +128,10 @@ Figures missed or not yet measured:
   their clocks on seeds 1 and 2, and the SDRAM client side reaches 133.2 MHz
   against 133 on its worst of three seeds (`runs/sdram_ooc`). All meet their
   own clocks.
-- Out of context, the triplicated SpaceWire unit reaches 114.2 MHz in
-  `clk_sys` against the 133 MHz target (100 MHz clock). The worst path runs
-  from a copy's byte index through its voter and the reply byte multiplexer
+- Out of context, the triplicated SpaceWire unit reaches 125.6 MHz in
+  `clk_sys` against the 133 MHz target (100 MHz clock), in 3,974
+  TRELLIS_COMB cells. The worst path runs from the character FIFO read
+  through the credit error decode into a link state machine copy
   (`rtl/spw/spw_rmap.rst`, section *Timing*).
 - LUTs above the requirements' estimates: the matcher about 32,000 against
   16,000, and the sensor receiver with its triplicated alignment about 12,900
