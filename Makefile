@@ -7,6 +7,7 @@ UNITS   := common sensor tapcorr linebuf matcher median warp sdram phase link sp
 RTL     := $(addprefix $(ROOT)/,$(shell cat $(foreach u,$(UNITS),rtl/$(u)/files.f) | awk '!seen[$$0]++'))
 SIMRTL  := $(addprefix $(ROOT)/,$(shell cat rtl/sim/files.f))
 UNIT_TB := common reset sensor tapcorr linebuf matcher median warp sdram phase link spw models/tests seq regfile xcheck
+SPEC_TB := sensor linebuf sdram link spw seq
 JOBS    ?= 8
 
 ROWS    ?= 480
@@ -15,7 +16,8 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean
+.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean \
+        spec spec-mutants
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
@@ -25,7 +27,7 @@ TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_li
              out_link_silence out_link_cut out_link_cut_held reset_sensor reset_core reset_sys reset_sys_mid \
              reset_io
 
-CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) sim sim-r2 \
+CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) $(addprefix spec-,$(SPEC_TB)) sim sim-r2 \
           $(addprefix sim-case-,$(TOP_CASES)) upset-sample pack mutants
 
 test:
@@ -60,6 +62,16 @@ unit: $(addprefix unit-,$(subst /,_,$(UNIT_TB)))
 
 unit-%:
 	$(MAKE) -C tb/$(subst _,/,$*) $(if $(filter warp,$*),-j6) test BUILD=$(BUILD)/unit/$*
+
+# Unit testbenches written from the documents alone, beside the authors' own
+spec: $(addprefix spec-,$(SPEC_TB))
+
+spec-%:
+	$(MAKE) -C tb/$*_spec test BUILD=$(BUILD)/unit/$*_spec
+
+# Their planted faults, each in a copy of the unit, outside CI
+spec-mutants:
+	@for u in $(SPEC_TB); do $(MAKE) --no-print-directory -C tb/$${u}_spec mutants BUILD=$(BUILD)/unit/$${u}_spec || exit 1; done
 
 sim:
 	$(MAKE) -C tb/top sim CASE=$(ROOT)/tests/cases/ci_short BUILD=$(BUILD)/top

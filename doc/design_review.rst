@@ -65,7 +65,8 @@ architecture. Where the covering test does not exist yet, the row says so.
        while credits are withheld, closed by its cut trailer, the next frames
        exact), ``sim-case-out_link_cut`` (the same with the return lane lost
        during the cut) and ``sim-case-clock_loss_line`` (case B, the
-       sensor clock lost in frame 0, frame 1 exact).
+       sensor clock lost in frame 0, frame 1 exact); ``make spec-seq``, cases
+       ``close_order`` and ``abort_subframe7`` (the model's traces).
    * - R5
      - Textureless background blocks outvote a target corner in the median.
      - high

@@ -73,8 +73,9 @@ when its row field is nonzero, when a lane differs from lane 0 in payload word
 0 or 1, when word 0 is above 7, or when words 2 to 159 are not all zero. A
 line of unknown type counts as an image line inside a subframe and as a header
 with an error where a header is due. A header that arrives before row
-``H - 1`` aborts the frame, image lines after row ``H - 1`` are dropped, and a
-header that aborts a frame does not start the next one.
+``H - 1`` is delivered with its error flag set, so it aborts the frame and
+does not start the next one. Image lines after row ``H - 1`` are dropped. The
+subframe and frame fields of a header with an error are not defined.
 
 Core pixel stream
 -----------------

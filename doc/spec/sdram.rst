@@ -160,8 +160,10 @@ the last burst and round again. A timer requests one burst every 8,192 cycles
 (parameter ``SCRUB_INTERVAL``) while ``scrub_enable`` is high, so a full pass
 of 2^21 bursts takes 172 s and the scrub uses 1.56 MB/s. A request waits for
 its grant at the lowest priority, and the next interval counts from the grant.
-With no other traffic, consecutive scrub READ commands are exactly
-``SCRUB_INTERVAL + 1`` cycles apart; a refresh or a client only widens a gap.
+The request is registered, and its grant comes in the same cycle or one cycle
+later, depending on where the scheduler's stages stand. With no other traffic,
+consecutive scrub READ commands are therefore ``SCRUB_INTERVAL + 1`` or
+``SCRUB_INTERVAL + 2`` cycles apart; a refresh or a client only widens a gap.
 The timer and the request decide what the arbiter does and are triplicated
 (``sdram_scrub_copy``). The address counter is single, like a client's own
 address counter, and advances on the voted grant.

@@ -90,6 +90,7 @@ names its run.
 | Out of context, register file, tap correction, phase unit | 157.5 (clk_sys) and 180.2 (clk_core), 186.8, 140.9 MHz on seed 1, all met on seeds 1 and 2 | `runs/regs_ooc` |
 | Phase unit out of context, one pixel in four cycles | 137.8 and 140.8 MHz (seeds 1, 2), target 133; 5,836 LUTs, 14,172 before | `runs/phase_ooc` |
 | Planted bugs | 6 of 6 caught | `make mutants` |
+| Independent unit tests | sensor 6, line buffers 6, link 6, SpaceWire 6, buffer handover 2 cases pass; SDRAM 9 of 10 (`scrub_pace` fails) | `make spec` |
 
 ## Known issues
 
@@ -143,15 +144,20 @@ Figures missed or not yet measured:
 - The pin count is 159, not the 177 of the requirements (arithmetic in the
   specification, section *Pins and banks*).
 - The full-size runs (`make sim-full`, about 25 minutes each) are outside CI.
+- The SDRAM scrub issues its READs 66 cycles apart at a `SCRUB_INTERVAL` of
+  64, one more than the SDRAM note gives (`make spec-sdram`, case
+  `scrub_pace`).
 
 Checks not done or not complete:
 
-- The sensor receiver, line buffers, SDRAM subsystem, link and SpaceWire unit
-  have only the unit tests written with their RTL, besides the top-level
-  comparison with the model. The matcher, sequencer, crossing FIFO, tap
-  correction, median, warp and phase unit also have independent tests
-  written from the specification alone (`tb/matcher`, `tb/seq`, `tb/common`,
-  `tb/xcheck`).
+- Every unit has, besides the tests written with its RTL, a test written
+  from the specification alone: `tb/matcher`, `tb/seq`, `tb/common`,
+  `tb/xcheck`, and `tb/*_spec` for the sensor receiver, line buffers, SDRAM
+  subsystem, link, SpaceWire unit and the frame sequencer's buffer handover
+  (`make spec`, notes in `tb/common_spec/README.rst`). These do not cover the
+  sensor receiver at a drifting sensor clock, a reset of `rst_sensor` or
+  `rst_core` alone at the receiver, the SDRAM bandwidth, or SpaceWire time
+  codes.
 - The top-level case with delay-buffer and wiggling-table double errors
   (`tests/cases/r2_faults`) fails on purpose, because the testbench has no
   path to plant those faults; it is not in CI. Those errors are covered at
