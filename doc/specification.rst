@@ -236,6 +236,7 @@ Memory                                Data bits  Codeword    Where
 ====================================  =========  ==========  =================
 Tap offset and gain tables            12         18          ``tap_correct``
 Intensity line buffers and band       64         72          ``line_buffers``
+Matcher window and current blocks     64         72          ``block_matcher``
 Delay buffer                          12         18          ``delay_warp``
 Row reorder buffer                    64         72          ``phase_unit``
 Wiggling tables                       16         22          ``phase_unit``

@@ -36,7 +36,7 @@ RESOURCES = [
     ("Sensor receiver, lane aligner", (2400, 4, 0), ("3,870", "0", "0")),
     ("Tap correction, sum and difference", (1800, 8, 12), ("649", "8", "2")),
     ("Line buffers, window fetch", (6000, 36, 0), ("1,287", "30", "0")),
-    ("Block matcher, subpixel refinement", (16000, 4, 8), ("32,204 packed", "0", "0")),
+    ("Block matcher, subpixel refinement", (16000, 4, 8), ("32,204 packed", "36", "0")),
     ("Vector median, vector store", (2500, 4, 0), ("2,242", "0", "0")),
     ("Delay buffer, bilinear warp", (5000, 40, 28), ("3,779", "76", "0")),
     ("Phase, unwrapping, correction", (6500, 10, 34), ("5,836 packed", "14", "9")),

@@ -131,10 +131,12 @@ module block_matcher #(
 
   logic [3:0]  cur_token_valid;
   logic [4:0]  cur_token_place [4];
-  logic [3:0]  ref_token_valid;
-  logic [5:0]  ref_token_row [4];
-  logic [2:0]  ref_token_bank [4];
+  logic [4:0]  ref_token_valid;
+  logic [5:0]  ref_token_row [5];
+  logic [2:0]  ref_token_bank [5];
   logic [63:0] cur_word_q;
+  logic [63:0] ref_word_q;
+  logic [71:0] ref_code, ref_code_q;
 
   // Readiness is registered in two steps. Every input only grows while a
   // job waits, and a job never starts within three cycles of the last start
@@ -164,7 +166,7 @@ module block_matcher #(
   assign job_start = job_go;
 
   assign job_finish = job_busy && !cur_issuing && !ref_issuing
-                   && (cur_token_valid == 4'd0) && (ref_token_valid == 4'd0);
+                   && (cur_token_valid == 4'd0) && (ref_token_valid == 5'd0);
 
   function automatic logic [8:0] clamp_row(input logic signed [10:0] line);
     if (line < 0)
@@ -284,14 +286,16 @@ module block_matcher #(
     ref_rd_word = ref_word;
   end
 
-  // Read returns, exactly three cycles after the request
+  // Read returns, exactly three cycles after the request. A reference word
+  // is encoded in the stage after its return and registered once more
+  // before it fans out to the banks.
   always_ff @(posedge clk) begin
     if (flush) begin
       cur_token_valid <= '0;
       ref_token_valid <= '0;
     end else begin
       cur_token_valid <= {cur_token_valid[2:0], cur_rd_en};
-      ref_token_valid <= {ref_token_valid[2:0], ref_rd_en};
+      ref_token_valid <= {ref_token_valid[3:0], ref_rd_en};
     end
     cur_token_place[0] <= cur_issue;
     ref_token_row[0]   <= ref_row;
@@ -301,8 +305,17 @@ module block_matcher #(
       ref_token_row[s]   <= ref_token_row[s-1];
       ref_token_bank[s]  <= ref_token_bank[s-1];
     end
+    ref_token_row[4]  <= ref_token_row[3];
+    ref_token_bank[4] <= ref_token_bank[3];
     cur_word_q <= cur_rd_data;
+    ref_word_q <= ref_rd_data;
+    ref_code_q <= ref_code;
   end
+
+  secded_enc #(.DATA(64)) ref_encoder (
+    .data (ref_word_q),
+    .code (ref_code)
+  );
 
   // Current block waiting for its search, with the write of each half row
   // decoded one stage ahead
@@ -327,57 +340,50 @@ module block_matcher #(
   // replicate the first or last image column instead.
   logic [4:0]  bank_row [8];       // search read row of each bank
   logic [5:0]  refine_row;
-  logic [5:0]  bank_patch_row [8];
-  logic [63:0] search_words [8];
-  logic [63:0] refine_words [8];
-  logic [511:0] refine_words_flat;
+  logic [71:0] search_codes [8];
+  logic [71:0] refine_codes [8];
+  logic [575:0] refine_codes_flat;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    // Each copy of each bank registers its own write port, decoded from the
-    // return one stage ahead
+    // Each copy of each bank registers its own write port from the encoded
+    // return
     logic        bank_write;
     logic        search_write;
     logic [4:0]  search_write_row;
-    logic [63:0] search_write_data;
+    logic [71:0] search_write_code;
     logic        refine_write;
     logic [5:0]  refine_write_row;
-    logic [63:0] refine_write_data;
+    logic [71:0] refine_write_code;
 
-    assign bank_write = ref_token_valid[2] && (ref_token_bank[2] == 3'(b));
+    assign bank_write = ref_token_valid[4] && (ref_token_bank[4] == 3'(b));
 
-    control_copy #(.WIDTH(70)) search_write_copy (
+    control_copy #(.WIDTH(78)) search_write_copy (
       .clk (clk),
-      .d   ({bank_write && ref_token_row[2] != 6'd0 && ref_token_row[2] != 6'd33,
-             5'(ref_token_row[2] - 6'd1), ref_rd_data}),
-      .q   ({search_write, search_write_row, search_write_data})
+      .d   ({bank_write && ref_token_row[4] != 6'd0 && ref_token_row[4] != 6'd33,
+             5'(ref_token_row[4] - 6'd1), ref_code_q}),
+      .q   ({search_write, search_write_row, search_write_code})
     );
 
-    control_copy #(.WIDTH(71)) refine_write_copy (
+    control_copy #(.WIDTH(79)) refine_write_copy (
       .clk (clk),
-      .d   ({bank_write, ref_token_row[2], ref_rd_data}),
-      .q   ({refine_write, refine_write_row, refine_write_data})
+      .d   ({bank_write, ref_token_row[4], ref_code_q}),
+      .q   ({refine_write, refine_write_row, refine_write_code})
     );
 
     window_bank bank (
       .clk               (clk),
       .search_write      (search_write),
       .search_write_row  (search_write_row),
-      .search_write_data (search_write_data),
+      .search_write_code (search_write_code),
       .refine_write      (refine_write),
       .refine_write_row  (refine_write_row),
-      .refine_write_data (refine_write_data),
+      .refine_write_code (refine_write_code),
       .search_row        (bank_row[b]),
-      .search_data       (search_words[b]),
-      .refine_row        (bank_patch_row[b]),
-      .refine_data       (refine_words[b])
+      .search_code       (search_codes[b]),
+      .refine_row        (refine_row),
+      .refine_code       (refine_codes[b])
     );
-    assign refine_words_flat[64*b +: 64] = refine_words[b];
-
-    control_copy #(.WIDTH(6)) patch_row_copy (
-      .clk (clk),
-      .d   (refine_row),
-      .q   (bank_patch_row[b])
-    );
+    assign refine_codes_flat[72*b +: 72] = refine_codes[b];
   end
 
   // CANDIDATE SCAN
@@ -411,13 +417,7 @@ module block_matcher #(
   always_ff @(posedge clk)
     scan_ready <= (search_count < BLOCKS) && (jobs_done > search_count);
 
-  // The search count sits far from the scan, so it counts a cycle late. A
-  // scan runs for hundreds of cycles after its first candidate, and a late
-  // count only holds a job back.
   logic search_step;
-
-  always_ff @(posedge clk)
-    search_step <= op_valid && op_first && !flush;
 
   assign scan_start = active && !scan_busy && scan_ready;
   assign scan_down = ~(scan_k[0] ^ scan_i[0]);
@@ -522,30 +522,41 @@ module block_matcher #(
   logic [TAG-1:0] op_tag;
   assign op_tag = {op_cand, op_first, op_last, op_dx, op_dy, scan_i, scan_j};
 
-  logic               s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;
-  logic [1:0]         s1_kind, s2_kind, s3_kind, s4_kind, s5_kind;
+  logic               s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid, s7_valid, s8_valid;
+  logic [1:0]         s1_kind, s2_kind, s3_kind, s4_kind, s5_kind, s6_kind, s7_kind, s8_kind;
   logic signed [10:0] s1_col;
-  logic [4:0]         s1_row;
-  logic [TAG-1:0]     s1_tag, s2_tag, s3_tag, s4_tag, s5_tag, s6_tag, s7_tag;
+  logic [TAG-1:0]     s1_tag, s2_tag, s3_tag, s4_tag, s5_tag, s6_tag, s7_tag, s8_tag, s9_tag, s10_tag;
   logic [2:0]         s2_bank [3];
   logic [2:0]         s2_edge [3];        // {left, right, inside}
   logic [2:0]         s2_align;
-  logic [63:0]        s3_words [8];
+  logic               ram_valid;
+  logic [1:0]         ram_kind;
+  logic [TAG-1:0]     ram_tag;
+  logic [71:0]        ram_codes [8];
+  logic [2:0]         ram_bank [3];
+  logic [2:0]         ram_edge [3];
+  logic [2:0]         ram_align;
+  logic [71:0]        s3_codes [8];
   logic [2:0]         s3_bank [3];
   logic [2:0]         s3_edge [3];
-  logic [2:0]         s3_align, s4_align, s5_align;
-  logic [63:0]        s4_half [3][2];
+  logic [2:0]         s3_align, s4_align, s5_align, s6_align, s7_align, s8_align;
+  logic [71:0]        s4_half [3][2];
   logic               s4_upper [3];
   logic [2:0]         s4_edge [3];
-  logic [7:0]         s4_first, s4_last;  // edge pixels of the image row
-  logic [63:0]        s5_lanes [3];
-  logic [7:0]         s6_row [17];
+  logic [71:0]        s5_code [3];
+  logic [2:0]         s5_edge [3];
+  logic [2:0]         s6_edge [3];
+  logic [63:0]        s7_lanes [3];
+  logic [2:0]         s7_edge [3];
+  logic [63:0]        s8_lanes [3];
+  logic [7:0]         s9_row [17];
 
-  // Each bank reads the store with its own copy of the row
+  // Each bank reads the store with its own copy of the row, registered
+  // with the first stage
   for (genvar b = 0; b < 8; b++) begin : g_bank_row
     control_copy #(.WIDTH(5)) row_copy (
       .clk (clk),
-      .d   (s1_row),
+      .d   (op_row),
       .q   (bank_row[b])
     );
   end
@@ -554,35 +565,60 @@ module block_matcher #(
     if (flush) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      ram_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+      s8_valid <= 1'b0;
     end else begin
       s1_valid <= op_valid;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
+      ram_valid <= s2_valid;
+      s3_valid <= ram_valid;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+      s8_valid <= s7_valid;
     end
     s1_kind <= op_kind;
     s1_col  <= op_col;
-    s1_row  <= op_row;
     s1_tag  <= op_valid ? op_tag : '0;
     s2_kind <= s1_kind;
     s2_tag  <= s1_valid ? s1_tag : '0;
-    s3_kind <= s2_kind;
-    s3_tag  <= s2_valid ? s2_tag : '0;
+    ram_kind <= s2_kind;
+    ram_tag  <= s2_valid ? s2_tag : '0;
+    s3_kind <= ram_kind;
+    s3_tag  <= ram_valid ? ram_tag : '0;
     s4_kind <= s3_kind;
     s4_tag  <= s3_valid ? s3_tag : '0;
     s5_kind <= s4_kind;
     s5_tag  <= s4_valid ? s4_tag : '0;
+    s6_kind <= s5_kind;
     s6_tag  <= s5_valid ? s5_tag : '0;
-    s7_tag  <= s6_tag;
+    s7_kind <= s6_kind;
+    s7_tag  <= s6_valid ? s6_tag : '0;
+    s8_kind <= s7_kind;
+    s8_tag  <= s7_valid ? s7_tag : '0;
+    s9_tag  <= s8_valid ? s8_tag : '0;
+    s10_tag <= s9_tag;
   end
+
+  // The search count sits far from the scan, so it counts late, from the
+  // first candidate's third stage. The next job then writes the waiting
+  // block three cycles after the array has taken it, not in the same cycle.
+  // A scan runs for hundreds of cycles after its first candidate, and a late
+  // count only holds a job back.
+  always_ff @(posedge clk)
+    search_step <= s3_valid && s3_tag[TAG-2] && !flush;
 
   // Word lanes with column replication at the image edges. The lane
   // selects are worked out while the store is read, and each lane picks
-  // its bank in two steps because the banks lie far apart.
+  // its bank in two steps because the banks lie far apart. The block RAM
+  // outputs go straight into registers next to the RAMs and then through a
+  // second register, because their clock to output takes most of a cycle.
   logic signed [8:0] s1_word;
 
   assign s1_word = 9'(s1_col >>> 3);
@@ -595,56 +631,91 @@ module block_matcher #(
     end
     s2_align <= s1_col[2:0];
     for (int l = 0; l < 3; l++) begin
-      s3_bank[l] <= s2_bank[l];
-      s3_edge[l] <= s2_edge[l];
+      ram_bank[l] <= s2_bank[l];
+      ram_edge[l] <= s2_edge[l];
+      s3_bank[l]  <= ram_bank[l];
+      s3_edge[l]  <= ram_edge[l];
     end
-    s3_align <= s2_align;
-    for (int b = 0; b < 8; b++)
-      s3_words[b] <= search_words[b];
+    ram_align <= s2_align;
+    s3_align  <= ram_align;
+    for (int b = 0; b < 8; b++) begin
+      ram_codes[b] <= search_codes[b];
+      s3_codes[b]  <= ram_codes[b];
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      s4_half[l][0] <= s3_words[{1'b0, s3_bank[l][1:0]}];
-      s4_half[l][1] <= s3_words[{1'b1, s3_bank[l][1:0]}];
+      s4_half[l][0] <= s3_codes[{1'b0, s3_bank[l][1:0]}];
+      s4_half[l][1] <= s3_codes[{1'b1, s3_bank[l][1:0]}];
       s4_upper[l]   <= s3_bank[l][2];
       s4_edge[l]    <= s3_edge[l];
     end
-    s4_first <= s3_words[0][7:0];
-    s4_last  <= s3_words[7][63:56];
     s4_align <= s3_align;
-    for (int l = 0; l < 3; l++)
-      case (s4_edge[l])
-        3'b100:  s5_lanes[l] <= {8{s4_first}};
-        3'b010:  s5_lanes[l] <= {8{s4_last}};
-        default: s5_lanes[l] <= s4_half[l][s4_upper[l]];
-      endcase
+    for (int l = 0; l < 3; l++) begin
+      s5_code[l] <= s4_half[l][s4_upper[l]];
+      s5_edge[l] <= s4_edge[l];
+    end
     s5_align <= s4_align;
   end
 
-  logic [191:0] s5_strip;
+  // Only the three lanes in use are corrected. The store has no count
+  // output, so the lanes give no error flags.
+  for (genvar l = 0; l < 3; l++) begin : g_lane_correct
+    word_corrector corrector (
+      .clk  (clk),
+      .code (s5_code[l]),
+      .data (s7_lanes[l])
+    );
+  end
 
-  assign s5_strip = {s5_lanes[2], s5_lanes[1], s5_lanes[0]};
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      s6_edge[l] <= s5_edge[l];
+      s7_edge[l] <= s6_edge[l];
+    end
+    s6_align <= s5_align;
+    s7_align <= s6_align;
+  end
+
+  // A lane left of the image is only ever lane 0, with word 0 in lane 1. A
+  // lane right of the image is lane 1 or 2, with word 79 in the lane below
+  // or in lane 0.
+  logic [7:0] s7_first, s7_last;
+
+  assign s7_first = s7_lanes[1][7:0];
+  assign s7_last  = s7_edge[1][1] ? s7_lanes[0][63:56] : s7_lanes[1][63:56];
+
+  always_ff @(posedge clk) begin
+    s8_lanes[0] <= s7_edge[0][2] ? {8{s7_first}} : s7_lanes[0];
+    s8_lanes[1] <= s7_edge[1][1] ? {8{s7_last}} : s7_lanes[1];
+    s8_lanes[2] <= s7_edge[2][1] ? {8{s7_last}} : s7_lanes[2];
+    s8_align    <= s7_align;
+  end
+
+  logic [191:0] s8_strip;
+
+  assign s8_strip = {s8_lanes[2], s8_lanes[1], s8_lanes[0]};
 
   always_ff @(posedge clk)
     for (int u = 0; u < 17; u++)
-      s6_row[u] <= s5_strip[8*({2'b00, s5_align} + 5'(u)) +: 8];
+      s9_row[u] <= s8_strip[8*({2'b00, s8_align} + 5'(u)) +: 8];
 
   // Reference patch and current block of the array
   // Each row of the array gets its own registered copy of the shift controls
   // {up, down, left, load}, so that no control net spans the whole array.
   logic [7:0] patch [16][17];
   logic [7:0] cur_active [16][16];
-  logic [3:0] s5_control;
+  logic [3:0] s8_control;
   logic [3:0] row_control [16];
 
-  assign s5_control = {s5_valid && s5_kind == OP_UP, s5_valid && s5_kind == OP_DOWN,
-                       s5_valid && s5_kind == OP_LEFT, s5_valid && s5_tag[TAG-2]};
+  assign s8_control = {s8_valid && s8_kind == OP_UP, s8_valid && s8_kind == OP_DOWN,
+                       s8_valid && s8_kind == OP_LEFT, s8_valid && s8_tag[TAG-2]};
 
   for (genvar w = 0; w < 16; w++) begin : g_row
     control_copy #(.WIDTH(4)) row_copy (
       .clk (clk),
-      .d   (s5_control),
+      .d   (s8_control),
       .q   (row_control[w])
     );
   end
@@ -653,10 +724,10 @@ module block_matcher #(
     for (int w = 0; w < 16; w++) begin
       if (row_control[w][3]) begin
         for (int u = 0; u < 17; u++)
-          patch[w][u] <= (w == 15) ? s6_row[u] : patch[(w < 15) ? w + 1 : w][u];
+          patch[w][u] <= (w == 15) ? s9_row[u] : patch[(w < 15) ? w + 1 : w][u];
       end else if (row_control[w][2]) begin
         for (int u = 0; u < 17; u++)
-          patch[w][u] <= (w == 0) ? s6_row[u] : patch[(w > 0) ? w - 1 : w][u];
+          patch[w][u] <= (w == 0) ? s9_row[u] : patch[(w > 0) ? w - 1 : w][u];
       end else if (row_control[w][1]) begin
         for (int u = 0; u < 16; u++)
           patch[w][u] <= patch[w][u+1];
@@ -667,12 +738,14 @@ module block_matcher #(
     end
 
   // Absolute differences and tree
-  // A negative difference enters the tree as its ones' complement, and the
-  // missing ones are added back from a count of the sign bits.
+  // A negative difference enters the tree as its ones' complement, and its
+  // sign bit enters as the carry into one of the tree's adders. The tree has
+  // one adder fewer than signs, so the last sign is the carry into the final
+  // add.
   logic [2047:0] diff_magnitude;
   logic [255:0]  diff_sign;
   logic [15:0]   magnitude_sum;
-  logic [8:0]    sign_count;
+  logic          sign_last;
   logic [15:0]   sad;
 
   always_ff @(posedge clk)
@@ -685,25 +758,21 @@ module block_matcher #(
       end
 
   adder_tree #(.INPUTS(256), .WIDTH(8)) sad_tree (
-    .clk    (clk),
-    .leaves (diff_magnitude),
-    .sum    (magnitude_sum)
-  );
-
-  adder_tree #(.INPUTS(256), .WIDTH(1)) sign_tree (
-    .clk    (clk),
-    .leaves (diff_sign),
-    .sum    (sign_count)
+    .clk        (clk),
+    .leaves     (diff_magnitude),
+    .carries    (diff_sign),
+    .sum        (magnitude_sum),
+    .carry_last (sign_last)
   );
 
   always_ff @(posedge clk)
-    sad <= magnitude_sum + {7'd0, sign_count};
+    sad <= magnitude_sum + 16'(sign_last);
 
   // Tags follow the tree, ten stages behind the array
   logic [TAG-1:0] tree_tag [10];
 
   always_ff @(posedge clk) begin
-    tree_tag[0] <= flush ? '0 : s7_tag;
+    tree_tag[0] <= flush ? '0 : s10_tag;
     for (int s = 1; s < 10; s++)
       tree_tag[s] <= flush ? '0 : tree_tag[s-1];
   end
@@ -772,7 +841,7 @@ module block_matcher #(
     .cur_write_data  (cur_word_q),
     .tex_threshold (tex_threshold),
     .patch_row     (refine_row),
-    .patch_words   (refine_words_flat),
+    .patch_codes   (refine_codes_flat),
     .copy_done     (copy_done),
     .mv_valid      (result_valid),
     .mv_bi         (mv_bi),

@@ -17,7 +17,7 @@ module subpixel_refine (
   input  logic [16:0]       tex_threshold,
 
   output logic [5:0]        patch_row,
-  input  logic [511:0]      patch_words,
+  input  logic [575:0]      patch_codes,
   output logic              copy_done,
 
   output logic              mv_valid,
@@ -40,7 +40,7 @@ module subpixel_refine (
   logic [5:0]        block_i;
   logic [4:0]        block_j;
   logic signed [6:0] base_qx, base_qy;      // 4 * d0
-  logic [4:0]        copy_count;
+  logic [5:0]        copy_count;            // two reads per patch row
   logic              phase;                 // half step, then quarter step
   logic [2:0]        pass;
   logic [4:0]        step;
@@ -48,47 +48,10 @@ module subpixel_refine (
 
   logic signed [6:0] best_qx, best_qy;
 
-  // CURRENT BLOCKS
-
-  // Four blocks in distributed RAM, written by the loader as the words
-  // arrive. The RAM is split in four 32-bit parts, and each part registers
-  // its own copy of the write port and of the read row, to keep the address
-  // fanout of every part small.
-  logic [3:0]   cur_read_index;
-  logic [127:0] cur_row;
-
-  assign cur_read_index = 4'(step - 5'd1);
-
-  for (genvar p = 0; p < 4; p++) begin : g_cur_part
-    (* ram_style = "distributed" *) logic [31:0] words [64];
-    logic        part_write;
-    logic [5:0]  part_write_row;
-    logic [31:0] part_write_data;
-    logic [5:0]  part_read_row;
-
-    control_copy #(.WIDTH(39)) write_copy (
-      .clk (clk),
-      .d   ({cur_write && (cur_write_place[0] == 1'(p / 2)), cur_write_slot, cur_write_place[4:1],
-             cur_write_data[32*(p%2) +: 32]}),
-      .q   ({part_write, part_write_row, part_write_data})
-    );
-
-    control_copy #(.WIDTH(6)) read_copy (
-      .clk (clk),
-      .d   ({slot, cur_read_index}),
-      .q   (part_read_row)
-    );
-
-    always_ff @(posedge clk)
-      if (part_write)
-        words[part_write_row] <= part_write_data;
-
-    assign cur_row[32*p +: 32] = words[part_read_row];
-  end
-
-  // TEXTURE
+  // BLOCK WORDS
   // The block's words come from the matcher's read register across the
-  // unit, so the texture takes them through a register of its own.
+  // unit, so the current blocks and the texture take them through a
+  // register of their own.
   logic         tex_write;
   logic [1:0]   tex_slot;
   logic [4:0]   tex_place;
@@ -101,60 +64,119 @@ module subpixel_refine (
     tex_data  <= cur_write_data;
   end
 
-  logic [63:0]  texture_half;
+  // CURRENT BLOCKS
+
+  // Four blocks in block RAM, one RAM per half row, written by the loader
+  // as the words arrive. Each half registers its own copy of the write port.
+  // The read row is taken at the clock edge, so a row is read a cycle after
+  // its step, as it was when the row was registered in front of a
+  // distributed RAM.
+  logic [3:0]   cur_read_index;
+  logic [71:0]  cur_write_code;
+  logic [143:0] cur_codes;
+
+  assign cur_read_index = 4'(step - 5'd1);
+
+  secded_enc #(.DATA(64)) cur_encoder (
+    .data (tex_data),
+    .code (cur_write_code)
+  );
+
+  for (genvar h = 0; h < 2; h++) begin : g_cur_half
+    logic        half_write;
+    logic [5:0]  half_write_row;
+    logic [71:0] half_write_code;
+
+    control_copy #(.WIDTH(79)) write_copy (
+      .clk (clk),
+      .d   ({tex_write && (tex_place[0] == 1'(h)), tex_slot, tex_place[4:1], cur_write_code}),
+      .q   ({half_write, half_write_row, half_write_code})
+    );
+
+    window_ram #(.WIDTH(72), .DEPTH(64)) half_store (
+      .clk        (clk),
+      .write      (half_write),
+      .write_row  (half_write_row),
+      .write_code (half_write_code),
+      .read_row   ({slot, cur_read_index}),
+      .read_code  (cur_codes[72*h +: 72])
+    );
+  end
+
+  // TEXTURE
+
+  // Each half row is taken as it arrives. A half gives its seven
+  // horizontal differences, the difference across the half boundary (second
+  // half only) and its eight vertical differences (not in row 0), so one
+  // set of 16 differences serves both halves. The last row is overwritten
+  // half by half, so the second half finds the first half of its own row.
   logic [127:0] texture_last;
-  logic [127:0] texture_row;
-  logic [255:0] texture_diff;
-  logic [12:0]  texture_row_sum;
+  logic [63:0]  texture_above;
+  logic [127:0] texture_diff;
+  logic [15:0]  texture_sign;
+  logic         texture_carry;
+  logic [11:0]  texture_half_sum;
   logic [16:0]  texture_sum;
   logic [16:0]  texture [4];
-  logic         texture_tag_valid [6];
-  logic         texture_tag_first [6];
-  logic         texture_tag_last [6];
-  logic [1:0]   texture_tag_slot [6];
-  logic         texture_row_end;
+  logic         texture_tag_valid [5];
+  logic         texture_tag_first [5];
+  logic         texture_tag_last [5];
+  logic [1:0]   texture_tag_slot [5];
 
-  assign texture_row = {tex_data, texture_half};
-  assign texture_row_end = tex_write && tex_place[0];
+  assign texture_above = tex_place[0] ? texture_last[127:64] : texture_last[63:0];
 
   always_ff @(posedge clk) begin
     if (tex_write && !tex_place[0])
-      texture_half <= tex_data;
-    if (texture_row_end)
-      texture_last <= texture_row;
-    for (int u = 0; u < 15; u++)
-      texture_diff[8*u +: 8] <= (texture_row[8*u+8 +: 8] > texture_row[8*u +: 8])
-                              ? texture_row[8*u+8 +: 8] - texture_row[8*u +: 8]
-                              : texture_row[8*u +: 8] - texture_row[8*u+8 +: 8];
-    for (int u = 0; u < 16; u++)
-      texture_diff[8*(15+u) +: 8] <= (tex_place[4:1] == 4'd0) ? 8'd0
-                                   : (texture_row[8*u +: 8] > texture_last[8*u +: 8])
-                                   ? texture_row[8*u +: 8] - texture_last[8*u +: 8]
-                                   : texture_last[8*u +: 8] - texture_row[8*u +: 8];
-    texture_diff[255:248] <= 8'd0;
+      texture_last[63:0] <= tex_data;
+    if (tex_write && tex_place[0])
+      texture_last[127:64] <= tex_data;
+    for (int u = 0; u < 7; u++) begin
+      logic [8:0] delta;
+      delta = {1'b0, tex_data[8*u+8 +: 8]} - {1'b0, tex_data[8*u +: 8]};
+      texture_diff[8*u +: 8] <= delta[7:0] ^ {8{delta[8]}};
+      texture_sign[u]        <= delta[8];
+    end
+    begin
+      logic [8:0] delta;
+      delta = !tex_place[0] ? 9'd0 : {1'b0, tex_data[7:0]} - {1'b0, texture_last[63:56]};
+      texture_diff[63:56] <= delta[7:0] ^ {8{delta[8]}};
+      texture_sign[7]     <= delta[8];
+    end
+    for (int u = 0; u < 8; u++) begin
+      logic [8:0] delta;
+      delta = (tex_place[4:1] == 4'd0) ? 9'd0
+            : {1'b0, tex_data[8*u +: 8]} - {1'b0, texture_above[8*u +: 8]};
+      texture_diff[8*(8+u) +: 8] <= delta[7:0] ^ {8{delta[8]}};
+      texture_sign[8+u]          <= delta[8];
+    end
   end
 
-  adder_tree #(.INPUTS(32), .WIDTH(8)) texture_tree (
-    .clk    (clk),
-    .leaves (texture_diff),
-    .sum    (texture_row_sum)
+  // Differences enter as ones' complements with their signs as carries, as
+  // in the search array
+  adder_tree #(.INPUTS(16), .WIDTH(8)) texture_tree (
+    .clk        (clk),
+    .leaves     (texture_diff),
+    .carries    (texture_sign),
+    .sum        (texture_half_sum),
+    .carry_last (texture_carry)
   );
 
   always_ff @(posedge clk) begin
-    texture_tag_valid[0] <= !flush && texture_row_end;
-    texture_tag_first[0] <= tex_place[4:1] == 4'd0;
-    texture_tag_last[0]  <= tex_place[4:1] == 4'd15;
+    texture_tag_valid[0] <= !flush && tex_write;
+    texture_tag_first[0] <= tex_place == 5'd0;
+    texture_tag_last[0]  <= tex_place == 5'd31;
     texture_tag_slot[0]  <= tex_slot;
-    for (int s = 1; s < 6; s++) begin
+    for (int s = 1; s < 5; s++) begin
       texture_tag_valid[s] <= !flush && texture_tag_valid[s-1];
       texture_tag_first[s] <= texture_tag_first[s-1];
       texture_tag_last[s]  <= texture_tag_last[s-1];
       texture_tag_slot[s]  <= texture_tag_slot[s-1];
     end
-    if (texture_tag_valid[5]) begin
-      texture_sum <= (texture_tag_first[5] ? 17'd0 : texture_sum) + 17'(texture_row_sum);
-      if (texture_tag_last[5])
-        texture[texture_tag_slot[5]] <= texture_sum + 17'(texture_row_sum);
+    if (texture_tag_valid[4]) begin
+      texture_sum <= (texture_tag_first[4] ? 17'd0 : texture_sum) + 17'(texture_half_sum)
+                   + 17'(texture_carry);
+      if (texture_tag_last[4])
+        texture[texture_tag_slot[4]] <= texture_sum + 17'(texture_half_sum) + 17'(texture_carry);
     end
   end
 
@@ -162,12 +184,21 @@ module subpixel_refine (
 
   logic         copy_read;
   logic         copy0_valid, copy0_last;
-  logic         copy1_valid, copy2_valid, copy3_valid, copy4_valid;
+  logic         copy1_valid, copy2_valid, copy3_valid, copy4_valid, copy5_valid, copy6_valid;
+  logic         copy7_valid;
+  logic         copy0_pair, copy1_pair, copy2_pair, copy3_pair, copy4_pair, copy5_pair;
+  logic         copy_ram_valid, copy_ram_pair;
+  logic [71:0]  copy_ram_codes [8];
   logic [5:0]   copy_address;
-  logic [63:0]  copy1_words [8];
-  logic [63:0]  copy2_half [4][2];
-  logic [7:0]   copy2_first, copy2_last;
-  logic [63:0]  copy3_lanes [4];
+  logic [71:0]  copy1_codes [8];
+  logic [2:0]   copy1_bank [2];
+  logic [71:0]  copy2_half [2][2];
+  logic         copy2_upper [2];
+  logic [71:0]  copy3_code [2];
+  logic [63:0]  copy5_word [2];
+  logic [63:0]  copy_held [2];
+  logic [63:0]  copy5_lanes [4];
+  logic [63:0]  copy6_lanes [4];
   logic signed [10:0] copy_col, copy_col_q;
   logic signed [8:0]  copy_word;
   logic [2:0]   copy_bank [4];
@@ -175,25 +206,41 @@ module subpixel_refine (
   logic [255:0] copy_strip;
   logic [7:0]   copy_row [18];
 
-  assign copy_read = (state == ST_COPY) && (copy_count != 5'd18);
+  assign copy_read = (state == ST_COPY) && (copy_count < 6'd36);
   assign copy_col  = $signed({1'b0, block_i, 4'b0000}) + 11'(int_dx) - 11'sd1;
   assign copy_word = 9'(copy_col_q >>> 3);
 
-  // The store banks register their own copies of the read row, so a row
-  // is read one cycle after it is issued here.
+  // Each patch row is read twice, for lanes 0 and 1 and then for lanes 2
+  // and 3, so that two bank selects and two correctors serve the four lanes.
+  // The store banks take the read row at the clock edge, so a row is read
+  // one cycle after it is issued here.
   assign patch_row = copy_address;
 
+  // The lane selects hold still for the whole copy, because the column
+  // only moves at a start. They settle two cycles after the start, so the
+  // count begins at -1 and the first read waits a cycle.
   always_ff @(posedge clk) begin
     if (state == ST_IDLE && start)
       copy_address <= 6'({start_dy[4], start_dy} + 6'd8);
-    else if (copy_read)
+    else if (copy_read && copy_count[0])
       copy_address <= copy_address + 6'd1;
     copy0_valid  <= !flush && copy_read;
-    copy0_last   <= copy_read && (copy_count == 5'd17);
-    copy1_valid  <= !flush && copy0_valid;
+    copy0_last   <= copy_read && (copy_count == 6'd35);
+    copy0_pair   <= copy_count[0];
+    copy_ram_valid <= !flush && copy0_valid;
+    copy1_valid  <= !flush && copy_ram_valid;
     copy2_valid  <= !flush && copy1_valid;
     copy3_valid  <= !flush && copy2_valid;
     copy4_valid  <= !flush && copy3_valid;
+    copy5_valid  <= !flush && copy4_valid;
+    copy6_valid  <= !flush && copy5_valid && copy5_pair;
+    copy7_valid  <= !flush && copy6_valid;
+    copy_ram_pair <= copy0_pair;
+    copy1_pair   <= copy_ram_pair;
+    copy2_pair   <= copy1_pair;
+    copy3_pair   <= copy2_pair;
+    copy4_pair   <= copy3_pair;
+    copy5_pair   <= copy4_pair;
     copy_done    <= !flush && copy0_valid && copy0_last;
     copy_col_q <= copy_col;
     for (int l = 0; l < 4; l++) begin
@@ -201,25 +248,55 @@ module subpixel_refine (
       copy_edge[l] <= {copy_word < -9'(l), copy_word > 9'sd79 - 9'(l),
                        copy_word >= -9'(l) && copy_word <= 9'sd79 - 9'(l)};
     end
-    for (int b = 0; b < 8; b++)
-      copy1_words[b] <= patch_words[64*b +: 64];
-    for (int l = 0; l < 4; l++) begin
-      copy2_half[l][0] <= copy1_words[{1'b0, copy_bank[l][1:0]}];
-      copy2_half[l][1] <= copy1_words[{1'b1, copy_bank[l][1:0]}];
+    for (int b = 0; b < 8; b++) begin
+      copy_ram_codes[b] <= patch_codes[72*b +: 72];
+      copy1_codes[b]    <= copy_ram_codes[b];
     end
-    copy2_first <= copy1_words[0][7:0];
-    copy2_last  <= copy1_words[7][63:56];
-    for (int l = 0; l < 4; l++)
-      case (copy_edge[l])
-        3'b100:  copy3_lanes[l] <= {8{copy2_first}};
-        3'b010:  copy3_lanes[l] <= {8{copy2_last}};
-        default: copy3_lanes[l] <= copy2_half[l][copy_bank[l][2]];
-      endcase
+    for (int p = 0; p < 2; p++) begin
+      copy1_bank[p]    <= copy_ram_pair ? copy_bank[p+2] : copy_bank[p];
+      copy2_half[p][0] <= copy1_codes[{1'b0, copy1_bank[p][1:0]}];
+      copy2_half[p][1] <= copy1_codes[{1'b1, copy1_bank[p][1:0]}];
+      copy2_upper[p]   <= copy1_bank[p][2];
+      copy3_code[p]    <= copy2_half[p][copy2_upper[p]];
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_copy_correct
+    word_corrector corrector (
+      .clk  (clk),
+      .code (copy3_code[p]),
+      .data (copy5_word[p])
+    );
+  end
+
+  // Lanes 0 and 1 wait for lanes 2 and 3 of their row
+  always_ff @(posedge clk)
+    if (copy5_valid && !copy5_pair)
+      for (int p = 0; p < 2; p++)
+        copy_held[p] <= copy5_word[p];
+
+  for (genvar p = 0; p < 2; p++) begin : g_copy_lanes
+    assign copy5_lanes[p]     = copy_held[p];
+    assign copy5_lanes[p + 2] = copy5_word[p];
+  end
+
+  // Lanes left of the image are lanes 0 and 1, with word 0 in lane 1 or 2.
+  // Lanes right of it are lanes 2 and 3, with word 79 in lane 1 or 2.
+  logic [7:0] copy_first, copy_last;
+
+  assign copy_first = copy_edge[1][2] ? copy5_lanes[2][7:0] : copy5_lanes[1][7:0];
+  assign copy_last  = copy_edge[2][1] ? copy5_lanes[1][63:56] : copy5_lanes[2][63:56];
+
+  always_ff @(posedge clk) begin
+    copy6_lanes[0] <= copy_edge[0][2] ? {8{copy_first}} : copy5_lanes[0];
+    copy6_lanes[1] <= copy_edge[1][2] ? {8{copy_first}} : copy5_lanes[1];
+    copy6_lanes[2] <= copy_edge[2][1] ? {8{copy_last}} : copy5_lanes[2];
+    copy6_lanes[3] <= copy_edge[3][1] ? {8{copy_last}} : copy5_lanes[3];
     for (int u = 0; u < 18; u++)
       copy_row[u] <= copy_strip[8*({2'b00, copy_col_q[2:0]} + 5'(u)) +: 8];
   end
 
-  assign copy_strip = {copy3_lanes[3], copy3_lanes[2], copy3_lanes[1], copy3_lanes[0]};
+  assign copy_strip = {copy6_lanes[3], copy6_lanes[2], copy6_lanes[1], copy6_lanes[0]};
 
   // PATCH
 
@@ -233,7 +310,7 @@ module subpixel_refine (
   for (genvar r = 0; r < 18; r++) begin : g_patch_row
     control_copy #(.WIDTH(2)) row_copy (
       .clk (clk),
-      .d   ({copy3_valid && !flush, state == ST_EVAL && !flush}),
+      .d   ({copy6_valid && !flush, state == ST_EVAL && !flush}),
       .q   (patch_control[r])
     );
   end
@@ -317,7 +394,8 @@ module subpixel_refine (
   logic [8:0]   horiz_double [16];
   logic [10:0]  horiz [16];
   logic [10:0]  horiz_last [16];
-  logic [127:0] cur_row0, cur_row1, cur_row2, cur_row3, cur_row4;
+  logic [143:0] cur_code0, cur_code1;
+  logic [127:0] cur_row3, cur_row4;
 
   // The top patch row is registered before any arithmetic, because the
   // rotating patch spreads out and its output row is far from the adders.
@@ -337,11 +415,19 @@ module subpixel_refine (
       horiz[u]         <= {1'b0, horiz_partial[u]} + {1'b0, horiz_double[u], 1'b0};
       horiz_last[u]    <= horiz[u];
     end
-    cur_row0 <= cur_row;
-    cur_row1 <= cur_row0;
-    cur_row2 <= cur_row1;
-    cur_row3 <= cur_row2;
+    cur_code0 <= cur_codes;
+    cur_code1 <= cur_code0;
     cur_row4 <= cur_row3;
+  end
+
+  // The current row is taken next to its RAMs, registered again and
+  // corrected in the two stages after that
+  for (genvar h = 0; h < 2; h++) begin : g_cur_correct
+    word_corrector corrector (
+      .clk  (clk),
+      .code (cur_code1[72*h +: 72]),
+      .data (cur_row3[64*h +: 64])
+    );
   end
 
   // Lane parameters and tags, one register per stage
@@ -373,7 +459,9 @@ module subpixel_refine (
   logic [7:0]   sample [2][16];
   logic [127:0] cur_lane [2];
   logic [127:0] lane_diff [2];
+  logic [15:0]  lane_sign [2];
   logic [11:0]  row_sad [2];
+  logic         row_carry [2];
 
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++) begin
@@ -389,16 +477,20 @@ module subpixel_refine (
 
   always_ff @(posedge clk)
     for (int l = 0; l < 2; l++)
-      for (int u = 0; u < 16; u++)
-        lane_diff[l][8*u +: 8] <= (cur_lane[l][8*u +: 8] > sample[l][u])
-                                ? cur_lane[l][8*u +: 8] - sample[l][u]
-                                : sample[l][u] - cur_lane[l][8*u +: 8];
+      for (int u = 0; u < 16; u++) begin
+        logic [8:0] delta;
+        delta = {1'b0, cur_lane[l][8*u +: 8]} - {1'b0, sample[l][u]};
+        lane_diff[l][8*u +: 8] <= delta[7:0] ^ {8{delta[8]}};
+        lane_sign[l][u]        <= delta[8];
+      end
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     adder_tree #(.INPUTS(16), .WIDTH(8)) row_tree (
-      .clk    (clk),
-      .leaves (lane_diff[l]),
-      .sum    (row_sad[l])
+      .clk        (clk),
+      .leaves     (lane_diff[l]),
+      .carries    (lane_sign[l]),
+      .sum        (row_sad[l]),
+      .carry_last (row_carry[l])
     );
   end
 
@@ -474,9 +566,9 @@ module subpixel_refine (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       if (lane_tag_sum[l][4][2]) begin
-        lane_sum[l] <= (lane_tag_sum[l][4][1] ? 16'd0 : lane_sum[l]) + 16'(row_sad[l]);
+        lane_sum[l] <= (lane_tag_sum[l][4][1] ? 16'd0 : lane_sum[l]) + 16'(row_sad[l]) + 16'(row_carry[l]);
         if (lane_tag_sum[l][4][0]) begin
-          pending_key[l] <= {lane_sum[l] + 16'(row_sad[l]), done_tail[l]};
+          pending_key[l] <= {lane_sum[l] + 16'(row_sad[l]) + 16'(row_carry[l]), done_tail[l]};
           pending_qx[l]  <= done_qx2;
           pending_qy[l]  <= done_qy2[l];
         end
@@ -485,6 +577,17 @@ module subpixel_refine (
   end
 
   // CONTROL
+
+  // The texture flag is read through a copy of the slot placed next to the
+  // texture RAM. The slot moves only with a result, and a block's texture
+  // is written during its load, long before its result.
+  logic [1:0] texture_slot;
+  logic       textured;
+
+  always_ff @(posedge clk) begin
+    texture_slot <= slot;
+    textured     <= texture[texture_slot] >= tex_threshold;
+  end
 
   // The drain test is registered. Once the pipeline is empty in the drain
   // state it stays empty, so a flag one cycle old is still true.
@@ -543,15 +646,16 @@ module subpixel_refine (
             best_qx    <= 7'(start_dx) <<< 2;
             best_qy    <= 7'(start_dy) <<< 2;
             best_key   <= {start_sad, key_tail(7'(start_dx) <<< 2, 7'(start_dy) <<< 2)};
-            copy_count <= '0;
+            copy_count <= '1;
             phase      <= 1'b0;
             centre_x   <= '0;
             centre_y   <= '0;
           end
         ST_COPY: begin
-          if (copy_count != 5'd18)
-            copy_count <= copy_count + 5'd1;
-          else if (!copy0_valid && !copy1_valid && !copy2_valid && !copy3_valid && !copy4_valid) begin
+          if (copy_count != 6'd36)
+            copy_count <= copy_count + 6'd1;
+          else if (!copy0_valid && !copy_ram_valid && !copy1_valid && !copy2_valid && !copy3_valid && !copy4_valid
+                   && !copy5_valid && !copy6_valid && !copy7_valid) begin
             state <= ST_EVAL;
             pass  <= '0;
             step  <= '0;
@@ -589,7 +693,7 @@ module subpixel_refine (
           mv_bj       <= block_j;
           mv_dx       <= best_qx;
           mv_dy       <= best_qy;
-          mv_textured <= texture[slot] >= tex_threshold;
+          mv_textured <= textured;
         end
       endcase
     end

@@ -5,7 +5,7 @@ out=build/matcher/ooc/latest
 mkdir -p "$out"
 
 yosys -l "$out/synth.log" -p "
-  read_slang $(tr '\n' ' ' < rtl/matcher/files.f) --top block_matcher;
+  read_slang rtl/common/secded_enc.sv rtl/common/secded_dec.sv $(tr '\n' ' ' < rtl/matcher/files.f) --top block_matcher;
   synth_ecp5 -nowidelut -top block_matcher -json $out/synth.json;
   stat" > /dev/null
 

@@ -20,7 +20,7 @@ mutant() {
     missed=$((missed + 1))
     return
   fi
-  files=$(sed "s|rtl/matcher/|$work/$name/rtl/|" rtl/matcher/files.f | tr '\n' ' ')
+  files="rtl/common/secded_enc.sv rtl/common/secded_dec.sv $(sed "s|rtl/matcher/|$work/$name/rtl/|" rtl/matcher/files.f | tr '\n' ' ')"
   if ! verilator --binary -Wno-fatal --timing -O2 -GIMAGE_ROWS=32 --top-module tb_matcher_dev \
        -Mdir "$work/$name/obj" $files tb/matcher_dev/tb_matcher_dev.sv -o vtb > "$work/$name/build.log" 2>&1; then
     echo "FAIL  $name: does not build"
@@ -37,14 +37,15 @@ mutant() {
 }
 
 mutant key_order     block_matcher.sv 's/cand_key = {sad, cand_mag, 5.(cand_dy + 5.sd8), 5.(cand_dx + 5.sd8)}/cand_key = {sad, cand_mag, 5'"'"'(cand_dx + 5'"'"'sd8), 5'"'"'(cand_dy + 5'"'"'sd8)}/' diagonal
-mutant store_row     block_matcher.sv 's/ref_token_row\[2\], ref_rd_data/ref_token_row[1], ref_rd_data/' shift
+mutant store_row     block_matcher.sv 's/ref_token_row\[4\], ref_code_q/ref_token_row[3], ref_code_q/' shift
 mutant row_ready     block_matcher.sv 's/&& job_row_ready && job_order_ready/\&\& job_order_ready/' shift +pace=820
 mutant early_release block_matcher.sv 's/job_finish \&\& (job_i == 6.(BLOCK_COLS - 1))/job_finish \&\& (job_i == 6'"'"'(BLOCK_COLS - 3))/' shift
 mutant subframe_zero block_matcher.sv "s/(subframe_q != 3'd0) ? 2'd2 : 2'd0/2'd2/" shift
-mutant right_edge    block_matcher.sv 's/s4_last  <= s3_words\[7\]\[63:56\]/s4_last  <= s3_words[7][7:0]/' edge
+mutant right_edge    block_matcher.sv 's/s7_lanes\[0\]\[63:56\] : s7_lanes\[1\]\[63:56\]/s7_lanes[0][7:0] : s7_lanes[1][7:0]/' edge
 mutant load_order    block_matcher.sv 's/(job_count == search_count)/(job_count <= search_count + 11'"'"'d1)/' shift
-mutant left_edge     subpixel_refine.sv 's/copy2_first <= copy1_words\[0\]\[7:0\]/copy2_first <= copy1_words[0][15:8]/' edge
-mutant threshold     subpixel_refine.sv 's/texture\[slot\] >= tex_threshold/texture[slot] > tex_threshold/' lowtex
+mutant search_early  block_matcher.sv 's/search_step <= s3_valid \&\& s3_tag\[TAG-2\] \&\& !flush/search_step <= op_valid \&\& op_first \&\& !flush/' shift
+mutant left_edge     subpixel_refine.sv 's/copy5_lanes\[2\]\[7:0\] : copy5_lanes\[1\]\[7:0\]/copy5_lanes[2][15:8] : copy5_lanes[1][15:8]/' edge
+mutant threshold     subpixel_refine.sv 's/texture\[texture_slot\] >= tex_threshold/texture[texture_slot] > tex_threshold/' lowtex
 mutant rounding      subpixel_refine.sv "s/left  = {strip\[u\], 1'b1}/left  = {strip[u], 1'b0}/" shift
 mutant refine_order  subpixel_refine.sv 's/7.(qy + 7.sd40), 7.(qx + 7.sd40)}/7'"'"'(qx + 7'"'"'sd40), 7'"'"'(qy + 7'"'"'sd40)}/' diagonal
 

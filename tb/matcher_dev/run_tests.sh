@@ -4,7 +4,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=$repo/build/matcher
 mkdir -p "$build/logs"
 cd "$repo"
-rtl=$(tr '\n' ' ' < rtl/matcher/files.f)
+rtl="rtl/common/secded_enc.sv rtl/common/secded_dec.sv $(tr '\n' ' ' < rtl/matcher/files.f)"
 passed=0
 failed=0
 

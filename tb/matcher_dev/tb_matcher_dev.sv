@@ -153,8 +153,10 @@ module tb_matcher_dev #(
       released <= released + 1;
     // The loader must not overwrite the waiting block before the array takes it
     if (dut.cur_token_valid[3] && ((dut.s1_valid && dut.s1_tag[22]) || (dut.s2_valid && dut.s2_tag[22])
+        || (dut.ram_valid && dut.ram_tag[22])
         || (dut.s3_valid && dut.s3_tag[22]) || (dut.s4_valid && dut.s4_tag[22])
-        || (dut.s5_valid && dut.s5_tag[22]) || dut.row_control[0][0]))
+        || (dut.s5_valid && dut.s5_tag[22]) || (dut.s6_valid && dut.s6_tag[22])
+        || (dut.s7_valid && dut.s7_tag[22]) || (dut.s8_valid && dut.s8_tag[22]) || dut.row_control[0][0]))
       fail("current block overwritten before the array loaded it");
     // Refinement must be idle when the search hands over the next block
     if (dut.refine.start && dut.refine.state != 3'd0)

@@ -69,7 +69,7 @@ names its run.
 | RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone | 11 of 13 cases pass; `rmap_access` fails on table read-back, `reset_sys` on the SDRAM pins at reset | `runs/top_sim` (`make sim-case-<name>`) |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches in over 3 million words | `make -C tb/xcheck test` |
 | Matcher cycles per full-width block row | 11,575 of 12,100 | `make -C tb/matcher test` |
-| Matcher out of context | 167.0 MHz (seed 1), 176.2 MHz (seed 2), target 167 | `runs/ooc_units` |
+| Matcher out of context, window store in block RAM | 157.2 MHz (seed 1), 164.9 MHz (seed 2), target 167 | `runs/matcher_area` |
 | Sensor receiver fabric out of context, triplicated alignment | clk_sensor 105.5 MHz (target 100), clk_core 185.4 MHz (target 167), 675 FFs in each copy | `runs/tmr_sensor_resets` |
 | Reset control out of context, triplicated | clk_sys 245.9, clk_core 862.8, clk_io 1283.7, clk_sensor 280.7 MHz, 38 FFs in each copy | `runs/tmr_sensor_resets` |
 | Single upsets in the reset control and the lane alignment | 22 and 22 upsets (4 of the latter during training), all masked | `make -C tb/reset test`, `make -C tb/sensor test` |
