@@ -8,7 +8,7 @@ RTL     := $(addprefix $(ROOT)/,$(shell cat $(foreach u,$(UNITS),rtl/$(u)/files.
 SIMRTL  := $(addprefix $(ROOT)/,$(shell cat rtl/sim/files.f))
 UNIT_TB := common reset sensor tapcorr linebuf matcher median warp sdram phase link spw models/tests seq regfile xcheck
 SPEC_TB := sensor linebuf sdram link spw seq
-JOBS    ?= 8
+JOBS    ?= 12
 
 ROWS    ?= 480
 SEEDS   ?= 1 2 3 4
@@ -27,8 +27,10 @@ TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_li
              out_link_silence out_link_cut out_link_cut_held reset_sensor reset_core reset_sys reset_sys_mid \
              reset_io
 
-CHECKS := pins lint tmr-checks model-test $(addprefix unit-,$(subst /,_,$(UNIT_TB))) $(addprefix spec-,$(SPEC_TB)) sim sim-r2 \
-          $(addprefix sim-case-,$(TOP_CASES)) upset-sample pack mutants
+# The longest checks are listed first, so that they start first.
+CHECKS := pack mutants upset-sample unit-sensor sim sim-r2 $(addprefix sim-case-,$(TOP_CASES)) \
+          $(addprefix unit-,$(subst /,_,$(filter-out sensor,$(UNIT_TB)))) $(addprefix spec-,$(SPEC_TB)) \
+          pins lint tmr-checks model-test
 
 test:
 	@mkdir -p $(BUILD)/logs
