@@ -537,14 +537,15 @@ def command_build(args):
         fail(f"{include}/upset_targets.svh missing, run 'upsets.py gen' first")
     out = ROOT / "build" / "tbenv" / "top" / f"upset_rows{args.rows}"
     out.mkdir(parents=True, exist_ok=True)
-    models = [ROOT / "tb" / "models" / n for n in ("line_code_pkg.sv", "sdr_sdram.sv", "link_rx.sv", "sensor_drv.sv")]
+    models = [ROOT / "tb" / "models" / n for n in ("line_code_pkg.sv", "sdr_sdram.sv", "link_rx.sv", "sensor_drv.sv",
+                                                     "spw_host.sv")]
     design, seen = [], set()
     for listing in sorted((ROOT / "rtl").glob("*/files.f")):
         for line in listing.read_text().split():
             if line not in seen:
                 seen.add(line)
                 design.append(str(ROOT / line))
-    tb = [ROOT / "tb" / "top" / n for n in ("monitor.sv", "upset.sv", "tb_top.sv")]
+    tb = [ROOT / "tb" / "top" / n for n in ("monitor.sv", "reset_check.sv", "upset.sv", "tb_top.sv")]
     sources = [str(p) for p in models] + design + [str(p) for p in tb]
     binary = out / "tb_top"
     digest = hashlib.sha256()

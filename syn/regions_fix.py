@@ -53,7 +53,11 @@ for name, cell in ctx.cells:
     placed = False
     for _, cx, cy in candidates:
         bel = "X%d/Y%d/%s" % (cx, cy, site)
-        if not ctx.checkBelAvail(bel):
+        try:
+            if not ctx.checkBelAvail(bel):
+                continue
+        except AssertionError:
+            # a tile of the region without this site, a block RAM row for example
             continue
         ctx.bindBel(bel, cell, strength)
         if ctx.isBelLocationValid(bel, False):

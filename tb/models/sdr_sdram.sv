@@ -182,7 +182,9 @@ module sdr_sdram #(
       $display("sdr_sdram %s: %s at %0.3f ns: %s, inside a restart window, contents lost", instance_name, check,
                $realtime, detail);
       memory.delete();
-      last_refresh = $realtime;
+      // The interval restarts here, and no refresh was issued, so the restart
+      // must not count against tRFC of the command in this cycle.
+      last_refresh = $realtime - T_RFC;
       return;
     end
     violations++;
