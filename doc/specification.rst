@@ -123,6 +123,14 @@ reaches the write side through a two-flop one, so the read side always leaves
 reset after the write side has cleared its pointer. It never decodes a stale
 Gray pointer (design-review finding R7).
 
+In both FIFOs and in the client reset of ``sdram_port`` the synchronizers
+are filtered (``reset_sync`` with ``FILTER``). The output is the AND of the last
+two stages, and each chain has one flop more, so the release comes after the
+same number of cycles. A single upset flop travels down the chain alone and
+never resets one side by itself. Without the filter such a reset left the
+two pointers apart, which replayed stale commands in an SDRAM port and left
+later write bursts without their words.
+
 The clock monitor in ``sys`` times the edges of a divide-by-16 toggle of the
 sensor clock. With no edge for 48 ``sys`` cycles (0.48 us, more than four
 toggle periods) it declares the clock lost, holds the sensor domain in reset

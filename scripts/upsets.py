@@ -354,6 +354,17 @@ def command_list(args):
     print(f"upsets: {len(flops)} flop bits: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
     print(f"upsets: {len(groups)} triplicated units: {' '.join(groups) if groups else 'none'}")
     print(f"upsets: {len(instances)} memory instances in {len(read_memories())} memories")
+    # every protected scope of synthesis must hold a listed unit
+    scopes = [line.strip() for line in Path(args.scopes).read_text().splitlines()
+              if line.strip() and not line.startswith("#")]
+    for scope in scopes:
+        found = [g for g in groups if re.search(scope, g.replace(".g_tmr", ".g_tmr[*]"))]
+        if not found:
+            problems.append(f"protected scope {scope} of {args.scopes} holds no listed unit")
+        else:
+            print(f"upsets: {scope}: {len(found)} units")
+    if not scopes:
+        problems.append(f"{args.scopes} names no protected scope")
     for memory in others:
         print(f"upsets: note: {memory} has a codeword width and is not listed")
     for problem in problems:
@@ -386,45 +397,43 @@ def command_gen(args):
              f"localparam int FLOP_COUNT = {len(flops)};",
              f"localparam int CLOCK_COUNT = {len(clocks)};", ""]
 
-    lines.append("function automatic string flop_name(input int index);")
-    lines.append("  case (index)")
-    for f in flops:
-        word = "" if f["word"] is None else f"[{f['word']}]"
-        lines.append(f"    {f['index']}: return \"{f['signal']}{word}[{f['bit']}] ({f['kind']})\";")
-    lines += ["    default: return \"?\";", "  endcase", "endfunction", ""]
+    # One read and one write entry per register or array word. The bits and
+    # their relations go to a table that the injector reads at time zero,
+    # because a case entry per bit took Verilator past 13 GB.
+    signals = sorted({(f["signal"], f["word"], f["width"]) for f in flops},
+                     key=lambda k: (k[0], -1 if k[1] is None else k[1]))
+    number_of = {(name, word): n for n, (name, word, _) in enumerate(signals)}
+    widest = max(width for _, _, width in signals)
+    lines.append(f"localparam int SIGNAL_COUNT = {len(signals)};")
+    lines.append(f"localparam int SIGNAL_WIDTH = {widest};")
+    lines.append(f"localparam string FLOP_TABLE = \"{BUILD / f'rows{args.rows}' / 'flops.tab'}\";")
+    lines.append("")
+    lines.append("function automatic logic [SIGNAL_WIDTH-1:0] signal_read(input int number);")
+    lines.append("  case (number)")
+    for n, (name, word, width) in enumerate(signals):
+        ref = reference({"signal": name, "word": word})
+        lines.append(f"    {n}: return SIGNAL_WIDTH'({width}'({ref}));")
+    lines += ["    default: return '0;", "  endcase", "endfunction", ""]
+    lines.append("task automatic signal_write(input int number, input logic [SIGNAL_WIDTH-1:0] value);")
+    lines.append("  case (number)")
+    for n, (name, word, width) in enumerate(signals):
+        ref = reference({"signal": name, "word": word})
+        lines.append(f"    {n}: begin logic [{width - 1}:0] v; v = value[{width - 1}:0]; {ref} = type({ref})'(v); end")
+    lines += ["    default: $fatal(1, \"upset: no register %0d\", number);", "  endcase", "endtask", ""]
 
-    lines.append("function automatic void flop_names(ref int index_of [string]);")
-    for f in flops:
-        word = "" if f["word"] is None else f"[{f['word']}]"
-        lines.append(f"  index_of[\"{f['signal']}{word}[{f['bit']}]\"] = {f['index']};")
-    lines += ["endfunction", ""]
-
-    lines.append("function automatic int flop_info(input int index, input int field);")
-    lines.append("  // fields: 0 kind (0 tmr, 1 reset, 2 monitor, 3 io, 4 sample), 1 copy, 2 clock, 3 to 5 twins")
-    lines.append("  int table_row [6];")
-    lines.append("  case (index)")
     kinds = {"tmr": 0, "reset": 1, "monitor": 2, "io": 3, "sample": 4}
+    groups = targets["groups"]
+    table = []
     for f in flops:
         twins = f.get("twins", [-1, -1, -1])
-        row = [kinds[f["kind"]], f["copy"], clocks.index(f["clock"])] + twins
-        lines.append(f"    {f['index']}: table_row = '{{{', '.join(str(v) for v in row)}}};")
-    lines += ["    default: table_row = '{-1, -1, -1, -1, -1, -1};", "  endcase",
-              "  return table_row[field];", "endfunction", ""]
-
-    lines.append("function automatic logic flop_read(input int index);")
-    lines.append("  case (index)")
-    for f in flops:
-        lines.append(f"    {f['index']}: begin logic [{f['width'] - 1}:0] v; v = {f['width']}'({reference(f)}); "
-                     f"return v[{f['bit']}]; end")
-    lines += ["    default: return 1'b0;", "  endcase", "endfunction", ""]
-
-    lines.append("task automatic flop_flip(input int index);")
-    lines.append("  case (index)")
-    for f in flops:
-        ref = reference(f)
-        lines.append(f"    {f['index']}: begin logic [{f['width'] - 1}:0] v; v = {f['width']}'({ref}); "
-                     f"v[{f['bit']}] = !v[{f['bit']}]; {ref} = type({ref})'(v); end")
-    lines += ["    default: $fatal(1, \"upset: no flop %0d\", index);", "  endcase", "endtask", ""]
+        group = groups.index(f["group"]) if f["kind"] == "tmr" else -1
+        word = "" if f["word"] is None else f"[{f['word']}]"
+        row = [f["index"], kinds[f["kind"]], f["copy"], clocks.index(f["clock"])] + twins + \
+            [group, number_of[(f["signal"], f["word"])], f["bit"]]
+        table.append(" ".join(str(v) for v in row) + f" {f['signal']}{word}[{f['bit']}] {f['kind']}")
+    table_path = BUILD / f"rows{args.rows}" / "flops.tab"
+    table_path.parent.mkdir(parents=True, exist_ok=True)
+    table_path.write_text("\n".join(table) + "\n")
 
     lines.append("task automatic clock_edge(input int clock);")
     lines.append("  case (clock)")
@@ -437,29 +446,12 @@ def command_gen(args):
         lines.append(f"    {number}: @(negedge {TOP}.{clock});")
     lines += ["    default: $fatal(1, \"upset: no clock %0d\", clock);", "  endcase", "endtask", ""]
 
-    # bits of each triplicated unit, copy 0, for the agreement check
-    groups = targets["groups"]
-    members = {g: [f["index"] for f in flops if f["kind"] == "tmr" and f["group"] == g and f["copy"] == 0]
-               for g in groups}
     lines.append(f"localparam int GROUP_COUNT = {len(groups)};")
-    lines.append("function automatic int flop_group(input int index);")
-    lines.append("  case (index)")
-    for f in flops:
-        if f["kind"] == "tmr":
-            lines.append(f"    {f['index']}: return {groups.index(f['group'])};")
-    lines += ["    default: return -1;", "  endcase", "endfunction", ""]
     lines.append("function automatic string group_name(input int group);")
     lines.append("  case (group)")
     for number, group in enumerate(groups):
         lines.append(f"    {number}: return \"{group}\";")
     lines += ["    default: return \"?\";", "  endcase", "endfunction", ""]
-    lines.append("task automatic group_members(input int group, output int bits [$]);")
-    lines.append("  bits.delete();")
-    lines.append("  case (group)")
-    for number, group in enumerate(groups):
-        body = " ".join(f"bits.push_back({v});" for v in members[group])
-        lines.append(f"    {number}: begin {body} end")
-    lines += ["    default: ;", "  endcase", "endtask", ""]
 
     # memories
     instances = targets["memories"]
@@ -529,27 +521,31 @@ def command_gen(args):
 
 
 # BUILD
+def testbench_dir(rows):
+    return Path(os.environ.get("UPSET_TB_DIR", ROOT / "build" / "tbenv" / "top" / f"upset_rows{rows}"))
+
+
 # The flags are those of tb/top/Makefile, with the injector defined in and
 # two build jobs.
 def command_build(args):
     include = BUILD / f"rows{args.rows}"
     if not (include / "upset_targets.svh").is_file():
         fail(f"{include}/upset_targets.svh missing, run 'upsets.py gen' first")
-    out = ROOT / "build" / "tbenv" / "top" / f"upset_rows{args.rows}"
+    out = testbench_dir(args.rows)
     out.mkdir(parents=True, exist_ok=True)
     models = [ROOT / "tb" / "models" / n for n in ("line_code_pkg.sv", "sdr_sdram.sv", "link_rx.sv", "sensor_drv.sv",
-                                                     "spw_host.sv")]
-    design, seen = [], set()
-    for listing in sorted((ROOT / "rtl").glob("*/files.f")):
+                                                    "spw_host.sv")]
+    design, seen, root = [], set(), Path(args.root).resolve()
+    for listing in sorted((root / "rtl").glob("*/files.f")):
         for line in listing.read_text().split():
             if line not in seen:
                 seen.add(line)
-                design.append(str(ROOT / line))
+                design.append(str(root / line))
     tb = [ROOT / "tb" / "top" / n for n in ("monitor.sv", "reset_check.sv", "upset.sv", "tb_top.sv")]
     sources = [str(p) for p in models] + design + [str(p) for p in tb]
     binary = out / "tb_top"
     digest = hashlib.sha256()
-    for path in sources + [str(include / "upset_targets.svh")]:
+    for path in sources + [str(include / "upset_targets.svh"), str(include / "flops.tab")]:
         digest.update(Path(path).read_bytes())
     stamp = out / "sources.sha256"
     if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
@@ -612,10 +608,10 @@ def judge(log_text, planned, code):
     return reasons
 
 
-def run_case(case, plan, name, rows, timeout_us=None):
+def run_case(case, plan, name, rows, timeout_us=None, binary=None):
     run = BUILD / "run" / name
     model_files(case, run)
-    binary = ROOT / "build" / "tbenv" / "top" / f"upset_rows{rows}" / "tb_top"
+    binary = binary or testbench_dir(rows) / "tb_top"
     command = [str(binary), f"+scene={case / 'scene.cfg'}", f"+lanes={run / 'lanes.txt'}",
                f"+packets={run / 'packets.txt'}", f"+tables={run / 'tables.txt'}",
                f"+link_rx_file={run / 'received.txt'}"]
@@ -645,7 +641,7 @@ def command_run(args):
     case = Path(args.case).resolve()
     rows = case_rows(case)
     plan = Path(args.plan).resolve() if args.plan else (case / "plan.txt" if (case / "plan.txt").is_file() else None)
-    result = run_case(case, plan, args.name or case.name, rows)
+    result = run_case(case, plan, args.name or case.name, rows, timeout_us=args.timeout_us)
     for line in result["text"].splitlines():
         if line.startswith("upset: ERROR") or line.startswith("upset: summary") or "tb_top: PASS" in line:
             print(line)
@@ -675,6 +671,7 @@ SAMPLE_MEMORY = [
     "memory written u_linebuf.band.g_bank[3].ram 700 68",
     "memory written u_phase.g_rob[1].u_rob 100 40",
     "memory written u_phase.g_rob[3].u_rob 300 66",
+    "memory now u_phase.g_wig[1].u_table 200 4",
 ]
 
 
@@ -787,9 +784,19 @@ def summarize_log(text):
     return flops, memories
 
 
+# No run starts after this time (seconds since the epoch), so a campaign can
+# be given a fixed length. Runs left over are reported as not run.
+START_LIMIT = [None]
+
+
 def run_job(job):
-    case, plan, name, rows = job
-    result = run_case(case, plan, name, rows)
+    case, plan, name, rows = job[:4]
+    options = job[4] if len(job) > 4 else {}
+    if START_LIMIT[0] is not None and time.time() > START_LIMIT[0]:
+        print(f"upsets: {name}: not run, the campaign's start limit has passed", flush=True)
+        return {"name": name, "log": "", "seconds": 0.0, "reasons": ["not run"], "skipped": True,
+                "flops": {"masked": 0, "unmasked": [], "single": []}, "memories": {"done": 0, "failed": []}}
+    result = run_case(case, plan, name, rows, **options)
     flops, memories = summarize_log(result["text"])
     result.update(flops=flops, memories=memories)
     verdict = "PASS" if not result["reasons"] else "FAIL: " + "; ".join(result["reasons"])
@@ -798,21 +805,96 @@ def run_job(job):
     return result
 
 
-def single_chain(case, rows, singles, name, spacing_us, max_runs):
-    # Single registers are judged by the packets, and a failed run stops at the
-    # first bad packet. The failure is laid on the register flipped last, and
-    # the chain goes on in a new run from the next one. A run whose checker
-    # passed before its plan ended leaves the rest to the next run.
-    remaining, number = list(singles), 0
-    while remaining and number < max_runs:
-        number += 1
-        plan = plan_file(BUILD / "campaign" / f"{name}_{number}.txt", [f"flop {i}" for i in remaining],
-                         1500.0, spacing_us)
-        result = run_job((case, plan, f"{name}_{number}", rows))
-        flipped = len(result["flops"]["single"])
-        if flipped == 0:
+# SINGLE REGISTERS
+# Single registers are flipped inside one disturbance window (tb_spoil_us) of
+# the upset_flops scene run for four frames, 50 us apart from 2.5 ms on. The
+# partner models ride through what they see in the window, which ends after
+# the front end's 8.8 ms watchdog has had time to act on the last flip, and
+# frame 3, whose sensor lines begin at 19.54 ms, must match the model exactly.
+# Every register of a passing run was masked or spoiled frames 0 to 2 only,
+# and the camera recovered.
+SINGLE_START_US = 2500.0
+SINGLE_LAST_US = 10500.0
+SINGLE_WINDOW_US = (2400.0, 19400.0)
+
+
+def single_case(rows, name):
+    case = BUILD / "campaign" / name
+    case.mkdir(parents=True, exist_ok=True)
+    text = (ROOT / "tests" / "cases" / "upset_flops" / "scene.cfg").read_text()
+    text, count = re.subn(r"^frames\s*=\s*3\s*$", "frames = 4", text, flags=re.M)
+    if count != 1:
+        fail("the single-register runs extend the three frames of upset_flops to four")
+    (case / "scene.cfg").write_text(text + "\n# generated by scripts/upsets.py\n"
+                                    f"tb_spoil_us = {SINGLE_WINDOW_US[0]:.0f} {SINGLE_WINDOW_US[1]:.0f}\n")
+    return case
+
+
+def flip_times(text):
+    return [float(m.group(1)) for m in re.finditer(r"^upset: ([0-9.]+) us: flipped .* a single register", text, re.M)]
+
+
+def stop_time_us(text):
+    stop = re.search(r"\[(\d+)\] %Fatal", text)
+    return int(stop.group(1)) * 1.0e-6 if stop else None
+
+
+def single_chain(rows, singles, name, spacing_us, max_runs):
+    # Batches run in order. A run that stops within one spacing of a flip is
+    # laid on that register, and the registers flipped before it go back in
+    # the queue, since their recovery was never seen. A run that fails after
+    # its plan is split in halves down to single registers.
+    capacity = int((SINGLE_LAST_US - SINGLE_START_US) / spacing_us) + 1
+    queue, verdicts, runs = [list(singles)], {}, []
+    while queue and len(runs) < max_runs:
+        batch = queue.pop(0)
+        chosen, rest = batch[:capacity], batch[capacity:]
+        if rest:
+            queue.insert(0, rest)
+        run_name = f"{name}_{len(runs) + 1}"
+        case = single_case(rows, run_name)
+        plan = plan_file(case / "plan.txt", [f"flop {i}" for i in chosen], SINGLE_START_US, spacing_us)
+        result = run_job((case, plan, run_name, rows))
+        if result.get("skipped"):
+            queue.insert(0, chosen)
             break
-        remaining = remaining[flipped:]
+        text = Path(result["log"]).read_text(errors="replace")
+        times, stop = flip_times(text), stop_time_us(text)
+        runs.append({"name": run_name, "planned": chosen, "flipped": len(times), "reasons": result["reasons"],
+                     "frames": re.findall(r"tb_top: (\d+ frames exact, \d+ spoiled, \d+ missing)", text)})
+        if not result["reasons"]:
+            for index in chosen:
+                verdicts[index] = ("recovered", run_name, "")
+            continue
+        reason = ([r for r in result["reasons"] if r.startswith("checker")] or result["reasons"])[0]
+        if len(times) < len(chosen):
+            # the run stopped while the plan went on
+            queue.insert(0, chosen[len(times):])
+            flipped = chosen[:len(times)]
+            if not flipped:
+                queue.pop(0)
+                for index in chosen:
+                    verdicts[index] = ("unresolved", run_name, "the run stopped before its first flip: " + reason)
+            elif stop is not None and stop - times[-1] <= spacing_us:
+                verdicts[flipped[-1]] = ("failed", run_name, reason)
+                if len(flipped) > 1:
+                    queue.append(flipped[:-1])
+            elif len(flipped) == 1:
+                verdicts[flipped[0]] = ("failed", run_name, reason)
+            else:
+                queue[0:0] = [flipped[:len(flipped) // 2], flipped[len(flipped) // 2:]]
+            continue
+        if len(chosen) == 1:
+            verdicts[chosen[0]] = ("failed", run_name, reason)
+        else:
+            queue[0:0] = [chosen[:len(chosen) // 2], chosen[len(chosen) // 2:]]
+    for batch in queue:
+        for index in batch:
+            verdicts.setdefault(index, ("unresolved", "", "the chain reached its run limit"))
+    record = {"name": name, "spacing_us": spacing_us, "runs": runs,
+              "verdicts": {str(k): v for k, v in verdicts.items()}, "singles": list(singles)}
+    (BUILD / "campaign" / f"{name}.json").write_text(json.dumps(record, indent=1))
+    return record
 
 
 def command_campaign(args):
@@ -851,22 +933,34 @@ def command_campaign(args):
     if spoil_supported:
         jobs += [(case, case / "plan.txt", case.name, args.rows) for case in spoil]
 
-    # Bit 0 of every register first, then bit 1 and so on, so that a chain cut
-    # short by its run limit has still reached every register.
+    # Bit 0 of every register first, then bit 1 and so on. The SDRAM command
+    # and mask pins have a chain of their own, since the SDRAM model stops at
+    # a broken command even in a window, and the other I/O registers are
+    # split over two chains, so the chains go side by side.
     ordered = sorted(flops, key=lambda f: (f["bit"], -1 if f["word"] is None else f["word"], f["index"]))
-    singles = {kind: [f["index"] for f in ordered if f["kind"] == kind] for kind in ("reset", "monitor", "io")}
-    chains = [("singles_reset", singles["reset"] + singles["monitor"]), ("singles_io", singles["io"])]
+    singles = {kind: [f["index"] for f in ordered if f["kind"] == kind] for kind in ("reset", "monitor", "io", "sample")}
+    command = [f["index"] for f in ordered if f["kind"] == "io" and f["signal"].endswith(".out_q") and f["bit"] >= 15]
+    others = [i for i in singles["io"] if i not in command]
+    chains = [("singles_reset", singles["reset"] + singles["monitor"] + singles["sample"]),
+              ("singles_io_a", others[0::2]), ("singles_io_b", others[1::2]), ("singles_command", command)]
 
     if args.only == "singles":
         jobs = []
+    if args.skip_singles:
+        chains = []
+    if args.chains:
+        chains = [c for c in chains if c[0] in args.chains.split(",")]
+    # the runs that reach the most places first, for a campaign with a start limit
+    order = ["flops", "memory_faults", "upset_spoil_memory", "upset_spoil", "memory_plan"]
+    jobs.sort(key=lambda j: next(n for n, prefix in enumerate(order) if j[2].startswith(prefix)))
+    if args.hours:
+        START_LIMIT[0] = time.time() + args.hours * 3600.0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_job, job) for job in jobs]
-        futures += [pool.submit(single_chain, base / "upset_flops", args.rows, chosen, name, args.single_spacing,
-                                args.max_runs) for name, chosen in chains if chosen]
+        futures = [pool.submit(single_chain, args.rows, chosen, name, args.single_spacing, args.max_runs)
+                   for name, chosen in chains if chosen]
+        futures += [pool.submit(run_job, job) for job in jobs]
         for future in futures:
             future.result()
-    if args.only:
-        return command_report(args)
     return write_report(targets, [job[2] for job in jobs], [name for name, chosen in chains if chosen],
                         spoil if not spoil_supported else [])
 
@@ -906,44 +1000,11 @@ def memory_coverage(texts):
     return rows, seen
 
 
-def flop_index(text, lookup):
-    return int(text) if text[0].isdigit() else lookup[text]
-
-
-def chain_verdicts(name, lookup, spacing_us=120.0):
-    # A run that fails within one spacing of a flip is laid on that register.
-    # A failure found later, at a packet comparison or a time-out, cannot be
-    # told apart from the other flips of the run, which all stay unresolved.
-    verdicts, unresolved, number = [], [], 0
-    while True:
-        number += 1
-        plan, log = BUILD / "campaign" / f"{name}_{number}.txt", BUILD / "run" / f"{name}_{number}" / "sim.log"
-        if not plan.is_file() or not log.is_file():
-            break
-        text = log.read_text(errors="replace")
-        planned = [flop_index(line.split()[1], lookup) for line in plan.read_text().splitlines()
-                   if line.startswith("flop ")]
-        times = [float(m.group(1)) for m in re.finditer(r"^upset: ([0-9.]+) us: flipped .* a single register", text, re.M)]
-        flipped = len(times)
-        reasons = judge(text, False, 0 if "tb_top: PASS" in text else 1)
-        if not reasons:
-            verdicts += [(i, "masked") for i in planned[:flipped]]
-            continue
-        if not flipped:
-            continue
-        checker = ([r for r in reasons if r.startswith("checker")] or reasons)[0]
-        stop = re.search(r"\[(\d+)\] %Fatal", text)
-        stop_us = int(stop.group(1)) * 1.0e-6 if stop else None
-        partner = "link_rx" in checker or "sdr_sdram" in checker or "sensor_drv" in checker
-        # The flips before it stay unresolved, since the run ended before
-        # their frames were compared.
-        if flipped == 1 or (partner and stop_us is not None and stop_us - times[-1] <= spacing_us):
-            verdicts.append((planned[flipped - 1], checker))
-            if flipped > 1:
-                unresolved.append((f"{name}_{number}", planned[:flipped - 1], "the run stopped before their frames"))
-        else:
-            unresolved.append((f"{name}_{number}", planned[:flipped], checker))
-    return verdicts, unresolved, number - 1
+def chain_record(name):
+    path = BUILD / "campaign" / f"{name}.json"
+    if not path.is_file():
+        return None
+    return json.loads(path.read_text())
 
 
 def write_report(targets, run_names, chain_names, not_run):
@@ -951,13 +1012,13 @@ def write_report(targets, run_names, chain_names, not_run):
     names = {f["index"]: f"{f['signal']}{'' if f['word'] is None else '[%d]' % f['word']}[{f['bit']}]" for f in flops}
     lines, failed, texts = [], False, []
     lines.append(f"# Upset campaign: {len(flops)} listed flop bits, {len(targets['memories'])} memory instances\n")
-    lines.append("| Run | Result | Flops masked | Flops unmasked | Memory upsets | Memory failures |")
-    lines.append("|---|---|---|---|---|---|")
+    lines.append("| Run | Result | Flops masked | Vote changed | Copies apart, vote held | Memory upsets | Memory failures |")
+    lines.append("|---|---|---|---|---|---|---|")
     details, tmr_flipped = [], 0
     for name in run_names:
         log = BUILD / "run" / name / "sim.log"
         if not log.is_file():
-            lines.append(f"| {name} | not run | | | | |")
+            lines.append(f"| {name} | not run | | | | | |")
             failed = True
             continue
         text = log.read_text(errors="replace")
@@ -969,48 +1030,52 @@ def write_report(targets, run_names, chain_names, not_run):
         if name.startswith("flops"):
             tmr_flipped += flop_result["masked"] + len(flop_result["unmasked"])
         verdict = "pass" if not reasons else "FAIL: " + "; ".join(reasons)
-        lines.append(f"| {name} | {verdict} | {flop_result['masked']} | {len(flop_result['unmasked'])} | "
-                     f"{memory_result['done']} | {len(memory_result['failed'])} |")
+        verdict += "".join(f", {m}" for m in re.findall(r"tb_top: (\d+ frames exact, \d+ spoiled, \d+ missing)", text))
+        changed = sum(1 for t in flop_result["unmasked"] if "the vote changed" in t)
+        lines.append(f"| {name} | {verdict} | {flop_result['masked']} | {changed} | "
+                     f"{len(flop_result['unmasked']) - changed} | {memory_result['done']} | {len(memory_result['failed'])} |")
         details += [f"- {name}: {t}" for t in flop_result["unmasked"] + memory_result["failed"]]
     lines += [""] + details
     tmr = sum(1 for f in flops if f["kind"] == "tmr")
     lines.append(f"\nTriplicated bits flipped: {tmr_flipped} of {tmr}.")
     failed |= tmr_flipped < tmr
 
-    # A register is masked when a run that flipped it passed, failed when a
-    # run stopped at it, and unresolved otherwise.
+    # A register is recovered when a run that flipped it passed, failed when
+    # a run stopped at it or failed with it alone, and unresolved otherwise.
     final, reasons_of, runs_of = {}, {}, {}
     for name in chain_names:
-        verdicts, unresolved, runs = chain_verdicts(name, {v: k for k, v in names.items()})
-        runs_of[name] = runs
-        for number in range(1, runs + 1):
-            texts.append((BUILD / "run" / f"{name}_{number}" / "sim.log").read_text(errors="replace"))
-        for index, verdict in verdicts:
-            if verdict == "masked":
-                final[index] = "masked"
-            elif final.get(index) != "masked":
-                final[index] = "failed"
-                reasons_of[index] = verdict
-        for run, group, reason in unresolved:
-            for index in group:
-                final.setdefault(index, "unresolved")
-            reasons_of[run] = (len(group), reason)
-    for label, kinds in (("Reset synchronizers and clock monitor", ("reset", "monitor")), ("I/O registers", ("io",))):
+        record = chain_record(name)
+        if record is None:
+            failed = True
+            lines.append(f"\nChain {name} has no record, so it was not run.")
+            continue
+        runs_of[name] = len(record["runs"])
+        for run in record["runs"]:
+            log = BUILD / "run" / run["name"] / "sim.log"
+            if log.is_file():
+                texts.append(log.read_text(errors="replace"))
+        for index, (verdict, run, reason) in record["verdicts"].items():
+            final[int(index)] = verdict
+            reasons_of[int(index)] = f"{run}: {reason}" if run else reason
+    for label, kinds in (("Reset synchronizers and clock monitor", ("reset", "monitor")), ("I/O registers", ("io",)),
+                         ("Datapath samples", ("sample",))):
         listed = [f["index"] for f in flops if f["kind"] in kinds]
-        count = {v: sum(1 for i in listed if final.get(i) == v) for v in ("masked", "failed", "unresolved")}
+        count = {v: sum(1 for i in listed if final.get(i) == v) for v in ("recovered", "failed", "unresolved")}
         flipped = sum(count.values())
         failed |= flipped < len(listed) or count["failed"] > 0 or count["unresolved"] > 0
-        lines.append(f"\n## {label}: {flipped} of {len(listed)} flipped, {count['masked']} masked, "
+        lines.append(f"\n## {label}: {flipped} of {len(listed)} flipped, {count['recovered']} masked or recovered, "
                      f"{count['failed']} failed, {count['unresolved']} unresolved\n")
-        lines += [f"- {names[i]}: {reasons_of[i]}" for i in listed if final.get(i) == "failed"]
+        lines += [f"- {names[i]}: {final[i]}, {reasons_of[i]}" for i in listed if final.get(i) in ("failed", "unresolved")]
         missing = [i for i in listed if i not in final]
         if missing:
             lines.append(f"- not flipped: {', '.join(names[i] for i in missing[:30])}")
-    lines.append("")
-    for key, value in reasons_of.items():
-        if isinstance(value, tuple):
-            lines.append(f"- {key}: {value[0]} registers unresolved: {value[1]}")
     lines.append("\nRuns per chain: " + ", ".join(f"{n} {r}" for n, r in runs_of.items()))
+    for name in chain_names:
+        record = chain_record(name)
+        for run in record["runs"] if record else []:
+            verdict = "pass" if not run["reasons"] else "FAIL: " + "; ".join(run["reasons"])
+            lines.append(f"- {run['name']}: {run['flipped']} of {len(run['planned'])} flipped, "
+                         f"{', '.join(run['frames']) or 'no frame count'}, {verdict}")
 
     rows, seen = memory_coverage(texts)
     lines.append("\n## Memory coverage\n")
@@ -1037,8 +1102,7 @@ def command_report(args):
                   if re.match(r"(flops|memory_faults|memory_plan|upset_spoil)_", p.name))
     spoil = sorted((ROOT / "tests" / "cases").glob("upset_spoil_*"))
     not_run = [] if "tb_spoil_us" in (ROOT / "tb" / "top" / "tb_top.sv").read_text() else spoil
-    chains = ["singles_reset", "singles_io"] + sorted({p.name.rsplit("_", 1)[0] for p in (BUILD / "run").iterdir()
-                                                       if re.match(r"(sweep|probe)_.*_\d+$", p.name)})
+    chains = ["singles_reset", "singles_io_a", "singles_io_b", "singles_command"]
     return write_report(targets, runs, chains, not_run)
 
 
@@ -1100,6 +1164,7 @@ def main():
         p.add_argument("--rows", type=int, default=64)
         p.add_argument("--jobs", type=int, default=2)
         p.add_argument("--root", default=str(ROOT), help="tree whose RTL is listed")
+        p.add_argument("--scopes", default=str(ROOT / "syn" / "protected_scopes.txt"))
     for name in ("sample", "fail", "report"):
         p = sub.add_parser(name)
         p.add_argument("--rows", type=int, default=64)
@@ -1108,14 +1173,18 @@ def main():
     p.add_argument("--jobs", type=int, default=2)
     p.add_argument("--chunk", type=int, default=2000)
     p.add_argument("--spacing", type=float, default=4.0)
-    p.add_argument("--single-spacing", type=float, default=100.0)
+    p.add_argument("--single-spacing", type=float, default=50.0)
     p.add_argument("--max-runs", type=int, default=30)
     p.add_argument("--only", choices=["singles"], help="run the single-register chains alone")
+    p.add_argument("--skip-singles", action="store_true", help="leave the single-register chains out")
+    p.add_argument("--chains", help="run only these single-register chains, separated by commas")
     p.add_argument("--memory-runs", type=int, default=2)
+    p.add_argument("--hours", type=float, help="start no run after this many hours")
     p = sub.add_parser("run")
     p.add_argument("case")
     p.add_argument("--plan")
     p.add_argument("--name")
+    p.add_argument("--timeout-us", type=float)
     args = parser.parse_args()
     commands = {"list": command_list, "gen": command_gen, "build": command_build, "run": command_run,
                 "sample": command_sample, "fail": command_fail, "campaign": command_campaign,

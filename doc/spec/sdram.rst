@@ -113,7 +113,7 @@ Client ports
 
 Each client port (``sdram_port``) contains its own crossing FIFOs
 (``sdram_fifo``) and its own reservation counter. ``sdram_fifo`` behaves as
-``async_fifo`` cycle for cycle, with the same reset handshake, but computes
+``async_fifo`` cycle for cycle, with the same filtered reset handshake, but computes
 its full and empty flags from registered pointers only. Each side keeps the
 Gray code of its pointer plus one in a register, so the write or read enable
 only selects between two flags compared in the cycle before, and no adder

@@ -20,13 +20,15 @@ module async_fifo #(
   // RESET HANDSHAKE
   // A reset on either side resets both. The read side leaves reset only after
   // the write side has, so it never decodes a stale write pointer.
+  // Both synchronizers are filtered, so an upset stage cannot reset one side
+  // alone and leave the pointers apart.
   logic wr_rst_far, wr_rst_all;
   logic rd_rst_far, rd_rst_all;
 
-  reset_sync #(.STAGES(2)) u_rd_to_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_rst_far));
+  reset_sync #(.STAGES(3), .FILTER(1'b1)) u_rd_to_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(wr_rst_far));
   assign wr_rst_all = wr_rst | wr_rst_far;
 
-  reset_sync #(.STAGES(3)) u_wr_to_rd (.clk(rd_clk), .rst_in(wr_rst_all), .rst_out(rd_rst_far));
+  reset_sync #(.STAGES(4), .FILTER(1'b1)) u_wr_to_rd (.clk(rd_clk), .rst_in(wr_rst_all), .rst_out(rd_rst_far));
   assign rd_rst_all = rd_rst | rd_rst_far;
 
   // STORAGE

@@ -72,7 +72,9 @@ module sdram_port #(
   logic       drop_none;
   logic       resp_take;
 
-  reset_sync #(.STAGES(2)) u_client_rst (.clk(sys_clk), .rst_in(rst), .rst_out(client_rst));
+  // Filtered, because a client reset that the client never had drops the
+  // replies that it still waits for.
+  reset_sync #(.STAGES(3), .FILTER(1'b1)) u_client_rst (.clk(sys_clk), .rst_in(rst), .rst_out(client_rst));
 
   assign complete  = resp_push && (WRITE || resp_last);
   assign resp_take = resp_push && drop_none && !client_rst;

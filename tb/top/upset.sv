@@ -6,6 +6,66 @@ module upset;
   localparam int AGREE_CYCLES = 4;       // the bound of the specification
   localparam int WATCH_CYCLES = 12;
 
+  // FLOP TABLE
+  // One row per listed bit: index, kind (0 tmr, 1 reset, 2 monitor, 3 io,
+  // 4 sample), copy, clock, its three copies, unit, register and bit
+  int    flop_row [FLOP_COUNT][10];
+  string flop_label [FLOP_COUNT];
+  int    flop_table [string];
+  int    group_bits [GROUP_COUNT][$];    // copy 0 of each unit
+
+  task automatic load_flops();
+    int fd, count;
+    fd = $fopen(FLOP_TABLE, "r");
+    if (fd == 0) $fatal(1, "upset: cannot read %s", FLOP_TABLE);
+    count = 0;
+    while (count < FLOP_COUNT) begin
+      int row [10];
+      string name, kind;
+      if ($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %s %s", row[0], row[1], row[2], row[3], row[4], row[5],
+                  row[6], row[7], row[8], row[9], name, kind) != 12 || row[0] != count)
+        $fatal(1, "upset: %s row %0d cannot be read", FLOP_TABLE, count);
+      flop_row[count] = row;
+      flop_label[count] = $sformatf("%s (%s)", name, kind);
+      flop_table[name] = count;
+      if (row[1] == 0 && row[2] == 0) group_bits[row[7]].push_back(count);
+      count++;
+    end
+    if ($fscanf(fd, "%d", count) == 1) $fatal(1, "upset: %s has more than %0d rows", FLOP_TABLE, FLOP_COUNT);
+    $fclose(fd);
+  endtask
+
+  function automatic string flop_name(input int index);
+    return index >= 0 && index < FLOP_COUNT ? flop_label[index] : "?";
+  endfunction
+
+  // fields: 0 kind, 1 copy, 2 clock, 3 to 5 the bit in copies 0 to 2
+  function automatic int flop_info(input int index, input int field);
+    return flop_row[index][field + 1];
+  endfunction
+
+  function automatic int flop_group(input int index);
+    return flop_row[index][7];
+  endfunction
+
+  task automatic group_members(input int group, output int bits [$]);
+    bits = group_bits[group];
+  endtask
+
+  function automatic logic flop_read(input int index);
+    logic [SIGNAL_WIDTH-1:0] value;
+    value = signal_read(flop_row[index][8]);
+    return value[flop_row[index][9]];
+  endfunction
+
+  task automatic flop_flip(input int index);
+    logic [SIGNAL_WIDTH-1:0] value;
+    if (index < 0 || index >= FLOP_COUNT) $fatal(1, "upset: no flop %0d", index);
+    value = signal_read(flop_row[index][8]);
+    value[flop_row[index][9]] = !value[flop_row[index][9]];
+    signal_write(flop_row[index][8], value);
+  endtask
+
   bit    armed;
   string plan_path;
   int    errors = 0;
@@ -191,7 +251,21 @@ module upset;
     clock_fall(memory_clock(instance_index));
     flip_word(instance_index, address, bit_mask(bits), "upset in the bank not in use");
     settle = settle_us > 0.0 ? settle_us : 600.0;
-    #(settle * 1.0e3);
+    // A repair while a back end runs counts in that frame's trailer, which
+    // the model does not predict for this bank.
+    begin
+      real finish_time;
+      bit  repaired;
+      finish_time = $realtime + settle * 1.0e3;
+      repaired = 1'b0;
+      while ($realtime < finish_time) begin
+        clock_fall(memory_clock(instance_index));
+        if (!repaired && memory_peek(instance_index, address) == clean) begin
+          repaired = 1'b1;
+          if (tb_top.u_dut.u_phase.active) add_to_trailer(be_frame, 1);
+        end
+      end
+    end
     memory_done++;
     if (memory_peek(instance_index, address) != clean) begin
       errors++;
@@ -317,7 +391,15 @@ module upset;
     address = int'(tb_top.u_dut.u_warp.wr_base) + column;
     instance_index = memory_find($sformatf("u_warp.g_bank[%0d].u_tap_%s.g_blk[%0d]", bank, tap == 1 ? "b" : "a",
                                            address >> 10));
-    @(negedge tb_top.u_dut.clk_core);
+    // The word is written some register stages after its pixel. The flip
+    // waits for that write, or the write would wipe it out.
+    for (int cycles = 0; ; cycles++) begin
+      if (cycles == 8) $fatal(1, "upset: fault %0d: no write of delay word %0d within 8 cycles", number, address);
+      @(negedge tb_top.u_dut.clk_core);
+      if (tb_top.u_dut.u_warp.w_en && int'(tb_top.u_dut.u_warp.w_addr) == address &&
+          int'(tb_top.u_dut.u_warp.w_bank) == bank)
+        break;
+    end
     @(negedge tb_top.u_dut.clk_core);
     flip_word(instance_index, address & 1023, bit_mask(bits), $sformatf("fault %0d, %s", number, fault_text[number]));
     faults_planted++;
@@ -412,11 +494,8 @@ module upset;
   endfunction
 
   // A flop is named by its index in the generated list or by its path.
-  int flop_table [string];
-
   function automatic int flop_lookup(input string text);
     if (text[0] >= "0" && text[0] <= "9") return text.atoi();
-    if (flop_table.num() == 0) flop_names(flop_table);
     if (!flop_table.exists(text)) $fatal(1, "upset: no listed flop %s", text);
     return flop_table[text];
   endfunction
@@ -486,6 +565,7 @@ module upset;
   initial begin
     armed = $value$plusargs("upsets=%s", plan_path);
     #1;
+    load_flops();
     read_faults();
     run_faults();
     if (armed) run_plan(plan_path);
