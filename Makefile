@@ -136,7 +136,8 @@ pack: $(BUILD)/synth/tof_top.json
 pnr: $(BUILD)/synth/tof_top.json
 	@mkdir -p $(BUILD)/pnr
 	@for s in $(SEEDS); do \
-	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/tof_top.lpf \
+	  ( TMR_PLACED_OUT=$(BUILD)/pnr/placed_$$s.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< \
+	      --lpf constraints/tof_top.lpf --router router2 \
 	      --placer static --pre-place syn/regions.py --pre-route syn/regions_fix.py \
 	      --seed $$s --report $(BUILD)/pnr/report_$$s.json \
 	      --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \

@@ -4,6 +4,8 @@
   mutants.py draw N SEED    add N rows drawn from the design with the given seed
   mutants.py run [ID ...]   apply each row to a copy of the tree and run its check
 
+A row whose equivalent column gives a reason is listed and not run.
+
 A row names a file, the original text of one line, an operator from the fixed
 list below, the mutated text and the check that must fail. The line is found by
 its text, so the fault follows the line if it moves.
@@ -22,7 +24,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 TABLE = ROOT / "tests/cases/mutants.csv"
 BUILD = ROOT / "build/mutants"
-FIELDS = ["id", "file", "original", "operator", "mutated", "check"]
+FIELDS = ["id", "file", "original", "operator", "mutated", "check", "equivalent"]
 
 # Fixed operator list: name, pattern, replacement.
 OPERATORS = [
@@ -187,6 +189,15 @@ def run(ids):
         print("mutants: no row in the constraints or flow settings")
         return 1
     BUILD.mkdir(parents=True, exist_ok=True)
+    # A row shown to be equivalent stays in the table with its reason, and
+    # another row was drawn for it.
+    for row in rows:
+        if row.get("equivalent"):
+            print(f"mutant {row['id']} ({row['operator']} in {row['file']}): equivalent, not run: {row['equivalent']}")
+    rows = [r for r in rows if not r.get("equivalent")]
+    if len(rows) < 3:
+        print("mutants: fewer than three rows to run")
+        return 1
     chosen = [r for r in rows if not ids or r["id"] in ids]
     caught = missed = 0
     with ThreadPoolExecutor(max_workers=len(chosen)) as pool:

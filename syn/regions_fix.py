@@ -73,3 +73,18 @@ for name, cell in ctx.cells:
 print("regions: %d cells moved back into their regions, %d could not be moved" % (moved, len(stuck)))
 for name in stuck[:20]:
     print("regions: not moved: " + name)
+
+# Placement of every cell, kept so that the region check can run on a placed
+# design even when routing does not finish.
+placed_out = os.environ.get("TMR_PLACED_OUT") or ("build/placed_%d.json" % os.getpid() if os.path.isdir("build") else "")
+if placed_out:
+    import json
+    cells = {}
+    for name, cell in ctx.cells:
+        attributes = {"NEXTPNR_BEL": cell.bel} if cell.bel else {}
+        if tagged(cell):
+            attributes["tmr_copy"] = "1"
+        cells[str(name)] = {"type": str(cell.type), "attributes": attributes}
+    with open(placed_out, "w") as handle:
+        json.dump({"modules": {"placed": {"cells": cells}}}, handle)
+    print("regions: placement written to " + placed_out)

@@ -64,6 +64,31 @@ module subpixel_refine (
     tex_data  <= cur_write_data;
   end
 
+`ifdef VERILATOR
+`define SUBPIXEL_SLOT_CHECK
+`endif
+`ifdef __ICARUS__
+`define SUBPIXEL_SLOT_CHECK
+`endif
+`ifdef SUBPIXEL_SLOT_CHECK
+  // The texture of a block is filed under the slot of its last word. The
+  // loader holds the slot for at least two cycles after that word, which the
+  // texture tag pipeline relies on.
+  logic [1:0] last_slot [3];
+  logic       last_word [3];
+  always_ff @(posedge clk) begin
+    last_word[0] <= tex_write && tex_place == 5'd31;
+    last_slot[0] <= tex_slot;
+    for (int s = 1; s < 3; s++) begin
+      last_word[s] <= last_word[s-1];
+      last_slot[s] <= last_slot[s-1];
+    end
+    if (last_word[1] && !flush && tex_slot != last_slot[1])
+      $error("subpixel_refine: slot changed within two cycles of a block's last word");
+  end
+`undef SUBPIXEL_SLOT_CHECK
+`endif
+
   // CURRENT BLOCKS
 
   // Four blocks in block RAM, one RAM per half row, written by the loader
