@@ -139,9 +139,11 @@ architecture. Where the covering test does not exist yet, the row says so.
        mid-traffic: no voted reset, no other copy reset, copies agree within
        the bound; the same flop flipped in two copies must reach the voted
        reset); ``make -C tb/sensor test``, case ``upsets`` (sensor and core
-       copy resets of the receiver); ``make pnr`` (every cell of each copy, its
-       reset synchronizers included, in its own region on the routed netlist,
-       ``scripts/check_regions.py``, ``runs/pnr_tmr``).
+       copy resets of the receiver); ``make pnr`` checks that every cell of each
+       copy, its reset synchronizers included, lies in its own region
+       (``scripts/check_regions.py``); on the first run 41 cells were left
+       just outside their bands (``runs/pnr_tmr``), so the separation is not
+       yet met.
    * - S3
      - An upset in the lane alignment spoils every later frame with valid
        status.

@@ -230,3 +230,27 @@ needs its alignment again before it writes a crossing FIFO, and no SDRAM
 client had a request waiting at the exact cycle of release. The access in the
 first cycle was made at the pins (a sensor line, SpaceWire characters, return
 triplets), not at those FIFO ports.
+
+## Full size on the triplicated design
+
+Both full-size cases were run again on the triplicated design with the folded
+phase unit (RTL of commit `2601f54`, testbench of `dc77f47`), side by side on a
+loaded machine.
+
+```
+full480:     tb_top: frame 0: trailer 13.118 ms after its final sensor line
+             tb_top: frame 1: trailer 12.759 ms after its final sensor line
+             tb_top: PASS at 79515.2 us
+full_faults: tb_top: frame 0: trailer 14.400 ms after its final sensor line
+             tb_top: frame 1: trailer 12.757 ms after its final sensor line
+             tb_top: 1 tap and 1 wiggling table writes refused
+             tb_top: PASS at 79513.4 us
+```
+
+| Case | Packets identical to the model | Frame 0 | Frame 1 | Deadline |
+|---|---|---|---|---|
+| `full480` | 964 of 964 | 13.118 ms | 12.759 ms | 20 ms |
+| `full_faults` | 964 of 964 | 14.400 ms | 12.757 ms | 20 ms |
+
+The phase unit now takes a pixel every four cycles, and the link remains the
+slower stage, so the completion times moved by less than 0.06 ms.
