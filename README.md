@@ -144,9 +144,14 @@ Parts not built or not complete:
   loader never writes a row while it is read; no test can show a collision.
 - Single parts of the SDRAM ports (the staging read pointer, the read tags,
   the in-flight and reserved counts) are exposed to upsets until a reset.
-- The wiggling-table scrub marks every later line of a frame invalid after a
-  double error in the frame's bank, which the model does not predict; the
-  top-level fault cases keep their table faults in words that the pixels read.
+- The wiggling-table scrub repairs a single error and marks every later line
+  of a frame invalid after a double error in the frame's bank before the
+  pixels read the word, which the model does not follow. The top-level case
+  with wiggling-table faults that the model predicts (`r2_faults`) therefore
+  runs with the scrubs switched off, and the CI upset sample keeps only the
+  scrub's repair of the bank not in use.
+- The CI upset sample leaves out the register-array words inside copies,
+  because they miss the four-cycle bound (above); the campaign flips them.
 
 Checks not done or not complete:
 
