@@ -22,7 +22,11 @@ cases against the model (register access, mid-frame writes, lost clocks and
 links, each domain's reset alone, SDRAM faults), the upset injection sample,
 Yosys synthesis of the whole design with the copy count and nextpnr packing
 for CABGA381, and the planted bugs. Each check keeps its log in
-`build/logs/`, and the run ends with one line per check and a count.
+`build/logs/`, and the run ends with one line per check and a count. On a
+clean clone of commit `850413f`, beside two place-and-route runs, `.ci/run`
+passed 44 of 44 checks in about 27 minutes, the upset sample being the
+longest at 26; on an idle machine it is expected to be shorter, but it was not
+timed there.
 
 | Target | What it does |
 |---|---|

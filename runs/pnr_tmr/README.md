@@ -60,7 +60,16 @@ FAIL u_sdram.u_control.g_tmr[2].u_scheduler.to_column_next_LUT4_Z_B_LUT4_D_Z_LUT
 blue, the rest of the design grey, the region outlines lighter. The copies
 fill their bands almost completely.
 
-Routing of seeds 1 and 2 with router2 was still running when this record was written.
+Routing of seeds 1 and 2 with router2 was still running when this record was
+written, in its third pass with about 64,000 overused wires:
+
+```
+seed 1: Info:     iter=3 wires=1367907 overused=63616 overuse=68029 archfail=NA
+seed 2: Info:     iter=3 wires=1366037 overused=64262 overuse=68743 archfail=NA
+```
+
+Seed 2 with router2 placed exactly as seed 2 with router1 did, with the same
+34 cells that could not be moved and the same estimates.
 
 
 ## First attempt, router1
