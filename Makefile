@@ -16,7 +16,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr ooc mutants model depth clean \
+.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit ooc mutants model depth clean \
         spec spec-mutants
 
 # Everything CI runs. The checks are independent, so they run side by side and
@@ -51,11 +51,14 @@ tmr-checks:
 	VARIANT=merged OUT=$(TMRCASE)/merged.json yosys -q -c tests/cases/tmr_netlist/synth.tcl > $(TMRCASE)/merged.log 2>&1
 	python3 scripts/check_copies.py $(TMRCASE)/kept.json
 	! python3 scripts/check_copies.py $(TMRCASE)/merged.json
+	TMR_REGIONS=tests/cases/tmr_netlist/regions.csv TMR_BOXES= TMR_PLACED_OUT=$(TMRCASE)/placed_only.json \
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --json $(TMRCASE)/kept.json \
 	  --pre-place syn/regions.py --pre-route syn/regions_fix.py --write $(TMRCASE)/placed.json > $(TMRCASE)/nextpnr.log 2>&1 || { tail -20 $(TMRCASE)/nextpnr.log; exit 1; }
 	python3 scripts/check_copies.py $(TMRCASE)/kept.json --routed $(TMRCASE)/placed.json
-	python3 scripts/check_regions.py $(TMRCASE)/placed.json constraints/regions.csv
+	python3 scripts/check_regions.py $(TMRCASE)/placed.json tests/cases/tmr_netlist/regions.csv
 	! python3 scripts/check_regions.py $(TMRCASE)/placed.json tests/cases/tmr_netlist/regions_wrong.csv
+	! python3 scripts/check_regions.py $(TMRCASE)/placed.json tests/cases/tmr_netlist/regions_touch.csv
+	python3 scripts/check_regions.py --layout constraints/regions.csv
 
 model-test:
 	$(MAKE) -C model test BUILD=$(BUILD)/model
@@ -133,27 +136,32 @@ pack: $(BUILD)/synth/tof_top.json
 	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | head -45
 
 # PLACE AND ROUTE, outside CI, one process per seed
+# The placement is written before routing, so the region check also runs on a seed
+# whose routing does not finish.
+PNR_FLAGS := --85k --package CABGA381 --speed 8 --lpf constraints/tof_top.lpf --placer static --router router2 \
+             --pre-place syn/regions.py --pre-route syn/regions_fix.py
+
 pnr: $(BUILD)/synth/tof_top.json
 	@mkdir -p $(BUILD)/pnr
+	python3 scripts/check_regions.py --layout constraints/regions.csv
 	@for s in $(SEEDS); do \
-	  ( TMR_PLACED_OUT=$(BUILD)/pnr/placed_$$s.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< \
-	      --lpf constraints/tof_top.lpf --router router2 \
-	      --placer static --pre-place syn/regions.py --pre-route syn/regions_fix.py \
-	      --seed $$s --report $(BUILD)/pnr/report_$$s.json \
-	      --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \
+	  ( TMR_PLACED_OUT=$(BUILD)/pnr/placed_$$s.json nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $$s \
+	      --report $(BUILD)/pnr/report_$$s.json --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \
 	      > $(BUILD)/pnr/seed_$$s.log 2>&1; echo "seed $$s exit $$?" ) & \
 	done; wait
-	@python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt; timing=$${PIPESTATUS[0]}; \
+	@python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt; status=$${PIPESTATUS[0]}; \
 	for s in $(SEEDS); do \
-	  python3 scripts/check_copies.py $< --routed $(BUILD)/pnr/routed_$$s.json --require syn/protected_scopes.txt \
-	    > $(BUILD)/pnr/copies_$$s.txt || { tail -20 $(BUILD)/pnr/copies_$$s.txt; exit 1; }; \
-	  python3 scripts/check_regions.py $(BUILD)/pnr/routed_$$s.json constraints/regions.csv \
-	    > $(BUILD)/pnr/regions_$$s.txt || { tail -20 $(BUILD)/pnr/regions_$$s.txt; exit 1; }; \
-	  python3 scripts/unit_usage.py $(BUILD)/pnr/routed_$$s.json $(BUILD)/pnr/usage_$$s.csv > $(BUILD)/pnr/usage_$$s.txt; \
-	  python3 scripts/placement_png.py $(BUILD)/pnr/routed_$$s.json $(BUILD)/pnr/copies_$$s.png \
-	    --copies constraints/regions.csv > /dev/null; \
+	  design=$(BUILD)/pnr/routed_$$s.json; [ -f $$design ] || design=$(BUILD)/pnr/placed_$$s.json; \
+	  echo "seed $$s: checks on $$design"; \
+	  python3 scripts/check_copies.py $< --routed $$design --require syn/protected_scopes.txt \
+	    > $(BUILD)/pnr/copies_$$s.txt || { tail -5 $(BUILD)/pnr/copies_$$s.txt; status=1; }; \
+	  python3 scripts/check_regions.py $$design constraints/regions.csv --table $(BUILD)/pnr/regions_$$s.csv \
+	    > $(BUILD)/pnr/regions_$$s.txt || { tail -5 $(BUILD)/pnr/regions_$$s.txt; status=1; }; \
+	  tail -1 $(BUILD)/pnr/regions_$$s.txt; \
+	  python3 scripts/unit_usage.py $$design $(BUILD)/pnr/usage_$$s.csv > $(BUILD)/pnr/usage_$$s.txt || status=1; \
+	  python3 scripts/placement_png.py $$design $(BUILD)/pnr/copies_$$s.png --copies constraints/regions.csv > /dev/null || status=1; \
 	done; \
-	exit $$timing
+	exit $$status
 
 # OUT-OF-CONTEXT UNIT TIMING, outside CI, e.g. make ooc UNIT=linebuf
 UNIT      ?= matcher
@@ -162,8 +170,11 @@ OOC_SEEDS ?= 1 2
 ooc:
 	python3 scripts/ooc.py $(UNIT) $(BUILD)/ooc/$(UNIT) $(OOC_SEEDS)
 
-bitstream: pnr
-	ecppack $(BUILD)/pnr/tof_top_$(SEED).config $(BUILD)/pnr/tof_top.bit
+# The committed seed's routed design, packed. A missing configuration is routed first.
+bit:
+	[ -f $(BUILD)/pnr/tof_top_$(SEED).config ] || $(MAKE) pnr SEEDS=$(SEED)
+	ecppack --input $(BUILD)/pnr/tof_top_$(SEED).config --bit $(BUILD)/pnr/tof_top.bit
+	@echo "bitstream of seed $(SEED): $$(stat -c %s $(BUILD)/pnr/tof_top.bit) bytes" | tee $(BUILD)/pnr/bit_size.txt
 
 mutants:
 	python3 scripts/mutants.py run

@@ -488,34 +488,57 @@ at 3.3 V, which the configuration flash shares.
 Floorplan
 ---------
 
-The die is 126 tile columns by 95 tile rows. The three copies of the protected
-state sit in three bands that span the width of the die, with four empty rows
-between bands (``constraints/regions.csv``):
+The logic tiles of the die lie in columns 2 to 124 and rows 2 to 93. Rows 10,
+34 and 58 hold the multipliers and rows 22, 46, 70 and 82 the block RAMs, so
+there are 85 logic rows of 123 tiles. Each protected unit has three copy
+regions of its own, one per copy, beside the logic and pins that its copies
+drive (``constraints/regions.csv``, tile coordinates, corners included):
 
-=====  =============  ==============
-Copy   Columns        Rows
-=====  =============  ==============
-0      2 to 124       30 to 41
-1      2 to 124       46 to 57
-2      2 to 124       62 to 73
-=====  =============  ==============
+=========  ==========================  ==========================  ==========================
+Unit       Copy 0                      Copy 1                      Copy 2
+=========  ==========================  ==========================  ==========================
+link       columns 2-5, rows 12-14     8-11, 12-14                 14-17, 12-14
+resets     2-5, 26-28                  8-11, 26-28                 14-17, 26-28
+spw        2-13, 35-45                 16-27, 35-45                30-41, 35-45
+sensor     2-13, 47-61                 2-13, 64-78                 2-15, 81-93
+backend    40-43, 11-21                46-49, 11-21                52-55, 11-21
+regs       46-51, 23-45                54-59, 23-45                62-67, 23-45
+seq        70-82, 23-45                85-97, 23-45                100-112, 23-45
+sdram      111-124, 2-16               95-108, 2-16                79-92, 2-16
+=========  ==========================  ==========================  ==========================
 
-Bands that span the width let each unit's copies sit at the unit's own column,
-so the copies of one unit are at most 43 rows apart, less than half the die.
-The longest path from a copy to a consumer's voter runs from copy 2 to the
-SDRAM channel B registers on the top edge, about 73 rows, which is in the
-``sys`` domain. The SDRAM PHYs sit at the top and right edges, and the sensor
-receiver, link and SpaceWire at the left edge.
+- The link, SpaceWire and sensor copies sit at the left edge beside their I/O
+  cells. The SDRAM control copies sit together in the top right corner,
+  between channel A's command pins on the right edge and channel B's pins on
+  the top edge.
+- The register file, sequencer and back-end control sit between the core
+  datapath in the lower half and the ``sys`` units, the phase unit and the
+  link in the upper rows.
+- A region is sized so that one copy fills about three quarters of its LUT
+  sites. The copies take 2,946 of the 10,455 logic tiles, which leaves the
+  rest at about 87% fill.
+- The three regions of a unit are at least two logic tiles apart. Block RAM
+  and multiplier rows are not counted, because a strike that reaches across
+  them reaches the logic on both sides.
 
-nextpnr-ecp5 takes regions only through its Python API. The pre-place script
-``syn/regions.py`` creates one rectangular region per copy and constrains
-every cell whose name holds ``g_tmr[c]`` to region ``c``. Strict legalisation
-can leave a cell a row or two outside its region, so the pre-route script
-``syn/regions_fix.py`` moves such cells to the nearest free bel of the same
-kind inside the region. ``scripts/check_regions.py`` then checks every placed
-cell of every copy on the routed netlist. The heap placer could not place a
-small triplicated counter with these regions, so the flow uses the static
-placer.
+Copy regions are exclusive. The pre-place script ``syn/regions.py`` creates a
+region per copy and a region of every other bel, and constrains every logic,
+block RAM and multiplier cell to one of them. Copy cells are those that
+synthesis tagged with ``tmr_copy``. nextpnr drops the attribute on the cells
+that it adds to carry chains and LUT RAMs, so such a cell takes the region of
+the tagged cells it connects to, where they all agree, and carries
+``tmr_region`` into the routed netlist. Strict legalisation can still leave a
+copy cell outside its region, so the pre-route script ``syn/regions_fix.py``
+moves it to the nearest free bel of the same kind inside the region and writes
+the placement.
+
+``scripts/check_regions.py`` checks, on the placed or routed netlist of every
+seed, that every copy cell lies in its region, that no other logic cell lies
+in a copy region, that no two regions overlap, and that the regions of a unit
+and the placed cells of its copies are at least two logic tiles apart. It is
+seen to fail on a region outside the placed copy and on two regions that
+touch (``make tmr-checks``). The heap placer could not place a small
+triplicated counter with regions, so the flow uses the static placer.
 
 Departures from the architecture
 --------------------------------

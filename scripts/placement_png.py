@@ -4,16 +4,20 @@
   placement_png.py design.json out.png [depth]
   placement_png.py design.json out.png --copies regions.csv
 
-With --copies, the three copies of the protected state are drawn in their own
+With --copies, the three copies of each protected unit are drawn in their own
 colours over the rest of the design in grey, with the region outlines.
 """
 
-import csv
+import colorsys
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "syn"))
+import floorplan  # noqa: E402
 
 PALETTE = [
     (230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48),
@@ -44,13 +48,19 @@ def unit_of(name, depth):
     return ".".join(parts[:depth]) if len(parts) > depth else "(top)"
 
 
-COPY_COLOURS = [(255, 60, 60), (60, 230, 60), (70, 140, 255)]
 OTHER = (90, 90, 90)
 
 
-def copy_of(name):
-    found = re.findall(r"g_tmr\[(\d)\]", name)
-    return int(found[-1]) if found else None
+def region_colours(regions):
+    """Each unit its own hue, its copies light, middle and dark."""
+    units = sorted({r.unit for r in regions})
+    colours = {}
+    for region in regions:
+        hue = units.index(region.unit) / len(units)
+        light = (0.75, 0.55, 0.38)[region.copy % 3]
+        r, g, b = colorsys.hls_to_rgb(hue, light, 0.95)
+        colours[region.name] = (int(r * 255), int(g * 255), int(b * 255))
+    return colours
 
 
 def main():
@@ -59,7 +69,7 @@ def main():
     regions = None
     depth = 1
     if len(sys.argv) > 4 and sys.argv[3] == "--copies":
-        regions = [tuple(int(r[k]) for k in ("x0", "y0", "x1", "y1")) for r in csv.DictReader(open(sys.argv[4]))]
+        regions = floorplan.read_regions(sys.argv[4])
     elif len(sys.argv) > 3:
         depth = int(sys.argv[3])
     design = json.load(open(sys.argv[1]))
@@ -71,16 +81,18 @@ def main():
         if match:
             hier = cell.get("attributes", {}).get("hdlname", name)
             if regions is not None:
-                tagged = str(cell.get("attributes", {}).get("tmr_copy", "0")).strip("0") != ""
-                copy = copy_of(name) if tagged else None
-                unit = "(rest of the design)" if copy is None else f"copy {copy}"
+                attributes = cell.get("attributes", {})
+                tagged = str(attributes.get("tmr_copy", "0")).strip("0") != ""
+                found = floorplan.copy_of(name) if tagged else None
+                region = floorplan.region_for(regions, *found) if found else None
+                unit = region.name if region else attributes.get("tmr_region", "(rest of the design)")
             else:
                 unit = unit_of(hier.replace(" ", "."), depth)
             placed.append((int(match.group(1)), int(match.group(2)), unit, cell["type"]))
     if not placed:
         sys.exit("placement_png: no placed cells in " + sys.argv[1])
-    width = (max([p[0] for p in placed] + [r[2] for r in regions or []]) + 2) * SCALE
-    height = (max([p[1] for p in placed] + [r[3] for r in regions or []]) + 2) * SCALE
+    width = (max([p[0] for p in placed] + [r.box[2] for r in regions or []]) + 2) * SCALE
+    height = (max([p[1] for p in placed] + [r.box[3] for r in regions or []]) + 2) * SCALE
     counts = {}
     for _, _, unit, _ in placed:
         counts[unit] = counts.get(unit, 0) + 1
@@ -88,16 +100,18 @@ def main():
     colour = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     pixels = [(16, 16, 16)] * (width * height)
     if regions is not None:
-        colour = {u: (COPY_COLOURS[int(u[5])] if u.startswith("copy ") else OTHER) for u in units}
+        by_region = region_colours(regions)
+        colour = {u: by_region.get(u, OTHER) for u in units}
         # the copies are drawn last, over the rest
-        placed.sort(key=lambda p: p[2].startswith("copy "))
+        placed.sort(key=lambda p: p[2] in by_region)
     for x, y, unit, kind in placed:
         size = SCALE if kind in ("DP16KD", "MULT18X18D", "ALU54B", "EHXPLLL") else SCALE - 1
         for dy in range(size):
             for dx in range(size):
                 pixels[(y * SCALE + dy) * width + x * SCALE + dx] = colour[unit]
-    for index, (x0, y0, x1, y1) in enumerate(regions or []):
-        shade = tuple(min(255, v + 60) for v in COPY_COLOURS[index])
+    for region in regions or []:
+        x0, y0, x1, y1 = region.box
+        shade = by_region[region.name]
         for x in range(x0 * SCALE, min(width, (x1 + 1) * SCALE)):
             for y in (y0 * SCALE, min(height - 1, (y1 + 1) * SCALE - 1)):
                 pixels[y * width + x] = shade

@@ -2,25 +2,23 @@
 # its region to the nearest free bel of the same kind inside it.
 # The placers honour the regions, but strict legalisation can push a cell a row or
 # two past a region's edge, so such cells are moved back here before routing.
-import csv
 import os
 import re
+import sys
 
-regions_file = os.environ.get("TMR_REGIONS", "constraints/regions.csv")
-regions = {}
-with open(regions_file) as handle:
-    for row in csv.DictReader(handle):
-        regions[int(row["copy"])] = tuple(int(row[k]) for k in ("x0", "y0", "x1", "y1"))
+sys.path.insert(0, "syn")
+import floorplan
 
-copy_scope = re.compile(r"g_tmr\[(\d)\]")
+regions = {region.name: region for region in
+           floorplan.read_regions(os.environ.get("TMR_REGIONS", "constraints/regions.csv"))}
 
 
-def tagged(cell):
+def attribute(cell, wanted):
     # nextpnr's attribute iterator works in a for loop, not in a generator
     for key, value in cell.attrs:
-        if key == "tmr_copy":
-            return True
-    return False
+        if key == wanted:
+            return str(value.as_string()) if hasattr(value, "as_string") else str(value)
+    return None
 
 bel_name = re.compile(r"X(\d+)/Y(\d+)/(.+)")
 
@@ -32,10 +30,10 @@ def inside(region, x, y):
 moved = 0
 stuck = []
 for name, cell in ctx.cells:
-    found = copy_scope.findall(name)
-    if not found or not cell.bel or not tagged(cell):
+    region_name = attribute(cell, "tmr_region")
+    if region_name is None or not cell.bel:
         continue
-    region = regions[int(found[-1])]
+    region = regions[region_name].box
     x, y, site = bel_name.match(cell.bel).groups()
     x, y = int(x), int(y)
     if inside(region, x, y):
@@ -82,8 +80,10 @@ if placed_out:
     cells = {}
     for name, cell in ctx.cells:
         attributes = {"NEXTPNR_BEL": cell.bel} if cell.bel else {}
-        if tagged(cell):
-            attributes["tmr_copy"] = "1"
+        for key in ("tmr_copy", "tmr_region"):
+            value = attribute(cell, key)
+            if value is not None:
+                attributes[key] = value
         cells[str(name)] = {"type": str(cell.type), "attributes": attributes}
     with open(placed_out, "w") as handle:
         json.dump({"modules": {"placed": {"cells": cells}}}, handle)
