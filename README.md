@@ -56,6 +56,8 @@ not committed.
   unit interfaces, SDRAM controller, output link, derived budgets
 - `doc/interface.rst`: pins, registers, and the outcome wherever requests meet
 - `doc/design_review.rst`: review findings with their fixes and covering tests
+- `doc/user_guide.rst`: bring-up, pins, registers and tables, link packets and recovery, for integrators
+- `doc/release_notes.rst`: draft notes of release 1.0, what it contains and what it does not
 - `constraints/pins.csv`: the pin and bank plan, with `scripts/check_pins.py`
 - `constraints/regions.csv`: the three copy regions, with `syn/regions.py`,
   `syn/regions_fix.py` and `scripts/check_regions.py`
