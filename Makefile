@@ -119,10 +119,21 @@ upsets: upset-build
 	python3 scripts/upsets.py campaign --jobs $(UPSET_JOBS)
 
 # SYNTHESIS
-$(BUILD)/synth/tof_top.json: $(RTL) syn/synth.tcl syn/protected_scopes.txt scripts/check_copies.py
+# A fresh checkout dates every file anew, so the netlist is kept when the
+# content of its inputs is unchanged.
+SYNTH_INPUTS := $(RTL) syn/synth.tcl syn/protected_scopes.txt scripts/check_copies.py
+
+$(BUILD)/synth/tof_top.json: $(SYNTH_INPUTS)
 	mkdir -p $(BUILD)/synth
-	RTL_FILES="$(RTL)" IMAGE_ROWS=$(ROWS) OUT=$(BUILD)/synth \
-	  yosys -c syn/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -30 $(BUILD)/synth/yosys.log; exit 1; }
+	@sum="$$(cat $(SYNTH_INPUTS) | sha256sum | cut -c1-16) rows $(ROWS)"; \
+	if [ -f $@ ] && [ "$$(cat $(BUILD)/synth/inputs.sha 2>/dev/null)" = "$$sum" ]; then \
+	  echo "synthesis inputs unchanged, netlist kept"; touch $@; \
+	else \
+	  rm -f $(BUILD)/synth/inputs.sha; \
+	  RTL_FILES="$(RTL)" IMAGE_ROWS=$(ROWS) OUT=$(BUILD)/synth \
+	    yosys -c syn/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -30 $(BUILD)/synth/yosys.log; exit 1; }; \
+	  echo "$$sum" > $(BUILD)/synth/inputs.sha; \
+	fi
 	python3 scripts/check_synth.py $(BUILD)/synth
 	python3 scripts/check_copies.py $@ --require syn/protected_scopes.txt --table $(BUILD)/synth/copies.csv > $(BUILD)/synth/copies.txt \
 	  || { tail -30 $(BUILD)/synth/copies.txt; exit 1; }
