@@ -382,8 +382,8 @@ Offset  Bytes  Field
 
 The line status follows the pixels because it is known only at the end of
 the line. An invalid or saturated pixel has range 0 and confidence 0. The
-frame is valid when it was not cut and every line was sent valid. The frame
-number counts front-end frames completed since a ``core`` reset, from 0,
+frame is valid when it was not cut, every line was sent valid and no double
+error was counted during the frame. The frame number counts front-end frames completed since a ``core`` reset, from 0,
 and an aborted front-end frame takes no number. The receiver must hold a
 frame until its trailer, because most of the frame's memory reads happen
 after the header has left.

@@ -990,6 +990,8 @@ PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& opt
     trailer.line_errors = frame.line_errors;
     trailer.single_errors = counts.single;
     trailer.double_errors = counts.double_error;
+    // a double error anywhere in the frame's data or tables leaves the frame invalid
+    frame_valid &= counts.double_error == 0;
     trailer.status = (frame_valid ? 1 : 0) | (frame.line_errors ? 4 : 0) | (counts.double_error ? 8 : 0);
     result.packets.push_back(trailer_packet(trailer));
     if (options.keep_debug) {

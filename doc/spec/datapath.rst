@@ -398,9 +398,11 @@ Offset  Bytes  Field
 16      4      CRC-32
 ======  =====  ==============================================================
 
-The frame is valid when it was not cut and every line was sent valid. The frame
-number counts front-end frames completed since reset, starting at 0; an aborted
-front-end frame takes no number.
+The frame is valid when it was not cut, every line was sent valid and no
+double error was counted during the frame, so a double error that touched no
+line (a line-buffer word or a tap-table read, say) still marks the frame
+invalid. The frame number counts front-end frames completed since reset,
+starting at 0; an aborted front-end frame takes no number.
 
 Status bit 2 is set when the line-error count is nonzero and bit 3 when the
 double-error count is nonzero. The counts saturate at 65535. They cover the

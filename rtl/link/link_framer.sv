@@ -387,7 +387,7 @@ module link_framer #(
   assign err_single_now   = lk_frame_end ? lk_err_single : err_single;
   assign err_double_now   = lk_frame_end ? lk_err_double : err_double;
   assign cut_now          = cut_seen || (state == S_DRAIN);
-  assign valid_now        = !cut_now && all_valid;
+  assign valid_now        = !cut_now && all_valid && !memory_error_now;
   assign line_error_now   = line_errors_now != 16'd0;
   assign memory_error_now = err_double_now != 16'd0;
 endmodule
