@@ -16,7 +16,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit ooc mutants model depth clean \
+.PHONY: crossings xio-checks tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit ooc mutants model depth clean \
         spec spec-mutants
 
 # Everything CI runs. The checks are independent, so they run side by side and
@@ -30,7 +30,7 @@ TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_li
 # The longest checks are listed first, so that they start first.
 CHECKS := pack mutants upset-sample unit-sensor sim sim-r2 $(addprefix sim-case-,$(TOP_CASES)) \
           $(addprefix unit-,$(subst /,_,$(filter-out sensor,$(UNIT_TB)))) $(addprefix spec-,$(SPEC_TB)) \
-          pins lint tmr-checks model-test
+          pins lint tmr-checks xio-checks model-test
 
 test:
 	@mkdir -p $(BUILD)/logs
@@ -62,6 +62,42 @@ tmr-checks:
 
 model-test:
 	$(MAKE) -C model test BUILD=$(BUILD)/model
+
+# CROSSINGS AND I/O TIMING
+# Each check is seen to pass on a small routed design and to fail on it: the
+# crossings with a bound that cannot be met, a cut net and an unsynchronized
+# bus, the pins with the read capture 6 ns behind clk_sys and with the SDRAM
+# commands in fabric registers.
+XIO       := $(BUILD)/xio
+XIO_PNR   := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+XIO_CLOCK := --clock clk_a=100 --clock clk_b=80
+XIO_PINS  := --groups clock,sensor,link,spacewire,sdram_a
+xio-checks:
+	mkdir -p $(XIO)
+	VARIANT=kept OUT=$(XIO)/crossing.json yosys -q -c tests/cases/crossings/synth.tcl > $(XIO)/crossing.log 2>&1
+	VARIANT=unsynced OUT=$(XIO)/unsynced.json yosys -q -c tests/cases/crossings/synth.tcl > $(XIO)/unsynced.log 2>&1
+	python3 scripts/crossings.py $(XIO)/crossing.json $(XIO_CLOCK) --compare tests/cases/crossings/crossings.csv
+	! python3 scripts/crossings.py $(XIO)/unsynced.json $(XIO_CLOCK)
+	TMR_DELAYS_OUT=$(XIO)/crossing_delays.json $(XIO_PNR) --out-of-context --json $(XIO)/crossing.json \
+	  --post-route syn/route_delays.py > $(XIO)/crossing_pnr.log 2>&1 || { tail -20 $(XIO)/crossing_pnr.log; exit 1; }
+	! TMR_DELAYS_OUT=$(XIO)/unrouted.json $(XIO_PNR) --out-of-context --json $(XIO)/crossing.json \
+	  --pre-route syn/route_delays.py > $(XIO)/unrouted.log 2>&1
+	grep -q "route_delays: ERROR unrouted" $(XIO)/unrouted.log
+	python3 scripts/check_crossings.py $(XIO)/crossing_delays.json $(XIO)/crossing.json tests/cases/crossings/crossings.csv $(XIO_CLOCK)
+	sed -E 's/,[0-9.]+$$/,0.100/' tests/cases/crossings/crossings.csv > $(XIO)/crossings_tight.csv
+	! python3 scripts/check_crossings.py $(XIO)/crossing_delays.json $(XIO)/crossing.json $(XIO)/crossings_tight.csv $(XIO_CLOCK)
+	python3 tests/cases/crossings/cut_net.py $(XIO)/crossing_delays.json $(XIO)/crossing_cut.json u_req_sync.stage
+	! python3 scripts/check_crossings.py $(XIO)/crossing_cut.json $(XIO)/crossing.json tests/cases/crossings/crossings.csv $(XIO_CLOCK)
+	for v in kept early fabric; do \
+	  VARIANT=$$v OUT=$(XIO)/io_$$v.json yosys -q -c tests/cases/io_timing/synth.tcl > $(XIO)/io_$$v.log 2>&1 || exit 1; \
+	  TMR_DELAYS_OUT=$(XIO)/io_$${v}_delays.json $(XIO_PNR) --json $(XIO)/io_$$v.json --lpf constraints/tof_top.lpf \
+	    --post-route syn/route_delays.py > $(XIO)/io_$${v}_pnr.log 2>&1 || { tail -20 $(XIO)/io_$${v}_pnr.log; exit 1; }; \
+	done
+	python3 scripts/check_io.py $(XIO)/io_kept_delays.json $(XIO_PINS)
+	! python3 scripts/check_io.py $(XIO)/io_early_delays.json $(XIO_PINS) > $(XIO)/io_early.txt
+	grep -q "read capture: setup margin" $(XIO)/io_early.txt
+	! python3 scripts/check_io.py $(XIO)/io_fabric_delays.json $(XIO_PINS) > $(XIO)/io_fabric.txt
+	grep -q "is not in an output register" $(XIO)/io_fabric.txt
 
 unit: $(addprefix unit-,$(subst /,_,$(UNIT_TB)))
 
@@ -141,7 +177,14 @@ $(BUILD)/synth/tof_top.json: $(SYNTH_INPUTS)
 
 synth: $(BUILD)/synth/tof_top.json
 
+# The crossing list of the synthesized netlist, compared with the committed one
+CROSSING_ARGS = --lpf constraints/tof_top.lpf --waivers constraints/crossing_waivers.csv --rtl $(RTL)
+
+crossings: $(BUILD)/synth/tof_top.json
+	python3 scripts/crossings.py $< $(CROSSING_ARGS) --out $(BUILD)/synth/crossings.csv --compare constraints/crossings.csv
+
 pack: $(BUILD)/synth/tof_top.json
+	python3 scripts/crossings.py $< $(CROSSING_ARGS) --out $(BUILD)/synth/crossings.csv --compare constraints/crossings.csv
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/tof_top.lpf \
 	  --pack-only > $(BUILD)/synth/pack.log 2>&1 || { tail -30 $(BUILD)/synth/pack.log; exit 1; }
 	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | head -45
@@ -150,13 +193,13 @@ pack: $(BUILD)/synth/tof_top.json
 # The placement is written before routing, so the region check also runs on a seed
 # whose routing does not finish.
 PNR_FLAGS := --85k --package CABGA381 --speed 8 --lpf constraints/tof_top.lpf --placer static --router router2 \
-             --pre-place syn/regions.py --pre-route syn/regions_fix.py
+             --pre-place syn/regions.py --pre-route syn/regions_fix.py --post-route syn/route_delays.py
 
 pnr: $(BUILD)/synth/tof_top.json
 	@mkdir -p $(BUILD)/pnr
 	python3 scripts/check_regions.py --layout constraints/regions.csv
 	@for s in $(SEEDS); do \
-	  ( TMR_PLACED_OUT=$(BUILD)/pnr/placed_$$s.json nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $$s \
+	  ( TMR_PLACED_OUT=$(BUILD)/pnr/placed_$$s.json TMR_DELAYS_ON_ERROR=record nextpnr-ecp5 $(PNR_FLAGS) --json $< --seed $$s \
 	      --report $(BUILD)/pnr/report_$$s.json --write $(BUILD)/pnr/routed_$$s.json --textcfg $(BUILD)/pnr/tof_top_$$s.config \
 	      > $(BUILD)/pnr/seed_$$s.log 2>&1; echo "seed $$s exit $$?" ) & \
 	done; wait
@@ -169,6 +212,9 @@ pnr: $(BUILD)/synth/tof_top.json
 	  python3 scripts/check_regions.py $$design constraints/regions.csv --table $(BUILD)/pnr/regions_$$s.csv \
 	    > $(BUILD)/pnr/regions_$$s.txt || { tail -5 $(BUILD)/pnr/regions_$$s.txt; status=1; }; \
 	  tail -1 $(BUILD)/pnr/regions_$$s.txt; \
+	  python3 scripts/check_crossings.py $(BUILD)/pnr/delays_$$s.json $< constraints/crossings.csv $(CROSSING_ARGS) \
+	    --report $(BUILD)/pnr/crossings_$$s.csv > $(BUILD)/pnr/crossings_$$s.txt || { tail -5 $(BUILD)/pnr/crossings_$$s.txt; status=1; }; \
+	  python3 scripts/check_io.py $(BUILD)/pnr/delays_$$s.json > $(BUILD)/pnr/io_$$s.txt || { tail -5 $(BUILD)/pnr/io_$$s.txt; status=1; }; \
 	  python3 scripts/unit_usage.py $$design $(BUILD)/pnr/usage_$$s.csv > $(BUILD)/pnr/usage_$$s.txt || status=1; \
 	  python3 scripts/placement_png.py $$design $(BUILD)/pnr/copies_$$s.png --copies constraints/regions.csv > /dev/null || status=1; \
 	done; \

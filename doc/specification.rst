@@ -19,6 +19,8 @@ Note                        Contents
 ``spec/link.rst``           output link protocol, its model check
 ``spec/budgets.rst``        derived timing, latency, bandwidth and deadline
                             figures (generated)
+``spec/crossings.rst``      kinds of clock-domain crossing, their bounds and
+                            the list drawn from the netlist
 ``spec/secded_matrices.txt``  check matrices of every SECDED width (generated)
 ``interface.rst``           what is seen at the ports and registers
 ``design_review.rst``       review findings and the tests that cover them
@@ -147,6 +149,9 @@ flag reaches ``clk_core`` through one synchronizer per copy
 
 Crossing list
 -------------
+
+The crossings below are those of the design. Every crossing of the netlist,
+its kind and its bound in the routed design are in the crossings note.
 
 ===============  ================  =========================================  ================================
 From             To                Signal                                     Mechanism
