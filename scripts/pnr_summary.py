@@ -44,10 +44,13 @@ def main():
         if "ERROR" in text or "Program finished normally." not in text:
             print(f"  run did not finish cleanly, see {log}")
             failed = True
-        holds = re.findall(r"hold violation", text, re.I)
+        # nextpnr prints its hold count only when it is not zero
+        holds = re.findall(r"(\d+) Hold/min time violations", text)
         if holds:
-            print(f"  {len(holds)} hold violation lines in the log")
+            print(f"  {holds[-1]} hold violations reported")
             failed = True
+        elif "Max frequency for clock" in text and "Routing complete" in text:
+            print("  no hold violation reported after routing")
     return 1 if failed else 0
 
 
