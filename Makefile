@@ -16,7 +16,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: crossings xio-checks tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit ooc mutants model depth clean \
+.PHONY: crossings xio-checks tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit release ooc mutants model depth clean \
         spec spec-mutants
 
 # Everything CI runs. The checks are independent, so they run side by side and
@@ -232,6 +232,12 @@ bit:
 	[ -f $(BUILD)/pnr/tof_top_$(SEED).config ] || $(MAKE) pnr SEEDS=$(SEED)
 	ecppack --input $(BUILD)/pnr/tof_top_$(SEED).config --bit $(BUILD)/pnr/tof_top.bit
 	@echo "bitstream of seed $(SEED): $$(stat -c %s $(BUILD)/pnr/tof_top.bit) bytes" | tee $(BUILD)/pnr/bit_size.txt
+
+# RELEASE, from a clean clone: synthesis, place and route of the seeds with the
+# checks on each routed netlist, the bitstream, the full-size runs, the upset
+# campaign, coverage, the netlist and four-state runs
+release:
+	python3 scripts/release.py $(BUILD)
 
 mutants:
 	python3 scripts/mutants.py run
