@@ -116,6 +116,126 @@ for name, cell in cells.items():
     else:
         boxed[target] = boxed.get(target, 0) + 1
 
+# PRE-PLACEMENT
+# The static placer's solver does not see regions, so it pulls the three copies of a
+# unit to the same spot beside their consumers, and its legaliser then searches and
+# rips up for hours to bring them apart. The plain logic cells of each copy are bound
+# inside their region first, in order of connection, which makes them fixed points
+# for the solver. Carry chains and LUT RAMs need whole slices in a row, so they are
+# left to the legaliser in the free tiles that follow.
+def mode_of(cell):
+    for key, value in cell.params:
+        if key == "MODE":
+            return str(value.as_string()) if hasattr(value, "as_string") else str(value)
+    return None
+
+slots = {}
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+        location = ctx.getBelLocation(bel)
+        slots.setdefault((location.x, location.y), {}).setdefault(kind, []).append(bel)
+
+members = {}
+for name, region in label.items():
+    cell = cells[name]
+    kind = str(cell.type)
+    if kind == "TRELLIS_FF" or (kind == "TRELLIS_COMB" and mode_of(cell) in (None, "LOGIC")):
+        members.setdefault(region.name, []).append(name)
+
+def driver_of(cell, port_name):
+    for name, port in cell.ports:
+        if name == port_name and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell.name
+    return None
+
+bound = 0
+paired = 0
+for region in regions:
+    names = members.get(region.name, [])
+    if not names:
+        continue
+    inside = set(names)
+    # A flop fed by a plain LUT of its copy takes that LUT's slice and index, because the
+    # packer pairs them; a flop fed by a carry chain or a LUT RAM stays with it, unbound.
+    luts = [n for n in names if str(cells[n].type) == "TRELLIS_COMB"]
+    flops = {}
+    loose = []
+    for name in names:
+        if str(cells[name].type) != "TRELLIS_FF":
+            continue
+        source = driver_of(cells[name], "DI")
+        if source in inside and str(cells[source].type) == "TRELLIS_COMB":
+            flops.setdefault(source, []).append(name)
+        elif source is not None and source in cells and str(cells[source].type) == "TRELLIS_COMB":
+            continue
+        else:
+            loose.append(name)
+
+    # a LUT that feeds several flops is paired with one of them, and which one is not known
+    # here, so such a LUT and its flops are left to the legaliser
+    shared = {lut for lut, fed in flops.items() if len(fed) > 1}
+    luts = [n for n in luts if n not in shared]
+    for lut in shared:
+        del flops[lut]
+
+    # breadth-first over the copy's own connections, so neighbours land in nearby tiles
+    order, seen = [], set()
+    for first in luts + loose:
+        if first in seen:
+            continue
+        queue = [first]
+        seen.add(first)
+        while queue:
+            current = queue.pop(0)
+            order.append(current)
+            for other in neighbours(cells[current]):
+                if other in inside and other not in seen and (other in flops or other in loose or other in luts):
+                    seen.add(other)
+                    queue.append(other)
+
+    x0, y0, x1, y1 = region.box
+    tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in slots]
+    start = {"TRELLIS_COMB": 0, "TRELLIS_FF": 0}
+
+    def try_bind(cell, bel):
+        if not ctx.checkBelAvail(bel):
+            return False
+        ctx.bindBel(bel, cell, STRENGTH_STRONG)
+        if ctx.isBelLocationValid(bel, False):
+            return True
+        ctx.unbindBel(bel)
+        return False
+
+    for name in order:
+        cell = cells[name]
+        kind = str(cell.type)
+        index = start[kind]
+        placed = None
+        while index < len(tiles) and placed is None:
+            for bel in slots[tiles[index]].get(kind, []):
+                if kind == "TRELLIS_FF":
+                    # keep a flop off a slot whose LUT is in use, as the LUT's own flop may need it
+                    lut_bel = bel.replace(".FF", ".K")
+                    if not ctx.checkBelAvail(lut_bel):
+                        continue
+                if try_bind(cell, bel):
+                    placed = bel
+                    break
+            if placed is None:
+                index += 1
+        if placed is None:
+            continue
+        bound += 1
+        start[kind] = max(start[kind], index - 1)
+        if kind == "TRELLIS_COMB":
+            for flop in flops.get(name, [])[:1]:
+                if try_bind(cells[flop], placed.replace(".K", ".FF")):
+                    paired += 1
+                    bound += 1
+
+print("regions: %d plain copy cells bound inside their regions before placement, %d flops beside their LUTs" % (bound, paired))
+
 print("regions: %d copy cells in %d regions, %d by connection; %d other cells in the rest of the die"
       % (len(label), len(counts), sum(1 for n in untagged if n in label), rest))
 for name in sorted(counts):
