@@ -300,6 +300,17 @@ agree again within four cycles of their clock (one for self-voting state, the
 synchronizer depth for a synchronizer chain). The injection testbench checks
 this bound.
 
+=========================================  ===========================================
+State in a copy                            Copies agree again within
+=========================================  ===========================================
+Self-voting register                       1 cycle
+Synchronizer chain                         its depth in cycles
+RMAP held command words                    1 cycle, since they are fields of the
+(``spw_rmap_seq_copy``)                    sequencer state written from the vote
+                                           every cycle, not an array, and need no
+                                           sweep
+=========================================  ===========================================
+
 The wrapper instantiates the copies in a generate loop named ``g_tmr``, so
 every protected cell of copy ``c`` has ``g_tmr[c]`` in its hierarchical name.
 The copy-count check, the region constraints and the upset list all find the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Out-of-context timing of one datapath unit, seeds side by side."""
+"""Out-of-context timing of one unit, seeds side by side."""
 
 import json
 import re
@@ -18,25 +18,39 @@ UNITS = {
     "median": ("vector_median", "median", 167),
     "warp": ("delay_warp", "warp", 167),
     "phase": ("phase_unit", "phase", 133),
+    "spw": ("spw_rmap", "spw", 133),
 }
+
+# SPACEWIRE
+# The receiver's clocks are timed a third above theirs as well. IDDRX2F needs a
+# pad, so a fabric stand-in takes its place, and the copies keep their
+# hierarchy through synthesis as in the whole-design flow.
+CLOCKS = {
+    "spw": {"clk_sys": 133, "clk_io": 100, "eclk_io": 200},
+}
+HIERARCHY = {"spw"}
+STAND_INS = {"spw": ["tb/spw/ooc_primitives.sv"]}
+EXTRA = {"spw": ["reset_sync.sv", "async_fifo.sv", "tmr_vote.sv"]}
 
 COMMON = ["sync_bit.sv", "bram_tdp.sv", "bram_sdp.sv", "secded_enc.sv", "secded_dec.sv"]
 
 
-def sources(folder):
-    files = [ROOT / "rtl/common/ecp5_blackboxes.sv"]
-    files += [ROOT / "rtl/common" / name for name in COMMON]
+def sources(unit, folder):
+    files = [ROOT / name for name in STAND_INS.get(unit, ["rtl/common/ecp5_blackboxes.sv"])]
+    files += [ROOT / "rtl/common" / name for name in COMMON + EXTRA.get(unit, [])]
     files += [ROOT / line.strip() for line in (ROOT / "rtl" / folder / "files.f").read_text().split()]
     return " ".join(str(path) for path in files)
 
 
-def place(out, seed, freq):
+def place(out, seed, freq, clocks):
     log = out / f"nextpnr_seed{seed}.log"
     report = out / f"report_seed{seed}.json"
     report.unlink(missing_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                "--out-of-context", "--placer", "static", "--seed", str(seed), "--freq", str(freq),
                "--json", str(out / "synth.json"), "--report", str(report), "--log", str(log)]
+    if clocks:
+        command += ["--pre-pack", str(out / "clocks.py")]
     # nextpnr exits non-zero on a missed frequency, so the report decides
     subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     return seed, log, report
@@ -62,25 +76,62 @@ def summary(seed, log, report, freq):
     return verdict == "PASS", "\n".join([head] + [f"  {line.strip()}" for line in ends])
 
 
+def summary_clocks(seed, log, report, clocks):
+    if not report.exists():
+        return False, f"seed {seed}: no report, see {log}"
+    fmax = json.loads(report.read_text()).get("fmax", {})
+    text = log.read_text()
+    passed, lines = True, []
+    for clock, freq in clocks.items():
+        if clock not in fmax:
+            passed = False
+            lines.append(f"seed {seed}: FAIL clock {clock} not in the report")
+            continue
+        achieved = fmax[clock]["achieved"]
+        path = re.search(rf"Critical path report for clock '{clock}' .*?\n(.*?)\n"
+                         r"Info: ([\d.]+) ns logic, ([\d.]+) ns routing", text, re.S)
+        if not path:
+            passed = False
+            lines.append(f"seed {seed}: FAIL no critical path of {clock} in {log}")
+            continue
+        verdict = "PASS" if achieved >= freq else "FAIL"
+        passed = passed and verdict == "PASS"
+        ends = [line.strip() for line in path.group(1).splitlines() if "Source" in line or "Sink" in line]
+        lines.append(f"seed {seed}: {verdict} {clock} {achieved:.2f} MHz at {freq} MHz, "
+                     f"{path.group(2)} ns logic, {path.group(3)} ns routing")
+        lines += [f"  {line}" for line in ends[:1] + ends[-1:]]
+    return passed, "\n".join(lines)
+
+
 def main():
     if len(sys.argv) < 4 or sys.argv[1] not in UNITS:
         raise SystemExit(f"usage: ooc.py UNIT OUT SEED... (UNIT one of {', '.join(UNITS)})")
     unit, out, seeds = sys.argv[1], Path(sys.argv[2]), sys.argv[3:]
     top, folder, freq = UNITS[unit]
+    clocks = CLOCKS.get(unit)
     out.mkdir(parents=True, exist_ok=True)
 
-    script = (f"read_slang -D SYNTHESIS {sources(folder)} --top {top}; "
-              f"synth_ecp5 -nowidelut -top {top} -json {out}/synth.json; tee -o {out}/stat.txt stat")
+    if unit in HIERARCHY:
+        script = (f"read_slang --best-effort-hierarchy -D SYNTHESIS {sources(unit, folder)} --top {top}; "
+                  f"synth_ecp5 -nowidelut -top {top}; tee -o {out}/stat.txt stat; "
+                  f"setattr -mod -unset keep_hierarchy; flatten; delete t:$scopeinfo; "
+                  f"write_json {out}/synth.json")
+    else:
+        script = (f"read_slang -D SYNTHESIS {sources(unit, folder)} --top {top}; "
+                  f"synth_ecp5 -nowidelut -top {top} -json {out}/synth.json; tee -o {out}/stat.txt stat")
     synth = subprocess.run(["yosys", "-q", "-l", str(out / "yosys.log"), "-p", script],
                            stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     if synth.returncode != 0:
         raise SystemExit(f"synthesis failed, see {out}/yosys.log")
 
+    if clocks:
+        (out / "clocks.py").write_text("".join(f'ctx.addClock("{name}", {mhz})\n' for name, mhz in clocks.items()))
+
     with ThreadPoolExecutor(max_workers=2) as pool:
-        runs = list(pool.map(lambda seed: place(out, seed, freq), seeds))
+        runs = list(pool.map(lambda seed: place(out, seed, freq, clocks), seeds))
     failed = 0
     for seed, log, report in runs:
-        passed, text = summary(seed, log, report, freq)
+        passed, text = summary_clocks(seed, log, report, clocks) if clocks else summary(seed, log, report, freq)
         failed += not passed
         print(text)
     print(f"{unit}: {len(runs) - failed} passed, {failed} failed")

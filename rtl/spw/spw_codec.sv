@@ -51,34 +51,51 @@ module spw_codec #(
   );
 
   // CROSSING
-  // Characters are read every cycle. Those that arrive in ErrorReset are
-  // left over from before the error and are dropped.
-  logic       char_empty, char_full;
-  logic [9:0] char_sys;
+  // Characters are read every cycle and registered, so the FIFO's RAM read
+  // is off the decode into the link state machine copies. Those that arrive
+  // in ErrorReset are left over from before the error and are dropped.
+  logic       char_empty, char_full, char_held;
+  logic [9:0] char_fifo, char_sys;
 
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(4)) u_char_fifo (
     .wr_clk(clk_io), .wr_rst(rst_io), .wr_en(char_valid), .wr_data(char_code), .wr_full(char_full),
-    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(!char_empty), .rd_data(char_sys), .rd_empty(char_empty)
+    .rd_clk(clk_sys), .rd_rst(rst_sys), .rd_en(!char_empty), .rd_data(char_fifo), .rd_empty(char_empty)
   );
 
-  logic event_valid, got_null, got_fct, got_nchar, got_time, rx_error;
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) begin
+      char_held <= 1'b0;
+      char_sys  <= '0;
+    end else begin
+      char_held <= !char_empty;
+      char_sys  <= char_fifo;
+    end
 
-  assign event_valid = !char_empty && rx_enable;
-  assign got_null    = event_valid && char_sys[9:8] == KIND_CONTROL && char_sys[1:0] == 2'd3;
-  assign got_fct     = event_valid && char_sys[9:8] == KIND_CONTROL && char_sys[1:0] == 2'd0;
-  assign got_nchar   = event_valid && (char_sys[9:8] == KIND_DATA ||
-                       (char_sys[9:8] == KIND_CONTROL && (char_sys[1:0] == 2'd1 || char_sys[1:0] == 2'd2)));
-  assign got_time    = event_valid && char_sys[9:8] == KIND_TIME;
-  assign rx_error    = event_valid && char_sys[9:8] == KIND_ERROR;
+  logic char_null, char_fct, char_nchar, char_time, char_error;
+  logic got_fct, got_nchar;
+
+  assign char_null  = char_held && char_sys[9:8] == KIND_CONTROL && char_sys[1:0] == 2'd3;
+  assign char_fct   = char_held && char_sys[9:8] == KIND_CONTROL && char_sys[1:0] == 2'd0;
+  assign char_nchar = char_held && (char_sys[9:8] == KIND_DATA ||
+                      (char_sys[9:8] == KIND_CONTROL && (char_sys[1:0] == 2'd1 || char_sys[1:0] == 2'd2)));
+  assign char_time  = char_held && char_sys[9:8] == KIND_TIME;
+  assign char_error = char_held && char_sys[9:8] == KIND_ERROR;
+  assign got_fct    = char_fct && rx_enable;
+  assign got_nchar  = char_nchar && rx_enable;
 
   // LINK STATE MACHINE
-  logic       credit_error;
+  // The copies take the characters without the receiver enable and the
+  // credit error without the Run decode, so no path runs through the
+  // consumer vote into a copy. A copy reads a character only in states in
+  // which the receiver is enabled and a credit error only in Run, so its
+  // next state is the same as with the gated inputs.
+  logic       credit_error, credit_overrun;
   logic [2:0] link_state;
 
   spw_link_fsm #(.RESET_CYCLES(RESET_CYCLES), .WAIT_CYCLES(WAIT_CYCLES)) u_fsm (
     .clk(clk_sys), .rst_copy(rst_sys_copy), .clk_io(clk_io), .rst_io_copy(rst_io_copy), .link_enable(1'b1),
-    .got_null(got_null), .got_fct(got_fct), .got_nchar(got_nchar), .got_time(got_time),
-    .rx_error(rx_error), .credit_error(credit_error),
+    .got_null(char_null), .got_fct(char_fct), .got_nchar(char_nchar), .got_time(char_time),
+    .rx_error(char_error), .credit_error(credit_overrun),
     .state(link_state), .rx_enable(rx_enable), .rx_enable_io(rx_enable_io), .tx_enable(tx_enable),
     .fct_enable(fct_enable), .run(run)
   );
@@ -127,8 +144,9 @@ module spw_codec #(
 
   assign room        = 7'(2**BUFFER_LOG2 - 1) - 7'(buffer_count);
   assign fct_request = fct_enable && outstanding <= 6'(CREDIT_MAX - 8) && room >= 7'(outstanding) + 7'd8;
-  assign credit_error = (got_fct && fct_enable && tx_credit > 6'(CREDIT_MAX - 8)) ||
-                        (got_nchar && run && outstanding == '0);
+  assign credit_overrun = (char_fct && tx_credit > 6'(CREDIT_MAX - 8)) || (char_nchar && outstanding == '0);
+  assign credit_error   = (got_fct && fct_enable && tx_credit > 6'(CREDIT_MAX - 8)) ||
+                          (got_nchar && run && outstanding == '0);
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin

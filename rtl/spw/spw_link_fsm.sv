@@ -9,12 +9,12 @@ module spw_link_fsm #(
   input  logic [2:0] rst_io_copy,
 
   input  logic       link_enable,
-  input  logic       got_null,             // pulses from the receiver
+  input  logic       got_null,             // characters, read outside ErrorReset only
   input  logic       got_fct,
   input  logic       got_nchar,
   input  logic       got_time,
   input  logic       rx_error,             // disconnect, parity or escape error
-  input  logic       credit_error,
+  input  logic       credit_error,         // read in Run only
 
   output logic [2:0] state,
   output logic       rx_enable,

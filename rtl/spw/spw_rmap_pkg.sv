@@ -20,6 +20,7 @@ package spw_rmap_pkg;
     logic [7:0]       crc;                 // header and data CRC of the command
     logic [4:0]       index;               // header byte, then reply byte
     logic [10:0]      count;               // data bytes, then words, 1,024 at most
+    logic             count_done;          // count equals the length in words
     logic [31:0]      word;
     logic             buffer_write;        // word complete, written next cycle
     logic             link_up;             // link in Run, registered

@@ -74,8 +74,9 @@ module spw_rmap_seq_copy
   assign field         = now.index - fixed;
 
   // HEADER CHECKS
-  // Checked once the header CRC has passed, in the order below. Only the
-  // low address and length bits are held, with a flag for the others.
+  // Taken with the header CRC byte, in the order below, and acted on once
+  // the CRC has passed. Only the low address and length bits are held, with
+  // a flag for the others.
   logic [3:0] header_status;
   logic [3:0] code;
   logic       length_zero, read_too_long, write_too_long;
@@ -124,7 +125,7 @@ module spw_rmap_seq_copy
   logic [17:0]      word_address;
 
   assign word_address = now.address[17:0] + (increment ? {5'd0, now.count, 2'b00} : 18'd0);
-  assign read_done    = now.count == now.length[12:2];
+  assign read_done    = now.count_done;
   assign count_plus   = now.count + 11'd1;
 
   always_comb begin
@@ -184,21 +185,23 @@ module spw_rmap_seq_copy
             5'd10: next.length[7:0]        = data_in;
             default: ;
           endcase
-          if (now.index == header_length - 5'd1 && now.index >= 5'd15) next.state = CHECK;
+          if (now.index == header_length - 5'd1 && now.index >= 5'd15) begin
+            next.status = header_status;
+            next.state  = CHECK;
+          end
         end
 
-      // The header checks take a cycle of their own, from registered fields
-      // and the CRC remainder. A bad header CRC or a packet that is not a
-      // command is dropped without a reply, since its reply fields cannot be
-      // trusted.
+      // The header checks are registered with the header CRC byte, when
+      // every field is held, and CHECK only selects from that status and the
+      // CRC remainder. A bad header CRC or a packet that is not a command is
+      // dropped without a reply, since its reply fields cannot be trusted.
       CHECK: begin
         count_clear = 1'b1;
         next.crc    = '0;
-        next.status = header_status;
         if (now.crc != 8'd0 || now.instruction[7:6] != 2'b01) begin
           next.status = STATUS_DROP;
           next.state  = SKIP;
-        end else if (header_status != STATUS_OK) begin
+        end else if (now.status != STATUS_OK) begin
           next.state  = SKIP;
         end else if (is_write) begin
           next.state  = DATA;
@@ -376,9 +379,16 @@ module spw_rmap_seq_copy
     endcase
 
     // The count is cleared or stepped after the case, so the adder stays
-    // off the path from the state decode.
-    if (count_clear)     next.count = '0;
-    else if (count_step) next.count = count_plus;
+    // off the path from the state decode. Its compare with the length in
+    // words is registered beside it, so the end of VERIFY, APPLY and a read
+    // is decided from a flop.
+    if (count_clear) begin
+      next.count      = '0;
+      next.count_done = now.length[12:2] == '0;
+    end else if (count_step) begin
+      next.count      = count_plus;
+      next.count_done = count_plus == now.length[12:2];
+    end
 
     // PACKET TIME-OUT
     // Whatever the state, a packet that has not finished in time is given

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Plant each fault of mutants.tsv in a copy of rtl/spw and require its case to fail.
+# Plant each fault of mutants.tsv (or MUTANTS) in a copy of rtl/spw and require its case to fail.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/spw/mutants}
@@ -36,7 +36,7 @@ PY
     echo "FAIL mutant $line ($name) not caught (log $tree/run.log)"
     failed=$((failed + 1))
   fi
-done < "$root/tb/spw/mutants.tsv"
+done < "${MUTANTS:-$root/tb/spw/mutants.tsv}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -42,6 +42,36 @@ module tb_spw;
     .reg_rd_valid(target_rd_valid), .spw_run(spw_run)
   );
 
+  // FAULT-FREE TWIN
+  // A second target sees the same pins, resets and register answers but
+  // takes no upsets. Its outputs must equal the target's in every cycle,
+  // except in the case that flips the single logic on purpose.
+  logic        twin_d, twin_s, twin_run, twin_wr_en, twin_rd_en;
+  logic [17:0] twin_wr_addr, twin_rd_addr;
+  logic [31:0] twin_wr_data;
+  bit          twin_check = 1'b1;
+  int          twin_cycles = 0, twin_mismatches = 0;
+
+  spw_rmap #(.LOGICAL_ADDRESS(TARGET), .KEY(KEY), .TIMEOUT_CYCLES(TIMEOUT_CYCLES)) twin (
+    .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
+    .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy({3{rst_io}}),
+    .spw_din(host_d), .spw_sin(host_s), .spw_dout(twin_d), .spw_sout(twin_s),
+    .reg_wr_en(twin_wr_en), .reg_wr_addr(twin_wr_addr), .reg_wr_data(twin_wr_data),
+    .reg_rd_en(twin_rd_en), .reg_rd_addr(twin_rd_addr), .reg_rd_data(target_rd_data),
+    .reg_rd_valid(target_rd_valid), .spw_run(twin_run)
+  );
+
+  always @(negedge clk_sys)
+    if (twin_check && !rst_sys) begin
+      twin_cycles++;
+      if ({dut_d, dut_s, spw_run, reg_wr_en, reg_wr_addr, reg_wr_data, reg_rd_en, reg_rd_addr} !==
+          {twin_d, twin_s, twin_run, twin_wr_en, twin_wr_addr, twin_wr_data, twin_rd_en, twin_rd_addr}) begin
+        if (twin_mismatches < 5) $display("FAIL outputs differ from the fault-free twin at %0.1f us", $realtime / 1000.0);
+        twin_mismatches++;
+        failures++;
+      end
+    end
+
   // READ DELAY
   // read_delay holds every register file answer back by that many cycles, as
   // a table window read through a crossing would.
@@ -558,6 +588,10 @@ module tb_spw;
 
   task automatic flip_sequencer(input int copy, input sequencer_t mask);
     @(negedge clk_sys);
+    invert_sequencer(copy, mask);
+  endtask
+
+  task automatic invert_sequencer(input int copy, input sequencer_t mask);
     case (copy)
       0:       dut.u_seq.g_tmr[0].u_copy.saved = dut.u_seq.g_tmr[0].u_copy.saved ^ mask;
       1:       dut.u_seq.g_tmr[1].u_copy.saved = dut.u_seq.g_tmr[1].u_copy.saved ^ mask;
@@ -808,6 +842,7 @@ module tb_spw;
     logic [31:0] written [9];
     bytes_t      data, reply, packet;
     realtime     start;
+    twin_check = 1'b0;
     wait_link(200_000);
     for (int r = 1; r < 9; r++) begin
       written[r] = $urandom;
@@ -953,6 +988,74 @@ module tb_spw;
     check(spw_run && link_resets == 0 && u_host.restarts == 0, "link stays up through the upsets");
   endtask
 
+  // HELD COMMAND WORDS
+  // Every word of one copy is inverted whole, in turn, while a write and a
+  // read are in flight. The vote must not move, the copies must agree again
+  // one cycle later, and the twin check sees no output change.
+  task automatic flip_word(input int copy, input string what, input sequencer_t mask);
+    sequencer_t vote_before;
+    @(negedge clk_sys);
+    vote_before = dut.u_seq.now;
+    invert_sequencer(copy, mask);
+    #0.1;
+    check(!sequencer_agrees(), $sformatf("%s, copy %0d: upset planted", what, copy));
+    check(dut.u_seq.now == vote_before, $sformatf("%s, copy %0d: vote held", what, copy));
+    @(posedge clk_sys);
+    #1;
+    check(sequencer_agrees(), $sformatf("%s, copy %0d: copies agree one cycle later", what, copy));
+  endtask
+
+  task automatic held_words(input int copy, input bit read);
+    sequencer_t m;
+    m = '0; m.instruction = '1;  flip_word(copy, "instruction", m);
+    m = '0; m.address = '1;      flip_word(copy, "address", m);
+    m = '0; m.length = '1;       flip_word(copy, "length", m);
+    m = '0; m.crc = '1;          flip_word(copy, "CRC", m);
+    m = '0; m.count = '1;        flip_word(copy, "count", m);
+    m = '0; m.word = '1;         flip_word(copy, "word", m);
+    if (!read) begin
+      m = '0; m.reg_wr_addr = '1; flip_word(copy, "write address", m);
+      m = '0; m.reg_wr_data = '1; flip_word(copy, "write data", m);
+    end
+  endtask
+
+  task automatic case_upset_words();
+    logic [31:0] written [9];
+    bytes_t      data, reply;
+    wait_link(200_000);
+    written[0] = 32'h544F_4601;
+    for (int copy = 0; copy < 3; copy++) begin
+      for (int r = 1; r < 9; r++) written[r] = $urandom;
+      data = {};
+      for (int r = 1; r < 9; r++) data = {data, word_bytes(written[r])};
+      writes = {};
+      transaction++;
+      u_host.send_packet(command(8'h7C, 32'h4, data));
+      wait_state(DATA);
+      repeat (6) @(posedge clk_sys);
+      held_words(copy, 1'b0);
+      wait_state(APPLY);
+      repeat (5) @(posedge clk_sys);
+      held_words(copy, 1'b0);
+      get_reply(8'h7C, 0, reply);
+      check(writes.size() == 8, $sformatf("copy %0d: %0d writes of 8", copy, writes.size()));
+      foreach (writes[i])
+        check(writes[i] == {18'(4 * (i + 1)), written[i + 1]}, $sformatf("copy %0d: write %0d", copy, i));
+
+      transaction++;
+      u_host.send_packet(command(8'h4C, 32'h0, none, 36));
+      wait_state(READ_DATA);
+      held_words(copy, 1'b1);
+      get_reply(8'h4C, 0, data);
+      check(data.size() == 36, $sformatf("copy %0d: %0d bytes read of 36", copy, data.size()));
+      for (int r = 0; r < 9 && 4 * r + 3 < data.size(); r++)
+        check({data[4 * r], data[4 * r + 1], data[4 * r + 2], data[4 * r + 3]} ==
+              (r == 0 ? written[0] : read_one_expected(8'(4 * r), written[r])),
+              $sformatf("copy %0d: register %02x", copy, 4 * r));
+    end
+    check(upsets == 3 * (8 + 8 + 6), $sformatf("%0d words flipped", upsets));
+  endtask
+
   // Register words that arrive 1,000 cycles after their request are read
   // correctly. At 1,200 cycles the reply ends with an EEP after the header, the
   // late word is dropped, and the next read is correct.
@@ -1012,12 +1115,14 @@ module tb_spw;
       "upset_held": case_upset_held();
       "upset_single": case_upset_single();
       "upset_link": case_upset_link();
+      "upset_words": case_upset_words();
       "slow_read":  case_slow_read();
       default:      check(1'b0, {"known case ", name});
     endcase
     if (name != "cut" && name != "restart" && name != "parity")
       check(u_host.restarts == 0 && link_resets == 0, "no link restart");
     check(u_host.protocol_errors == 0, $sformatf("host saw %0d protocol errors", u_host.protocol_errors));
+    check(!twin_check || twin_cycles > 1000, $sformatf("twin compared in %0d cycles", twin_cycles));
     if (failures == 0) $display("PASS");
     else               $display("FAIL %s: %0d checks", name, failures);
     $finish;

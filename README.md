@@ -35,7 +35,7 @@ timed there.
 | `make sim-case-<name>` | one top-level case of `tests/cases` at 64 rows |
 | `make synth` | Yosys synthesis of the whole design |
 | `make pnr SEEDS="1 2 3 4"` | place and route with the copy regions, one process per seed, then the copy and region checks on each routed netlist |
-| `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit, seeds 1 and 2 |
+| `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit or of `spw`, seeds 1 and 2 |
 | `make model` | the two Murphi models (rumur, C at `-O2 -mcx16`), outside CI |
 | `make depth` | depth-error report of the model on the review scenes |
 | `make mutants` | the planted bugs of `tests/cases/mutants.csv` |
@@ -92,7 +92,8 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
 | clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
 | clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, SDRAM, output link, reset control, phase unit and sensor receiver; missed by the line buffers, matcher and SpaceWire (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_ooc`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `rtl/spw/spw_rmap.rst` |
+| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, SDRAM, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers and matcher (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_ooc`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
+| SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
 | Pins | 159 of 205, in the banks the requirements give | `make pins` |
@@ -116,17 +117,18 @@ Targets missed:
   across them, and legalisation leaves cells outside. The next step is wider
   bands, or regions per unit next to each unit's consumers (`runs/pnr_tmr`).
   The first run before triplication reached 89.7 MHz (`runs/pnr_full`).
-- Out of context the line buffers reach 137.6 and 134.2 MHz, the matcher
-  157.2 and 164.9 MHz (after its windows moved to block RAM) and the
-  SpaceWire unit 125.6 MHz in `clk_sys`, against a third above their clocks
-  (167 and 133 MHz). All meet their own clocks. The line buffers' limit is the
-  SECDED decode in the single cycle that the fixed read latency leaves
-  (`runs/ooc_units`).
+- Out of context the line buffers reach 137.6 and 134.2 MHz and the matcher
+  157.2 and 164.9 MHz (after its windows moved to block RAM), against a third
+  above their clock (167 MHz). Both meet their own clock. The line buffers'
+  limit is the SECDED decode in the single cycle that the fixed read latency
+  leaves (`runs/ooc_units`).
 - Upsets in register arrays inside copies (the frame-event FIFO words of the
-  sequencer and the RMAP command words) are outvoted on every read but stay
-  until rewritten, and 31 synchronizer stages inside copies agree again only
-  after 5 to 8 cycles, so those bits miss the specification's four-cycle bound
-  (`runs/upsets`). No vote changed.
+  sequencer) are outvoted on every read but stay until rewritten, and 31
+  synchronizer stages inside copies agree again only after 5 to 8 cycles, so
+  those bits miss the specification's four-cycle bound (`runs/upsets`). No
+  vote changed. The RMAP write buffer words of that campaign (6,144 bits) were
+  in the sequencer copies of the RTL it ran on. The buffer is now single with
+  SECDED, and the SpaceWire copies hold no register array.
 - The datapath samples flipped together hung the camera: no frame came after
   frame 0 for 20 ms. Each of four flipped alone recovered; the register that
   hangs was not found (`runs/upsets`).
@@ -172,6 +174,9 @@ Checks not done or not complete:
   the SDRAM bandwidth, or SpaceWire time codes. The SDRAM note gave exactly
   `SCRUB_INTERVAL + 1` cycles between scrub READs; the independent test found
   `+ 2` in 9 of 10 gaps, and the note now gives both.
+- The SpaceWire unit meets 133 MHz out of context by 3.2% to 4.8% on seeds 1
+  to 4, and was timed alone, not with its copies in their regions
+  (`runs/spw_ooc`).
 - The full-size runs (`make sim-full`) and the upset campaign are outside CI.
   The warp's ten-subframe case and its full-height cases take over an hour in
   Icarus and are outside CI (`make -C tb/warp test full`).
