@@ -309,8 +309,8 @@ Read return
 
 Every READ starts 8 beats, and each beat carries the tag of its transaction
 (client, scrub, last) through a delay line of ``READ_LATENCY`` cycles (7, see
-*PHY*), counted from the data path's start register. That register takes
-the voted start register of the scheduler copies, one cycle later. A beat
+*PHY*), counted from the start as voted after the transport stages towards
+channel A, one cycle after the start register of the copies. A beat
 that leaves the line takes the decoded word of both channels in the same
 cycle. A client beat goes through one more register into that client's read
 data FIFO, and a scrub beat goes into the scrub's 8-word write-back buffer.
@@ -321,10 +321,12 @@ Write data
 ^^^^^^^^^^
 
 The pump encodes both halves of every write word on its way into the staging
-FIFO. The data path registers the start of every column command, and a client
-WRITE then pops its 8 codewords in 8 cycles into the write data register,
-which lines up with the third command register. A scrub WRITE takes its
-words from the write-back buffer.
+FIFO. Each channel has its own write lane in the data path, with a beat
+counter and a 40-bit write data register, started by the write start as
+voted after the stages towards that channel. A client WRITE pops its 8
+codewords in 8 cycles. Channel A's lane pops the staging FIFO and sends the
+done token, and channel B's lane takes its half of the same head word in the
+same cycle. A scrub WRITE takes its words from the write-back buffer.
 
 Buffer ownership rules
 ----------------------
@@ -377,8 +379,8 @@ What the model leaves out:
   left out,
 - clients 0 and 1 (the reference buffers follow the same ownership rules),
   the crossing FIFOs and the reservation counters,
-- the grant register of S, the second and third command registers and the
-  two-stage decode, which add latency and reorder nothing,
+- the grant register of S, the second command register, the transport
+  stages and the two-stage decode, which add latency and reorder nothing,
 - single upsets, which change no order and no ownership,
 - more than one bank, and a front-end generation count beyond 3, so a stale
   row three attempts old would pass the data check.
@@ -448,8 +450,10 @@ Signal                  Register
 ``cs_n``, ``ras_n``,    output register in the I/O cell, ``clk_sys``
 ``cas_n``, ``we_n``,
 ``dqm``, ``ba``, ``a``
-``dq`` out              fabric register per bit, ``clk_sys``
-``dq`` enable           fabric register per bit, ``clk_sys``
+``dq`` out              fabric register per bit, ``clk_sys``, from the
+                        channel's write data register
+``dq`` enable           fabric register per bit, ``clk_sys``, from the
+                        staged and voted DQ enable of the copies
 ``dq`` in               input register in the I/O cell, ``clk_sdr``,
                         then one ``clk_sys`` register
 ======================  =================================================
@@ -473,10 +477,12 @@ Event                                Time
 ===================================  ======================================
 first command register and start     edge ``n + 1``
 register of the copies
-second command register, data path   edge ``n + 2``
-start register
-third command register, write data   edge ``n + 3``
-register
+second command register and DQ       edge ``n + 2``
+enable of the copies, transport
+stages of the start
+transport stages of command,         edge ``n + 3``
+address and DQ enable, write data
+registers
 I/O register, command on the pins    edge ``n + 4``
 SDRAM samples the command            ``n + 4.5``
 first word valid at the FPGA pins    ``n + 5.5`` + tAC + 2 ns to
@@ -486,11 +492,6 @@ capture register on ``clk_sdr``      ``n + 6`` + lag of ``clk_sdr``
 syndrome register                    edge ``n + 8``
 decoded word register                edge ``n + 9``
 ===================================  ======================================
-
-The third command register was added with the triplication. It lets the
-data path register the voted start next to its write data multiplexer,
-because the path from the voter across to that multiplexer alone missed
-133 MHz.
 
 The 2 ns are the board delay of the clock out and the data back, 1 ns each
 *(assumed)*. The first word is valid at the pins from 2.4 ns to 9.7 ns after
@@ -512,6 +513,38 @@ Write data leaves the write data register with the command, so the first word
 is on the pins in the same cycle as the WRITE and word ``k`` follows ``k``
 cycles later, as burst length 8 needs. The output enable register of every DQ bit follows the
 same timing.
+
+Transport stages
+^^^^^^^^^^^^^^^^
+
+The control copies sit together near the top right corner of the die, a few
+tiles from channel A's command pins and up to about 120 tiles from channel
+B's. Every signal that leaves the copies for the pins or the data path
+therefore passes exactly one register stage per copy and per pin group and
+is voted at the group, right before its I/O register or write lane:
+
+=============================  =====  ======================================
+Stage bank                     Bits   Carries
+=============================  =====  ======================================
+``u_stage_a.g_tmr[0..2]``      25     command, bank, address, DQ enable,
+                                      write start, read start, client
+``u_stage_b.g_tmr[0..2]``      24     the same without the read start
+=============================  =====  ======================================
+
+Stage copy ``c`` takes the registers of scheduler copy ``c``, so one upset
+anywhere on the way reaches one input of each vote. A stage is rewritten in
+every cycle, is read by no copy and has no reset, so an upset in it lasts one
+cycle and is outvoted. Command, address and DQ enable go through the stages
+from the second command register, and the start from the start register one
+cycle ahead, because the write data register of each lane sits between the
+staged start and the DQ output register.
+
+The stages take the place of the third command register and of the data
+path's own start register, which was a single flop holding a voted value.
+The command therefore reaches the pins at the same edge as before, and
+``READ_LATENCY`` stays 7, now counted from the staged start of channel A.
+Both channels see every command in the same cycle, and both halves of a
+write word leave with their own channel's command.
 
 Resets
 ------
@@ -549,10 +582,11 @@ Copy module               Stored state                                    Bits
                           address registers
 ``sdram_scrub_copy``      pacing timer and request                        14
 ``sdram_arbiter_copy``    grant register                                  5
-``sdram_scheduler_copy``  P and C with the held scrub, open-row table     265
+``sdram_scheduler_copy``  P and C with the held scrub, open-row table     250
                           with match flags, the compares of every head,
-                          bank and bus timers with zero flags, three
-                          command registers, the start register
+                          bank and bus timers with zero flags, two
+                          command registers, the beats of a write left,
+                          the DQ enable, the start register
 ========================  ==============================================  ====
 
 The scrub copy has ``log2(SCRUB_INTERVAL)`` + 1 bits, 14 at the default
@@ -563,8 +597,9 @@ example the scheduler copy ``c`` takes ``maint_req`` and the sequencer's
 command as voted by sequencer copy ``c``, and the arbiter copy ``c`` takes
 ``sel_enable`` from scheduler copy ``c``. A single upset is therefore
 outvoted at the next edge, and the copies agree again one cycle after it.
-The command and start registers are rewritten every cycle, so the scheduler
-copies do not vote them for their own use.
+The second command register, the DQ enable and the start register are
+rewritten every cycle, so the scheduler copies do not vote them for their
+own use.
 
 The single consumers vote in ``sdram_control``:
 
@@ -575,24 +610,75 @@ The single consumers vote in ``sdram_control``:
   through three, because the port is single. An upset there changes
   ``cmd_ready`` for two client cycles at most, and no command is granted
   before initialization ends, because the sequencer owns the bus,
-- the command, bank and address go voted into the I/O registers of both
-  PHYs. These are the single registers after a voter of design-review
-  finding R3, rewritten every cycle,
-- the start register goes voted into the data path.
+- the command, bank, address and DQ enable go through the transport stages
+  and are voted at each PHY into its I/O and DQ enable registers. These are
+  the single registers after a voter of design-review finding R3, rewritten
+  every cycle,
+- the start goes through the same stages and is voted at each write lane and
+  at the read tags.
 
 Each copy is reset by its own bit of ``rst_sys_copy``. The top level ties all
 three to ``rst_sys`` until the reset controller supplies copy resets. The
 data path, the ports and the scrub address take ``rst_sys``.
 
-The client ports with their FIFOs, staging and reservation counters, the
-data path with its beat counters, read tags, SECDED, write-back buffer and
-error counts, and the scrub address stay single. An upset there can spoil
-data, and some of it lasts until a reset:
+Port state
+^^^^^^^^^^
 
-- the staging read pointer of a write client shifts every later write burst
-  of that client by a word,
-- a read tag sends a burst's words to the wrong client or drops them, and the
-  port's counts of bursts in flight and of reserved words then stay off,
+Four parts of the client ports and the data path keep counts that must
+match the traffic for as long as the controller runs. With one copy, a
+single upset in them lasted until a reset (see *Testbench* for the
+injection):
+
+- a staging pointer of a write client shifted every later write burst of
+  that client by a word, and a wrong staging count stopped the client,
+- a read tag sent a burst's words to the wrong client or dropped them, and
+  the client's reservation never returned,
+- a reserved count that was too high stopped the client for good,
+- a wrong count of bursts in flight dropped the replies of later bursts
+  after a client reset, or passed stale ones.
+
+These are triplicated in the same way as the control, each copy voting all
+three and stepping from the vote, and so are the write lanes' beat counters
+and the response push register, which can add or drop a done token or a
+staged word:
+
+==========================  =============================  ================
+Copy module                 Stored state                   Bits per copy
+==========================  =============================  ================
+``sdram_staging_copy``      staging count and the count    28
+                            one less, unclaimed count,
+                            write pointer, read pointer
+                            and the pointer one on, the
+                            pop of the cycle before
+                            (clients 0 and 2)
+``sdram_tag_copy``          read beat counter and client,  56
+                            7 tags of valid, client, beat
+``sdram_lane_copy``         busy, beat and client of       7
+                            each write lane
+``sdram_stage_copy``        response push of each client   4
+(``u_push``)
+``sdram_flight_copy``       bursts in flight, replies to   9
+                            drop, no-drop flag
+                            (every client)
+``sdram_reserve_copy``      reserved count and its flag    6 to 8
+                            (every client, client clock)
+==========================  =============================  ================
+
+Their scopes are ``u_port<n>.g_tmr``, ``u_port<n>.g_write.g_tmr`` and
+``u_data.g_tmr``. The word pop of channel A's lane comes from its voters late
+in the cycle, so a staging copy only stores it and counts it one cycle later.
+The count and the read pointer are kept with their values one word on, and
+the stored pop selects between them, so the staging FIFO is read at the
+pointer that already includes the pop and the pump sees the same count as
+before. The three copies of a port share its reset, since the
+subsystem has no copy resets for ``clk_core``. The staging words, the
+crossing FIFOs with their pointers, the write data registers, SECDED, the
+write-back buffer, the error counts and the scrub address stay single. An
+upset there spoils data or one burst, and the following are still exposed
+until a reset:
+
+- a crossing FIFO pointer can repeat or skip entries, which leaves the
+  reservation off,
 - the scrub address skips or repeats part of a pass.
 
 Timing and size
@@ -609,39 +695,49 @@ names and fails unless the three copies of every unit are present and
 equal. Client 3 runs in ``clk_sys``, so its port has to meet 133 MHz as
 well.
 
-==========================  ==============  ==============
-Figure                      Result          Target
-==========================  ==============  ==============
-``clk_sys``                 139.0 MHz       133 MHz
-``clk_core``                184.6 MHz       167 MHz
-LUT4, logic, carry and RAM  7,320
-flip-flops                  2,481
+==========================  ======================  ==============
+Figure                      Result, seeds 1 to 3    Target
+==========================  ======================  ==============
+``clk_sys``                 131.8, 130.5, 120.7     133 MHz
+``clk_core``                185.2, 186.8, 175.4     167 MHz
+LUT4, logic, carry and RAM  9,174
+flip-flops                  3,010
 block RAMs                  0
-==========================  ==============  ==============
+==========================  ======================  ==============
 
-These are the figures of the default seed. Seeds 2 and 3 reach 135.6 and
-133.2 MHz on ``clk_sys`` and 183.5 and 181.8 MHz on ``clk_core``, so the
-margin on ``clk_sys`` is thin.
+``clk_sys`` misses its target on all three seeds (a known issue). Its worst
+path on every seed runs inside a scheduler copy, from the voted bank of P
+through the open-row lookup and the ACT decision into the open-row table,
+with 76% to 78% of its delay in routing. The same path limited the control
+before the stages and the port copies were added, at 139.0, 135.6 and
+133.2 MHz.
 
 Flip-flops of each copy in the netlist:
 
-========================  ======  ======  ======
-Copy module               Copy 0  Copy 1  Copy 2
-========================  ======  ======  ======
-``sdram_sequencer_copy``  56      56      56
-``sdram_scrub_copy``      14      14      14
-``sdram_arbiter_copy``    5       5       5
-``sdram_scheduler_copy``  265     265     265
-========================  ======  ======  ======
+=================================  ======  ======  ======
+Copy                               Copy 0  Copy 1  Copy 2
+=================================  ======  ======  ======
+``u_control.u_sequencer``          56      56      56
+``u_control.u_scrub``              14      14      14
+``u_control.u_arbiter``            5       5       5
+``u_control.u_scheduler``          250     250     250
+``u_stage_a``                      25      25      25
+``u_stage_b``                      24      24      24
+``u_port0``, ``u_port2`` staging   28      28      28
+``u_port<n>.u_flight``             9       9       9
+``u_port<n>.u_reserve``            6 to 8  6 to 8  6 to 8
+``u_data.u_tags``                  53      53      53
+``u_data.u_lane_a``, ``_b``        7       7       7
+``u_data.u_push``                  4       4       4
+=================================  ======  ======  ======
 
 The sequencer stores 57 bits, and synthesis removes its ``cs_n`` command
-bit, which is never high. The worst ``clk_sys`` paths run inside a
-scheduler copy, from the voted bank of P through the PRE and ACT conditions
-to the first command register, with about 80% of their delay in routing.
-The worst ``clk_core`` path runs from the ready synchronizer of a client
-port through its command FIFO enable to the reservation flag. With the
-control triplicated the unit grew from 4,013 to 7,320 LUT cells and from
-1,539 to 2,481 flip-flops. The record of the runs is in ``runs/sdram_ooc``.
+bit, which is never high. Synthesis keeps 53 of the 56 bits of
+each tag copy. The worst ``clk_core`` path runs from a
+reserved count copy through the voter into the reservation flag of the next
+cycle. With the stages and the port copies the unit grew from 7,320 to
+9,174 LUT cells and from 2,481 to 3,010 flip-flops. The records of the runs
+are in ``runs/sdram_ooc`` and ``runs/sdram_staged``.
 
 Every store of the controller is a FIFO or a small buffer in distributed RAM or
 flip-flops, so no block RAM is used and none needs SECDED. The routed delay of
@@ -656,8 +752,10 @@ The testbench (``make -C tb/sdram test``) runs the subsystem in Verilator
 against two instances of the timing-checked SDRAM model, one per channel, with
 ``clk_sdr`` 6 ns behind ``clk_sys``. Any timing or protocol violation that the
 model reports fails the case. Every case also checks that both channels get
-the same command, that no response FIFO is pushed while full, and that no
-``cmd_ready`` or ``wdata_ready`` is high in reset or before ``init_done``.
+the same command, that the command pins and the DQ enables of the two
+channels change in the same cycles, that no response FIFO is pushed while
+full, and that no ``cmd_ready`` or ``wdata_ready`` is high in reset or before
+``init_done``.
 The cases use a power-up wait of 500 cycles, except ``init``, which uses the
 full 20,000.
 
@@ -684,13 +782,15 @@ Case              Checks
 ``reset_core``    ``rst_core`` alone in mid-traffic while client 3 runs on
 ``bandwidth``     four clients streaming without gaps, at least 370 MB/s
 ``upset_*``       single upsets in one unit's copies under traffic, see below
+``port_*``        single upsets in one copy of the port state, see below
 ================  ===========================================================
 
 Every case also asserts that P is empty whenever a grant is pending, which
 the row match of the scheduler relies on.
 
-The four upset cases (``upset_sequencer``, ``upset_arbiter``,
-``upset_scrub``, ``upset_scheduler``) run in a second build that places a
+The upset cases (``upset_sequencer``, ``upset_arbiter``, ``upset_scrub``,
+``upset_scheduler`` and ``upset_stage``, the last over both stage banks) run
+in a second build that places a
 shadow subsystem, with its own two memory models, beside the one under
 test. Both get the same inputs. Traffic from all four clients runs with
 random gaps, the scrub on and a frame start every 150 to 350 cycles, so
@@ -707,8 +807,54 @@ fail when:
   violation,
 - fewer than 100 upsets were placed.
 
+The port cases (``port_staging``, ``port_tags``, ``port_flight``,
+``port_reserve`` and ``port_lanes``, the last over the write lanes and the
+response push register) run traffic from all four clients and invert one
+bit of one copy every 10 to 40 cycles. They fail when the copies still differ
+five ``clk_sys`` cycles after an upset (four of ``clk_core``), when the
+traffic does not drain, or when a second round on fresh addresses, or a read
+of the first round's writes, returns a wrong word. Before these parts were
+triplicated, the same traffic with one upset in the single register gave:
+
+=================================  ======================================
+Upset, one run each                Outcome
+=================================  ======================================
+staging write pointer, 3 runs      every later word of the client wrong
+staging read pointer               every later word of the client wrong
+staging count                      client 2 stopped, no drain
+unclaimed count                    no effect seen
+read tag valid bit                 260 wrong words, a client stopped
+read tag client or beat, 5 runs    no effect seen
+reserved count of client 1, bit 1  client 1 stopped
+reserved count, 5 other runs       no effect seen
+bursts in flight, 6 runs           no effect seen
+=================================  ======================================
+
+A flip can land on a tag that carries no beat, and a reserved count raised
+within its limit only lowers the client's capacity from then on, so "no
+effect seen" holds for that run only.
+A count of bursts in flight matters only at a client reset, which these runs
+did not make, so its effect is taken from the logic: the replies of that many
+bursts are dropped or passed after the reset.
+
+``make -C tb/sdram lockstep-selftest``, part of ``test``, builds a subsystem
+whose channel A votes its copies without the stage, so only channel B is
+staged, and requires ``write_alone`` to fail with the message that the
+command pins of the two channels change in different cycles.
+
 ``tb/sdram/mutants.sh`` plants faults in a copy of the RTL and requires the
-named case to fail. Two of them are in the triplication: a scheduler copy
+named case to fail. Four of them are in the triplication: a scheduler copy
 that votes only its own state, which ``upset_scheduler`` finds by the copies
-that stay apart, and a command voter that takes copy 0 twice, which it finds
-by the pins that differ from the shadow.
+that stay apart, a stage voter that takes copy 0 twice, which
+``upset_stage`` finds by the pins that differ from the shadow, a staging copy
+that votes only its own state (``port_staging``), and a response push voter
+that takes copy 0 twice (``port_lanes``).
+
+The SDRAM model behaves as the datasheet of an SDR SDRAM allows when it sees
+an illegal command: an ACTIVE to an open bank, a READ or WRITE to an idle
+bank, and an AUTO REFRESH or LOAD MODE REGISTER with a bank open or a
+reserved mode are ignored, and a READ or WRITE inside tRCD moves random
+data. Outside the disturbance windows that the top-level testbench gives it,
+every violation still stops the run. Inside a window it prints a warning and
+goes on, so the top-level upset runs can show the recovery after an upset in
+the command and mask I/O registers.

@@ -18,13 +18,8 @@ module sdram_control #(
   input  logic [23:3] head_addr [4],
   output logic [3:0]  head_pop,
 
-  // VOTED REGISTERS
-  output logic [3:0]  cmd,            // {cs_n, ras_n, cas_n, we_n}, to the I/O registers
-  output logic [1:0]  cmd_ba,
-  output logic [12:0] cmd_addr,
-  output logic        wr_start,
-  output logic        rd_start,
-  output logic [2:0]  start_client
+  // REGISTERS OF EACH COPY, to the transport stages
+  output logic [sdram_control_pkg::BUNDLE_BITS-1:0] bundle_copies [3]
 );
   localparam int SEQUENCER_BITS = sdram_control_pkg::SEQUENCER_BITS;
   localparam int SCRUB_BITS     = sdram_control_pkg::scrub_bits(SCRUB_INTERVAL);
@@ -36,11 +31,6 @@ module sdram_control #(
   logic [SCHEDULER_BITS-1:0] scheduler_copies [3];
 
   logic        init_done_copies [3];
-  logic [3:0]  cmd_copies [3];
-  logic [1:0]  ba_copies [3];
-  logic [12:0] addr_copies [3];
-  logic        wr_start_copies [3], rd_start_copies [3];
-  logic [2:0]  client_copies [3];
 
   // The scrub address walks the memory like a client's own address counter
   // and stays single. An upset in it only moves the scrub.
@@ -79,8 +69,7 @@ module sdram_control #(
       .sel_enable(sel_enable), .grant(grant), .head_addr(head_addr), .scrub_addr(scrub_addr),
       .maint_req(maint_req), .maint_grant(maint_grant), .seq_owns_bus(owns_bus),
       .seq_cmd(seq_cmd), .seq_addr(seq_addr),
-      .cmd(cmd_copies[c]), .cmd_ba(ba_copies[c]), .cmd_addr(addr_copies[c]),
-      .wr_start(wr_start_copies[c]), .rd_start(rd_start_copies[c]), .start_client(client_copies[c])
+      .bundle(bundle_copies[c])
     );
   end
 
@@ -93,13 +82,6 @@ module sdram_control #(
 
   tmr_vote #(.WIDTH(1)) u_ready_vote (
     .a(init_done_copies[0]), .b(init_done_copies[1]), .c(init_done_copies[2]), .y(init_done)
-  );
-
-  tmr_vote #(.WIDTH(24)) u_out_vote (
-    .a({cmd_copies[0], ba_copies[0], addr_copies[0], wr_start_copies[0], rd_start_copies[0], client_copies[0]}),
-    .b({cmd_copies[1], ba_copies[1], addr_copies[1], wr_start_copies[1], rd_start_copies[1], client_copies[1]}),
-    .c({cmd_copies[2], ba_copies[2], addr_copies[2], wr_start_copies[2], rd_start_copies[2], client_copies[2]}),
-    .y({cmd, cmd_ba, cmd_addr, wr_start, rd_start, start_client})
   );
 
   assign head_pop = grant[3:0];

@@ -6,10 +6,12 @@ module sdram_data #(
   input  logic        clk,
   input  logic        rst,
 
-  // SCHEDULER, voted start registers of the copies
-  input  logic        wr_start_in,
-  input  logic        rd_start_in,
-  input  logic [2:0]  start_client_in,
+  // STARTS, voted after the stages towards each pin group
+  input  logic        wr_start_a,
+  input  logic        rd_start_a,
+  input  logic [2:0]  start_client_a,
+  input  logic        wr_start_b,
+  input  logic [2:0]  start_client_b,
 
   // CLIENT WRITE CODEWORDS, clients 0 and 2
   input  logic [79:0] word0,
@@ -27,7 +29,6 @@ module sdram_data #(
   // PHY
   output logic [39:0] wr_code_a,
   output logic [39:0] wr_code_b,
-  output logic        wr_enable,
   input  logic [39:0] rd_code_a,
   input  logic [39:0] rd_code_b,
 
@@ -36,59 +37,88 @@ module sdram_data #(
 );
   localparam int SCRUB = 4;
 
-  // START REGISTER
-  // Lines up with the scheduler's third command register. It stands next to
-  // the write data multiplexer, away from the copies that it votes.
-  logic       wr_start, rd_start;
-  logic [2:0] start_client;
+  // COPIES
+  // The beat counters of both write lanes, the read tags and the response
+  // push register are triplicated, because an added or lost beat, word or
+  // done token of channel A leaves the staging FIFO or a client's
+  // reservation off for good.
+  localparam int TAG_BITS = 7 + 7 * READ_LATENCY;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      wr_start <= 1'b0;
-      rd_start <= 1'b0;
-    end else begin
-      wr_start <= wr_start_in;
-      rd_start <= rd_start_in;
-    end
+  logic [6:0]          lane_a_copies [3], lane_b_copies [3];
+  logic [TAG_BITS-1:0] tag_copies [3];
+  logic [3:0]          push_copies [3];
+  logic [3:0]          push;
 
-  always_ff @(posedge clk) start_client <= start_client_in;
+  for (genvar c = 0; c < 3; c++) begin : g_tmr
+    sdram_lane_copy #(.BURST(BURST), .COPY(c)) u_lane_a (
+      .clk(clk), .rst(rst), .copies(lane_a_copies), .stored(lane_a_copies[c]),
+      .start(wr_start_a), .start_client(start_client_a)
+    );
 
-  // WRITE BEATS
-  logic       wr_busy;
-  logic [2:0] wr_beat;
-  logic [2:0] wr_client;
-  logic       beat_active;
-  logic [2:0] beat_client, beat_index;
+    sdram_lane_copy #(.BURST(BURST), .COPY(c)) u_lane_b (
+      .clk(clk), .rst(rst), .copies(lane_b_copies), .stored(lane_b_copies[c]),
+      .start(wr_start_b), .start_client(start_client_b)
+    );
 
-  assign beat_active = wr_start || wr_busy;
-  assign beat_client = wr_start ? start_client : wr_client;
-  assign beat_index  = wr_start ? 3'd0 : wr_beat;
-  assign word0_pop   = wr_start ? start_client == 3'd0 : wr_busy && wr_client == 3'd0;
-  assign word2_pop   = wr_start ? start_client == 3'd2 : wr_busy && wr_client == 3'd2;
+    sdram_tag_copy #(.READ_LATENCY(READ_LATENCY), .BURST(BURST), .COPY(c)) u_tags (
+      .clk(clk), .rst(rst), .copies(tag_copies), .stored(tag_copies[c]),
+      .rd_start(rd_start_a), .start_client(start_client_a)
+    );
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      wr_busy <= 1'b0;
-      wr_beat <= '0;
-    end else begin
-      wr_busy <= beat_active && beat_index != 3'(BURST - 1);
-      wr_beat <= beat_index + 3'd1;
-    end
+    sdram_stage_copy #(.WIDTH(4), .COPY(c)) u_push (.clk(clk), .d(push), .q(push_copies[c]));
+  end
 
-  always_ff @(posedge clk)
-    if (wr_start) wr_client <= start_client;
-
-  // WRITE DATA REGISTER
+  // WRITE LANES
+  // Each channel steps its own beats from the start voted at its own pin
+  // group, so both halves of a word leave with the command of that group.
+  // Channel A pops the staged words and sends the done token, and channel B
+  // reads the same head.
   logic [79:0] scrub_buf [BURST];
+  logic        lane_start [2];
+  logic [2:0]  lane_start_client [2];
+  logic        beat_active [2];
+  logic [2:0]  beat_client [2], beat_index [2];
+  logic [39:0] lane_code [2];
+  logic [6:0]  lane_state [2];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) wr_enable <= 1'b0;
-    else wr_enable <= beat_active;
+  tmr_vote #(.WIDTH(7)) u_lane_a_vote (
+    .a(lane_a_copies[0]), .b(lane_a_copies[1]), .c(lane_a_copies[2]), .y(lane_state[0])
+  );
 
-  always_ff @(posedge clk)
-    if (beat_client == 3'(SCRUB)) {wr_code_b, wr_code_a} <= scrub_buf[beat_index];
-    else if (beat_client == 3'd0) {wr_code_b, wr_code_a} <= word0;
-    else {wr_code_b, wr_code_a} <= word2;
+  tmr_vote #(.WIDTH(7)) u_lane_b_vote (
+    .a(lane_b_copies[0]), .b(lane_b_copies[1]), .c(lane_b_copies[2]), .y(lane_state[1])
+  );
+
+  assign lane_start[0]        = wr_start_a;
+  assign lane_start[1]        = wr_start_b;
+  assign lane_start_client[0] = start_client_a;
+  assign lane_start_client[1] = start_client_b;
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_lane
+    logic        busy;
+    logic [2:0]  beat, client;
+    logic [39:0] code;
+
+    assign {busy, beat, client} = lane_state[ch];
+
+    assign beat_active[ch] = lane_start[ch] || busy;
+    assign beat_client[ch] = lane_start[ch] ? lane_start_client[ch] : client;
+    assign beat_index[ch]  = lane_start[ch] ? 3'd0 : beat;
+
+    // WRITE DATA REGISTER
+    always_ff @(posedge clk)
+      if (beat_client[ch] == 3'(SCRUB)) code <= scrub_buf[beat_index[ch]][40*ch +: 40];
+      else if (beat_client[ch] == 3'd0) code <= word0[40*ch +: 40];
+      else code <= word2[40*ch +: 40];
+
+    assign lane_code[ch] = code;
+  end
+
+  assign wr_code_a = lane_code[0];
+  assign wr_code_b = lane_code[1];
+
+  assign word0_pop = beat_active[0] && beat_client[0] == 3'd0;
+  assign word2_pop = beat_active[0] && beat_client[0] == 3'd2;
 
   // WRITE DONE
   // The done token leaves with the eighth word of the burst.
@@ -96,44 +126,19 @@ module sdram_data #(
 
   always_comb begin
     write_done = '0;
-    if (beat_active && beat_index == 3'(BURST - 1) && beat_client < 3'd4)
-      write_done[beat_client[1:0]] = 1'b1;
+    if (beat_active[0] && beat_index[0] == 3'(BURST - 1) && beat_client[0] < 3'd4)
+      write_done[beat_client[0][1:0]] = 1'b1;
   end
 
   // READ TAGS
-  // Each READ starts 8 tags, delayed to meet the decoded words.
-  logic       rd_busy;
-  logic [2:0] rd_beat, rd_client;
-  logic       tag_valid [READ_LATENCY];
-  logic [2:0] tag_client [READ_LATENCY];
-  logic [2:0] tag_beat [READ_LATENCY];
+  // Each READ starts 8 tags, delayed to meet the decoded words. The start is
+  // channel A's, and channel B's command left through the same number of
+  // stages.
+  logic [6:0] ret_tag;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      rd_busy <= 1'b0;
-      rd_beat <= '0;
-      for (int i = 0; i < READ_LATENCY; i++) tag_valid[i] <= 1'b0;
-    end else begin
-      if (rd_start) begin
-        rd_busy <= 1'b1;
-        rd_beat <= 3'd1;
-      end else if (rd_busy) begin
-        rd_busy <= rd_beat != 3'(BURST - 1);
-        rd_beat <= rd_beat + 3'd1;
-      end
-      tag_valid[0] <= rd_start || rd_busy;
-      for (int i = 1; i < READ_LATENCY; i++) tag_valid[i] <= tag_valid[i-1];
-    end
-
-  always_ff @(posedge clk) begin
-    if (rd_start) rd_client <= start_client;
-    tag_client[0] <= rd_start ? start_client : rd_client;
-    tag_beat[0]   <= rd_start ? 3'd0 : rd_beat;
-    for (int i = 1; i < READ_LATENCY; i++) begin
-      tag_client[i] <= tag_client[i-1];
-      tag_beat[i]   <= tag_beat[i-1];
-    end
-  end
+  tmr_vote #(.WIDTH(7)) u_tag_vote (
+    .a(tag_copies[0][6:0]), .b(tag_copies[1][6:0]), .c(tag_copies[2][6:0]), .y(ret_tag)
+  );
 
   // DECODE
   // Two stages. The first forms the syndrome with the encoder. The second
@@ -176,22 +181,17 @@ module sdram_data #(
   logic       ret_valid;
   logic [2:0] ret_client, ret_beat;
 
-  assign ret_valid  = tag_valid[READ_LATENCY-1];
-  assign ret_client = tag_client[READ_LATENCY-1];
-  assign ret_beat   = tag_beat[READ_LATENCY-1];
+  assign {ret_valid, ret_client, ret_beat} = ret_tag;
 
-  // Responses leave through a register, to keep the crossing FIFOs' write
-  // pointers away from the beat logic.
-  logic [3:0] push;
-
+  // Responses leave through a register in three copies, to keep the
+  // crossing FIFOs' write pointers away from the beat logic. It has no reset
+  // and takes the empty push of the reset tags at the first edge.
   always_comb begin
     push = write_done;
     if (ret_valid && ret_client < 3'd4) push[ret_client[1:0]] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) resp_push <= '0;
-    else resp_push <= push;
+  tmr_vote #(.WIDTH(4)) u_push_vote (.a(push_copies[0]), .b(push_copies[1]), .c(push_copies[2]), .y(resp_push));
 
   always_ff @(posedge clk) begin
     resp_last  <= ret_beat == 3'(BURST - 1);

@@ -6,11 +6,11 @@ module sdram_phy #(
   input  logic        clk_sdr,
   input  logic        rst,
 
-  input  logic [3:0]  cmd,           // {cs_n, ras_n, cas_n, we_n}
+  input  logic [3:0]  cmd,           // {cs_n, ras_n, cas_n, we_n}, voted
   input  logic [1:0]  ba,
   input  logic [12:0] addr,
+  input  logic        dq_enable_in,  // voted
   input  logic [39:0] wr_code,
-  input  logic        wr_enable,
   output logic [39:0] rd_code,       // clk_sys
 
   output logic        sd_clk,
@@ -69,7 +69,7 @@ module sdram_phy #(
       (* keep *) logic out_bit;
       always_ff @(posedge clk_sys)
         if (rst) oe_q <= 1'b0;
-        else     oe_q <= wr_enable;
+        else     oe_q <= dq_enable_in;
       always_ff @(posedge clk_sys) out_bit <= wr_code[i];
       assign dq_enable[i] = oe_q;
       assign dq_out[i]    = out_bit;
@@ -85,7 +85,7 @@ module sdram_phy #(
 
     always_ff @(posedge clk_sys)
       if (rst) dq_enable <= '0;
-      else dq_enable <= {40{wr_enable}};
+      else dq_enable <= {40{dq_enable_in}};
 
     always_ff @(posedge clk_sys) dq_out <= wr_code;
     always_ff @(posedge clk_sdr) dq_in <= sd_dq;

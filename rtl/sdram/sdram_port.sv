@@ -51,7 +51,7 @@ module sdram_port #(
 
   // COMMAND FIFO
   logic cmd_full, cmd_empty, cmd_push;
-  logic reserve_ok;      // registered
+  logic reserve_ok;      // voted
 
   assign cmd_ready = ready && !cmd_full && reserve_ok;
   assign cmd_push  = cmd_valid && cmd_ready;
@@ -66,11 +66,10 @@ module sdram_port #(
   // Bursts already selected for a client that is reset still run. Their
   // read words and done tokens are dropped, and only their own write words
   // stay staged.
-  logic       client_rst;
-  logic       complete;
-  logic [3:0] in_flight, to_drop, to_drop_next;
-  logic       drop_none;
-  logic       resp_take;
+  logic client_rst;
+  logic complete;
+  logic drop_none;
+  logic resp_take;
 
   // Filtered, because a client reset that the client never had drops the
   // replies that it still waits for.
@@ -78,23 +77,6 @@ module sdram_port #(
 
   assign complete  = resp_push && (WRITE || resp_last);
   assign resp_take = resp_push && drop_none && !client_rst;
-
-  always_comb begin
-    to_drop_next = to_drop;
-    if (client_rst) to_drop_next = in_flight - 4'(complete);
-    else if (complete && to_drop != 0) to_drop_next = to_drop - 4'd1;
-  end
-
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst) begin
-      in_flight <= '0;
-      to_drop   <= '0;
-      drop_none <= 1'b1;
-    end else begin
-      in_flight <= in_flight + 4'(head_pop) - 4'(complete);
-      to_drop   <= to_drop_next;
-      drop_none <= to_drop_next == 0;
-    end
 
   // RESPONSE FIFO
   logic                  resp_empty;
@@ -112,48 +94,45 @@ module sdram_port #(
     .rd_clk(clk), .rd_rst(rst), .rd_en(!resp_empty), .rd_data(resp_out), .rd_empty(resp_empty)
   );
 
-  // RESERVATION
-  // Half the response FIFO is reserved for accepted bursts. The other half
-  // covers words already taken that the write side cannot see yet.
+  // RESERVATION AND BURSTS IN FLIGHT
+  // Both counts are triplicated. A reserved count that is too high stops the
+  // client for good, and a wrong count of bursts in flight drops the replies
+  // of later bursts after a client reset, or passes stale ones, so the
+  // reservation never returns. Half the response FIFO is reserved for
+  // accepted bursts, and the other half covers words already taken that the
+  // write side cannot see yet.
   localparam int LIMIT = 2 ** RESP_LOG2 / 2;
   localparam int UNIT  = WRITE ? 1 : 8;
   localparam int COUNT = RESP_LOG2 + 1;
-  logic [COUNT-1:0] reserved, reserved_next;
 
-  // The four possible counts are formed and checked from the register, so the
-  // command push and the word take only select among them.
-  logic [COUNT-1:0] count_same, count_push, count_take, count_both;
-  logic             ok_same, ok_push, ok_take, ok_both, reserve_next;
+  logic [COUNT:0] reserve_copies [3];
+  logic [8:0]     flight_copies [3];
+  logic           resp_ready;
 
-  assign count_same = reserved;
-  assign count_push = reserved + COUNT'(UNIT);
-  assign count_take = reserved - 1'b1;
-  assign count_both = reserved + COUNT'(UNIT - 1);
+  assign resp_ready = !resp_empty;
 
-  assign ok_same = int'(count_same) <= LIMIT - UNIT;
-  assign ok_push = int'(count_push) <= LIMIT - UNIT;
-  assign ok_take = int'(count_take) <= LIMIT - UNIT;
-  assign ok_both = int'(count_both) <= LIMIT - UNIT;
+  // A controller reset loses every burst in flight, so it clears the
+  // reserved count. No command or response moves near its release, because
+  // ready is low.
+  for (genvar c = 0; c < 3; c++) begin : g_tmr
+    sdram_reserve_copy #(.COUNT(COUNT), .UNIT(UNIT), .LIMIT(LIMIT), .COPY(c)) u_reserve (
+      .clk(clk), .rst(rst_any), .copies(reserve_copies), .stored(reserve_copies[c]),
+      .cmd_push(cmd_push), .take(resp_ready)
+    );
 
-  always_comb begin
-    case ({cmd_push, !resp_empty})
-      2'b10:   {reserved_next, reserve_next} = {count_push, ok_push};
-      2'b01:   {reserved_next, reserve_next} = {count_take, ok_take};
-      2'b11:   {reserved_next, reserve_next} = {count_both, ok_both};
-      default: {reserved_next, reserve_next} = {count_same, ok_same};
-    endcase
+    sdram_flight_copy #(.COPY(c)) u_flight (
+      .clk(sys_clk), .rst(sys_rst), .copies(flight_copies), .stored(flight_copies[c]),
+      .head_pop(head_pop), .complete(complete), .client_rst(client_rst)
+    );
   end
 
-  // A controller reset loses every burst in flight, so it clears the count.
-  // No command or response moves near its release, because ready is low.
-  always_ff @(posedge clk or posedge rst_any)
-    if (rst_any) begin
-      reserved   <= '0;
-      reserve_ok <= 1'b1;
-    end else begin
-      reserved   <= reserved_next;
-      reserve_ok <= reserve_next;
-    end
+  tmr_vote #(.WIDTH(1)) u_reserve_vote (
+    .a(reserve_copies[0][0]), .b(reserve_copies[1][0]), .c(reserve_copies[2][0]), .y(reserve_ok)
+  );
+
+  tmr_vote #(.WIDTH(1)) u_drop_vote (
+    .a(flight_copies[0][0]), .b(flight_copies[1][0]), .c(flight_copies[2][0]), .y(drop_none)
+  );
 
   if (WRITE) begin : g_write
     assign rdata_valid = 1'b0;
@@ -177,51 +156,43 @@ module sdram_port #(
     // A write is eligible only when its 8 words sit here, so the column
     // command never waits for data. Words of selected bursts stay claimed.
     // They are encoded on the way in, to keep the encoder out of the path
-    // to the write data register.
-    logic [79:0]         stage [2 ** STAGE_LOG2];
-    logic [39:0]         code_a, code_b;
-    logic [STAGE_LOG2:0] stage_count, unclaimed;
-    logic [STAGE_LOG2-1:0] stage_wr, stage_rd;
+    // to the write data register. The counts and pointers are triplicated,
+    // because one wrong pointer shifts every later burst of the client by a
+    // word and a wrong count stops it.
+    localparam int STAGING_BITS = 6 * STAGE_LOG2 + 4;
 
-    assign data_pop   = !data_empty && stage_count != (STAGE_LOG2+1)'(2 ** STAGE_LOG2);
-    assign word       = stage[stage_rd];
+    logic [79:0]             stage [2 ** STAGE_LOG2];
+    logic [39:0]             code_a, code_b;
+    logic [STAGING_BITS-1:0] staging_copies [3], staging;
+    logic [STAGE_LOG2:0]     stage_count, count_less, unclaimed, count_now;
+    logic [STAGE_LOG2-1:0]   stage_wr, stage_rd, rd_more, rd_now;
+    logic                    popped;
+
+    for (genvar c = 0; c < 3; c++) begin : g_tmr
+      sdram_staging_copy #(.STAGE_LOG2(STAGE_LOG2), .COPY(c)) u_staging (
+        .clk(sys_clk), .rst(sys_rst), .copies(staging_copies), .stored(staging_copies[c]),
+        .data_empty(data_empty), .word_pop(word_pop), .head_pop(head_pop), .client_rst(client_rst)
+      );
+    end
+
+    tmr_vote #(.WIDTH(STAGING_BITS)) u_staging_vote (
+      .a(staging_copies[0]), .b(staging_copies[1]), .c(staging_copies[2]), .y(staging)
+    );
+
+    // The pop of the cycle before is counted here, as in the copies.
+    assign {stage_count, count_less, unclaimed, stage_wr, stage_rd, rd_more, popped} = staging;
+    assign count_now = popped ? count_less : stage_count;
+    assign rd_now    = popped ? rd_more : stage_rd;
+
+    assign data_pop   = !data_empty && count_now != (STAGE_LOG2+1)'(2 ** STAGE_LOG2);
+    assign word       = stage[rd_now];
     assign head_valid = !cmd_empty && !client_rst && unclaimed >= (STAGE_LOG2+1)'(8);
-
-    logic word_take;
-
-    assign word_take = word_pop && stage_count != 0;
 
     secded_enc #(.DATA(32)) u_enc_a (.data(data_head[31:0]),  .code(code_a));
     secded_enc #(.DATA(32)) u_enc_b (.data(data_head[63:32]), .code(code_b));
 
     always_ff @(posedge sys_clk)
       if (data_pop) stage[stage_wr] <= {code_b, code_a};
-
-    // The word pop arrives late from the control voters, so it only selects
-    // between counts prepared without it.
-    logic [STAGE_LOG2:0] count_kept, count_taken;
-
-    assign count_kept  = client_rst ? stage_count - unclaimed : stage_count + (STAGE_LOG2+1)'(data_pop);
-    assign count_taken = count_kept - 1'b1;
-
-    always_ff @(posedge sys_clk or posedge sys_rst)
-      if (sys_rst) begin
-        stage_count <= '0;
-        unclaimed   <= '0;
-        stage_wr    <= '0;
-        stage_rd    <= '0;
-      end else begin
-        stage_count <= word_take ? count_taken : count_kept;
-        if (word_take) stage_rd <= stage_rd + 1'b1;
-        if (client_rst) begin
-          // keep the words of selected bursts, drop the rest
-          unclaimed <= '0;
-          stage_wr  <= stage_wr - unclaimed[STAGE_LOG2-1:0];
-        end else begin
-          unclaimed <= unclaimed + (STAGE_LOG2+1)'(data_pop) - (head_pop ? (STAGE_LOG2+1)'(8) : '0);
-          if (data_pop) stage_wr <= stage_wr + 1'b1;
-        end
-      end
   end else begin : g_read
     assign wdata_ready = 1'b0;
     assign word        = '0;

@@ -12,7 +12,8 @@ module sdram_scheduler_copy #(
   parameter int READ_LATENCY = 7,
   parameter int COPY         = 0,
   localparam int BITS        = sdram_control_pkg::SCHEDULER_BITS,
-  localparam int OUT_BITS    = sdram_control_pkg::SCHEDULER_OUT_BITS
+  localparam int OUT_BITS    = sdram_control_pkg::SCHEDULER_OUT_BITS,
+  localparam int BUNDLE_BITS = sdram_control_pkg::BUNDLE_BITS
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -32,13 +33,8 @@ module sdram_scheduler_copy #(
   input  logic [3:0]      seq_cmd,
   input  logic [12:0]     seq_addr,
 
-  // REGISTERS OF THIS COPY
-  output logic [3:0]      cmd,            // {cs_n, ras_n, cas_n, we_n}
-  output logic [1:0]      cmd_ba,
-  output logic [12:0]     cmd_addr,
-  output logic            wr_start,
-  output logic            rd_start,
-  output logic [2:0]      start_client
+  // REGISTERS OF THIS COPY, to its transport stages
+  output logic [BUNDLE_BITS-1:0] bundle
 );
   localparam logic [3:0] CMD_NOP       = 4'b0111;
   localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
@@ -53,8 +49,8 @@ module sdram_scheduler_copy #(
   localparam int SCRUB     = 4;
 
   // The scrub's eighth word is in the write-back buffer this many cycles
-  // after the start register of this copy, counted through the data path's
-  // own start register and its tag line.
+  // after the start register of this copy, counted through the stage towards
+  // channel A and the data path's tag line.
   localparam int SCRUB_RETURN = READ_LATENCY + BURST + 1;
 
   // VOTED STATE
@@ -85,10 +81,11 @@ module sdram_scheduler_copy #(
   logic             any_activate_ok, read_ok, write_ok, scrub_write_ok;
   logic [4:0][3:0]  head_match;       // clients 0 to 3 and the scrub, per bank
 
-  // First and second command registers
-  logic [3:0]  first_cmd, second_cmd;
-  logic [1:0]  first_ba, second_ba;
-  logic [12:0] first_addr, second_addr;
+  // First command register, and the beats of a WRITE still to drive
+  logic [3:0]  first_cmd;
+  logic [1:0]  first_ba;
+  logic [12:0] first_addr;
+  logic [2:0]  write_left;
 
   tmr_vote #(.WIDTH(BITS - OUT_BITS)) u_vote (
     .a(copies[0][BITS-1:OUT_BITS]), .b(copies[1][BITS-1:OUT_BITS]), .c(copies[2][BITS-1:OUT_BITS]),
@@ -97,7 +94,7 @@ module sdram_scheduler_copy #(
         row_open, row_match, open_row, to_column, to_precharge, to_activate,
         to_any_activate, to_next_read, to_next_write, to_scrub_write,
         column_ok, precharge_ok, activate_ok, any_activate_ok, read_ok, write_ok, scrub_write_ok,
-        head_match, first_cmd, first_ba, first_addr, second_cmd, second_ba, second_addr})
+        head_match, first_cmd, first_ba, first_addr, write_left})
   );
 
   function automatic logic [3:0] count_down(input logic [3:0] value);
@@ -303,9 +300,10 @@ module sdram_scheduler_copy #(
   end
 
   // COMMAND REGISTERS
-  // Three stages, so that the data path can register the voted start in its
-  // own register next to its write data multiplexer. The third stage and the
-  // start register are the last fields of this copy.
+  // Two in the copy. The transport stages towards each pin group and the I/O
+  // register follow, and the start register runs one cycle ahead of the
+  // second command register because the write data register sits between
+  // the staged start and the DQ output register.
   logic [3:0]  first_cmd_next;
   logic [1:0]  first_ba_next;
   logic [12:0] first_addr_next;
@@ -335,6 +333,16 @@ module sdram_scheduler_copy #(
     end
   end
 
+  // DQ ENABLE
+  // High for the eight beats of a WRITE, in step with the second command
+  // register.
+  logic       first_write, dq_enable_next;
+  logic [2:0] write_left_next;
+
+  assign first_write     = first_cmd == CMD_WRITE;
+  assign write_left_next = first_write ? 3'(BURST - 1) : (write_left == 0) ? 3'd0 : write_left - 3'd1;
+  assign dq_enable_next  = first_write || write_left != 0;
+
   // STORED COPY
   logic [BITS-1:0] next;
 
@@ -344,14 +352,13 @@ module sdram_scheduler_copy #(
                  to_any_activate_next, to_next_read_next, to_next_write_next, to_scrub_write_next,
                  column_ok_next, precharge_ok_next, activate_ok_next,
                  any_activate_ok_next, read_ok_next, write_ok_next, scrub_write_ok_next,
-                 head_match_next, first_cmd_next, first_ba_next, first_addr_next,
+                 head_match_next, first_cmd_next, first_ba_next, first_addr_next, write_left_next,
                  first_cmd, first_ba, first_addr,
-                 second_cmd, second_ba, second_addr,
-                 column_go && column_write, column_go && !column_write, c_client};
+                 dq_enable_next, column_go && column_write, column_go && !column_write, c_client};
 
   // Every timer is zero after reset, so every zero flag is set.
-  localparam logic [BITS-1:0] RESET = {{(BITS - OUT_BITS - 54){1'b0}}, 16'hFFFF, CMD_NOP, 15'd0, CMD_NOP, 15'd0,
-                                       CMD_NOP, 20'd0};
+  localparam logic [BITS-1:0] RESET = {{(BITS - OUT_BITS - 58){1'b0}}, 16'hFFFF, 20'd0, CMD_NOP, 15'd0, 3'd0,
+                                       CMD_NOP, 15'd0, 6'd0};
 
   (* keep *) logic [BITS-1:0] state_q;
 
@@ -360,5 +367,5 @@ module sdram_scheduler_copy #(
     else state_q <= next;
 
   assign stored = state_q;
-  assign {cmd, cmd_ba, cmd_addr, wr_start, rd_start, start_client} = state_q[OUT_BITS-1:0];
+  assign bundle = state_q[OUT_BITS-1:0];
 endmodule

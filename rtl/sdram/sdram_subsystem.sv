@@ -139,11 +139,9 @@ module sdram_subsystem #(
   // The grant is registered and the FIFO head is popped one cycle later, to
   // keep the arbiter out of the FIFO read pointer paths. Nothing else pops
   // that FIFO in between, so its head does not change.
-  logic        wr_start, rd_start;
-  logic [2:0]  start_client;
-  logic [3:0]  cmd;
-  logic [1:0]  cmd_ba;
-  logic [12:0] cmd_addr;
+  localparam int BUNDLE_BITS = sdram_control_pkg::BUNDLE_BITS;
+
+  logic [BUNDLE_BITS-1:0] bundle_copies [3];
 
   sdram_control #(
     .POWERUP_CYCLES(POWERUP_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL),
@@ -153,20 +151,49 @@ module sdram_subsystem #(
     .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start), .init_done(init_done),
     .head_valid({head_valid[3], head_valid[2], head_valid[1], head_valid[0]}), .head_addr(head_addr),
     .head_pop(grant[3:0]),
-    .cmd(cmd), .cmd_ba(cmd_ba), .cmd_addr(cmd_addr),
-    .wr_start(wr_start), .rd_start(rd_start), .start_client(start_client)
+    .bundle_copies(bundle_copies)
+  );
+
+  // TRANSPORT STAGES
+  // Every copy's command, address, DQ enable and write start pass one stage
+  // of their own towards each pin group and are voted there. Both channels
+  // therefore see each command in the same cycle, wherever the copies sit.
+  localparam int A_BITS = sdram_control_pkg::STAGE_A_BITS;
+  localparam int B_BITS = sdram_control_pkg::STAGE_B_BITS;
+
+  logic [A_BITS-1:0] towards_a [3];
+  logic [B_BITS-1:0] towards_b [3];
+  logic [3:0]        a_cmd, b_cmd;
+  logic [1:0]        a_ba, b_ba;
+  logic [12:0]       a_addr, b_addr;
+  logic              a_dq_enable, b_dq_enable, a_wr_start, b_wr_start, a_rd_start;
+  logic [2:0]        a_client, b_client;
+
+  for (genvar c = 0; c < 3; c++) begin : g_bundle
+    assign towards_a[c] = bundle_copies[c];
+    assign towards_b[c] = {bundle_copies[c][BUNDLE_BITS-1:4], bundle_copies[c][2:0]};
+  end
+
+  sdram_stage #(.WIDTH(A_BITS)) u_stage_a (
+    .clk(clk_sys), .copies(towards_a),
+    .voted({a_cmd, a_ba, a_addr, a_dq_enable, a_wr_start, a_rd_start, a_client})
+  );
+
+  sdram_stage #(.WIDTH(B_BITS)) u_stage_b (
+    .clk(clk_sys), .copies(towards_b),
+    .voted({b_cmd, b_ba, b_addr, b_dq_enable, b_wr_start, b_client})
   );
 
   // DATA PATH
   logic [39:0] wr_code_a, wr_code_b, rd_code_a, rd_code_b;
-  logic        wr_enable;
 
   sdram_data #(.READ_LATENCY(READ_LATENCY)) u_data (
     .clk(clk_sys), .rst(rst_sys),
-    .wr_start_in(wr_start), .rd_start_in(rd_start), .start_client_in(start_client),
+    .wr_start_a(a_wr_start), .rd_start_a(a_rd_start), .start_client_a(a_client),
+    .wr_start_b(b_wr_start), .start_client_b(b_client),
     .word0(word0), .word2(word2), .word0_pop(word0_pop), .word2_pop(word2_pop),
     .resp_push(resp_push), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data),
-    .wr_code_a(wr_code_a), .wr_code_b(wr_code_b), .wr_enable(wr_enable),
+    .wr_code_a(wr_code_a), .wr_code_b(wr_code_b),
     .rd_code_a(rd_code_a), .rd_code_b(rd_code_b),
     .err_single_count(err_single_count), .err_double_count(err_double_count)
   );
@@ -174,16 +201,16 @@ module sdram_subsystem #(
   // PHYS
   sdram_phy #(.IO_CELLS(IO_CELLS)) u_phy_a (
     .clk_sys(clk_sys), .clk_sdr(clk_sdr), .rst(rst_sys),
-    .cmd(cmd), .ba(cmd_ba), .addr(cmd_addr),
-    .wr_code(wr_code_a), .wr_enable(wr_enable), .rd_code(rd_code_a),
+    .cmd(a_cmd), .ba(a_ba), .addr(a_addr), .dq_enable_in(a_dq_enable),
+    .wr_code(wr_code_a), .rd_code(rd_code_a),
     .sd_clk(sda_clk), .sd_cs_n(sda_cs_n), .sd_ras_n(sda_ras_n), .sd_cas_n(sda_cas_n),
     .sd_we_n(sda_we_n), .sd_dqm(sda_dqm), .sd_ba(sda_ba), .sd_a(sda_a), .sd_dq(sda_dq)
   );
 
   sdram_phy #(.IO_CELLS(IO_CELLS)) u_phy_b (
     .clk_sys(clk_sys), .clk_sdr(clk_sdr), .rst(rst_sys),
-    .cmd(cmd), .ba(cmd_ba), .addr(cmd_addr),
-    .wr_code(wr_code_b), .wr_enable(wr_enable), .rd_code(rd_code_b),
+    .cmd(b_cmd), .ba(b_ba), .addr(b_addr), .dq_enable_in(b_dq_enable),
+    .wr_code(wr_code_b), .rd_code(rd_code_b),
     .sd_clk(sdb_clk), .sd_cs_n(sdb_cs_n), .sd_ras_n(sdb_ras_n), .sd_cas_n(sdb_cas_n),
     .sd_we_n(sdb_we_n), .sd_dqm(sdb_dqm), .sd_ba(sdb_ba), .sd_a(sdb_a), .sd_dq(sdb_dq)
   );

@@ -83,6 +83,7 @@ module sdr_sdram #(
   bit      initialised;
   int  refreshes;
   int      violations;
+  int      tolerated;        // violations inside a window
 
   // BURST STATE
   // A burst occupies data edges first to stop-1. A read interrupted by a read
@@ -95,6 +96,7 @@ module sdr_sdram #(
     int     row;
     int     col;
     int     length;          // 0 for full page
+    bit     undefined;       // column command inside tRCD
   } burst_t;
 
   localparam int OPEN_END = 32'h7fffffff;
@@ -104,6 +106,7 @@ module sdr_sdram #(
   int  wr_first;
   int  wr_stop;
   int      wr_bank, wr_row, wr_col, wr_length;
+  bit      wr_undefined;
 
   // DQM history for the read latency of two clocks
   logic [DQM_BITS-1:0] dqm_d1, dqm_d2;
@@ -132,6 +135,8 @@ module sdr_sdram #(
     mode_loaded = 1'b0;
     refreshes = 0;
     violations = 0;
+    tolerated = 0;
+    wr_undefined = 1'b0;
     wr_active = 1'b0;
     cke_seen = 1'b0;
     last_activate = -1.0e9;
@@ -161,9 +166,12 @@ module sdr_sdram #(
 
   // REPORTING
   string instance_name = $sformatf("%m");
-  // A controller that restarts after a reset of its own domain stops
-  // refreshing during its power-up wait. Inside a window given here that is
-  // reported without stopping, and the stored words are taken as lost.
+  // The part always behaves as its datasheet allows: an illegal command is
+  // ignored, and a command that breaks tRCD moves undefined data. Outside
+  // every window given here a violation still stops the run, because the
+  // controller must never cause one. Inside a window it is printed as a
+  // warning and the run goes on, and a missed refresh of a controller that
+  // restarts after a reset of its own domain loses the stored words.
   realtime restart_at [$];
   realtime restart_for [$];
 
@@ -185,6 +193,11 @@ module sdr_sdram #(
       // The interval restarts here, and no refresh was issued, so the restart
       // must not count against tRFC of the command in this cycle.
       last_refresh = $realtime - T_RFC;
+      return;
+    end
+    if (restarting($realtime)) begin
+      tolerated++;
+      $display("sdr_sdram %s: WARNING %s at %0.3f ns: %s, inside a window", instance_name, check, $realtime, detail);
       return;
     end
     violations++;
@@ -275,6 +288,15 @@ module sdr_sdram #(
     return (start & ~(length - 1)) | ((start + index) & (length - 1));
   endfunction
 
+  // Burst length 1, 2, 4, 8 or a sequential full page, CAS latency 2 or 3,
+  // standard operation
+  function automatic bit legal_mode(input logic [8:0] mode);
+    if (mode[2:0] inside {3'd4, 3'd5, 3'd6}) return 1'b0;
+    if (mode[3] && mode[2:0] == 3'd7) return 1'b0;
+    if (mode[6:4] != 3'd2 && mode[6:4] != 3'd3) return 1'b0;
+    return mode[8:7] == 2'b00;
+  endfunction
+
   function automatic bit all_idle();
     for (int b = 0; b < 4; b++)
       if (bank_open[b] || bank_ap_pending[b]) return 1'b0;
@@ -294,6 +316,14 @@ module sdr_sdram #(
     bank_ap_pending[bank] = 1'b0;
     bank_precharged[bank] = now;
   endtask
+
+  // Undefined data is random, which SECDED will most likely flag, rather than
+  // X, which a two-state simulator turns into a clean zero word.
+  function automatic logic [WIDTH-1:0] undefined_word();
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i++) word[i] = 1'($urandom);
+    return word;
+  endfunction
 
   function automatic bit reading();
     return reads.size() != 0;
@@ -386,9 +416,10 @@ module sdr_sdram #(
     end
 
     case (command)
-      CMD_ACTIVE: begin
-        if (bank_open[bank] || bank_ap_pending[bank])
-          violation("activate open bank", $sformatf("%s already holds row %0d", bank_text(bank), bank_row[bank]));
+      // An ACTIVE to an open bank is illegal and ignored.
+      CMD_ACTIVE: if (bank_open[bank] || bank_ap_pending[bank]) begin
+        violation("activate open bank", $sformatf("%s already holds row %0d, ignored", bank_text(bank), bank_row[bank]));
+      end else begin
         if (now - bank_precharged[bank] < T_RP - 0.001)
           violation("tRP", $sformatf("activate %0.3f ns after precharge of %s", now - bank_precharged[bank], bank_text(bank)));
         if (now - bank_activated[bank] < T_RC - 0.001)
@@ -401,14 +432,20 @@ module sdr_sdram #(
         last_activate = now;
       end
 
-      CMD_READ, CMD_WRITE: begin
+      // A column command to an idle bank is illegal and ignored, so a burst
+      // in progress goes on. One inside tRCD moves undefined data.
+      CMD_READ, CMD_WRITE: if (!bank_open[bank]) begin
+        violation("closed bank", $sformatf("%s to idle %s, ignored", command.name(), bank_text(bank)));
+      end else if (bank_ap_pending[bank]) begin
+        violation("closed bank", $sformatf("%s to %s during its auto precharge, ignored", command.name(),
+                                           bank_text(bank)));
+      end else begin
         int length;
-        if (!bank_open[bank])
-          violation("closed bank", $sformatf("%s to idle %s", command.name(), bank_text(bank)));
-        else if (bank_ap_pending[bank])
-          violation("closed bank", $sformatf("%s to %s during its auto precharge", command.name(), bank_text(bank)));
-        if (now - bank_activated[bank] < T_RCD - 0.001)
-          violation("tRCD", $sformatf("%s %0.3f ns after activate of %s", command.name(), now - bank_activated[bank], bank_text(bank)));
+        bit undefined;
+        undefined = now - bank_activated[bank] < T_RCD - 0.001;
+        if (undefined)
+          violation("tRCD", $sformatf("%s %0.3f ns after activate of %s, data undefined", command.name(),
+                                      now - bank_activated[bank], bank_text(bank)));
         if (auto_precharge && burst_length == 0)
           violation("mode", "auto precharge with a full-page burst");
 
@@ -439,6 +476,7 @@ module sdr_sdram #(
           burst.row = bank_row[bank];
           burst.col = col;
           burst.length = length;
+          burst.undefined = undefined;
           reads.push_back(burst);
           if (auto_precharge) begin
             bank_ap_pending[bank] = 1'b1;
@@ -453,6 +491,7 @@ module sdr_sdram #(
           wr_row = bank_row[bank];
           wr_col = col;
           wr_length = length;
+          wr_undefined = undefined;
           if (auto_precharge) begin
             bank_ap_pending[bank] = 1'b1;
             bank_ap_cycle[bank] = cycle + length - 1 + T_WR_CLK;
@@ -478,33 +517,34 @@ module sdr_sdram #(
         if (auto_precharge && !initialised && powered_up) init_precharged = 1'b1;
       end
 
-      CMD_REFRESH: begin
-        if (!all_idle())
-          violation("refresh open bank", "auto refresh with a bank open");
+      // AUTO REFRESH and LOAD MODE REGISTER with a bank open, and a reserved
+      // mode, are illegal and ignored.
+      CMD_REFRESH: if (!all_idle()) begin
+        violation("refresh open bank", "auto refresh with a bank open, ignored");
+      end else begin
         check_precharged("refresh", now);
         last_refresh = now;
         if (initialised) refreshes++;
         else if (init_precharged) init_refreshes++;
       end
 
-      CMD_MODE: begin
-        if (!all_idle())
-          violation("mode", "mode register load with a bank open");
+      CMD_MODE: if (reading()) begin
+        violation("mode", "mode register load during a read burst, ignored");
+      end else if (!all_idle()) begin
+        violation("mode", "mode register load with a bank open, ignored");
+      end else if (!legal_mode(a[8:0])) begin
+        violation("mode", $sformatf("reserved mode %h, ignored", a));
+      end else begin
         check_precharged("mode register load", now);
-        if (reading()) violation("mode", "mode register load during a read burst");
         case (a[2:0])
           3'd0: burst_length = 1;
           3'd1: burst_length = 2;
           3'd2: burst_length = 4;
           3'd3: burst_length = 8;
-          3'd7: burst_length = 0;
-          default: violation("mode", $sformatf("reserved burst length code %0d", a[2:0]));
+          default: burst_length = 0;
         endcase
         burst_interleaved = a[3];
-        if (a[3] && a[2:0] == 3'd7) violation("mode", "interleaved full-page burst");
-        if (a[6:4] == 3'd2 || a[6:4] == 3'd3) cas_latency = int'(a[6:4]);
-        else violation("mode", $sformatf("unsupported CAS latency code %0d", a[6:4]));
-        if (a[8:7] != 2'b00) violation("mode", "operating mode bits are not zero");
+        cas_latency = int'(a[6:4]);
         write_single = a[9];
         mode_loaded = 1'b1;
         last_mode_cycle = cycle;
@@ -534,7 +574,7 @@ module sdr_sdram #(
       if (now - dq_changed < T_DS)
         violation("data setup", $sformatf("dq changed %0.3f ns before the clock", now - dq_changed));
       for (int m = 0; m < DQM_BITS; m++)
-        if (!dqm_now[m]) word[m*LANE +: LANE] = dq[m*LANE +: LANE];
+        if (!dqm_now[m]) word[m*LANE +: LANE] = wr_undefined ? undefined_word() : dq[m*LANE +: LANE];
       if (dqm_now != '1) begin
         memory[key] = word;
         bank_last_write[wr_bank] = cycle;
@@ -560,7 +600,8 @@ module sdr_sdram #(
       foreach (reads[i])
         if (next >= reads[i].first && next < reads[i].stop) begin
           due = 1'b1;
-          word = peek(word_key(reads[i].bank, reads[i].row,
+          word = reads[i].undefined ? undefined_word() :
+                 peek(word_key(reads[i].bank, reads[i].row,
                                burst_column(reads[i].col, int'(next - reads[i].first), reads[i].length)));
         end
       while (reads.size() != 0 && reads[0].stop <= next) void'(reads.pop_front());
@@ -604,5 +645,7 @@ module sdr_sdram #(
   final begin
     if (violations != 0)
       $display("sdr_sdram %s: %0d violations", instance_name, violations);
+    if (tolerated != 0)
+      $display("sdr_sdram %s: %0d violations inside windows, ignored or with undefined data", instance_name, tolerated);
   end
 endmodule

@@ -10,12 +10,12 @@ VFLAGS := --binary --timing -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno
           -Wno-INITIALDLY -Wno-SYNCASYNCNET --x-assign unique --x-initial unique -j 2 --top-module tb_sdram --timescale 1ns/1ps
 
 TESTS := write_alone read_alone all_clients ordering ecc refresh scrub frame_starts reset_sys reset_core \
-         bandwidth
-UPSETS := upset_sequencer upset_arbiter upset_scrub upset_scheduler
+         bandwidth port_staging port_tags port_flight port_reserve port_lanes
+UPSETS := upset_sequencer upset_arbiter upset_scrub upset_scheduler upset_stage
 
-.PHONY: test build lint clean
+.PHONY: test build lint lockstep-selftest clean
 
-test: build lint
+test: build lint lockstep-selftest
 	python3 run_tests.py $(BUILD) $(TESTS) $(addprefix shadow/,$(UPSETS))
 
 build: $(BUILD)/short/tb_sdram $(BUILD)/full/tb_sdram $(BUILD)/shadow/tb_sdram
@@ -34,6 +34,21 @@ $(BUILD)/full/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 $(BUILD)/shadow/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/shadow
 	verilator $(VFLAGS) -Mdir $(BUILD)/shadow -o tb_sdram -GSHADOW=1 $(COMMON) $(SDRAM) $(MODEL) $(TB)
+
+# The lockstep check must fail on a subsystem whose channel A skips its stage.
+ONLY_B := $(BUILD)/only_b
+
+lockstep-selftest: $(COMMON) $(SDRAM) $(MODEL) $(TB) stage_bypass.sv
+	mkdir -p $(ONLY_B)
+	sed 's/sdram_stage #(.WIDTH(A_BITS)) u_stage_a/sdram_stage_bypass #(.WIDTH(A_BITS)) u_stage_a/' \
+	  $(ROOT)/rtl/sdram/sdram_subsystem.sv > $(ONLY_B)/sdram_subsystem.sv
+	! cmp -s $(ROOT)/rtl/sdram/sdram_subsystem.sv $(ONLY_B)/sdram_subsystem.sv
+	verilator $(VFLAGS) -Mdir $(ONLY_B) -o tb_sdram $(COMMON) $(filter-out %/sdram_subsystem.sv,$(SDRAM)) \
+	  $(ONLY_B)/sdram_subsystem.sv $(ROOT)/tb/sdram/stage_bypass.sv $(MODEL) $(TB) > $(ONLY_B)/build.log 2>&1 \
+	  || { tail -20 $(ONLY_B)/build.log; exit 1; }
+	! $(ONLY_B)/tb_sdram +test=write_alone > $(ONLY_B)/run.log 2>&1
+	grep -m1 "command pins of channels A and B change in different cycles" $(ONLY_B)/run.log
+	@echo "lockstep check fails on a subsystem with only channel B staged, as it must"
 
 lint:
 	mkdir -p $(BUILD)

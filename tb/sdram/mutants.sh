@@ -51,12 +51,15 @@ plant refresh_late sdram_subsystem.sv \
 plant scheduler_self_vote sdram_scheduler_copy.sv \
   "\.a(copies\[0\]\[BITS-1:OUT_BITS\]), \.b(copies\[1\]\[BITS-1:OUT_BITS\]), \.c(copies\[2\]\[BITS-1:OUT_BITS\])" \
   ".a(stored[BITS-1:OUT_BITS]), .b(stored[BITS-1:OUT_BITS]), .c(stored[BITS-1:OUT_BITS])" upset_scheduler shadow
-plant command_one_copy sdram_control.sv \
-  "\.b({cmd_copies\[1\], ba_copies\[1\], addr_copies\[1\]" ".b({cmd_copies[0], ba_copies[0], addr_copies[0]" \
-  upset_scheduler shadow
+plant command_one_copy sdram_stage.sv \
+  "\.b(staged\[1\])" ".b(staged[0])" upset_stage shadow
 plant match_not_set sdram_scheduler_copy.sv \
   "else if (activate_go) row_match_next\[p_bank\] = 1'b1;" "else if (activate_go) row_match_next[p_bank] = 1'b0;" \
   write_alone
+plant staging_self_vote sdram_staging_copy.sv \
+  "u_vote (.a(copies\[0\]), .b(copies\[1\]), .c(copies\[2\])," "u_vote (.a(stored), .b(stored), .c(stored)," port_staging
+plant push_one_copy sdram_data.sv \
+  "\.b(push_copies\[1\])" ".b(push_copies[0])" port_lanes
 plant grant_while_busy sdram_control.sv "\.enable(sel_enable)" ".enable(1'b1)" all_clients
 
 echo "$passed passed, $failed failed"

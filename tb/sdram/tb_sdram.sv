@@ -286,6 +286,25 @@ module tb_sdram #(
         !== {sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_ba, sdb_a})
       fail("channels out of lockstep");
 
+  // Both channels' command pins and DQ enables change in the same cycle,
+  // every cycle. Sampled at mid-cycle, after the I/O registers have settled.
+  logic [19:0] last_pins_a = '0, last_pins_b = '0;
+  logic [39:0] last_enable_a = '0, last_enable_b = '0;
+
+  always @(negedge clk_sys) begin
+    logic [19:0] pins_a, pins_b;
+    pins_a = {sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n, sda_dqm, sda_ba, sda_a};
+    pins_b = {sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_dqm, sdb_ba, sdb_a};
+    if ((pins_a !== last_pins_a) !== (pins_b !== last_pins_b))
+      fail("command pins of channels A and B change in different cycles");
+    if ((dut.u_phy_a.dq_enable !== last_enable_a) !== (dut.u_phy_b.dq_enable !== last_enable_b))
+      fail("DQ enables of channels A and B change in different cycles");
+    last_pins_a = pins_a;
+    last_pins_b = pins_b;
+    last_enable_a = dut.u_phy_a.dq_enable;
+    last_enable_b = dut.u_phy_b.dq_enable;
+  end
+
   // A response push never meets a full FIFO, the reservation guarantees it.
   always @(posedge clk_sys) begin
     if (dut.u_port0.resp_take && dut.u_port0.resp_full) fail("client 0 done FIFO full");
@@ -422,6 +441,22 @@ module tb_sdram #(
   localparam int ARBITER_BITS   = sdram_control_pkg::ARBITER_BITS;
   localparam int SCRUB_BITS     = sdram_control_pkg::scrub_bits(SCRUB_INTERVAL);
   localparam int SCHEDULER_BITS = sdram_control_pkg::SCHEDULER_BITS;
+  localparam int STAGE_A_BITS   = sdram_control_pkg::STAGE_A_BITS;
+  localparam int STAGE_B_BITS   = sdram_control_pkg::STAGE_B_BITS;
+
+  `define FLIP_STAGE(SIDE, C) dut.SIDE.g_tmr[C].u_copy.stage_q[index] = !dut.SIDE.g_tmr[C].u_copy.stage_q[index]
+
+  // A stage bit below STAGE_A_BITS is channel A's, the rest channel B's.
+  task automatic flip_stage(input int copy, input int bit_index);
+    int index;
+    if (bit_index < STAGE_A_BITS) begin
+      index = bit_index;
+      case (copy) 0: `FLIP_STAGE(u_stage_a, 0); 1: `FLIP_STAGE(u_stage_a, 1); default: `FLIP_STAGE(u_stage_a, 2); endcase
+    end else begin
+      index = bit_index - STAGE_A_BITS;
+      case (copy) 0: `FLIP_STAGE(u_stage_b, 0); 1: `FLIP_STAGE(u_stage_b, 1); default: `FLIP_STAGE(u_stage_b, 2); endcase
+    end
+  endtask
 
   `define FLIP(UNIT, C) dut.u_control.g_tmr[C].UNIT.state_q[index] = !dut.u_control.g_tmr[C].UNIT.state_q[index]
 
@@ -430,6 +465,7 @@ module tb_sdram #(
       "sequencer": case (copy) 0: `FLIP(u_sequencer, 0); 1: `FLIP(u_sequencer, 1); default: `FLIP(u_sequencer, 2); endcase
       "arbiter":   case (copy) 0: `FLIP(u_arbiter, 0);   1: `FLIP(u_arbiter, 1);   default: `FLIP(u_arbiter, 2);   endcase
       "scrub":     case (copy) 0: `FLIP(u_scrub, 0);     1: `FLIP(u_scrub, 1);     default: `FLIP(u_scrub, 2);     endcase
+      "stage":     flip_stage(copy, index);
       default:     case (copy) 0: `FLIP(u_scheduler, 0); 1: `FLIP(u_scheduler, 1); default: `FLIP(u_scheduler, 2); endcase
     endcase
   endtask
@@ -437,8 +473,12 @@ module tb_sdram #(
   `define SAME(UNIT) (dut.u_control.g_tmr[0].UNIT.state_q == dut.u_control.g_tmr[1].UNIT.state_q \
                       && dut.u_control.g_tmr[1].UNIT.state_q == dut.u_control.g_tmr[2].UNIT.state_q)
 
+  `define SAME_STAGE(SIDE) (dut.SIDE.g_tmr[0].u_copy.stage_q == dut.SIDE.g_tmr[1].u_copy.stage_q \
+                           && dut.SIDE.g_tmr[1].u_copy.stage_q == dut.SIDE.g_tmr[2].u_copy.stage_q)
+
   function automatic bit copies_agree();
-    return `SAME(u_sequencer) && `SAME(u_arbiter) && `SAME(u_scrub) && `SAME(u_scheduler);
+    return `SAME(u_sequencer) && `SAME(u_arbiter) && `SAME(u_scrub) && `SAME(u_scheduler)
+           && `SAME_STAGE(u_stage_a) && `SAME_STAGE(u_stage_b);
   endfunction
 
   function automatic int unit_bits(input string unit);
@@ -446,6 +486,7 @@ module tb_sdram #(
       "sequencer": return SEQUENCER_BITS;
       "arbiter":   return ARBITER_BITS;
       "scrub":     return SCRUB_BITS;
+      "stage":     return STAGE_A_BITS + STAGE_B_BITS;
       default:     return SCHEDULER_BITS;
     endcase
   endfunction
@@ -815,6 +856,149 @@ module tb_sdram #(
              flips, unit, slowest_repair, mode_loads, refreshes);
   endtask
 
+  // UPSETS IN THE PORTS
+  // Bits of one copy of the staging counts and pointers, the read tags, the
+  // bursts in flight or the reserved count are inverted at mid-cycle under
+  // traffic from every client. The copies must agree again within four
+  // cycles, the traffic must drain, and a second round on fresh addresses
+  // must read back what it wrote.
+  localparam int TAG_STAGES = 7;
+
+  `define PORT_COPY(PATH, C) PATH.g_tmr[C]
+  `define PORT_FLIP(PATH, UNIT) \
+    case (copy) \
+      0: `PORT_COPY(PATH, 0).UNIT.state_q[index] = !`PORT_COPY(PATH, 0).UNIT.state_q[index]; \
+      1: `PORT_COPY(PATH, 1).UNIT.state_q[index] = !`PORT_COPY(PATH, 1).UNIT.state_q[index]; \
+      default: `PORT_COPY(PATH, 2).UNIT.state_q[index] = !`PORT_COPY(PATH, 2).UNIT.state_q[index]; \
+    endcase
+  `define PORT_SAME(PATH, UNIT) (`PORT_COPY(PATH, 0).UNIT.state_q == `PORT_COPY(PATH, 1).UNIT.state_q \
+                                 && `PORT_COPY(PATH, 1).UNIT.state_q == `PORT_COPY(PATH, 2).UNIT.state_q)
+
+  function automatic bit port_copies_agree();
+    return `PORT_SAME(dut.u_port0.g_write, u_staging) && `PORT_SAME(dut.u_port2.g_write, u_staging)
+           && `PORT_SAME(dut.u_data, u_tags) && `PORT_SAME(dut.u_data, u_lane_a) && `PORT_SAME(dut.u_data, u_lane_b)
+           && (dut.u_data.g_tmr[0].u_push.stage_q == dut.u_data.g_tmr[1].u_push.stage_q
+               && dut.u_data.g_tmr[1].u_push.stage_q == dut.u_data.g_tmr[2].u_push.stage_q)
+           && `PORT_SAME(dut.u_port0, u_flight) && `PORT_SAME(dut.u_port1, u_flight)
+           && `PORT_SAME(dut.u_port2, u_flight) && `PORT_SAME(dut.u_port3, u_flight)
+           && `PORT_SAME(dut.u_port0, u_reserve) && `PORT_SAME(dut.u_port1, u_reserve)
+           && `PORT_SAME(dut.u_port2, u_reserve) && `PORT_SAME(dut.u_port3, u_reserve);
+  endfunction
+
+  task automatic flip_port(input string item, output string what);
+    int index, port, copy;
+    copy = $urandom % 3;
+    case (item)
+      "staging": begin
+        port = ($urandom % 2) * 2;
+        index = $urandom % 28;
+        if (port == 0) `PORT_FLIP(dut.u_port0.g_write, u_staging)
+        else `PORT_FLIP(dut.u_port2.g_write, u_staging)
+        what = $sformatf("port %0d staging copy %0d bit %0d", port, copy, index);
+      end
+      "tags": begin
+        index = $urandom % (7 + 7 * TAG_STAGES);
+        `PORT_FLIP(dut.u_data, u_tags)
+        what = $sformatf("read tags copy %0d bit %0d", copy, index);
+      end
+      "lanes": begin
+        int choice;
+        choice = $urandom % 3;
+        index = $urandom % (choice == 2 ? 4 : 7);
+        case (choice)
+          0: `PORT_FLIP(dut.u_data, u_lane_a)
+          1: `PORT_FLIP(dut.u_data, u_lane_b)
+          default:
+            case (copy)
+              0: dut.u_data.g_tmr[0].u_push.stage_q[index] = !dut.u_data.g_tmr[0].u_push.stage_q[index];
+              1: dut.u_data.g_tmr[1].u_push.stage_q[index] = !dut.u_data.g_tmr[1].u_push.stage_q[index];
+              default: dut.u_data.g_tmr[2].u_push.stage_q[index] = !dut.u_data.g_tmr[2].u_push.stage_q[index];
+            endcase
+        endcase
+        what = $sformatf("%s copy %0d bit %0d", choice == 0 ? "lane A" : choice == 1 ? "lane B" : "response push",
+                         copy, index);
+      end
+      "flight": begin
+        port = $urandom % 4;
+        index = $urandom % 9;
+        case (port)
+          0: `PORT_FLIP(dut.u_port0, u_flight)
+          1: `PORT_FLIP(dut.u_port1, u_flight)
+          2: `PORT_FLIP(dut.u_port2, u_flight)
+          default: `PORT_FLIP(dut.u_port3, u_flight)
+        endcase
+        what = $sformatf("port %0d bursts in flight copy %0d bit %0d", port, copy, index);
+      end
+      default: begin
+        port = $urandom % 4;
+        index = $urandom % 6;
+        case (port)
+          0: `PORT_FLIP(dut.u_port0, u_reserve)
+          1: `PORT_FLIP(dut.u_port1, u_reserve)
+          2: `PORT_FLIP(dut.u_port2, u_reserve)
+          default: `PORT_FLIP(dut.u_port3, u_reserve)
+        endcase
+        what = $sformatf("port %0d reserved count copy %0d bit %0d", port, copy, index);
+      end
+    endcase
+  endtask
+
+  task automatic test_port_upset(input string item);
+    int errors_before, flips_done, slowest;
+    gap_percent = 20;
+    flips_done = 0;
+    slowest = 0;
+    preload(32'h1A0000, 32, 94);
+    preload(32'h1B0000, 32, 95);
+    inject_stop = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 32; i++) begin
+          write_burst(0, 32'h1C0000 + 8 * i, 96);
+          write_burst(2, 32'h1D0000 + 8 * i, 97);
+          read_burst(1, 32'h1A0000 + 8 * i);
+          read_burst(3, 32'h1B0000 + 8 * i);
+        end
+        drain(400);
+        inject_stop = 1'b1;
+      end
+      while (!inject_stop) begin
+        string what;
+        int cycles;
+        repeat (10 + $urandom % 30) @(negedge clk_sys);
+        if (inject_stop) break;
+        flip_port(item, what);
+        flips_done++;
+        cycles = 0;
+        // clk_core is the slower clock, so four of its cycles take five of clk_sys
+        while (!port_copies_agree() && cycles <= 5) begin
+          @(negedge clk_sys);
+          cycles++;
+        end
+        if (cycles > slowest) slowest = cycles;
+        if (!port_copies_agree()) fail($sformatf("%s: copies disagree 5 cycles after the upset", what));
+      end
+    join
+    errors_before = errors;
+
+    // Second round on fresh addresses, and the first round's writes read back
+    for (int i = 0; i < 16; i++) begin
+      write_burst(0, 32'h1E0000 + 8 * i, 98);
+      write_burst(2, 32'h1F0000 + 8 * i, 99);
+    end
+    drain(400);
+    for (int i = 0; i < 16; i++) begin
+      read_burst(1, 32'h1E0000 + 8 * i);
+      read_burst(3, 32'h1F0000 + 8 * i);
+    end
+    for (int i = 0; i < 32; i++) read_burst(3, 32'h1C0000 + 8 * i);
+    drain(400);
+    checks++;
+    if (flips_done < 20) fail($sformatf("only %0d upsets", flips_done));
+    $display("upsets %0d in the %s copies, copies agree again after at most %0d cycles, %0d errors with them, %0d after",
+             flips_done, item, slowest, errors_before, errors - errors_before);
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_alone";
@@ -837,6 +1021,12 @@ module tb_sdram #(
       "upset_arbiter":   test_upsets("arbiter");
       "upset_scrub":     test_upsets("scrub");
       "upset_scheduler": test_upsets("scheduler");
+      "upset_stage":     test_upsets("stage");
+      "port_staging":    test_port_upset("staging");
+      "port_tags":       test_port_upset("tags");
+      "port_flight":     test_port_upset("flight");
+      "port_reserve":    test_port_upset("reserve");
+      "port_lanes":      test_port_upset("lanes");
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk_sys);

@@ -13,6 +13,7 @@ SENSOR = os.path.join(build, "sensor", "sensor_test")
 # (binary, scenario, text the run must print; a good run must also exit 0)
 CASES = [
     (SDRAM, "good", "sdram_test good: PASS"),
+    (SDRAM, "tolerated", "sdram_test tolerated: PASS"),
     (SDRAM, "powerup", "not initialised violation"),
     (SDRAM, "uninitialised", "not initialised violation"),
     (SDRAM, "trcd", "tRCD violation"),

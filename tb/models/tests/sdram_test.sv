@@ -53,9 +53,13 @@ module sdram_test #(
     logic [WIDTH-1:0] value;
   } expect_t;
   expect_t expected [$];
+  expect_t avoided [$];              // words that undefined data must not repeat
+  int      repeated = 0;
 
   always @(posedge clk) begin
     edge_count++;
+    foreach (avoided[i])
+      if (avoided[i].at_edge == edge_count && dq === avoided[i].value) repeated++;
     for (int i = 0; i < expected.size(); i++)
       if (expected[i].at_edge == edge_count) begin
         checked++;
@@ -242,6 +246,68 @@ module sdram_test #(
     end
   endtask
 
+  // ILLEGAL COMMANDS INSIDE A WINDOW
+  // The model must ignore each illegal command and move undefined data on a
+  // read inside tRCD, with a warning and without stopping.
+  task automatic tolerated_sequence();
+    logic [WIDTH-1:0] values [$];
+
+    u_sdram.allow_restart(0.0, 1.0e9);
+    initialise(MODE_CL2_BL8);
+
+    // Burst in bank 0, row 1
+    step(ACTIVE, 2'd0, 13'd1);
+    idle(1);
+    for (int i = 0; i < 8; i++) step(i == 0 ? WRITE : NOP, 2'd0, 13'd0, 1'b0, 1'b1, pattern(i));
+    idle(2);
+
+    // ACTIVE to the open bank, then a read that still finds row 1
+    step(ACTIVE, 2'd0, 13'd2);
+    idle(1);
+    step(READ, 2'd0, 13'd0);
+    values.delete();
+    for (int i = 0; i < 8; i++) values.push_back(pattern(i));
+    expect_burst(8, values);
+    idle(10);
+
+    // READ to an idle bank drives nothing
+    step(READ, 2'd2, 13'd0);
+    idle(4);
+    if (u_sdram.dq_oe != '0) begin
+      errors++;
+      $display("a READ to an idle bank drove the bus");
+    end
+
+    // Reserved CAS latency after PRECHARGE ALL leaves the mode register
+    step(PRECHARGE, 2'd0, 13'h0400);
+    idle(2);
+    step(MODE, 2'd0, 13'h013);
+    idle(2);
+    if (u_sdram.cas_latency != 2) begin
+      errors++;
+      $display("a reserved mode changed the CAS latency to %0d", u_sdram.cas_latency);
+    end
+
+    // READ inside tRCD returns undefined words
+    step(ACTIVE, 2'd0, 13'd1);
+    step(READ, 2'd0, 13'd0);
+    for (int i = 0; i < 8; i++) begin
+      expect_t entry;
+      entry.at_edge = edge_count + 1 + cas_latency + i;
+      entry.value = pattern(i);
+      avoided.push_back(entry);
+    end
+    idle(12);
+    if (repeated == 8) begin
+      errors++;
+      $display("a READ inside tRCD returned the stored burst");
+    end
+    if (u_sdram.tolerated != 4) begin
+      errors++;
+      $display("%0d violations reported inside the window, expected 4", u_sdram.tolerated);
+    end
+  endtask
+
   // BAD SEQUENCES
   task automatic bad_sequence(input string name);
     case (name)
@@ -387,6 +453,7 @@ module sdram_test #(
       $fatal(1, "sdram_test: missing scenario");
     end
     if (scenario == "good") good_sequence();
+    else if (scenario == "tolerated") tolerated_sequence();
     else begin
       bad_sequence(scenario);
       idle(20);

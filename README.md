@@ -76,13 +76,15 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Top level against the bit-exact model | 198 of 198 packets identical, 3 depth frames of 64 rows, with a line error, clock drift, lane skew and withheld credits | `runs/top_sim` (`make sim`) |
 | SDRAM double error late in a frame (R2) | invalid pixel, line status and trailer counts identical to the model | `runs/top_sim` (`make sim-r2`) |
 | RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone | 13 of 13 cases pass, every frame outside a disturbance window identical to the model | `runs/top_sim` (`make sim-case-<name>`, in CI) |
-| Full size, two 640x480 depth frames | 964 of 964 packets identical to the model, frames complete 13.1 and 12.8 ms after the final sensor line, of 20 (RTL of `2601f54`) | `runs/top_sim` (`make sim-full`) |
-| Full size with withheld credits, SDRAM double and single errors, mid-frame table writes | 964 of 964 packets identical, complete 14.4 and 12.8 ms after the final sensor line (RTL of `2601f54`) | `runs/top_sim` (`make sim-full`) |
+| Full size, two 640x480 depth frames | 964 of 964 packets identical to the model, frames complete 13.1 and 12.8 ms after the final sensor line, of 20 (RTL of `2601f54`, and the same on the staged SDRAM control of `d69c9f9`) | `runs/top_sim`, `runs/sdram_staged` (`make sim-full`) |
+| Full size with withheld credits, SDRAM double and single errors, mid-frame table writes | 964 of 964 packets identical, complete 14.4 and 12.8 ms after the final sensor line (RTL of `2601f54`, and the same on `d69c9f9`) | `runs/top_sim`, `runs/sdram_staged` (`make sim-full`) |
+| SDRAM channels in lockstep (F2) | one stage per control copy towards each channel, voted at each pin group; both channels' command pins and DQ enables change in the same cycle in every SDRAM case, and the check fails on a subsystem with only channel B staged | `runs/sdram_staged` (`make -C tb/sdram test`) |
+| SDRAM command and mask I/O registers, upsets at the top level | each of the 10 flipped three times inside a window: both runs pass, frame 3 exact (RTL of `d69c9f9`) | `runs/sdram_staged` (`tests/cases/upset_command_a`, `_b`) |
 | Triplicated state, netlist | 1,920 flops in each of three copies in 17 scopes, copy count passed on the synthesized netlist | `make synth` (`scripts/check_copies.py`) |
 | Triplicated state, upsets at the top level | 13,524 bits in 18 units flipped one at a time: every vote held and 198 of 198 packets identical; 6,401 back in agreement within four cycles, 7,092 register-array words apart until rewritten, 31 after 5 to 8 cycles (RTL of `f0379f4` with the FIFO reset filter) | `runs/upsets` (`make upsets`) |
 | Upsets in SECDED memories | delay buffer, wiggling tables and SDRAM of both channels matched the model; tap-table, line-buffer and reorder-buffer singles corrected and counted, doubles flagged (same RTL) | `runs/upsets` |
 | Single registers and datapath samples | 202 of 212 I/O registers and 30 of 120 reset synchronizer stages recovered, the rest unresolved; 4 datapath samples each recovered alone, all 24 together hung the camera (same RTL) | `runs/upsets` |
-| Upset units in their own testbenches | register file, sequencer, SDRAM control, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
+| Upset units in their own testbenches | register file, sequencer, SDRAM control, stages and port state, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
 | Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
 | Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
@@ -92,7 +94,7 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
 | clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
 | clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, SDRAM, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers and matcher (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_ooc`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher and SDRAM (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
@@ -122,6 +124,11 @@ Targets missed:
   above their clock (167 MHz). Both meet their own clock. The line buffers'
   limit is the SECDED decode in the single cycle that the fixed read latency
   leaves (`runs/ooc_units`).
+- The SDRAM subsystem reaches 131.8, 130.5 and 120.7 MHz in `clk_sys` out of
+  context on seeds 1 to 3, against 133, after its control was staged towards
+  both channels and its port state triplicated (139.0 to 133.2 before). The
+  limit on every seed is the scheduler copy's path from the voted bank of P
+  to the open-row table, about 77% routing (`runs/sdram_staged`).
 - Upsets in register arrays inside copies (the frame-event FIFO words of the
   sequencer) are outvoted on every read but stay until rewritten, and 31
   synchronizer stages inside copies agree again only after 5 to 8 cycles, so
@@ -132,9 +139,11 @@ Targets missed:
 - The datapath samples flipped together hung the camera: no frame came after
   frame 0 for 20 ms. Each of four flipped alone recovered; the register that
   hangs was not found (`runs/upsets`).
-- An upset in the SDRAM CAS bit of either channel makes the SDRAM model stop
-  at a READ to an idle bank, so recovery is not seen; 8 other command and
-  mask pins and 90 reset synchronizer stages are unresolved (`runs/upsets`).
+- 90 reset synchronizer stages are unresolved in the upset campaign
+  (`runs/upsets`). The SDRAM command and mask registers that it left
+  unresolved recovered in their own runs (`runs/sdram_staged`), but most of
+  their flips fell on a NOP, so not every command that they can corrupt was
+  tried.
 - The LUT count of the whole design is above the requirements' estimate of
   51,700: 63,714 LUT equivalents after synthesis. The matcher (about 21,900),
   the sensor receiver with its triplicated alignment (about 8,200 logic cells)
@@ -150,8 +159,10 @@ Parts not built or not complete:
   errors are not counted, and a double error is used as read.
 - The matcher's block RAM is marked `no_rw_check` on the argument that the
   loader never writes a row while it is read; no test can show a collision.
-- Single parts of the SDRAM ports (the staging read pointer, the read tags,
-  the in-flight and reserved counts) are exposed to upsets until a reset.
+- The SDRAM crossing FIFO pointers and the scrub address are single, and an
+  upset there lasts until a reset (a lost or repeated entry, or a skipped part
+  of a scrub pass). The SDRAM stage and port copy scopes have no copy regions
+  in the floorplan yet.
 - The wiggling-table scrub repairs a single error and marks every later line
   of a frame invalid after a double error in the frame's bank before the
   pixels read the word, which the model does not follow. The top-level case
