@@ -153,6 +153,9 @@ Table write during a table read of the same word       The read returns the old 
                                                        word; the order is free.
 Scrub write-back and host write to one table word      The host word is kept. The scrub drops
                                                        its write-back and reads the word again.
+Back-end frame start while a wiggling-table scrub      The slot is dropped. The scrub then
+slot is in flight                                      passes once over the frame's bank before
+                                                       the frame's first row is fetched.
 Table read while the frame reads the same table        Both are served. The read takes a slot
                                                        that the frame does not use.
 Register read while a table read is open               Not accepted. The RMAP target issues

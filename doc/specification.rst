@@ -272,11 +272,32 @@ makes the scrub read the word again, so a newer word is never overwritten.
 The wiggling scrub runs while control bit 0 (scrub enable) is set, like the
 SDRAM scrub. The tap scrub always runs.
 
-Both scrubs count what they repair, and a double error is never repaired. A
-double error that the wiggling scrub finds in the bank of the running frame
-counts in the frame's double errors and marks every line that follows with
-line status bit 2, so the frame is not valid. The tap scrub's double errors
-count in the front-end frame's double errors, which set trailer status bit 3.
+Both scrubs count what they repair in the status registers, and a double
+error is never repaired. The tap scrub's double errors also count in the
+front-end frame's double errors, which set trailer status bit 3.
+
+The wiggling scrub keeps pace with the back-end frames, so that what it adds
+to a frame does not depend on where it stood when the frame began:
+
+- When a back-end frame starts with the scrub enabled, the phase unit drops
+  any scrub slot not yet at its write-back and scrubs the frame's bank once,
+  128 slots of at least four ``sys`` cycles each (5.1 us or more), before it
+  fetches the frame's first row.
+- A single error that this start pass finds is repaired and counts once in
+  the frame's corrected errors, so the pixels never read it. A double error
+  counts once in the frame's double errors and marks every line of the frame
+  with line status bit 2, so the frame is not valid. The pixels that read
+  the word count and flag it again at every read.
+- For the rest of the frame the scrub walks the other bank only, and between
+  frames it walks both. These findings count in the status registers only,
+  never in a trailer.
+
+During a frame nothing writes the frame's bank, because host writes to it are
+refused and the scrub stays away. An upset that strikes the bank during the
+frame is corrected and counted, or flagged, at every pixel read, and the next
+frame's start pass repairs it. The C++ model follows these rules for a fault
+present at the frame start. With the scrub disabled there is no start pass,
+and the pixels read every fault as it stands.
 Read-back of either table window takes a spare slot the same way and returns
 the corrected word.
 
@@ -300,16 +321,26 @@ agree again within four cycles of their clock (one for self-voting state, the
 synchronizer depth for a synchronizer chain). The injection testbench checks
 this bound.
 
-=========================================  ===========================================
-State in a copy                            Copies agree again within
-=========================================  ===========================================
-Self-voting register                       1 cycle
-Synchronizer chain                         its depth in cycles
-RMAP held command words                    1 cycle, since they are fields of the
-(``spw_rmap_seq_copy``)                    sequencer state written from the vote
-                                           every cycle, not an array, and need no
-                                           sweep
-=========================================  ===========================================
+A register array inside a copy is not rewritten by the copy's voter, so
+its words are swept. In every cycle in which the array is offered no write,
+each copy rewrites one word with the vote of the three copies' words at that
+index, and the index, itself voted state, steps on. An upset word is
+outvoted on every read and rewritten by the sweep within the bound below.
+The frame-event FIFO of ``frame_seq`` (four words) is swept this way. The
+other sequencer, back-end control and register file copies hold no array.
+
+==============================================  ==================================================
+Protected bit                                   Copies agree again after one upset
+==============================================  ==================================================
+Self-voting register                            within 1 cycle
+Synchronizer chain                              within its depth in cycles
+RMAP held command words                         within 1 cycle, since they are fields of the
+(``spw_rmap_seq_copy``)                         sequencer state written from the vote every
+                                                cycle, not an array, and need no sweep
+Frame-event FIFO word (``frame_events_copy``)   within 4 ``clk_core`` cycles, plus 1 cycle for
+                                                each frame event in that time
+Frame-event FIFO sweep index                    within 1 ``clk_core`` cycle
+==============================================  ==================================================
 
 The wrapper instantiates the copies in a generate loop named ``g_tmr``, so
 every protected cell of copy ``c`` has ``g_tmr[c]`` in its hierarchical name.
@@ -519,14 +550,15 @@ spw        2-13, 35-45                 16-27, 35-45                30-41, 35-45
 sensor     2-13, 47-61                 2-13, 64-78                 2-15, 81-93
 backend    40-43, 11-21                46-49, 11-21                52-55, 11-21
 regs       46-51, 23-45                54-59, 23-45                62-67, 23-45
-seq        70-82, 23-45                85-97, 23-45                100-112, 23-45
-sdram      111-124, 2-16               95-108, 2-16                79-92, 2-16
+seq        70-82, 30-53                85-97, 30-53                100-112, 30-53
+sdram      108-121, 4-27               92-105, 4-27                76-89, 4-27
 =========  ==========================  ==========================  ==========================
 
 - The link, SpaceWire and sensor copies sit at the left edge beside their I/O
   cells. The SDRAM control copies sit together in the top right corner,
   between channel A's command pins on the right edge and channel B's pins on
-  the top edge.
+  the top edge. They leave the two top rows and the three right columns to
+  the logic beside the two channels' pins.
 - The register file, sequencer and back-end control sit between the core
   datapath in the lower half and the ``sys`` units, the phase unit and the
   link in the upper rows.

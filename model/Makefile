@@ -32,7 +32,7 @@ $(OBJ) $(BIN):
 
 # UNIT TESTS
 # Each planted input must make the tests fail.
-PLANTS := crc secded layout lanes tap tie sign median warp cordic wiggle unwrap phase pipeline frames
+PLANTS := crc secded layout lanes tap tie sign median warp cordic wiggle unwrap phase pipeline frames scrub
 
 test: all
 	@$(BIN)/model_test | tee $(BUILD)/model_test.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \

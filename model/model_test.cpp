@@ -606,6 +606,35 @@ void test_pipeline() {
   check(frame0_same && get16(later.packets[0], 7) == 14990, "host writes for frame 1 leave frame 0 unchanged");
   check(get16(later.packets[rows + 2], 7) == 15001 && later.packets[rows + 3 + 4] != result.packets[rows + 3 + 4],
         "frame 1 takes its new register set and tap bank 1");
+
+  // wiggling-table faults meet the scrub pass at the frame start
+  PipelineOptions tables = options;
+  Fault single;
+  single.memory = FaultMemory::Wiggle;
+  single.double_error = planted("scrub");
+  single.frame = 0;
+  single.frequency = 0;
+  single.entry = 40;
+  Fault twice = single;
+  twice.double_error = true;
+  twice.frame = 1;
+  twice.frequency = 1;
+  twice.entry = 201;
+  tables.faults.push_back(single);
+  tables.faults.push_back(twice);
+  PipelineResult scrubbed = run_pipeline(stream, tables);
+  bool lines_same = scrubbed.packets.size() == result.packets.size();
+  for (int i = 0; lines_same && i < rows + 1; ++i) lines_same &= scrubbed.packets[i] == result.packets[i];
+  const Packet& trailer0_scrubbed = scrubbed.packets[rows + 1];
+  check(lines_same && get16(trailer0_scrubbed, 8) == get16(trailer0, 8) + 1 &&
+            get16(trailer0_scrubbed, 10) == get16(trailer0, 10),
+        "single table error repaired before the first row, counted once");
+  bool every_line = true;
+  for (int y = 0; y < rows && scrubbed.packets.size() == result.packets.size(); ++y)
+    every_line &= (scrubbed.packets[rows + 3 + y][3 + 3 * kWidth] & 0x5) == 0x4;
+  const Packet& trailer1_scrubbed = scrubbed.packets[2 * rows + 3];
+  check(every_line && (trailer1_scrubbed[3] & 0x9) == 0x8 && get16(trailer1_scrubbed, 10) > get16(trailer1, 10),
+        "double table error marks every line of the frame and the trailer");
 }
 
 }  // namespace

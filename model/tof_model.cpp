@@ -676,6 +676,20 @@ int WiggleTables::lookup(int bank, int frequency, int entry, ErrorCounts* counts
   return int(int16_t(uint16_t(result.data)));
 }
 
+bool WiggleTables::scrub(int bank, ErrorCounts* counts) {
+  bool double_error = false;
+  for (int frequency = 0; frequency < 2; ++frequency) {
+    for (int entry = 0; entry < kTableEntries; ++entry) {
+      uint32_t word = code[bank][frequency][entry];
+      SecdedResult result = secded_decode(word & 0xFFFF, word >> 16, 16);
+      counts->add(result);
+      double_error |= result.double_error;
+      if (result.single) set(bank, frequency, entry, int(result.data));
+    }
+  }
+  return double_error;
+}
+
 static int wrap20(int64_t value) { return int(((value + 0x80000) & 0xFFFFF) - 0x80000); }
 
 void cordic(int i, int q, int* phase, int* amplitude) {
@@ -944,6 +958,10 @@ PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& opt
     // back end
     ErrorCounts front_counts = counts;
     result.packets.push_back(header_packet(frame_number, rows, regs, frame.sensor_frame));
+
+    // The scrub passes over the frame's bank before the first row. A double
+    // error that it finds marks every line.
+    const bool table_bad = wiggle.scrub(regs.wig_bank, &counts);
     bool frame_valid = true;
     if (options.keep_debug) {
       debug.range.assign(size_t(rows) * kWidth, 0);
@@ -951,7 +969,7 @@ PipelineResult run_pipeline(const LaneStream& stream, const PipelineOptions& opt
     }
     for (int y = 0; y < rows; ++y) {
       std::array<std::array<uint16_t, kSubframes>, kWidth> words;
-      bool line_double = row_double_error[y];
+      bool line_double = row_double_error[y] || table_bad;
       for (int k = 0; k < kSubframes; ++k) {
         for (int word = 0; word < kWidth / 4; ++word) {
           bool word_error = false;

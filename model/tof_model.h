@@ -225,6 +225,9 @@ struct WiggleTables {
   std::array<std::array<std::array<uint32_t, kTableEntries>, 2>, 2> code{};
   void set(int bank, int frequency, int entry, int value);
   int lookup(int bank, int frequency, int entry, ErrorCounts* counts, bool* double_error) const;
+  // One scrub pass over a bank: single errors repaired, both kinds counted.
+  // Returns true when the bank holds a double error.
+  bool scrub(int bank, ErrorCounts* counts);
 };
 void cordic(int i, int q, int* phase, int* amplitude);
 int wiggle_correct(int phase, int table_n, int table_n1);

@@ -377,8 +377,9 @@ touched it. The status follows the pixels because it is known only at the end
 of the line. Bit 1 of row ``y`` is set when any difference word of the row,
 in any subframe, is ``0x8002``. Bit 2 is set when any difference word of the
 row is ``0x8000``, or any SDRAM or reorder-buffer word of the row or any table
-read of its pixels had a double error. It is also set on every line that
-follows a double error found by the wiggling-table scrub in the frame's bank.
+read of its pixels had a double error. It is also set on every line of a
+frame whose wiggling-table bank held a double error at the scrub's start pass
+(specification, section *Protection*).
 The phase unit sees only the words, so these rules are stated on the words.
 
 Trailer packet (20 bytes):
@@ -407,9 +408,10 @@ starting at 0; an aborted front-end frame takes no number.
 Status bit 2 is set when the line-error count is nonzero and bit 3 when the
 double-error count is nonzero. The counts saturate at 65535. They cover the
 decodes of the frame's own data, the warp's reads of its subframes and the
-phase unit's reads of its rows, and what the tap and wiggling scrubs find
-while the frame runs. The C++ model has no scrub, so errors that the scrub
-finds are not in its counts.
+phase unit's reads of its rows, what the tap scrub finds while the frame runs,
+and what the wiggling scrub's start pass finds in the frame's bank. The C++
+model follows the start pass but has no tap scrub, so tap-table errors that
+the scrub finds are not in its counts.
 
 Return lane
 -----------

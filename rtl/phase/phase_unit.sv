@@ -189,6 +189,7 @@ module phase_unit (
   logic [9:0]  read_row;                // row whose reorder reads run next
   logic [11:0] outstanding;             // words requested, not yet received
   logic        fetch_ok;
+  logic        pass_run;                // the scrub's start pass over the frame's table bank
 
   // The row checks are registered. They are cleared in the cycle a row's last
   // burst is taken, because fetch_row changes then. The other counts only
@@ -196,7 +197,7 @@ module phase_unit (
   logic fetch_allowed;
 
   always_ff @(posedge clk)
-    fetch_allowed <= !rst && active && !start_q && (fetch_row < rows) &&
+    fetch_allowed <= !rst && active && !start_q && !pass_run && (fetch_row < rows) &&
                      (rows_ready_q > fetch_row) && (fetch_row < read_row + 10'd2) &&
                      !(c3_cmd_valid && c3_cmd_ready && fetch_burst == 8'(SF_WORDS - 1));
 
@@ -673,11 +674,19 @@ module phase_unit (
   // tables for the scrub. Both pass the pixel decoders two cycles later.
   // The scrub writes a corrected word back through the write port, and gives
   // way to a host write, after which it reads the word again.
+  //
+  // A frame starts with one scrub pass over its own bank, and its first row
+  // is fetched after that pass. For the rest of the frame the scrub walks the
+  // other bank only. The frame's bank is then fixed for the whole frame, so
+  // what the frame counts and marks does not depend on where the scrub stood
+  // when it started.
   logic        slot_host, slot_scrub;
   logic [1:0]  host_q, scrub_q;         // slot kinds at the RAM output and decoder stages
   logic        read_pending;
   logic [9:0]  read_addr;               // {bank, freq, index}
-  logic [7:0]  scrub_addr;              // {bank, index / 2}
+  logic [7:0]  scrub_addr;              // {bank, index / 2} between frames
+  logic [7:0]  scrub_word;              // the word that the scrub reads and writes back
+  logic        scrub_own;               // the slot result is from the frame's bank
   logic        scrub_dirty;             // a host write came after the slot
   logic        fix_host, fix_scrub;
   logic [15:0] fix_data [4];
@@ -688,6 +697,7 @@ module phase_unit (
 
   assign slot_host  = !p_valid && read_pending && host_q == 2'b00 && !fix_host;
   assign slot_scrub = !p_valid && !slot_host && scrub_enable && scrub_q == 2'b00 && !fix_scrub;
+  assign scrub_word = {pass_run ? wig_bank : active ? !wig_bank : scrub_addr[7], scrub_addr[6:0]};
 
   always_comb begin
     wig_rd_addr[0] = {wig_bank, p_phase1[15:9] + 7'(p_phase1[8])};
@@ -696,7 +706,7 @@ module phase_unit (
     wig_rd_addr[3] = {wig_bank, p_phase2[15:9]};
     for (int t = 0; t < 4; t++) begin
       if (slot_host)  wig_rd_addr[t] = {read_addr[9], read_addr[7:1]};
-      if (slot_scrub) wig_rd_addr[t] = scrub_addr;
+      if (slot_scrub) wig_rd_addr[t] = scrub_word;
     end
   end
 
@@ -714,7 +724,7 @@ module phase_unit (
 
     assign host_here       = wig_write_ok && wig_wr_addr[8] == 1'(t / 2) && wig_wr_addr[0] == 1'(t % 2);
     assign wig_wr_table[t] = host_here || (scrub_write && fix_single[t]);
-    assign wig_wr_word[t]  = host_here ? {wig_wr_addr[9], wig_wr_addr[7:1]} : scrub_addr;
+    assign wig_wr_word[t]  = host_here ? {wig_wr_addr[9], wig_wr_addr[7:1]} : scrub_word;
 
     bram_sdp #(.WIDTH(22), .DEPTH(256)) u_table (
       .clk(clk),
@@ -807,6 +817,8 @@ module phase_unit (
       scrub_fixed   <= '0;
       scrub_doubles <= '0;
       scrub_in_use  <= 1'b0;
+      scrub_own     <= 1'b0;
+      pass_run      <= 1'b0;
     end else begin
       host_q        <= {host_q[0], slot_host};
       scrub_q       <= {scrub_q[0], slot_scrub};
@@ -833,8 +845,21 @@ module phase_unit (
       if (fix_scrub && !scrub_dirty && !wig_write_ok) begin
         scrub_fixed   <= 3'($countones(fix_single));
         scrub_doubles <= 3'($countones(fix_double));
-        scrub_in_use  <= active && scrub_addr[7] == wig_bank && fix_double != '0;
+        scrub_own     <= active && scrub_word[7] == wig_bank;
+        scrub_in_use  <= active && scrub_word[7] == wig_bank && fix_double != '0;
         scrub_addr    <= scrub_addr + 8'd1;
+        if (pass_run && scrub_addr[6:0] == 7'd127) pass_run <= 1'b0;
+      end
+
+      // start pass
+      // The slot in flight at a frame start is dropped, since it may have
+      // read the frame's bank before the start.
+      if (!scrub_enable || be_done) pass_run <= 1'b0;
+      if (start_q && !active) begin
+        scrub_q    <= '0;
+        fix_scrub  <= 1'b0;
+        scrub_addr <= '0;
+        pass_run   <= scrub_enable;
       end
     end
 
@@ -1272,7 +1297,7 @@ module phase_unit (
     end else begin
       single_add <= 4'(dec_valid_q && dec_single_q) + (d_valid ? 4'($countones(d_single)) : 4'd0) +
                     ((c3_rdata_valid && active) ? 4'(c3_rdata_single[0]) + 4'(c3_rdata_single[1]) : 4'd0) +
-                    (active ? 4'(scrub_fixed) : 4'd0);
+                    (scrub_own ? 4'(scrub_fixed) : 4'd0);
       double_add <= 4'(dec_valid_q && dec_double_q) + (d_valid ? 4'($countones(d_double)) : 4'd0) +
                     4'(c3_rdata_valid && c3_rdata_error && active) + (scrub_in_use ? 4'(scrub_doubles) : 4'd0);
     end

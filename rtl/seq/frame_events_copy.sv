@@ -8,9 +8,14 @@ module frame_events_copy
   input  logic                wr_clk,
   input  logic                wr_rst,
   input  logic                wr_en_in [3],      // the three front-end copies' event registers
-  input  logic [EV_W-1:0]     wr_data,           // this copy's payload, already from voted state
+  input  logic                wr_en_own,         // this copy's front end's event register
+  input  logic [EV_W-1:0]     wr_data,           // the payload of this copy's front end
   input  logic [PTR_BITS-1:0] wr_state_in [3],
   output logic [PTR_BITS-1:0] wr_state,
+  input  logic [1:0]          sweep_in [3],      // the three copies' sweep indexes
+  output logic [1:0]          sweep_state,
+  input  logic [EV_W-1:0]     sweep_word_in [3], // each copy's word at its own sweep index
+  output logic [EV_W-1:0]     sweep_word,
 
   input  logic                rd_clk,
   input  logic                rd_rst,
@@ -68,8 +73,47 @@ module frame_events_copy
     wr_next.flag      = wr_next.gray == {~rd_gray_far[2:1], rd_gray_far[0]};
   end
 
+  // SWEEP
+  // The read ports vote the words of all three copies, but a word upset in
+  // one copy would stay until the pointer comes round again. Every cycle
+  // without an event rewrites one word with the vote of the three copies'
+  // words, so each word is rewritten within four such cycles. The sweep read
+  // port uses this copy's own index, like the read side. The read side
+  // samples a word in the other clock while the sweep may rewrite it, which
+  // is safe because a rewrite leaves a word that agrees unchanged.
+  //
+  // The write port is handed to an event by this copy's own event register,
+  // which keeps the voter and the full flag out of the write address. An
+  // upset there writes one wrong word into this copy only, which the read
+  // ports outvote and the sweep rewrites. An event into a full FIFO writes
+  // nothing.
+  logic [1:0]      sweep_vote, sweep_own;
+  logic [EV_W-1:0] sweep_fixed;
+  logic [1:0]      mem_addr;
+  logic [EV_W-1:0] mem_data;
+  logic            mem_write;
+
+  tmr_vote #(.WIDTH(2)) u_vote_sweep (.a(sweep_in[0]), .b(sweep_in[1]), .c(sweep_in[2]), .y(sweep_vote));
+  tmr_vote #(.WIDTH(EV_W)) u_vote_word (
+    .a(sweep_word_in[0]), .b(sweep_word_in[1]), .c(sweep_word_in[2]), .y(sweep_fixed)
+  );
+
+  assign sweep_word = mem[sweep_own];
+  assign mem_addr   = wr_en_own ? wr_vote.bin[1:0] : sweep_vote;
+  assign mem_data   = wr_en_own ? wr_data : sweep_fixed;
+  assign mem_write  = !wr_en || !wr_vote.flag;
+
   always_ff @(posedge wr_clk)
-    if (wr_do) mem[wr_vote.bin[1:0]] <= wr_data;
+    if (mem_write) mem[mem_addr] <= mem_data;
+
+  (* keep *) logic [1:0] sweep_stored;
+
+  always_ff @(posedge wr_clk or posedge wr_rst_all)
+    if (wr_rst_all) sweep_stored <= '0;
+    else            sweep_stored <= sweep_vote + 2'(!wr_en);
+
+  assign sweep_own   = sweep_stored;
+  assign sweep_state = sweep_stored;
 
   (* keep *) pointer_t wr_stored;
 

@@ -86,6 +86,8 @@ module frame_seq
   logic [EV_W-1:0]     ev_copy [3];
   logic                ev_empty_copy [3];
   logic                ev_wr_copy [3];
+  logic [1:0]          sweep_copy [3];
+  logic [EV_W-1:0]     sweep_word_copy [3];
 
   for (genvar c = 0; c < 3; c++) begin : g_tmr
     fe_state_t       front;
@@ -110,8 +112,11 @@ module frame_seq
     );
 
     frame_events_copy #(.COPY(c)) u_events (
-      .wr_clk(clk_core), .wr_rst(rst_core_copy[c]), .wr_en_in(ev_wr_copy), .wr_data(event_data),
+      .wr_clk(clk_core), .wr_rst(rst_core_copy[c]), .wr_en_in(ev_wr_copy), .wr_en_own(front.ev_wr),
+      .wr_data(event_data),
       .wr_state_in(wr_copy), .wr_state(wr_copy[c]),
+      .sweep_in(sweep_copy), .sweep_state(sweep_copy[c]),
+      .sweep_word_in(sweep_word_copy), .sweep_word(sweep_word_copy[c]),
       .rd_clk(clk_sys), .rd_rst(rst_sys_copy[c]), .rd_state_in(rd_copy), .rd_state(rd_copy[c]),
       .rd_data(ev_copy[c]), .rd_empty(ev_empty_copy[c])
     );

@@ -214,14 +214,17 @@ module frame_seq_fe_copy
 
   // EVENT PAYLOAD
   // The event register holds the type and buffer only. The payload fields
-  // do not change in the cycle after the event is decided.
+  // do not change in the cycle after the event is decided. The payload is
+  // taken from this copy's own state, not the vote, to keep the voter out of
+  // the FIFO write path. An upset there spoils this copy's word only, which
+  // the read ports outvote and the sweep rewrites.
   always_comb
-    case (v.ev_type)
-      EV_AVAIL: event_data = {EV_AVAIL, v.ev_buf, v.frame_no, v.sensor_frame, v.ur1, v.ur2, v.n1, v.n2,
-                              v.w1, v.ashift, v.eshift, v.wig_bank};
-      EV_DONE:  event_data = {EV_DONE, v.ev_buf, v.line_errors, v.single_count, v.double_count,
+    case (own.ev_type)
+      EV_AVAIL: event_data = {EV_AVAIL, own.ev_buf, own.frame_no, own.sensor_frame, own.ur1, own.ur2, own.n1,
+                              own.n2, own.w1, own.ashift, own.eshift, own.wig_bank};
+      EV_DONE:  event_data = {EV_DONE, own.ev_buf, own.line_errors, own.single_count, own.double_count,
                               {(EV_P-48){1'b0}}};
-      default:  event_data = {EV_CLAIM, v.ev_buf, {EV_P{1'b0}}};
+      default:  event_data = {EV_CLAIM, own.ev_buf, {EV_P{1'b0}}};
     endcase
 
   // STATE

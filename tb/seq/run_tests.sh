@@ -77,7 +77,8 @@ done
 # CORRUPTED ENVIRONMENT
 # A stale row tag, a row count one short, a changed descriptor, a frame never
 # handed over, a warp that ignores fe_diff_buf_owned as the top level's does,
-# and an upset repeated in one copy after every edge.
+# an upset repeated in one copy after every edge, and an event-word sweep
+# without its vote.
 seq=$out/seq/tb_seq
 caught_message "monitor row tags"    "back end read buffer 1 row 5"       "$out/logs/monitor_tags.log"     $seq +case=normal +monitor_break=tags
 caught_message "monitor rows ready"  "ahead of the"                       "$out/logs/monitor_rows.log"     $seq +case=normal +monitor_break=rows
@@ -85,6 +86,7 @@ caught_message "monitor descriptor"  "back-end descriptor differs"        "$out/
 caught_message "monitor hand-over"   "never handed over"                  "$out/logs/monitor_handover.log" $seq +case=normal +monitor_break=handover
 caught_message "monitor overwrite"   "front end wrote buffer 0"           "$out/logs/monitor_ungated.log"  $seq +case=late_frame +monitor_break=ungated
 caught_message "monitor agreement"   "copies disagree 4 cycles"           "$out/logs/monitor_stuck.log"    $seq +case=upset +monitor_break=stuck
+caught_message "monitor sweep"       "event words disagree"               "$out/logs/monitor_unswept.log"  $seq +case=upset +monitor_break=unswept
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -736,19 +736,56 @@
       fail($sformatf("core copies disagree 4 cycles after an upset of %s at an event", target.name()));
   endtask
 
-  // The buffer bit of every event word in one FIFO copy, inverted just
-  // after an event is written and before the back end reads it. The words
-  // stay wrong until written again and are outvoted at the read ports.
+  // EVENT WORD SWEEP
+  // A word inverted in one copy must agree again within four clk_core
+  // cycles, plus one for every event in that time. The count of
+  // cycles is taken from the flip, which comes 1 ns after an edge.
+  int sweep_worst = 0;
+
+  // With +monitor_break=unswept the word is inverted again whenever the
+  // sweep has repaired it, so the check must fire.
+  task automatic check_sweep(string what, int copy);
+    int cycles = 0, events = 0;
+    forever begin
+      events += int'(u_seq.g_tmr[0].u_events.wr_en);
+      @(posedge clk_core);
+      #1 cycles++;
+      if (monitor_break == "unswept" && event_words_agree()) flip(EVENT_WORDS, copy);
+      if (event_words_agree()) break;
+      if (cycles >= 4 + events) begin
+        fail($sformatf("event words disagree %0d cycles after an upset of %s (%0d events)",
+                       cycles, what, events));
+        return;
+      end
+    end
+    if (cycles - events > sweep_worst) sweep_worst = cycles - events;
+  endtask
+
+  task automatic upset_word(int word, int copy, int position);
+    @(posedge clk_core);
+    #1;
+    word_target = 2'(word);
+    bit_target  = 7'(position);
+    flip(EVENT_WORDS, copy);
+    if (break_mode) flip(EVENT_WORDS, (copy + 1) % 3);
+    upsets_done++;
+    check_sweep($sformatf("word %0d bit %0d in copy %0d", word, position, copy), copy);
+  endtask
+
+  // The buffer bit of the word just written, before the back end reads it
   task automatic upset_after_write(int copy);
     do begin
       @(posedge clk_core);
       #1;
-    end while (!u_seq.g_tmr[0].u_front.stored.ev_wr);
+    end while (!u_seq.g_tmr[0].u_events.wr_do);
     @(posedge clk_core);
     #1;
+    word_target = 2'(u_seq.g_tmr[0].u_events.wr_stored.bin[1:0] - 2'd1);
+    bit_target  = 7'(frame_seq_pkg::EV_P);
     flip(EVENT_WORDS, copy);
     if (break_mode) flip(EVENT_WORDS, (copy + 1) % 3);
     upsets_done++;
+    check_sweep($sformatf("the word just written in copy %0d", copy), copy);
   endtask
 
   task automatic case_upset();
@@ -781,12 +818,21 @@
         upset(WR_BIN, 1);
         core_cycles(79);
         upset(WR_FULL, 2);
+        core_cycles(29);
+        upset(SWEEP_INDEX, 0);
+
+        // every word, at each phase of the sweep
+        for (int w = 0; w < 4; w++) begin
+          core_cycles(13 + w);
+          upset_word(w, w % 3, 7 * w + 3);
+        end
 
         // At the hand-over and at the done event of frame 0
         upset_at_event(FE_EV_TYPE, 1);
         upset_at_event(FE_EV_TYPE, 2);
         upset_at_event(WR_BIN, 0);
         upset_after_write(1);
+        upset_after_write(2);
       end
       begin
         while (be_starts.size() < 1) @(posedge clk_sys);
@@ -820,7 +866,9 @@
     join
     wait_trailers(3, 60us);
 
-    expect_that(upsets_done == 29, $sformatf("%0d upsets made, expected 29", upsets_done));
+    expect_that(upsets_done == 35, $sformatf("%0d upsets made, expected 35", upsets_done));
+    $display("%s: event words agreed again at most %0d cycles after an upset, not counting event writes",
+             case_name, sweep_worst);
     expect_that(frames.size() == 3 && completed == 3 && fe_frames_done == 16'd3, "three frames did not complete");
     expect_that(abort_times.size() == 0 && fe_watchdog_times.size() == 0 && be_watchdog_times.size() == 0,
                 "abort or watchdog after single upsets");

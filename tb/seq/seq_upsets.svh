@@ -92,9 +92,19 @@
     end
 
   // COPY AGREEMENT
+  function automatic bit event_words_agree();
+    for (int w = 0; w < 4; w++)
+      if (u_seq.g_tmr[0].u_events.mem[w] != u_seq.g_tmr[1].u_events.mem[w] ||
+          u_seq.g_tmr[1].u_events.mem[w] != u_seq.g_tmr[2].u_events.mem[w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit core_copies_agree();
     return u_seq.fe_copy[0] == u_seq.fe_copy[1] && u_seq.fe_copy[1] == u_seq.fe_copy[2] &&
-           u_seq.wr_copy[0] == u_seq.wr_copy[1] && u_seq.wr_copy[1] == u_seq.wr_copy[2];
+           u_seq.wr_copy[0] == u_seq.wr_copy[1] && u_seq.wr_copy[1] == u_seq.wr_copy[2] &&
+           u_seq.sweep_copy[0] == u_seq.sweep_copy[1] && u_seq.sweep_copy[1] == u_seq.sweep_copy[2] &&
+           event_words_agree();
   endfunction
 
   function automatic bit sys_copies_agree();
@@ -108,7 +118,7 @@
   // domain. The copies must agree again within four cycles of that clock.
   typedef enum {
     FE_RUN, FE_SUBFRAME, FE_OWNED, FE_DIFF_BUF, FE_FRAME_NO, FE_AGE, FE_LATE, FE_EV_TYPE, FE_RELEASE_SYNC,
-    FE_START_TOGGLE, FE_ISHIFT, WR_BIN, WR_FULL, RD_BIN, RD_EMPTY, BE_RUN, BE_PENDING, BE_BUFFER,
+    FE_START_TOGGLE, FE_ISHIFT, WR_BIN, SWEEP_INDEX, WR_FULL, RD_BIN, RD_EMPTY, BE_RUN, BE_PENDING, BE_BUFFER,
     BE_RELEASE, BE_COUNT, BE_ROWS_SYNC, BE_START_SYNC, BC_STATE, BC_AGE, BC_CUT_SENT, EVENT_WORDS
   } upset_t;
 
@@ -137,6 +147,7 @@
       FE_START_TOGGLE: u_seq.g_tmr[C].u_front.stored.start_toggle ^= 1'b1; \
       FE_ISHIFT:       u_seq.g_tmr[C].u_front.stored.ishift_now[2] ^= 1'b1; \
       WR_BIN:          u_seq.g_tmr[C].u_events.wr_stored.bin[0]   ^= 1'b1; \
+      SWEEP_INDEX:     u_seq.g_tmr[C].u_events.sweep_stored[1]    ^= 1'b1; \
       WR_FULL:         u_seq.g_tmr[C].u_events.wr_stored.flag     ^= 1'b1; \
       RD_BIN:          u_seq.g_tmr[C].u_events.rd_stored.bin[1]   ^= 1'b1; \
       RD_EMPTY:        u_seq.g_tmr[C].u_events.rd_stored.flag     ^= 1'b1; \
@@ -151,9 +162,13 @@
       BC_AGE:          u_backend.g_tmr[C].u_copy.stored.age[2]    ^= 1'b1; \
       BC_CUT_SENT:     u_backend.g_tmr[C].u_copy.stored.cut_sent  ^= 1'b1; \
       default: \
-        for (int w = 0; w < 4; w++) u_seq.g_tmr[C].u_events.mem[w][frame_seq_pkg::EV_P] ^= 1'b1; \
+        u_seq.g_tmr[C].u_events.mem[word_target][bit_target] ^= 1'b1; \
     endcase \
   endtask
+
+  // EVENT_WORDS inverts this bit of this word
+  logic [1:0] word_target = '0;
+  logic [6:0] bit_target  = 7'(frame_seq_pkg::EV_P);
 
   `SEQ_FLIP_COPY(flip_copy0, 0)
   `SEQ_FLIP_COPY(flip_copy1, 1)

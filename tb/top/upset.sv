@@ -251,20 +251,12 @@ module upset;
     clock_fall(memory_clock(instance_index));
     flip_word(instance_index, address, bit_mask(bits), "upset in the bank not in use");
     settle = settle_us > 0.0 ? settle_us : 600.0;
-    // A repair while a back end runs counts in that frame's trailer, which
-    // the model does not predict for this bank.
+    // A repair of this bank counts in the status register only, never in a
+    // frame's trailer.
     begin
       real finish_time;
-      bit  repaired;
       finish_time = $realtime + settle * 1.0e3;
-      repaired = 1'b0;
-      while ($realtime < finish_time) begin
-        clock_fall(memory_clock(instance_index));
-        if (!repaired && memory_peek(instance_index, address) == clean) begin
-          repaired = 1'b1;
-          if (tb_top.u_dut.u_phase.active) add_to_trailer(be_frame, 1);
-        end
-      end
+      while ($realtime < finish_time) clock_fall(memory_clock(instance_index));
     end
     memory_done++;
     if (memory_peek(instance_index, address) != clean) begin

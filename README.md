@@ -83,6 +83,9 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Triplicated state, netlist | 1,920 flops in each of three copies in 17 scopes, copy count passed on the synthesized netlist | `make synth` (`scripts/check_copies.py`) |
 | Triplicated state, upsets at the top level | 13,524 bits in 18 units flipped one at a time: every vote held and 198 of 198 packets identical; 6,401 back in agreement within four cycles, 7,092 register-array words apart until rewritten, 31 after 5 to 8 cycles (RTL of `f0379f4` with the FIFO reset filter) | `runs/upsets` (`make upsets`) |
 | Upsets in SECDED memories | delay buffer, wiggling tables and SDRAM of both channels matched the model; tap-table, line-buffer and reorder-buffer singles corrected and counted, doubles flagged (same RTL) | `runs/upsets` |
+| Frame-event FIFO words, swept | 954 event-word and sweep-index bits flipped one at a time at the top level: all back in agreement within 4 cycles, 198 of 198 packets identical | `runs/seq_sweep` |
+| Memory upsets with the scrubs on | every memory plan and two generated fault scenes, 9 runs: all instances of the tap tables (8), line buffers (10), delay buffer (76), reorder buffer (5) and wiggling tables (4) and both SDRAM channels, data and check bits; every run matched the model | `runs/memory_plans` |
+| Wiggling-table faults with the scrubs on | `r2_faults` with a single and a double table fault: 198 of 198 packets identical to the model | `runs/memory_plans` (`make upset-sample`) |
 | Single registers and datapath samples | 202 of 212 I/O registers and 30 of 120 reset synchronizer stages recovered, the rest unresolved; 4 datapath samples each recovered alone, all 24 together hung the camera (same RTL) | `runs/upsets` |
 | Upset units in their own testbenches | register file, sequencer, SDRAM control, stages and port state, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
@@ -94,7 +97,7 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
 | clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
 | clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher and SDRAM (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, register file, sequencer, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher, SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
@@ -129,13 +132,20 @@ Targets missed:
   both channels and its port state triplicated (139.0 to 133.2 before). The
   limit on every seed is the scheduler copy's path from the voted bank of P
   to the open-row table, about 77% routing (`runs/sdram_staged`).
-- Upsets in register arrays inside copies (the frame-event FIFO words of the
-  sequencer) are outvoted on every read but stay until rewritten, and 31
-  synchronizer stages inside copies agree again only after 5 to 8 cycles, so
-  those bits miss the specification's four-cycle bound (`runs/upsets`). No
-  vote changed. The RMAP write buffer words of that campaign (6,144 bits) were
-  in the sequencer copies of the RTL it ran on. The buffer is now single with
-  SECDED, and the SpaceWire copies hold no register array.
+- In the campaign on `f0379f4` the RMAP command words inside copies were
+  outvoted on every read but stayed until rewritten, and 31 synchronizer
+  stages inside copies agreed again only after 5 to 8 cycles, so those bits
+  missed the specification's four-cycle bound (`runs/upsets`). No vote
+  changed. The frame-event FIFO words of the sequencer are now swept and
+  agree again within their bound (`runs/seq_sweep`).
+- With the event sweep the sequencer reaches 164.8 MHz in `clk_core` out of
+  context (`tb/seq/ooc.sh`), against 167, where it reached 178.4 before. On
+  five more seeds it reaches 166.8 to 176.8 MHz in `clk_core` and 119.2 to
+  140.5 MHz in `clk_sys` against 133, where the RTL before the sweep reached
+  162.2 to 184.1 and 143.1 to 157.3. The critical paths are the front end's
+  next-state logic and the FIFO read side, which the sweep does not change,
+  but its doubled FIFO RAM is placed farther from the back end
+  (`runs/seq_sweep`).
 - The datapath samples flipped together hung the camera: no frame came after
   frame 0 for 20 ms. Each of four flipped alone recovered; the register that
   hangs was not found (`runs/upsets`).
@@ -161,16 +171,15 @@ Parts not built or not complete:
   loader never writes a row while it is read; no test can show a collision.
 - The SDRAM crossing FIFO pointers and the scrub address are single, and an
   upset there lasts until a reset (a lost or repeated entry, or a skipped part
-  of a scrub pass). The SDRAM stage and port copy scopes have no copy regions
-  in the floorplan yet.
-- The wiggling-table scrub repairs a single error and marks every later line
-  of a frame invalid after a double error in the frame's bank before the
-  pixels read the word, which the model does not follow. The top-level case
-  with wiggling-table faults that the model predicts (`r2_faults`) therefore
-  runs with the scrubs switched off, and the CI upset sample keeps only the
-  scrub's repair of the bank not in use.
-- The CI upset sample leaves out the register-array words inside copies,
-  because they miss the four-cycle bound (above); the campaign flips them.
+  of a scrub pass).
+- A wiggling-table upset that strikes the frame's own bank while the frame
+  runs is corrected or flagged at every pixel read and repaired only by the
+  next frame's start pass. The model predicts table faults present at a
+  frame start only.
+- The CI upset sample still leaves out the register-array words inside
+  copies, which in this tree are the frame-event FIFO words alone. They now
+  meet the four-cycle check at the top level (954 flips, `runs/seq_sweep`),
+  but the sample was not changed to take them.
 
 Checks not done or not complete:
 

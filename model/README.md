@@ -118,15 +118,19 @@ of a `frame_register` or `table_write` is a front-end frame number, as for a fau
 state what host writes reach each frame, so that the top-level testbench can make the same writes
 through RMAP while frames are in flight; the model itself refuses nothing. The frame of
 a `fault` is the front-end frame number that the packets carry. Delay-buffer and SDRAM faults hit
-one frame, because those words are rewritten every frame. A wiggling-table fault stays from its
-frame on. An SDRAM fault flips the 16-bit lane of pixel `col` in its channel word.
+one frame, because those words are rewritten every frame. A wiggling-table fault is made in the
+bank of its frame when the frame's back end starts, before the scrub's start pass, which repairs a
+single fault and counts it once. A double fault counts once at every start pass of a frame on that
+bank, marks every line of such a frame, and stays until its word is written. An SDRAM fault flips
+the 16-bit lane of pixel `col` in its channel word.
 
 ## Limits
 
 - Tap-correction tables start at zero in every scene, so the testbench needs no table load for
   them. A case changes them only through `table_write`.
-- There is no scrub, no reorder-buffer fault and no cut frame, so the trailer counts hold datapath
-  decodes only and the cut bit is never set.
+- The wiggling-table scrub is followed only in its start pass over the frame's bank, and always
+  runs, as it does with the control register at its reset value. There is no tap-table or SDRAM
+  scrub, no reorder-buffer fault and no cut frame, so the cut bit is never set.
 - A frame aborted in subframe 7 has already started on the link in the RTL and ends with a cut
   trailer. Its length depends on timing, so the model does not predict it, and no case aborts
   there.
