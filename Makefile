@@ -17,7 +17,7 @@ SEED    ?= 1
 .DELETE_ON_ERROR:
 
 .PHONY: crossings xio-checks tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit release ooc mutants model depth clean \
-        spec spec-mutants
+        spec spec-mutants coverage coverage-selftest gate sim-4state sim-4state-selftest
 
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
@@ -153,6 +153,82 @@ upset-fail: upset-build
 # Every listed flop and every memory place, outside CI
 upsets: upset-build
 	python3 scripts/upsets.py campaign --jobs $(UPSET_JOBS)
+
+# LINE COVERAGE, outside CI
+# The Verilator benches of the CI checks, built with --coverage-line. Benches
+# that run only in Icarus (reset, tapcorr, median, warp, phase, regfile) give
+# no data, and the upset sample and planted bugs are left out.
+COVER        := $(BUILD)/coverage
+COVER_CHECKS := $(addprefix unit-,common sensor linebuf matcher sdram link spw seq xcheck) $(addprefix spec-,$(SPEC_TB)) \
+                sim sim-r2 $(addprefix sim-case-,$(TOP_CASES))
+
+coverage: coverage-selftest
+	rm -rf $(COVER)/data $(COVER)/report
+	mkdir -p $(COVER)
+	status=0; \
+	BUILD=$(COVER) COVERAGE=1 COVERAGE_DIR=$(COVER)/data VJOBS=2 \
+	  python3 scripts/run_checks.py $(JOBS) $(COVER)/logs $(COVER_CHECKS) || status=1; \
+	python3 scripts/coverage.py report $(COVER)/data $(COVER)/report || status=1; \
+	exit $$status
+
+# The report must pass on full data, and fail on a unit under the limit, a unit
+# without data and a file with processes but no data.
+coverage-selftest:
+	python3 scripts/coverage.py selftest $(COVER)/selftest
+	python3 scripts/coverage.py report $(COVER)/selftest/pass.info $(COVER)/selftest/pass > /dev/null
+	! python3 scripts/coverage.py report $(COVER)/selftest/fail.info $(COVER)/selftest/fail > $(COVER)/selftest/fail.txt
+	grep -q "FAIL common: 80.0% of lines" $(COVER)/selftest/fail.txt
+	grep -q "FAIL median: no coverage data" $(COVER)/selftest/fail.txt
+	grep -q "FAIL warp: diff_writer.sv has processes but no coverage data" $(COVER)/selftest/fail.txt
+	test $$(grep -c ^FAIL $(COVER)/selftest/fail.txt) -eq 3
+
+# GATE-LEVEL SMOKE TEST, outside CI
+# The whole design is synthesized at the row count of the case, since
+# IMAGE_ROWS is fixed in the netlist, and the netlist replaces the RTL in the
+# top-level testbench.
+GATE      := $(BUILD)/gate
+GATE_CASE := gate_smoke
+GATE_ROWS := $(shell sed -n 's/^rows *= *\([0-9]*\)/\1/p' tests/cases/$(GATE_CASE)/scene.cfg)
+
+$(GATE)/tof_top.json: $(RTL) syn/synth.tcl
+	mkdir -p $(GATE)
+	RTL_FILES="$(RTL)" IMAGE_ROWS=$(GATE_ROWS) OUT=$(GATE) \
+	  yosys -c syn/synth.tcl > $(GATE)/yosys.log 2>&1 || { tail -30 $(GATE)/yosys.log; exit 1; }
+
+$(GATE)/tof_top.v: $(GATE)/tof_top.json
+	yosys -q -p "read_json $<; write_verilog -noattr $@" > $(GATE)/write.log 2>&1 || { tail -30 $(GATE)/write.log; exit 1; }
+
+gate: $(GATE)/tof_top.v
+	$(MAKE) -C tb/top sim DUT=gate NETLIST=$< CASE=$(ROOT)/tests/cases/$(GATE_CASE) BUILD=$(GATE)/top
+
+# FOUR-STATE POWER-ON RUN, outside CI
+# Icarus with X's kept, from power-on until every domain is out of reset and
+# running. The copy registers come from the elaborated design, as the upset
+# injector's do, and a run with an X planted in a copy register and one with
+# an X planted on a pin must fail.
+FOUR     := $(BUILD)/four_state
+FOUR_US  ?= 150
+FOUR_PLANT_US ?= 20
+
+$(FOUR)/tb_power_on.vvp: $(RTL) $(SIMRTL) tb/top/tb_power_on.sv scripts/four_state.py scripts/upsets.py
+	mkdir -p $(FOUR)
+	UPSET_BUILD=$(FOUR) python3 scripts/upsets.py list --rows 64 > $(FOUR)/list.log 2>&1 || { tail -20 $(FOUR)/list.log; exit 1; }
+	python3 scripts/four_state.py $(FOUR)/targets_rows64.json $(FOUR)/x_checks.sv
+	iverilog -g2012 -o $@ -s tb_power_on -P tb_power_on.IMAGE_ROWS=64 $(SIMRTL) $(RTL) $(FOUR)/x_checks.sv \
+	  tb/top/tb_power_on.sv > $(FOUR)/build.log 2>&1 || { grep -v warning $(FOUR)/build.log | head -30; exit 1; }
+
+sim-4state: $(FOUR)/tb_power_on.vvp sim-4state-selftest
+	vvp -n $< +run_us=$(FOUR_US) > $(FOUR)/run.log 2>&1; status=$$?; \
+	grep "^tb_power_on\|^x_checks" $(FOUR)/run.log | head -60; \
+	test $$status -eq 0 && grep -q "^tb_power_on: PASS" $(FOUR)/run.log
+
+# The planted X's, each of which must fail the run on its own check
+sim-4state-selftest: $(FOUR)/tb_power_on.vvp
+	! vvp -n $< +run_us=$(FOUR_PLANT_US) +plant=copy > $(FOUR)/plant_copy.log 2>&1
+	grep -q "^x_checks: FAIL X in u_backend.g_tmr\[0\].u_copy" $(FOUR)/plant_copy.log
+	! vvp -n $< +run_us=$(FOUR_PLANT_US) +plant=pin > $(FOUR)/plant_pin.log 2>&1
+	grep -q "^tb_power_on: FAIL X on a pin" $(FOUR)/plant_pin.log
+	@echo "four-state checks: 2 of 2 planted X's caught"
 
 # SYNTHESIS
 # A fresh checkout dates every file anew, so the netlist is kept when the

@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/linebuf
 RTL   := $(ROOT)/rtl/common/secded_enc.sv $(ROOT)/rtl/common/secded_dec.sv \
          $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/linebuf/files.f))
 VFLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY \
-          --top-module tb_line_buffers
+          --top-module tb_line_buffers $(if $(COVERAGE),--coverage-line)
 
 .PHONY: test lint timing clean
 
@@ -14,6 +14,7 @@ $(BUILD)/sim%/Vtb_line_buffers: tb_line_buffers.sv $(RTL)
 	@mkdir -p $(BUILD)/sim$*
 	verilator $(VFLAGS) -GH=$* -Mdir $(BUILD)/sim$* $(RTL) $(CURDIR)/tb_line_buffers.sv > $(BUILD)/sim$*/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/sim$*/build.log; exit 1)
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # The RTL must pass all three front ends
 lint:

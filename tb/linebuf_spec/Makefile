@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/unit/linebuf_spec
 UNIT_DIR ?= $(ROOT)/rtl/linebuf
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/common/files.f)) \
        $(addprefix $(UNIT_DIR)/,$(notdir $(shell cat $(ROOT)/rtl/linebuf/files.f)))
-VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2 $(if $(COVERAGE),--coverage-line)
 
 CASES := frames backpressure ecc overrun abort reset
 
@@ -22,6 +22,7 @@ $(BUILD)/tb: tb_linebuf_spec.sv $(RTL)
 	mkdir -p $(@D)
 	verilator $(VFLAGS) --top-module tb_linebuf_spec --Mdir $(@D) -o tb $(RTL) tb_linebuf_spec.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Planted faults in a copy of the unit, outside CI
 mutants:

@@ -32,13 +32,14 @@ else
 fi
 
 # The receiver model needs Verilator's timing support.
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_link \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 ${COVERAGE:+--coverage-line} --top-module tb_link \
      -Mdir "$out/obj" -o tb_link $common $sim $link "$root/tb/models/line_code_pkg.sv" "$root/tb/models/link_rx.sv" \
      "$root/tb/link/tb_link.sv" > "$out/build.log" 2>&1; then
   grep -m 20 -i error "$out/build.log"
   echo "$passed passed, $((failed + 1)) failed"
   exit 1
 fi
+[ -z "${COVERAGE:-}" ] || python3 "$root/scripts/coverage.py" wrap "$out/obj/tb_link" || exit 1
 
 for name in ${CASES:-normal credit cut loss return ioreset sysreset}; do
   if ! python3 "$root/tb/link/link_golden.py" "$name" "$out/$name" > "$out/$name.gen.log" 2>&1; then

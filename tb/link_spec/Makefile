@@ -5,7 +5,7 @@ UNIT_DIR ?= $(ROOT)/rtl/link
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/common/files.f)) \
        $(addprefix $(UNIT_DIR)/,$(notdir $(shell cat $(ROOT)/rtl/link/files.f))) \
        $(ROOT)/rtl/sim/ODDRX2F.sv $(ROOT)/rtl/sim/IDDRX2F.sv $(ROOT)/tb/models/line_code_pkg.sv $(ROOT)/tb/models/link_rx.sv
-VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2 $(if $(COVERAGE),--coverage-line)
 
 CASES := frames credits cut return_loss lock_loss not_ready
 
@@ -23,6 +23,7 @@ $(BUILD)/tb: tb_link_spec.sv $(RTL)
 	mkdir -p $(@D)
 	verilator $(VFLAGS) --top-module tb_link_spec --Mdir $(@D) -o tb $(RTL) tb_link_spec.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Planted faults in a copy of the unit, outside CI
 mutants:

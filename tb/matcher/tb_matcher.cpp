@@ -10,6 +10,9 @@
 #include "matcher_golden.h"
 #include "matcher_scenes.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #ifndef IMAGE_ROWS
 #define IMAGE_ROWS 64
@@ -53,7 +56,15 @@ public:
         for (int i = 0; i < 10; ++i) tick();
     }
 
-    ~Harness() { dut_->final(); }
+    ~Harness() {
+        dut_->final();
+#if VM_COVERAGE
+        // Each harness has its own context, so each writes its own file.
+        static int harnesses = 0;
+        const char* base = std::getenv("COVERAGE_FILE");
+        context_.coveragep()->write(std::string(base ? base : "coverage") + "_" + std::to_string(harnesses++) + ".dat");
+#endif
+    }
 
     // One subframe: returns the vectors seen; block row times go to times_
     void start(const Scene& scene, int subframe, bool sensor_paced) {

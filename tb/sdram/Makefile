@@ -7,7 +7,8 @@ TB     := $(ROOT)/tb/sdram/tb_sdram.sv
 
 VFLAGS := --binary --timing -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL \
           -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-DECLFILENAME -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-          -Wno-INITIALDLY -Wno-SYNCASYNCNET --x-assign unique --x-initial unique -j 2 --top-module tb_sdram --timescale 1ns/1ps
+          -Wno-INITIALDLY -Wno-SYNCASYNCNET --x-assign unique --x-initial unique -j 2 --top-module tb_sdram --timescale 1ns/1ps \
+          $(if $(COVERAGE),--coverage-line)
 
 TESTS := write_alone read_alone all_clients ordering ecc refresh scrub frame_starts reset_sys reset_core \
          bandwidth port_staging port_tags port_flight port_reserve port_lanes
@@ -23,17 +24,20 @@ build: $(BUILD)/short/tb_sdram $(BUILD)/full/tb_sdram $(BUILD)/shadow/tb_sdram
 $(BUILD)/short/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/short
 	verilator $(VFLAGS) -Mdir $(BUILD)/short -o tb_sdram $(COMMON) $(SDRAM) $(MODEL) $(TB)
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Real power-up wait, for the initialization case only
 $(BUILD)/full/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/full
 	verilator $(VFLAGS) -Mdir $(BUILD)/full -o tb_sdram -GPOWERUP_CYCLES=20000 -GT_POWERUP=200000.0 \
 	  $(COMMON) $(SDRAM) $(MODEL) $(TB)
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Second subsystem beside the first, for the upset cases
 $(BUILD)/shadow/tb_sdram: $(COMMON) $(SDRAM) $(MODEL) $(TB)
 	mkdir -p $(BUILD)/shadow
 	verilator $(VFLAGS) -Mdir $(BUILD)/shadow -o tb_sdram -GSHADOW=1 $(COMMON) $(SDRAM) $(MODEL) $(TB)
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # The lockstep check must fail on a subsystem whose channel A skips its stage.
 ONLY_B := $(BUILD)/only_b

@@ -6,7 +6,7 @@ RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/common/files.f)) \
        $(addprefix $(UNIT_DIR)/,$(notdir $(shell cat $(ROOT)/rtl/sdram/files.f))) \
        $(ROOT)/rtl/sim/ODDRX1F.sv $(ROOT)/tb/models/sdr_sdram.sv
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2 \
-          --x-assign unique --x-initial unique
+          --x-assign unique --x-initial unique $(if $(COVERAGE),--coverage-line)
 
 CASES      := traffic scrub_race scrub_pace ecc refresh_load handover priority reset_core reset_sys
 INIT_CASES := init
@@ -30,11 +30,13 @@ $(BUILD)/short/tb: tb_sdram_spec.sv $(RTL)
 	mkdir -p $(@D)
 	verilator $(VFLAGS) --top-module tb_sdram_spec --Mdir $(@D) -o tb $(RTL) tb_sdram_spec.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 $(BUILD)/full/tb: tb_sdram_spec.sv $(RTL)
 	mkdir -p $(@D)
 	verilator $(VFLAGS) -GPOWERUP_CYCLES=20000 --top-module tb_sdram_spec --Mdir $(@D) -o tb $(RTL) tb_sdram_spec.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Planted faults in a copy of the unit, outside CI
 mutants:

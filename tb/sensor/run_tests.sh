@@ -20,6 +20,23 @@ verilator --lint-only -Wall --timing --timescale 1ps/1ps $(for f in $sim; do ech
   $common $sensor --top-module sensor_rx > "$out/lint.log" 2>&1
 result lint $?
 
+# COVERAGE BUILD
+# Only the Verilator stream carries coverage data, so the Icarus runs are left out.
+if [ -n "${COVERAGE:-}" ]; then
+  rc=1
+  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --coverage-line --top-module tb_sensor_rx \
+       -Mdir "$out/verilator" -o tb_sensor_rx $sim $common $sensor "$root/tb/sensor/tb_sensor_rx.sv" \
+       > "$out/verilator_build.log" 2>&1 && python3 "$root/scripts/coverage.py" wrap "$out/verilator/tb_sensor_rx"; then
+    timeout 3600 "$out/verilator/tb_sensor_rx" > "$out/stream_verilator.log" 2>&1 \
+      && grep -q "^[0-9]* passed, 0 failed$" "$out/stream_verilator.log" && rc=0
+  fi
+  grep -E "^(FAIL|[0-9]+ passed)" "$out/stream_verilator.log" "$out/verilator_build.log" | head -10
+  result stream_verilator $rc
+  echo "$passed passed, $failed failed"
+  [ $failed = 0 ]
+  exit
+fi
+
 # PRIMITIVE MODELS
 # The models are shared with other units, so they run on both simulators.
 if iverilog -g2012 -s tb_primitives -o "$out/tb_primitives.vvp" $sim "$root/tb/sensor/tb_primitives.sv" \

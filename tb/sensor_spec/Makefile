@@ -5,7 +5,7 @@ UNIT_DIR ?= $(ROOT)/rtl/sensor
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/common/files.f)) \
        $(addprefix $(UNIT_DIR)/,$(notdir $(shell cat $(ROOT)/rtl/sensor/files.f))) \
        $(addprefix $(ROOT)/rtl/sim/,ECLKSYNCB.sv CLKDIVF.sv DELAYF.sv IDDRX2F.sv)
-VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2 -j 2 $(if $(COVERAGE),--coverage-line)
 
 # case and its run arguments, the skew and phase of the sensor
 RUNS := aligned:+phase=0.0 aligned:+phase=0.5+skew_max aligned:+phase=0.8 line_errors:+phase=0.3 \
@@ -26,6 +26,7 @@ $(BUILD)/tb: tb_sensor_spec.sv $(RTL)
 	mkdir -p $(@D)
 	verilator $(VFLAGS) --top-module tb_sensor_spec --Mdir $(@D) -o tb $(RTL) tb_sensor_spec.sv \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # Planted faults in a copy of the unit, outside CI
 mutants:

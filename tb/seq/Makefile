@@ -8,7 +8,8 @@ SEQ    := $(COMMON) $(ROOT)/rtl/top/reset_ctrl_copy.sv $(ROOT)/rtl/top/reset_ctr
 RESETS := $(addprefix $(ROOT)/rtl/common/,sync_bit.sv reset_sync.sv tmr_vote.sv) $(ROOT)/rtl/top/reset_ctrl_copy.sv \
           $(ROOT)/rtl/top/reset_ctrl.sv
 VFLAGS := --binary --timing -Wall -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
-          -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 2 waivers.vlt
+          -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 2 waivers.vlt \
+          $(if $(COVERAGE),--coverage-line)
 
 .PHONY: test build clean
 test: build
@@ -19,10 +20,12 @@ build: $(BUILD)/seq/tb_seq $(BUILD)/resets/tb_reset_ctrl
 $(BUILD)/seq/tb_seq: tb_seq.sv seq_cases.svh seq_upsets.svh waivers.vlt $(SEQ) | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_seq --Mdir $(BUILD)/seq -o tb_seq $(SEQ) tb_seq.sv \
 	  > $(BUILD)/seq.build.log 2>&1 || { tail -20 $(BUILD)/seq.build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 $(BUILD)/resets/tb_reset_ctrl: tb_reset_ctrl.sv waivers.vlt $(RESETS) | $(BUILD)
 	verilator $(VFLAGS) --top-module tb_reset_ctrl --Mdir $(BUILD)/resets -o tb_reset_ctrl $(RESETS) tb_reset_ctrl.sv \
 	  > $(BUILD)/resets.build.log 2>&1 || { tail -20 $(BUILD)/resets.build.log; exit 1; }
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 $(BUILD):
 	mkdir -p $(BUILD)

@@ -19,15 +19,31 @@ RTL      := $(addprefix $(ROOT)/,$(shell cat $(wildcard $(ROOT)/rtl/*/files.f) /
 ifeq ($(DUT),stub)
 DESIGN   := $(ROOT)/tb/top/stub/tof_top.sv
 DEFINES  := +define+TB_STUB
+else ifeq ($(DUT),gate)
+# The synthesized netlist with the ECP5 cell models that Yosys ships, where they
+# lie, and the repository's models of the clock and I/O primitives. The cell
+# models are read without cells_sim.v, whose DP16KD is an empty black box, so
+# the block RAM and the multiplier take the models of tb/gate.
+NETLIST  ?= $(ROOT)/build/gate/tof_top.v
+CELLS    := $(shell yosys-config --datdir)
+DESIGN   := $(NETLIST) $(ROOT)/tb/gate/DP16KD.sv $(ROOT)/tb/gate/MULT18X18D.sv \
+            $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/sim/files.f))
+DEFINES  := +define+TB_NETLIST +incdir+$(CELLS)/ecp5 $(CELLS)/ecp5/common_sim.vh $(CELLS)/ecp5/ccu2c_sim.vh \
+            $(CELLS)/simcells.v -Wno-fatal
+# The netlist gives 160 MB of C++, half of it run once at start, which gcc
+# at -O2 did not finish in 25 minutes.
+COPT     := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
 else
 DESIGN   := $(RTL)
 DEFINES  :=
 endif
+COPT     ?= -CFLAGS -O2
 
 # Block RAM and flops start at zero, as the device leaves them after configuration.
 VJOBS    ?= 4
 VFLAGS   := --binary --timing --x-assign fast --x-initial 0 --x-initial-edge -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT \
-            --top-module tb_top -GIMAGE_ROWS=$(ROWS) $(DEFINES) -O3 -j $(VJOBS) -CFLAGS -O2
+            --top-module tb_top -GIMAGE_ROWS=$(ROWS) $(DEFINES) -O3 -j $(VJOBS) $(COPT) \
+            $(if $(COVERAGE),--coverage-line)
 
 .PHONY: sim build files check-case selftest checkself lint clean
 sim: files
@@ -45,7 +61,8 @@ check-case:
 
 $(SIM): $(MODELS) $(DESIGN) tb_top.sv monitor.sv reset_check.sv
 	mkdir -p $(SIM_DIR)
-	verilator $(VFLAGS) -Mdir $(SIM_DIR) -o tb_top $(MODELS) $(DESIGN) $(if $(filter stub,$(DUT)),,monitor.sv reset_check.sv) tb_top.sv
+	verilator $(VFLAGS) -Mdir $(SIM_DIR) -o tb_top $(MODELS) $(DESIGN) $(if $(filter stub gate,$(DUT)),,monitor.sv reset_check.sv) tb_top.sv
+	$(if $(COVERAGE),python3 $(ROOT)/scripts/coverage.py wrap $@)
 
 # The C++ model writes the stimulus and the expected packets of the case.
 # Cases run side by side share one model build, so it is taken under a lock.

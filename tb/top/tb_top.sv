@@ -1,5 +1,13 @@
 // Top-level testbench: the image between its sensor, SDRAM, link and SpaceWire partners.
 `timescale 1ns/1ps
+
+// The stand-in design and the synthesized netlist have no internal signals to reach.
+`ifdef TB_STUB
+`define TB_NO_INTERNALS
+`elsif TB_NETLIST
+`define TB_NO_INTERNALS
+`endif
+
 module tb_top #(
   parameter int IMAGE_ROWS = 64
 );
@@ -34,16 +42,20 @@ module tb_top #(
   end
 
   // DESIGN
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   monitor u_monitor ();
 `endif
 `ifdef TB_UPSET
   upset u_upset ();
 `endif
 
+`ifdef TB_NETLIST
+  tof_top u_dut (
+`else
   tof_top #(
     .IMAGE_ROWS(IMAGE_ROWS)
   ) u_dut (
+`endif
     .osc_25m(osc_25m),
     .sen_clk(sen_clk),
     .sen_data(sen_data),
@@ -282,8 +294,8 @@ module tb_top #(
     $fclose(fd);
     if (bank < 0 || bank > 1) $fatal(1, "tb_top: %s names no table bank", path);
     if (!nonzero) return;
-`ifdef TB_STUB
-    $fatal(1, "tb_top: the stand-in design takes no wiggling table");
+`ifdef TB_NO_INTERNALS
+    $fatal(1, "tb_top: this design takes no wiggling table from the testbench");
 `else
     @(negedge u_dut.rst_sys);
     repeat (4) @(posedge u_dut.clk_sys);
@@ -346,7 +358,7 @@ module tb_top #(
   task automatic spw_wait_link(input string line, input realtime limit);
     realtime start;
     start = $realtime;
-`ifdef TB_STUB
+`ifdef TB_NO_INTERNALS
     while (!u_spw.link_up() && $realtime - start < limit) #100;
     rmap_check(u_spw.link_up(), line, "SpaceWire link up");
 `else
@@ -605,8 +617,8 @@ module tb_top #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   task automatic force_reset(input string domain, input bit on);
-`ifdef TB_STUB
-    $fatal(1, "tb_top: the stand-in design has no domain resets");
+`ifdef TB_NO_INTERNALS
+    $fatal(1, "tb_top: this design has no domain resets to force");
 `else
     case (domain)
       "sensor": if (on) begin force u_dut.rst_sensor = 1'b1; force u_dut.rst_sensor_copy = 3'b111; end
@@ -626,7 +638,7 @@ module tb_top #(
   // edge races them and the next rising edge after the release is the first
   // cycle out of reset, as after the synchronizer.
   task automatic release_edge(input string domain);
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
     case (domain)
       "sensor": @(negedge u_dut.clk_sensor);
       "core":   @(negedge u_dut.clk_core);
@@ -638,7 +650,7 @@ module tb_top #(
   endtask
 
   task automatic rise_edge(input string domain);
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
     case (domain)
       "sensor": @(posedge u_dut.clk_sensor);
       "core":   @(posedge u_dut.clk_core);
@@ -669,7 +681,7 @@ module tb_top #(
     force_reset(words[0], 1'b1);
     #(length_us * 1.0e3);
     if (words.size() > 3 && words[3] == "line") u_sensor.wait_line_start();
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
     // A request is awaited for at most 100 us, after which the reset ends anyway.
     if (words.size() > 3 && words[3] == "sdram") begin
       for (int cycle = 0; cycle < 12500 && !(u_dut.c1_cmd_valid || u_dut.c2_cmd_valid); cycle++)
@@ -960,7 +972,7 @@ module tb_top #(
   // TABLE WRITES REFUSED
   int tap_refused = 0, wiggle_refused = 0;
 
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
   always @(posedge u_dut.clk_core) if (u_dut.tbl_wr_refused) tap_refused++;
   always @(posedge u_dut.clk_sys) if (u_dut.wig_wr_refused) wiggle_refused++;
 `endif
@@ -1142,7 +1154,7 @@ module tb_top #(
 
     $display("tb_top: %0d packets, %0d frames, %0d line packets, %0d locks, %0d refreshes on channel A",
              checked, u_link.frames, u_link.line_packets, u_link.lock_count, u_sdram_a.refreshes);
-`ifndef TB_STUB
+`ifndef TB_NO_INTERNALS
     $display("tb_top: first cycle out of reset: %0d FIFO writes, %0d FIFO reads, %0d SDRAM commands offered",
              reset_port_count::first_writes, reset_port_count::first_reads, reset_port_count::first_requests);
 `endif

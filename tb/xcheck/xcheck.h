@@ -8,6 +8,11 @@
 #include <random>
 #include <string>
 
+#if VM_COVERAGE
+#include "verilated.h"
+#include "verilated_cov.h"
+#endif
+
 namespace xcheck {
 
 // COMMAND LINE
@@ -87,6 +92,9 @@ class Tally {
   bool failed() const { return mismatches_ != 0 || errors_ != 0; }
 
   int finish() const {
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write();
+#endif
     std::printf("%s: %ld words compared, %ld mismatches, %ld protocol errors\n", name_, compared_, mismatches_,
                 errors_);
     if (compared_ == 0) {

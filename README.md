@@ -43,6 +43,9 @@ timed there.
 | `make upsets` | the whole upset campaign, two simulations at a time, outside CI |
 | `make spec` | the independent unit testbenches (in CI) |
 | `make -C tb/warp test full` | the warp's long cases (Icarus, over an hour) |
+| `make coverage JOBS=2` | line coverage per unit of the CI checks that run in Verilator, outside CI |
+| `make gate` | the top-level testbench on the synthesized netlist, one 64-row frame, outside CI |
+| `make sim-4state` | Icarus power-on run with X's kept, checking the pins and every copy register, outside CI |
 
 Tools: Yosys 0.69 with read_slang, Verilator 5.046, Icarus Verilog 13,
 nextpnr-ecp5 0.11.1 with the Trellis database, g++ 12, Python 3, rumur.
@@ -109,6 +112,9 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Link protocol model | no error, liveness proved, 1.36 M states | `runs/formal_link` |
 | SDRAM scheduler model | no error, liveness proved, 5.6 M states | `runs/formal_sdram` |
 | Planted bugs | 6 of 6 run caught, 1 listed as equivalent | `make mutants` |
+| Line coverage of the RTL, per unit | every unit at 90% or more, from 90.2% (tapcorr) to 100%, 4,523 of 4,624 lines (97.8%), from the Verilator unit and independent testbenches and ten of the fifteen top-level cases (RTL of `303252e`) | `runs/coverage` (`make coverage`) |
+| Synthesized netlist against the model, one 64-row frame | 66 of 66 packets identical to the model, trailer 1.983 ms after the final sensor line as in the RTL run; Yosys ECP5 cell models, with repository models of DP16KD and MULT18X18D (RTL of `303252e`) | `runs/gate_smoke` (`make gate`) |
+| Four-state power-on run (Icarus), 150 us | no X on any pin after the resets; **failed** on 15 of 153 copy registers: the frame-event FIFO words of the sequencer and the SDRAM scheduler state of all three copies (RTL of `303252e`) | `runs/four_state` (`make sim-4state`) |
 
 ## Known issues
 
@@ -183,9 +189,31 @@ Parts not built or not complete:
 
 Checks not done or not complete:
 
-- Line coverage, the netlist smoke test and the four-state Icarus run of the
-  top level are not done. nextpnr's routed maximum delay between each pair of
-  clocks is recorded, but not checked against a bound per crossing.
+- nextpnr's routed maximum delay between each pair of clocks is recorded,
+  but not checked against a bound per crossing.
+- The four-state run fails: the four frame-event FIFO words of every
+  sequencer copy have no reset and stay X until written, and 16 head-match
+  bits of the SDRAM scheduler state take X in all three copies from the
+  address of a client request that is not valid, whose registers have no
+  reset. No X reached a pin. A device starts every flop at zero, so neither
+  is seen in hardware, but whether the head-match bits can steer a command
+  before a valid request was not checked (`runs/four_state`).
+- The four-state run covers power-on and 142 us after the last reset
+  release, with a silent sensor, and compares no packet: the top-level
+  testbench and its partner models do not compile in Icarus 13 (queues of
+  queues and of structs, `bind`, `ref` arguments), and the design runs at
+  about 0.28 us a second there, so a one-frame case would take about 9 hours.
+- Line coverage was taken without five of the fifteen top-level cases,
+  because each took 4 to 18 minutes with coverage on a loaded machine, and
+  without the Icarus-only benches (reset, tap correction, median, warp, phase,
+  register file, the sensor's Icarus runs and the 8b/10b test), which give no
+  Verilator data. The tap correction is the lowest unit at 90.2%
+  (`runs/coverage`).
+- The netlist smoke test runs without delays and in two states, on one
+  64-row frame without resets, RMAP or faults, and takes about 50 minutes
+  with its build. Yosys ships no working simulation model of DP16KD or
+  MULT18X18D, so both are the repository's own (`tb/gate`), written for the
+  modes this netlist uses (`runs/gate_smoke`).
 - In the top-level reset cases no crossing-FIFO or SDRAM port was offered a
   transfer in the exact first cycle after its reset, because the receivers
   behind them realign first; the first-cycle access is made at the pins.
