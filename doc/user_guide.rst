@@ -29,7 +29,7 @@ Clock           Frequency  Source                                          Used 
                                                                            writer, front-end sequencer
 ``clk_sys``     100 MHz    PLL A                                           SDRAM, registers, RMAP, back end,
                                                                            phase unit, link framer
-``clk_sdr``     100 MHz    PLL A, 6 ns behind ``clk_sys``                  SDRAM read capture
+``clk_sdr``     100 MHz    PLL A, 7.5 ns behind ``clk_sys``                SDRAM read capture
 ``clk_io``      75 MHz     PLL B, VCO 600 MHz, 150 MHz edge clock          output link, return lane,
                                                                            SpaceWire receive sampling
 ``clk_sensor``  75 MHz     forwarded sensor clock (150 MHz), edge clock    lane capture and alignment

@@ -89,7 +89,7 @@ A READ word is driven by the part on the clock edge half a period before the
 FPGA pins it is valid from ``-T/2 + d_clk,max + t_ac + flight`` to
 ``T/2 + d_clk,min + t_oh + flight`` after edge ``n + 6``, where ``flight`` is the
 sum of the two board delays. The input register captures on ``clk_sdr``, the lag
-of PLL A's settings (6 ns) after that edge, plus its routed clock delay.
+of PLL A's settings (7.5 ns) after that edge, plus its routed clock delay.
 
 - setup: the capture edge less the start of the window, the input buffer, the
   route to the register and its setup (0.317 ns) is at least zero
@@ -97,12 +97,10 @@ of PLL A's settings (6 ns) after that edge, plus its routed clock delay.
   the capture edge and the hold (0.258 ns), is at least zero
 
 Note that ``d_clk`` puts the SDRAM clock about 3 ns after the ``clk_sys``
-edge, which the read timing of the SDRAM note leaves out. The window therefore
-lies about 3 ns later than the note's 2.4 to 9.7 ns, and the capture lag is
-checked here against the later window.
+edge, and the SDRAM note's read timing counts it.
 
 The word then passes from the input register to a ``clk_sys`` register, and
-that path must be shorter than the period less the lag (4 ns). The crossing list
+that path must be shorter than the period less the lag (2.5 ns). The crossing list
 checks the same path as its fixed-phase row.
 
 Sensor lanes
@@ -165,8 +163,7 @@ its figures belong in the record of that run.
 On the small pinned design of the I/O check's own test, which places every
 pin of the sensor, link, SpaceWire and SDRAM channel A groups at its site
 (run record ``runs/xio_checks``), the read capture missed setup by 0.773 ns
-with the design's 6 ns lag and met it by 0.727 ns with a lag of 7.5 ns, where
-the transfer into ``clk_sys`` kept 1.19 ns of its 2.5 ns. The design's lag is
-therefore expected to miss on the whole design as well, and the next step is a
-lag of 7.5 ns (``SDR_SHIFT_STEPS`` of 30) with ``READ_LATENCY`` kept, since the
+with a lag of 6 ns and met it by 0.727 ns with a lag of 7.5 ns, where the
+transfer into ``clk_sys`` kept 1.19 ns of its 2.5 ns. The design now uses
+7.5 ns (``SDR_SHIFT_STEPS`` of 30) with ``READ_LATENCY`` kept, since the
 capture edge stays before the next ``clk_sys`` edge.

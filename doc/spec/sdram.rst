@@ -494,12 +494,15 @@ decoded word register                edge ``n + 9``
 ===================================  ======================================
 
 The 2 ns are the board delay of the clock out and the data back, 1 ns each
-*(assumed)*. The first word is valid at the pins from 2.4 ns to 9.7 ns after
-edge ``n + 6``. With about 1 ns of setup and hold at the input register,
-``clk_sdr`` must lag ``clk_sys`` by 3.5 ns to 8.5 ns, and we aim for 6 ns. The
-capture register to ``clk_sys`` register path is a fixed-phase transfer
-between two outputs of PLL A, not a synchronizer, and has 10 ns less the lag
-(4 ns at 6 ns). The top-level timing must check it as such. Another lag moves
+*(assumed)*. The SDRAM clock leaves through an output register and an
+LVCMOS33 buffer, about 3 ns after the ``clk_sys`` edge (*I/O timing budgets*),
+so the first word is valid at the pins from about 5.4 ns to 12.7 ns after
+edge ``n + 6``. The capture edge must also come before ``clk_sys`` edge
+``n + 7`` for ``READ_LATENCY`` to hold. ``clk_sdr`` lags ``clk_sys`` by 7.5 ns
+(``SDR_SHIFT_STEPS`` of 30), which leaves about 1 ns of setup at the input
+register. The capture register to ``clk_sys`` register path is a fixed-phase
+transfer between two outputs of PLL A, not a synchronizer, and has 10 ns less
+the lag (2.5 ns). The top-level timing must check it as such. Another lag moves
 the data by a whole cycle only outside that window, and ``READ_LATENCY``
 must then change with it.
 
@@ -750,7 +753,7 @@ Testbench
 
 The testbench (``make -C tb/sdram test``) runs the subsystem in Verilator
 against two instances of the timing-checked SDRAM model, one per channel, with
-``clk_sdr`` 6 ns behind ``clk_sys``. Any timing or protocol violation that the
+``clk_sdr`` 7.5 ns behind ``clk_sys``, as PLL A sets it. Any timing or protocol violation that the
 model reports fails the case. Every case also checks that both channels get
 the same command, that the command pins and the DQ enables of the two
 channels change in the same cycles, that no response FIFO is pushed while

@@ -65,8 +65,11 @@ module sdram_phy #(
       // on clk_sdr. The write data and enable registers of each bit are
       // therefore fabric registers of their own next to the pad. Their path
       // to the pin is not timed by nextpnr; the SDRAM note gives its budget.
-      (* keep *) logic oe_q;
-      (* keep *) logic out_bit;
+      // Every bit keeps its own enable flop beside its pad; the attribute on
+      // the wire alone let synthesis merge all 80 of them into one.
+      logic oe_q;
+      logic out_bit;
+      (* keep *)
       always_ff @(posedge clk_sys)
         if (rst) oe_q <= 1'b0;
         else     oe_q <= dq_enable_in;

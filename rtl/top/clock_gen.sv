@@ -12,9 +12,10 @@ module clock_gen (
   logic pll_b_out;
 
   // PLL A: VCO 500 MHz, 125 / 100 / 100 MHz. CLKOS2 lags CLKOS by
-  // SDR_SHIFT_STEPS eighths of a 2 ns VCO period, 6 ns, the middle of the
-  // 3.5 to 8.5 ns read-capture window of the SDRAM controller.
-  localparam int SDR_SHIFT_STEPS = 24;
+  // SDR_SHIFT_STEPS eighths of a 2 ns VCO period, 7.5 ns, because the read
+  // window at the pins comes about 3 ns after the clk_sys edge that sends the
+  // SDRAM clock out through its I/O cell.
+  localparam int SDR_SHIFT_STEPS = 30;
 
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),

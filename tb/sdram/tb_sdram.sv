@@ -3,7 +3,7 @@
 module tb_sdram #(
   parameter int  POWERUP_CYCLES = 500,
   parameter real T_POWERUP      = 5000.0,
-  parameter real SDR_LAG        = 6.0,
+  parameter real SDR_LAG        = 7.5,
   parameter int  SCRUB_INTERVAL = 48,
   parameter int  SCRUB_GRANT_CYCLES = 1,
   parameter bit  SHADOW = 1'b0            // reference subsystem for the upset cases
