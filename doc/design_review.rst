@@ -4,8 +4,8 @@ Design review table
 Each row is a fault that was shown on a concrete case, with the fix and the
 test or run that covers it. Rows R1 to R10 come from the review of the
 architecture, rows S1 to S5 from a second review of the plan against the
-requirements, and rows A1 onwards from changes that later work made to the
-architecture. Where the covering test does not exist yet, the row says so.
+requirements, rows F1 to F3 from the review of the redrawn floorplan, and rows
+A1 onwards from changes that later work made to the architecture. Where the covering test does not exist yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,40 @@ architecture. Where the covering test does not exist yet, the row says so.
        at the top level ``sim-case-mid_frame_writes`` and
        ``sim-case-rmap_access`` (refused writes counted, frames unchanged).
        The refusal counts cannot be read by RMAP.
+   * - F1
+     - One full-width band per copy at half fill: the datapath took the free
+       sites, legalisation pushed 1,003 to 1,318 copy cells out of their bands
+       and 21 to 96 could not be moved back.
+     - high
+     - Three exclusive regions per unit, sized at about three quarters copy
+       fill, and every other cell constrained to the rest of the die. The
+       plain cells of each copy are bound inside its region before placement.
+     - ``scripts/check_regions.py`` on the placed and routed netlist of every
+       seed (``make pnr``); seen to fail on a copy outside its region
+       (``make tmr-checks``).
+   * - F2
+     - A lockstep SDRAM control beside one PHY, with a stage towards the other
+       channel alone, gives that channel every command one cycle late, and
+       its half of every word comes from the neighbouring beat with valid
+       check bits.
+     - high
+     - The control copies stay together near the top right corner. Command,
+       bank, address, DQ enable and write start leave every copy through one
+       stage towards each channel, voted at each pin group, and the read
+       latency counts the stage.
+     - ``make -C tb/sdram test`` (both channels' command pins and DQ enables
+       change in the same cycle, every cycle), its ``lockstep-selftest`` with
+       channel B alone staged, which must fail, and ``make sim-full`` on the
+       staged control (``runs/sdram_staged``).
+   * - F3
+     - The region check failed only on overlapping rectangles, so two regions
+       that touch, or with only a block RAM row between them, passed.
+     - medium
+     - The check measures the gap between every pair of a unit's regions and
+       between the placed cells of its copies in logic rows and columns,
+       skipping block RAM and DSP rows, and fails below two.
+     - ``scripts/check_regions.py``; seen to fail on two regions that touch
+       (``make tmr-checks``, ``regions_touch.csv``).
    * - A1
      - A sensor line error could not reach the line status, since the
        delay-buffer word has no spare bit and the warp wrote 0x8000 for it.
