@@ -140,13 +140,15 @@ upset-build:
 	python3 scripts/upsets.py gen
 	python3 scripts/upsets.py build
 
-# A fixed sample of every triplicated unit and every memory, the
-# delay-buffer and wiggling-table faults of review finding R2, and a
-# two-copy upset that must be reported unmasked
+# A fixed sample of every triplicated unit, every kind of copy bit and every
+# memory, the delay-buffer and wiggling-table faults of review finding R2, a
+# control register of every datapath unit, and a two-copy upset and a bit
+# given no cycles that must be reported
 upset-sample: upset-build
 	python3 scripts/upsets.py sample
 
-# Two copies of one bit flipped together must be reported unmasked
+# Two copies of one bit flipped together, and a bit given a bound of no
+# cycles, must be reported
 upset-fail: upset-build
 	python3 scripts/upsets.py fail
 

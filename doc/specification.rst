@@ -83,9 +83,10 @@ only.
 An upset in a reset synchronizer flop asserts its copy reset for at most one
 cycle, within two cycles of the upset. The voted reset stays low, because the
 other two copies hold it, and the copy that was reset takes the vote of the
-other two in the cycle after its release, so the copies agree again within
-four cycles. A copy reset also clears the synchronizers of its own copy, which
-refill within their depth after it. A voted reset cannot glitch, since the
+other two in the cycle after its release. A copy reset also clears the
+synchronizers of its own copy, which refill within their depth after it, so
+the copies agree again within the synchronizer-chain bound of section
+*Triplication*. A voted reset cannot glitch, since the
 majority of three flops of one clock moves at most once when they all move
 the same way.
 
@@ -229,6 +230,20 @@ SDRAM (``warp_sf_done``). The back end (``backend_ctrl`` and ``phase_unit`` in
   header, or whose final difference write, does not come within two subframe
   periods (8.8 ms). The back end cuts a frame that is still open 45 ms after
   its start. Each flushes its own end only.
+- The burst counts and FIFO pointers between a ``clk_core`` SDRAM client
+  and its port are not cleared by a flush, because bursts that the port has
+  accepted still need their words. After an upset in one of them the client
+  and the port no longer agree on the words owed, which stalls the client or
+  shifts every later burst. So the client side of the three ``clk_core``
+  ports is reset one cycle after every front-end frame start and abort,
+  together with the difference writer, and the line buffers are reset with
+  them after an abort. The port's client reset drops the bursts not yet
+  selected and the done tokens and read words of the rest. At a frame start
+  no burst of the previous frame is in flight.
+- A back-end frame whose rows are all read, or that is cut, ends when its
+  SDRAM reads have drained, or after 4,095 ``clk_sys`` cycles without a read
+  word, and the phase unit clears its read count at the next frame start, so
+  a count spoiled by an upset cannot hold the back end.
 
 The minimum gap between subframes that the front end needs is set by the warp
 of the last two block rows. They wait for the matcher's last block row and
@@ -318,10 +333,33 @@ A protected unit keeps its state in a copy module (``*_copy``) that carries
 ``keep_hierarchy`` and a ``COPY`` parameter, and its flops carry ``keep``.
 Each copy takes the registered state of all three copies, votes it with its
 own ``tmr_vote``, computes its next state from that vote and stores it. A
-single upset is therefore outvoted in the next cycle, and the three copies
-agree again within four cycles of their clock (one for self-voting state, the
-synchronizer depth for a synchronizer chain). The injection testbench checks
-this bound.
+single upset is therefore outvoted in the next cycle. The three copies must
+agree again within a bound that depends on the kind of bit, counted in cycles
+of the upset bit's clock:
+
+=====================  ==========================================================
+Kind                   Agreement bound
+=====================  ==========================================================
+Plain state            4 cycles. The copy takes the vote at the next edge.
+Synchronizer chain     N + 1 + ⌈R · f / g⌉ cycles for a chain of N stages on
+                       clock f. The upset leaves the chain after at most N
+                       edges and the copy takes the vote at the next. R is the
+                       refill, the cycles on clock g that state of the same
+                       copy needs after the chain's output has reset it (0 for
+                       a chain into voted state).
+Swept register array   The sweep period of the array, after which every word has
+                       been rewritten from the vote.
+=====================  ==========================================================
+
+The refill of a copy reset is the depth of the synchronizers that it clears.
+A reset that runs on through another chain adds that chain's stages and one
+cycle. A write-side reset of the frame-event FIFO, for example, runs through
+the three-stage read-side chain and refills the two-stage pointer
+synchronizer, so its refill is six ``clk_sys`` cycles.
+A register-array word inside a copy that no sweep rewrites has no bound and
+stays apart until it is next written. The injection testbench checks every
+flipped bit against the bound of its kind, taken from the kind table
+(``tb/top/upset_kinds.csv``).
 
 A register array inside a copy is not rewritten by the copy's voter, so
 its words are swept. In every cycle in which the array is offered no write,

@@ -5,6 +5,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import os
 import random
 import re
@@ -18,6 +19,9 @@ ROOT = Path(__file__).resolve().parent.parent
 BUILD = Path(os.environ.get("UPSET_BUILD", ROOT / "build" / "upsets"))
 UNITS = "common sensor tapcorr linebuf matcher median warp sdram phase link spw seq top".split()
 MEMORIES = ROOT / "tb" / "top" / "upset_memories.csv"
+KINDS = ROOT / "tb" / "top" / "upset_kinds.csv"
+CLOCK_MHZ = {"clk_core": 125.0, "clk_sys": 100.0, "clk_sdr": 100.0, "clk_io": 75.0, "eclk_io": 150.0,
+             "clk_sensor": 75.0}
 TOP = "tb_top.u_dut"
 
 FLOP_TYPES = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$sdffce",
@@ -25,12 +29,23 @@ FLOP_TYPES = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", 
 PASS_TYPES = {"$mux", "$tribuf", "$not", "$pos", "$buf", "ODDRX1F", "ODDRX2F", "BB", "OB", "OBZ"}
 TMR = re.compile(r"\.g_tmr\[(\d)\]")
 
-# Unprotected state sampled by the spoil cases: datapath counters, FIFO
-# pointers, DMA addresses and the matcher's loader.
-SAMPLES = ["u_warp.wr_rows", "u_linebuf.cur_rows", "u_phase.read_row", "u_warp.u_writer.wr_ptr",
-           "u_warp.u_writer.rd_ptr", "u_linebuf.writer.c0_cmd_addr", "u_linebuf.prefetch.c1_cmd_addr",
-           "u_warp.u_writer.c2_cmd_addr", "u_phase.c3_cmd_addr", "u_matcher.prefill_count",
-           "u_matcher.ref_rd_row", "u_matcher.refine.copy_address"]
+# Unprotected datapath state sampled by the spoil cases and the datapath
+# run: at least one control register of every datapath unit, its top and
+# bottom bit (state machines, row and column counters, FIFO pointers, burst
+# counts, DMA addresses and the matcher's loader).
+SAMPLES = [
+    "u_sensor.u_datapath.u_deframe.expect_row", "u_sensor.u_datapath.u_unpack.px_col",
+    "u_tapcorr.scrub_addr",
+    "u_linebuf.cur_rows", "u_linebuf.writer.c0_cmd_addr", "u_linebuf.writer.outstanding",
+    "u_linebuf.prefetch.c1_cmd_addr",
+    "u_matcher.prefill_count", "u_matcher.ref_rd_row", "u_matcher.refine.copy_address", "u_matcher.refine.state",
+    "u_median.state", "u_median.line_count",
+    "u_warp.wr_rows", "u_warp.u_writer.wr_ptr", "u_warp.u_writer.rd_ptr", "u_warp.u_writer.c2_cmd_addr",
+    "u_warp.u_writer.outstanding",
+    "u_phase.read_row", "u_phase.c3_cmd_addr", "u_phase.outstanding", "u_phase.fifo_wr",
+    "u_link.u_framer.state", "u_link.u_framer.row",
+    "u_sdram.u_port2.reserved",
+]
 
 
 def fail(message):
@@ -309,6 +324,47 @@ def check_memories(module, types):
     return problems, instances, others
 
 
+# AGREEMENT BOUNDS
+# Each triplicated bit takes the bound of the last row of the kind table
+# that matches its name, with the copy index written as *.
+def read_kinds():
+    rows = list(csv.DictReader(KINDS.open()))
+    for number, row in enumerate(rows, 2):
+        kind = row["kind"]
+        try:
+            row["pattern"] = re.compile(row["match"])
+        except re.error as error:
+            fail(f"{KINDS} line {number}: {error}")
+        if kind == "sync":
+            if not row["refill"].isdigit() or (int(row["refill"]) > 0 and row["refill_clock"] not in CLOCK_MHZ):
+                fail(f"{KINDS} line {number}: a synchronizer chain needs refill cycles and, if any, their clock")
+        elif kind in ("plain", "swept"):
+            if not row["cycles"].isdigit():
+                fail(f"{KINDS} line {number}: {kind} needs its bound in cycles")
+        else:
+            fail(f"{KINDS} line {number}: no kind {kind}")
+    if not rows or rows[0]["match"] != ".*" or rows[0]["kind"] != "plain":
+        fail(f"{KINDS} must begin with the plain row for every bit")
+    return rows
+
+
+def agreement(flop, kinds, types):
+    # A chain of N stages passes an upset out in N cycles, and the copy takes
+    # the vote in the next. State that the chain's output resets in its own
+    # copy then refills on its own clock, counted here in cycles of the chain's.
+    name = TMR.sub(".g_tmr[*]", flop["signal"])
+    row = [r for r in kinds if r["pattern"].search(name)][-1]
+    chain = {"reset_sync", "sync_bit"} & set(unit_types(flop["signal"], types))
+    if chain and row["kind"] != "sync":
+        return None, None
+    flop["kind_row"] = kinds.index(row)
+    if row["kind"] != "sync":
+        return row["kind"], int(row["cycles"])
+    refill = int(row["refill"])
+    ratio = CLOCK_MHZ[flop["clock"]] / CLOCK_MHZ[row["refill_clock"]] if refill else 0.0
+    return "sync", flop["width"] + 1 + math.ceil(refill * ratio - 1e-9)
+
+
 # LIST
 def command_list(args):
     module, types = elaborate(args.rows, Path(args.root).resolve())
@@ -316,6 +372,7 @@ def command_list(args):
     listed = {(f["signal"], f["word"], f["bit"]) for f in flops}
     flops += [f for f in list_io_registers(module, drivers, names) if (f["signal"], f["word"], f["bit"]) not in listed]
     problems, instances, others = check_memories(module, types)
+    kinds = read_kinds()
 
     # every triplicated bit needs its twins in the two other copies
     twins = {}
@@ -333,6 +390,9 @@ def command_list(args):
         if flop["kind"] == "tmr":
             copies = twins[(TMR.sub(".g_tmr[*]", flop["signal"]), flop["word"], flop["bit"])]
             flop["twins"] = [copies.get(c, -1) for c in range(3)]
+            flop["agree"], flop["bound"] = agreement(flop, kinds, types)
+            if flop["agree"] is None:
+                problems.append(f"synchronizer {flop['signal']} has no row in {KINDS.name}")
         if not flop["clock"]:
             problems.append(f"{flop['signal']} has no clock")
 
@@ -350,9 +410,16 @@ def command_list(args):
     with (BUILD / f"flops_rows{args.rows}.txt").open("w") as handle:
         for flop in flops:
             word = "" if flop["word"] is None else f"[{flop['word']}]"
-            handle.write(f"{flop['index']} {flop['kind']} {flop['clock']} {flop['signal']}{word} bit {flop['bit']}\n")
+            agree = f" {flop['agree']} {flop['bound']}" if flop["kind"] == "tmr" else ""
+            handle.write(f"{flop['index']} {flop['kind']} {flop['clock']} {flop['signal']}{word} bit {flop['bit']}{agree}\n")
     print(f"upsets: {len(flops)} flop bits: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
     print(f"upsets: {len(groups)} triplicated units: {' '.join(groups) if groups else 'none'}")
+    bounds = {}
+    for flop in flops:
+        if flop["kind"] == "tmr" and flop["agree"]:
+            bounds.setdefault((flop["agree"], flop["bound"]), []).append(flop)
+    for (agree, bound), members in sorted(bounds.items()):
+        print(f"upsets: {len(members)} triplicated bits of kind {agree}, bound {bound} cycles")
     print(f"upsets: {len(instances)} memory instances in {len(read_memories())} memories")
     # every protected scope of synthesis must hold a listed unit
     scopes = [line.strip() for line in Path(args.scopes).read_text().splitlines()
@@ -423,14 +490,18 @@ def command_gen(args):
 
     kinds = {"tmr": 0, "reset": 1, "monitor": 2, "io": 3, "sample": 4}
     groups = targets["groups"]
+    bounds = [f["bound"] for f in flops if f["kind"] == "tmr"]
+    if any(b is None for b in bounds):
+        fail("a triplicated bit has no agreement bound, run 'upsets.py list' again")
     table = []
     for f in flops:
         twins = f.get("twins", [-1, -1, -1])
         group = groups.index(f["group"]) if f["kind"] == "tmr" else -1
         word = "" if f["word"] is None else f"[{f['word']}]"
         row = [f["index"], kinds[f["kind"]], f["copy"], clocks.index(f["clock"])] + twins + \
-            [group, number_of[(f["signal"], f["word"])], f["bit"]]
-        table.append(" ".join(str(v) for v in row) + f" {f['signal']}{word}[{f['bit']}] {f['kind']}")
+            [group, number_of[(f["signal"], f["word"])], f["bit"], f.get("bound", -1)]
+        label = f"{f['kind']}/{f['agree']}" if f["kind"] == "tmr" else f["kind"]
+        table.append(" ".join(str(v) for v in row) + f" {f['signal']}{word}[{f['bit']}] {label}")
     table_path = BUILD / f"rows{args.rows}" / "flops.tab"
     table_path.parent.mkdir(parents=True, exist_ok=True)
     table_path.write_text("\n".join(table) + "\n")
@@ -677,19 +748,60 @@ SAMPLE_MEMORY = [
 
 def sample_plan(targets, path):
     # Words of register arrays inside copies are outvoted on every read but
-    # stay apart until rewritten, which misses the four-cycle bound. The
-    # campaign flips them and records that miss; the sample leaves them out,
-    # so that CI checks the bound on every other protected bit.
-    array_words = {f["index"] for f in targets["flops"] if f.get("word") is not None}
-    lines = []
+    # stay apart until rewritten, unless a sweep rewrites them. Unswept words
+    # miss their bound, so the campaign flips them and records that miss,
+    # and the sample takes only array words of the swept kind. Every row of
+    # the kind table gives the sample its first bit as well.
+    flops = targets["flops"]
+    unswept = {f["index"] for f in flops if f.get("word") is not None and f.get("agree") != "swept"}
+    chosen = set()
     for group in targets["groups"]:
         for copy in range(3):
-            bits = [b for b in copy_bits(targets, group, copy) if b not in array_words]
-            if not bits:
-                continue
-            for index in sorted({bits[0], bits[len(bits) // 2], bits[-1]}):
-                lines.append(f"flop {index}")
-    return plan_file(path, lines + SAMPLE_MEMORY, 2500.0, 5.0)
+            bits = [b for b in copy_bits(targets, group, copy) if b not in unswept]
+            if bits:
+                chosen |= {bits[0], bits[len(bits) // 2], bits[-1]}
+    rows = {}
+    for flop in flops:
+        if flop["kind"] == "tmr" and flop["index"] not in unswept:
+            rows.setdefault(flop["kind_row"], flop["index"])
+    chosen |= set(rows.values())
+    return plan_file(path, [f"flop {i}" for i in sorted(chosen)] + SAMPLE_MEMORY, 2500.0, 5.0)
+
+
+# The datapath samples, one I/O register and one reset stage, flipped one at
+# a time in upset_datapath. The back end's registers go first, from 6.35 ms
+# on, while the phase unit and the link send frame 0, and the front end's
+# from 7.5 ms on, in frame 1. The window must close no earlier than REACH_US
+# after the last flip and before frame 2's first sensor line, so frame 2 must
+# match the model exactly.
+BACK_END = ("u_phase.", "u_link.u_framer.")
+BACK_END_START_US = 6350.0
+BACK_END_SPACING_US = 15.0
+FRONT_END_START_US = 7500.0
+FRONT_END_SPACING_US = 40.0
+
+
+def datapath_plan(targets, case, path):
+    flops = targets["flops"]
+    chosen = [f for f in flops if f["kind"] == "sample"]
+    chosen += [next(f for f in flops if f["kind"] == kind) for kind in ("io", "reset")]
+    front = [f for f in chosen if not f["signal"].startswith(BACK_END)]
+    # The phase unit goes before the framer, whose flips can cut the frame.
+    back = sorted((f for f in chosen if f["signal"].startswith(BACK_END)),
+                  key=lambda f: not f["signal"].startswith(BACK_END[0]))
+    text = (case / "scene.cfg").read_text()
+    window = re.search(r"^tb_spoil_us\s*=\s*([0-9.]+)\s+([0-9.]+)\s*$", text, re.M)
+    back_last = BACK_END_START_US + (len(back) - 1) * BACK_END_SPACING_US
+    front_last = FRONT_END_START_US + (len(front) - 1) * FRONT_END_SPACING_US
+    if back_last >= FRONT_END_START_US:
+        fail(f"{len(back)} back-end flips do not end before {FRONT_END_START_US:.0f} us")
+    if not window or float(window.group(1)) >= BACK_END_START_US or float(window.group(2)) < front_last + REACH_US:
+        fail(f"{case}/scene.cfg needs tb_spoil_us from before {BACK_END_START_US:.0f} to at least "
+             f"{front_last + REACH_US:.0f} us for {len(chosen)} flips")
+    lines = [f"flop {f['signal']}[{f['bit']}]" for f in back]
+    lines += [f"start_us {FRONT_END_START_US}", f"spacing_us {FRONT_END_SPACING_US}"]
+    lines += [f"flop {f['signal']}[{f['bit']}]" for f in front]
+    return plan_file(path, lines, BACK_END_START_US, BACK_END_SPACING_US)
 
 
 def memory_plans(targets):
@@ -813,27 +925,29 @@ def run_job(job):
 
 
 # SINGLE REGISTERS
-# Single registers are flipped inside one disturbance window (tb_spoil_us) of
-# the upset_flops scene run for four frames, 50 us apart from 2.5 ms on. The
-# partner models ride through what they see in the window, which ends after
-# the front end's 8.8 ms watchdog has had time to act on the last flip, and
-# frame 3, whose sensor lines begin at 19.54 ms, must match the model exactly.
-# Every register of a passing run was masked or spoiled frames 0 to 2 only,
-# and the camera recovered.
+# Single registers are flipped 50 us apart from 2.5 ms to at most 10.5 ms in
+# the three frames of the upset_flops scene. Each flip opens a disturbance window
+# (tb_spoil_us) of REACH_US, in which the partner models ride through what
+# they see, so a flip reaches every frame that is in flight then: from its
+# first sensor line to its trailer. The windows of one run overlap, and their
+# union ends REACH_US after the last flip. Every later frame must match the
+# model exactly, so each register of a passing run either was masked or
+# spoiled only frames that it reached.
 SINGLE_START_US = 2500.0
 SINGLE_LAST_US = 10500.0
-SINGLE_WINDOW_US = (2400.0, 19400.0)
+REACH_US = 500.0
+DRIFT_US = 5.0                           # a flip waits for an edge of its clock
 
 
-def single_case(rows, name):
+def single_case(rows, name, last_us):
+    # Frame 2's sensor lines begin at 13.3 ms, after every window.
     case = BUILD / "campaign" / name
     case.mkdir(parents=True, exist_ok=True)
     text = (ROOT / "tests" / "cases" / "upset_flops" / "scene.cfg").read_text()
-    text, count = re.subn(r"^frames\s*=\s*3\s*$", "frames = 4", text, flags=re.M)
-    if count != 1:
-        fail("the single-register runs extend the three frames of upset_flops to four")
+    if not re.search(r"^frames\s*=\s*3\s*$", text, re.M):
+        fail("the single-register runs need the three frames of upset_flops")
     (case / "scene.cfg").write_text(text + "\n# generated by scripts/upsets.py\n"
-                                    f"tb_spoil_us = {SINGLE_WINDOW_US[0]:.0f} {SINGLE_WINDOW_US[1]:.0f}\n")
+                                    f"tb_spoil_us = {SINGLE_START_US - 1.0:.0f} {last_us + REACH_US + DRIFT_US:.0f}\n")
     return case
 
 
@@ -846,11 +960,71 @@ def stop_time_us(text):
     return int(stop.group(1)) * 1.0e-6 if stop else None
 
 
+def read_packets(path):
+    if not path.is_file():
+        return []
+    return [bytes.fromhex(line.strip()) for line in path.read_text().splitlines() if line.strip()]
+
+
+def split_frames(packets):
+    frames = []
+    for packet in packets:
+        if packet[0] == 0x01 or not frames:
+            frames.append([])
+        frames[-1].append(packet)
+    return frames
+
+
+def same_frame(want, got):
+    # The frame number, and the header and trailer CRCs that cover it, may
+    # run behind the model's after a frame was lost.
+    if len(want) != len(got):
+        return False
+    for a, b in zip(want, got):
+        if len(a) != len(b):
+            return False
+        if a[0] != 0x02:
+            a = a[:1] + a[3:-4]
+            b = b[:1] + b[3:-4]
+        if a != b:
+            return False
+    return True
+
+
+def frame_outcomes(run, text):
+    # Every model frame with the span it was in flight and whether it came
+    # exact, spoiled or not at all.
+    model = split_frames(read_packets(run / "packets.txt"))
+    received = split_frames(read_packets(run / "received.txt"))
+    starts = {int(m.group(1)): float(m.group(2))
+              for m in re.finditer(r"^upset: frame (\d+) \(sensor \w+\): sensor lines ([0-9.]+)", text, re.M)}
+    trailers = [float(m.group(1)) for m in re.finditer(r"^upset: received frame \d+: header [0-9.]+ us, trailer ([0-9.]+)",
+                                                        text, re.M)]
+    outcomes, next_received = [], 0
+    for number, frame in enumerate(model):
+        sensor = frame[0][11]
+        found = next((k for k in range(next_received, len(received)) if received[k][0][11] == sensor), None)
+        outcome = {"frame": number, "from": starts.get(number, float("inf")), "to": float("inf"), "result": "missing"}
+        if found is not None:
+            next_received = found + 1
+            outcome["result"] = "exact" if same_frame(frame, received[found]) else "spoiled"
+            if found < len(trailers):
+                outcome["to"] = trailers[found]
+        outcomes.append(outcome)
+    return outcomes
+
+
+def reached(outcomes, time_us):
+    return [o for o in outcomes if o["from"] < time_us + REACH_US and o["to"] > time_us]
+
+
 def single_chain(rows, singles, name, spacing_us, max_runs):
     # Batches run in order. A run that stops within one spacing of a flip is
     # laid on that register, and the registers flipped before it go back in
     # the queue, since their recovery was never seen. A run that fails after
-    # its plan is split in halves down to single registers.
+    # its plan is split in halves down to single registers. A stop in the
+    # SDRAM model is its own verdict, since the model ends the run at an
+    # illegal command and so hides whether the camera recovers.
     capacity = int((SINGLE_LAST_US - SINGLE_START_US) / spacing_us) + 1
     queue, verdicts, runs = [list(singles)], {}, []
     while queue and len(runs) < max_runs:
@@ -859,7 +1033,7 @@ def single_chain(rows, singles, name, spacing_us, max_runs):
         if rest:
             queue.insert(0, rest)
         run_name = f"{name}_{len(runs) + 1}"
-        case = single_case(rows, run_name)
+        case = single_case(rows, run_name, SINGLE_START_US + (len(chosen) - 1) * spacing_us)
         plan = plan_file(case / "plan.txt", [f"flop {i}" for i in chosen], SINGLE_START_US, spacing_us)
         result = run_job((case, plan, run_name, rows))
         if result.get("skipped"):
@@ -867,13 +1041,22 @@ def single_chain(rows, singles, name, spacing_us, max_runs):
             break
         text = Path(result["log"]).read_text(errors="replace")
         times, stop = flip_times(text), stop_time_us(text)
+        outcomes = frame_outcomes(Path(result["log"]).parent, text)
         runs.append({"name": run_name, "planned": chosen, "flipped": len(times), "reasons": result["reasons"],
-                     "frames": re.findall(r"tb_top: (\d+ frames exact, \d+ spoiled, \d+ missing)", text)})
+                     "frames": re.findall(r"tb_top: (\d+ frames exact, \d+ spoiled, \d+ missing)", text),
+                     "outcomes": outcomes})
         if not result["reasons"]:
-            for index in chosen:
-                verdicts[index] = ("recovered", run_name, "")
+            for index, time_us in zip(chosen, times):
+                hit = reached(outcomes, time_us)
+                bad = [o["frame"] for o in hit if o["result"] != "exact"]
+                if not bad:
+                    verdicts[index] = ("masked", run_name, f"frames {', '.join(str(o['frame']) for o in hit)} exact")
+                else:
+                    verdicts[index] = ("recovered", run_name, f"reached frames {', '.join(str(o['frame']) for o in hit)}, "
+                                                              f"{', '.join(str(f) for f in bad)} spoiled or lost, later frames exact")
             continue
         reason = ([r for r in result["reasons"] if r.startswith("checker")] or result["reasons"])[0]
+        model_stop = re.search(r"sdr_sdram \S+: .* violation at [0-9.]+ ns: .*", text)
         if len(times) < len(chosen):
             # the run stopped while the plan went on
             queue.insert(0, chosen[len(times):])
@@ -883,7 +1066,8 @@ def single_chain(rows, singles, name, spacing_us, max_runs):
                 for index in chosen:
                     verdicts[index] = ("unresolved", run_name, "the run stopped before its first flip: " + reason)
             elif stop is not None and stop - times[-1] <= spacing_us:
-                verdicts[flipped[-1]] = ("failed", run_name, reason)
+                verdicts[flipped[-1]] = ("blocked" if model_stop else "failed", run_name,
+                                         model_stop.group(0) if model_stop else reason)
                 if len(flipped) > 1:
                     queue.append(flipped[:-1])
             elif len(flipped) == 1:
@@ -948,7 +1132,7 @@ def command_campaign(args):
     singles = {kind: [f["index"] for f in ordered if f["kind"] == kind] for kind in ("reset", "monitor", "io", "sample")}
     command = [f["index"] for f in ordered if f["kind"] == "io" and f["signal"].endswith(".out_q") and f["bit"] >= 15]
     others = [i for i in singles["io"] if i not in command]
-    chains = [("singles_reset", singles["reset"] + singles["monitor"] + singles["sample"]),
+    chains = [("singles_reset", singles["reset"] + singles["monitor"]), ("singles_datapath", singles["sample"]),
               ("singles_io_a", others[0::2]), ("singles_io_b", others[1::2]), ("singles_command", command)]
 
     if args.only == "singles":
@@ -1064,15 +1248,18 @@ def write_report(targets, run_names, chain_names, not_run):
         for index, (verdict, run, reason) in record["verdicts"].items():
             final[int(index)] = verdict
             reasons_of[int(index)] = f"{run}: {reason}" if run else reason
+    outcomes = ("masked", "recovered", "failed", "blocked", "unresolved")
     for label, kinds in (("Reset synchronizers and clock monitor", ("reset", "monitor")), ("I/O registers", ("io",)),
                          ("Datapath samples", ("sample",))):
         listed = [f["index"] for f in flops if f["kind"] in kinds]
-        count = {v: sum(1 for i in listed if final.get(i) == v) for v in ("recovered", "failed", "unresolved")}
+        count = {v: sum(1 for i in listed if final.get(i) == v) for v in outcomes}
         flipped = sum(count.values())
-        failed |= flipped < len(listed) or count["failed"] > 0 or count["unresolved"] > 0
-        lines.append(f"\n## {label}: {flipped} of {len(listed)} flipped, {count['recovered']} masked or recovered, "
-                     f"{count['failed']} failed, {count['unresolved']} unresolved\n")
-        lines += [f"- {names[i]}: {final[i]}, {reasons_of[i]}" for i in listed if final.get(i) in ("failed", "unresolved")]
+        failed |= flipped < len(listed) or any(count[v] for v in ("failed", "blocked", "unresolved"))
+        lines.append(f"\n## {label}: {flipped} of {len(listed)} flipped, {count['masked']} masked, "
+                     f"{count['recovered']} recovered with only the frames they reach spoiled, {count['failed']} failed, "
+                     f"{count['blocked']} blocked by the SDRAM model, {count['unresolved']} unresolved\n")
+        lines += [f"- {names[i]}: {final[i]}, {reasons_of[i]}" for i in listed
+                  if final.get(i) in ("failed", "blocked", "unresolved")]
         missing = [i for i in listed if i not in final]
         if missing:
             lines.append(f"- not flipped: {', '.join(names[i] for i in missing[:30])}")
@@ -1109,27 +1296,34 @@ def command_report(args):
                   if re.match(r"(flops|memory_faults|memory_plan|upset_spoil)_", p.name))
     spoil = sorted((ROOT / "tests" / "cases").glob("upset_spoil_*"))
     not_run = [] if "tb_spoil_us" in (ROOT / "tb" / "top" / "tb_top.sv").read_text() else spoil
-    chains = ["singles_reset", "singles_io_a", "singles_io_b", "singles_command"]
+    chains = ["singles_reset", "singles_datapath", "singles_io_a", "singles_io_b", "singles_command"]
     return write_report(targets, runs, chains, not_run)
 
 
 def fail_plan(targets):
     # Two copies of one bit flipped together outvote the third, so the vote
-    # changes. The check must report it unmasked.
-    first = next(f for f in targets["flops"] if f["kind"] == "tmr")
-    return plan_file(BUILD / "fail" / "plan.txt", [f"flop {first['twins'][0]} {first['twins'][1]}", "stop"],
-                     2500.0, 5.0)
+    # changes, and a bit given a bound of no cycles agrees too late. The
+    # check must report both.
+    flops = [f for f in targets["flops"] if f["kind"] == "tmr"]
+    first, other = flops[0], next(f for f in flops if f["group"] != flops[0]["group"])
+    return plan_file(BUILD / "fail" / "plan.txt", [f"flop {first['twins'][0]} {first['twins'][1]}", "bound_cycles 0",
+                                                   f"flop {other['index']}", "stop"], 2500.0, 5.0)
 
 
 def reported_unmasked(result):
-    return bool(result["flops"]["unmasked"]) and any(r.startswith("injector") for r in result["reasons"])
+    unmasked = result["flops"]["unmasked"]
+    changed = any("the vote changed" in t for t in unmasked)
+    late = any("the vote changed" not in t and re.search(r"agree after \d+ cycles, bound 0", t) for t in unmasked)
+    return changed and late and any(r.startswith("injector") for r in result["reasons"])
 
 
 def command_sample(args):
     targets = load_targets(args.rows)
     plan = sample_plan(targets, BUILD / "sample" / "plan.txt")
     cases = ROOT / "tests" / "cases"
+    datapath = datapath_plan(targets, cases / "upset_datapath", BUILD / "sample" / "datapath.txt")
     jobs = [(cases / "upset_sample", plan, "upset_sample", args.rows), (cases / "r2_faults", None, "r2_faults", args.rows),
+            (cases / "upset_datapath", datapath, "upset_datapath", args.rows),
             (cases / "upset_flops", fail_plan(targets), "upset_fail", args.rows)]
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(run_job, jobs))
@@ -1142,7 +1336,8 @@ def command_sample(args):
             print("upsets:", text)
         if result["name"] == "upset_fail":
             good = reported_unmasked(result)
-            print(f"upsets: upset_fail: the two-copy upset was {'reported unmasked, as it must be' if good else 'NOT reported'}")
+            print(f"upsets: upset_fail: the two-copy upset and the late bit were "
+                  f"{'reported, as they must be' if good else 'NOT both reported'}")
         else:
             good = not result["reasons"]
             for reason in result["reasons"]:
@@ -1157,9 +1352,9 @@ def command_fail(args):
     result = run_job((ROOT / "tests" / "cases" / "upset_flops", fail_plan(targets), "upset_fail", args.rows))
     print("\n".join(f"upsets: {t}" for t in result["flops"]["unmasked"]))
     if reported_unmasked(result):
-        print("upsets: the two-copy upset was reported unmasked, as it must be")
+        print("upsets: the two-copy upset and the late bit were reported, as they must be")
         return 0
-    print("upsets: ERROR: the two-copy upset was not reported")
+    print("upsets: ERROR: the two-copy upset or the late bit was not reported")
     return 1
 
 

@@ -155,7 +155,9 @@ pixel, and the framer then sends the trailer.
 Trailer status follows the datapath note. Bit 0 is set when the frame was not
 cut and every line packet sent had status bit 0, bit 1 when it was cut, bit 2
 when ``lk_line_errors`` is not zero and bit 3 when ``lk_err_double`` is not
-zero.
+zero. A frame that ends with fewer line packets than ``lk_rows`` counts as cut
+even without ``lk_cut``, because an upset in the back end can end a frame
+early.
 
 Cut frame
 ~~~~~~~~~

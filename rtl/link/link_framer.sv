@@ -386,7 +386,9 @@ module link_framer #(
   assign line_errors_now  = lk_frame_end ? lk_line_errors : line_errors;
   assign err_single_now   = lk_frame_end ? lk_err_single : err_single;
   assign err_double_now   = lk_frame_end ? lk_err_double : err_double;
-  assign cut_now          = cut_seen || (state == S_DRAIN);
+  // A frame that ends with fewer lines than its header gives is marked cut,
+  // because an upset in the back end can end a frame early without a cut.
+  assign cut_now          = cut_seen || (state == S_DRAIN) || lines_sent != 16'(lk_rows);
   assign valid_now        = !cut_now && all_valid && !memory_error_now;
   assign line_error_now   = line_errors_now != 16'd0;
   assign memory_error_now = err_double_now != 16'd0;

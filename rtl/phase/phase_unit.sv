@@ -222,8 +222,10 @@ module phase_unit (
     end
   end
 
+  // The count is cleared at a frame start, which a frame reaches only when
+  // its reads have drained.
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || (start_q && !active))
       outstanding <= '0;
     else
       outstanding <= outstanding + ((c3_cmd_valid && c3_cmd_ready) ? 12'd8 : 12'd0)
@@ -367,6 +369,8 @@ module phase_unit (
     end
 
   // A pop frees its place one cycle late, which only ever overstates the count.
+  // The count stops at zero, so the pops of entries that a spoiled FIFO pointer
+  // makes up cannot hold the frame's end.
   logic fifo_pop_q;
 
   always_ff @(posedge clk)
@@ -374,7 +378,7 @@ module phase_unit (
       reserved   <= '0;
       fifo_pop_q <= 1'b0;
     end else begin
-      reserved   <= reserved + (group_start ? 7'd4 : 7'd0) - (fifo_pop_q ? 7'd1 : 7'd0);
+      reserved   <= reserved + (group_start ? 7'd4 : 7'd0) - ((fifo_pop_q && reserved != 7'd0) ? 7'd1 : 7'd0);
       fifo_pop_q <= fifo_pop;
     end
 
@@ -1282,8 +1286,20 @@ module phase_unit (
       cut_pending <= 1'b1;
   end
 
+  // A frame whose rows are finished also ends after 4,095 cycles without a
+  // read word, because a read count spoiled by an upset would otherwise hold
+  // it for good.
+  logic [11:0] quiet;
+  logic        drained;
+
+  always_ff @(posedge clk)
+    if (rst || !rows_finished || c3_rdata_valid) quiet <= '0;
+    else if (quiet != '1)                        quiet <= quiet + 12'd1;
+
+  assign drained = (outstanding == 12'd0) || (quiet == '1);
+
   assign be_done = active && !start_q && rows_finished && !pipeline_busy &&
-                   (outstanding == 12'd0) && !c3_rdata_valid &&
+                   drained && !c3_rdata_valid &&
                    single_add == 4'd0 && double_add == 4'd0 &&
                    scrub_q == 2'b00 && !fix_scrub && scrub_fixed == 3'd0 && !scrub_in_use;
 

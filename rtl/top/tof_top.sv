@@ -221,6 +221,27 @@ module tof_top #(
     .tc_hdr_error(tc_hdr_error), .tc_rx_aligned(tc_rx_aligned)
   );
 
+  // FRONT-END FLUSH
+  // Burst counts and FIFO pointers between a core SDRAM client and its port
+  // are not cleared by a flush, because bursts that the port has accepted
+  // still need their words. An upset there stalls the client or shifts every
+  // later burst, so both sides restart together: the client side of the three
+  // core ports at every front-end frame start and abort, the line buffers at
+  // an abort, and the difference writer inside the warp with the ports.
+  logic front_abort, front_flush, rst_front, rst_ports;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      front_abort <= 1'b0;
+      front_flush <= 1'b0;
+    end else begin
+      front_abort <= fe_abort;
+      front_flush <= fe_abort || (fe_sf_start && fe_subframe == 3'd0);
+    end
+
+  assign rst_front = rst_core || front_abort;
+  assign rst_ports = rst_core || front_flush;
+
   // SDRAM CLIENT SIGNALS
   logic        c0_cmd_valid, c0_cmd_ready, c0_wdata_valid, c0_wdata_ready, c0_done;
   logic [23:0] c0_cmd_addr;
@@ -248,7 +269,7 @@ module tof_top #(
   logic [6:0]  mv_dx, mv_dy;
 
   line_buffers #(.IMAGE_ROWS(IMAGE_ROWS)) u_linebuf (
-    .clk(clk_core), .rst(rst_core),
+    .clk(clk_core), .rst(rst_front),
     .tc_valid(tc_valid), .tc_int(tc_int), .tc_row(tc_row), .tc_col(tc_col), .tc_sol(tc_sol), .tc_eol(tc_eol),
     .fe_sf_start(fe_sf_start), .fe_subframe(fe_subframe), .fe_abort(fe_abort), .fe_ref_buf(fe_ref_buf),
     .ref_sf_done(ref_sf_done),
@@ -369,7 +390,7 @@ module tof_top #(
 
   sdram_subsystem u_sdram (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy), .clk_sdr(clk_sdr), .clk_core(clk_core),
-    .rst_core(rst_core),
+    .rst_core(rst_ports),
     .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start_sys), .init_done(sdram_init_done),
     .err_single_count(sdram_single_count), .err_double_count(sdram_double_count),
     .c0_cmd_valid(c0_cmd_valid), .c0_cmd_ready(c0_cmd_ready), .c0_cmd_addr(c0_cmd_addr),

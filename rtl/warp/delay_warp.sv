@@ -614,9 +614,12 @@ module delay_warp #(
   end
 
   // DIFFERENCE WRITER
+  // An abort or a frame start resets the writer in the cycle that the top
+  // level resets the client side of its SDRAM port, so a spoiled pointer or
+  // burst count cannot outlive the frame.
   diff_writer #(.IMAGE_ROWS(IMAGE_ROWS)) u_writer (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst || abort_q || (start && subframe_q == 3'd0)),
     .start          (start),
     .flush          (flush),
     .subframe       (subframe_q),

@@ -3,13 +3,14 @@
 module upset;
   `include "upset_targets.svh"
 
-  localparam int AGREE_CYCLES = 4;       // the bound of the specification
-  localparam int WATCH_CYCLES = 12;
+  localparam int WATCH_EXTRA = 8;        // cycles watched past a bit's bound, to report how late it agrees
+  int bound_override = -1;               // set by a plan's bound_cycles line, for the self-test
 
   // FLOP TABLE
   // One row per listed bit: index, kind (0 tmr, 1 reset, 2 monitor, 3 io,
-  // 4 sample), copy, clock, its three copies, unit, register and bit
-  int    flop_row [FLOP_COUNT][10];
+  // 4 sample), copy, clock, its three copies, unit, register, bit and the
+  // agreement bound of its kind in cycles of its clock
+  int    flop_row [FLOP_COUNT][11];
   string flop_label [FLOP_COUNT];
   int    flop_table [string];
   int    group_bits [GROUP_COUNT][$];    // copy 0 of each unit
@@ -20,10 +21,10 @@ module upset;
     if (fd == 0) $fatal(1, "upset: cannot read %s", FLOP_TABLE);
     count = 0;
     while (count < FLOP_COUNT) begin
-      int row [10];
+      int row [11];
       string name, kind;
-      if ($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %s %s", row[0], row[1], row[2], row[3], row[4], row[5],
-                  row[6], row[7], row[8], row[9], name, kind) != 12 || row[0] != count)
+      if ($fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %s %s", row[0], row[1], row[2], row[3], row[4], row[5],
+                  row[6], row[7], row[8], row[9], row[10], name, kind) != 13 || row[0] != count)
         $fatal(1, "upset: %s row %0d cannot be read", FLOP_TABLE, count);
       flop_row[count] = row;
       flop_label[count] = $sformatf("%s (%s)", name, kind);
@@ -46,6 +47,10 @@ module upset;
 
   function automatic int flop_group(input int index);
     return flop_row[index][7];
+  endfunction
+
+  function automatic int flop_bound(input int index);
+    return bound_override >= 0 ? bound_override : flop_row[index][10];
   endfunction
 
   task automatic group_members(input int group, output int bits [$]);
@@ -110,7 +115,20 @@ module upset;
     if (tb_top.u_dut.fe_abort) fe_run = 1'b0;
   end
 
+  // Frame events, so a run that stalls shows which end stopped
+  always @(negedge tb_top.u_dut.clk_core) begin
+    if (tb_top.u_dut.fe_sf_start && tb_top.u_dut.fe_subframe == 3'd0)
+      $display("upset: %0.3f us: front-end frame start", $realtime * 1.0e-3);
+    if (tb_top.u_dut.fe_abort)
+      $display("upset: %0.3f us: front-end abort%s%s", $realtime * 1.0e-3,
+               tb_top.u_dut.warp_overrun ? ", warp overrun" : "", tb_top.u_dut.lb_overrun ? ", line-buffer overrun" : "");
+    if (tb_top.u_dut.fe_watchdog) $display("upset: %0.3f us: front-end watchdog", $realtime * 1.0e-3);
+  end
+
   always @(negedge tb_top.u_dut.clk_sys) begin
+    if (tb_top.u_dut.be_start)
+      $display("upset: %0.3f us: back-end start of frame %0d", $realtime * 1.0e-3, tb_top.u_dut.be_frame_no);
+    if (tb_top.u_dut.pu_done) $display("upset: %0.3f us: phase unit done", $realtime * 1.0e-3);
     if (tb_top.u_dut.be_start) be_frame = int'(tb_top.u_dut.be_frame_no);
     if (watching[2] && tb_top.u_dut.u_phase.dec_valid_q) begin
       if (tb_top.u_dut.u_phase.dec_single_q) count_single(2, be_frame, 1'b1);
@@ -162,12 +180,14 @@ module upset;
   // the one they had before the flip. The vote is taken in the encoding of
   // copy 0 through those relations, and it must not change with the flip.
   task automatic inject_flop(input int first, input int second);
-    int   clock, group, cycles;
+    int   clock, group, cycles, bound, watch;
     int   bits [$];
     logic relation_1 [$], relation_2 [$], vote [$];
     bit   agreed, vote_changed;
     clock = flop_info(first, 2);
     group = flop_group(first);
+    bound = flop_bound(first);
+    watch = bound + WATCH_EXTRA;
     clock_edge(clock);
     #1;
     if (group >= 0) begin
@@ -199,7 +219,7 @@ module upset;
       if (((a & b) | (b & c) | (a & c)) != vote[i]) vote_changed = 1'b1;
     end
     agreed = 1'b0;
-    for (cycles = 1; cycles <= WATCH_CYCLES && !agreed; cycles++) begin
+    for (cycles = 1; cycles <= watch && !agreed; cycles++) begin
       clock_edge(clock);
       #1;
       agreed = 1'b1;
@@ -209,18 +229,18 @@ module upset;
           agreed = 1'b0;
       if (agreed) break;
     end
-    if (agreed && cycles <= AGREE_CYCLES && !vote_changed) begin
+    if (agreed && cycles <= bound && !vote_changed) begin
       flop_masked++;
-      $display("upset: %0.3f us: flipped %s%s, copies agree after %0d cycles",
-               $realtime * 1.0e-3, flop_name(first), second >= 0 ? {" and ", flop_name(second)} : "", cycles);
+      $display("upset: %0.3f us: flipped %s%s, copies agree after %0d cycles, bound %0d",
+               $realtime * 1.0e-3, flop_name(first), second >= 0 ? {" and ", flop_name(second)} : "", cycles, bound);
     end else begin
       flop_unmasked++;
       errors++;
       $display("upset: ERROR: %0.3f us: flipped %s%s, UNMASKED: %s%s", $realtime * 1.0e-3, flop_name(first),
                second >= 0 ? {" and ", flop_name(second)} : "",
                vote_changed ? "the vote changed, " : "",
-               agreed ? $sformatf("copies agree after %0d cycles", cycles)
-                      : $sformatf("copies disagree after %0d cycles", WATCH_CYCLES));
+               agreed ? $sformatf("copies agree after %0d cycles, bound %0d", cycles, bound)
+                      : $sformatf("copies disagree after %0d cycles, bound %0d", watch, bound));
     end
   endtask
 
@@ -510,6 +530,8 @@ module upset;
         spacing_us = words[1].atoreal();
       end else if (words[0] == "settle_us" && words.size() == 2) begin
         settle_us = words[1].atoreal();
+      end else if (words[0] == "bound_cycles" && words.size() == 2) begin
+        bound_override = words[1] == "table" ? -1 : words[1].atoi();
       end else if (words[0] == "flop" && (words.size() == 2 || words.size() == 3)) begin
         int first, second;
         first = flop_lookup(words[1]);
@@ -552,6 +574,24 @@ module upset;
     $display("upset: summary: %0d errors, flops %0d masked, %0d unmasked, %0d single registers, memories %0d, %0d failed, faults %0d planted",
              errors, flop_masked, flop_unmasked, flop_singles, memory_done, memory_failed, faults_planted);
     if (errors != 0) $display("upset: FAIL");
+  end
+
+  // FRAME TIMES
+  // The campaign tells from these which frames each single-register flip reaches.
+  final begin
+    foreach (tb_top.model_sensor[i]) begin
+      int span;
+      span = tb_top.u_sensor.span_of(tb_top.model_sensor[i]);
+      if (span >= 0 && span < tb_top.u_sensor.span_end_times.size())
+        $display("upset: frame %0d (sensor %02h): sensor lines %0.1f to %0.1f us", i, tb_top.model_sensor[i],
+                 tb_top.u_sensor.span_start_times[span] * 1.0e-3, tb_top.u_sensor.span_end_times[span] * 1.0e-3);
+      else if (span >= 0)
+        $display("upset: frame %0d (sensor %02h): sensor lines %0.1f us on", i, tb_top.model_sensor[i],
+                 tb_top.u_sensor.span_start_times[span] * 1.0e-3);
+    end
+    foreach (tb_top.u_link.frame_header_times[k])
+      $display("upset: received frame %0d: header %0.1f us, trailer %0.1f us", k,
+               tb_top.u_link.frame_header_times[k] * 1.0e-3, tb_top.u_link.frame_trailer_times[k] * 1.0e-3);
   end
 
   initial begin

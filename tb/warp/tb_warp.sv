@@ -242,10 +242,22 @@ module tb_warp;
     return ((base == 24'h200000) ? H * 1280 : 0) + offset;
   endfunction
 
+  // An abort or a frame start resets the writer and, at the top level, the
+  // client side of its SDRAM port, which then drops the bursts and done
+  // tokens still queued.
+  logic port_reset;
+
+  assign port_reset = u_dut.abort_q || (u_dut.start && u_dut.subframe_q == 3'd0);
+
   always @(negedge clk) begin
-    c2_cmd_ready   = !stalled && (int'($urandom_range(99)) < ready_pct);
-    c2_wdata_ready = !stalled && (int'($urandom_range(99)) < ready_pct);
+    c2_cmd_ready   = !stalled && !port_reset && (int'($urandom_range(99)) < ready_pct);
+    c2_wdata_ready = !stalled && !port_reset && (int'($urandom_range(99)) < ready_pct);
     c2_done        = 1'b0;
+    if (port_reset) begin
+      cmd_queue.delete();
+      word_queue.delete();
+      done_due.delete();
+    end
     if (done_due.size() > 0 && done_due[0] <= cycle) begin
       void'(done_due.pop_front());
       c2_done = 1'b1;

@@ -89,7 +89,8 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Frame-event FIFO words, swept | 954 event-word and sweep-index bits flipped one at a time at the top level: all back in agreement within 4 cycles, 198 of 198 packets identical | `runs/seq_sweep` |
 | Memory upsets with the scrubs on | every memory plan and two generated fault scenes, 9 runs: all instances of the tap tables (8), line buffers (10), delay buffer (76), reorder buffer (5) and wiggling tables (4) and both SDRAM channels, data and check bits; every run matched the model | `runs/memory_plans` |
 | Wiggling-table faults with the scrubs on | `r2_faults` with a single and a double table fault: 198 of 198 packets identical to the model | `runs/memory_plans` (`make upset-sample`) |
-| Single registers and datapath samples | 202 of 212 I/O registers and 30 of 120 reset synchronizer stages recovered, the rest unresolved; 4 datapath samples each recovered alone, all 24 together hung the camera (same RTL) | `runs/upsets` |
+| Triplicated state, upsets at the top level, per-kind bounds | 6,744 bits in 18 units flipped one at a time, frames not compared: every vote held; 5,790 back in agreement within the bound of their kind (plain state 4 cycles, synchronizer chains 3 to 11), 948 frame-event FIFO words apart until rewritten (a tree without the event sweep), 6 system reset stages after 7 and 8 cycles against the table's bound of 6 then, 8 now (not run again; RTL with the SDRAM port restart at an abort only, which touches no copy) | `runs/upsets_resolved` (`tmr_all`) |
+| Single registers and datapath samples | 202 of 212 I/O registers recovered with only the frames they reach spoiled, 8 SDRAM command and mask pins and 120 of 120 reset synchronizer stages masked, the CAS pins of both channels blocked by the SDRAM model (RTL of `8a1a5fa`); 25 control registers of every datapath unit, top and bottom bit, flipped one at a time, the back end's while frame 0 is sent and the front end's in frame 1: frame 2 exact; on the RTL of `8a1a5fa` a flip of the link framer's state while it sent lines made frame 2 begin with a trailer | `runs/upsets_resolved` (`upset_datapath`) |
 | Upset units in their own testbenches | register file, sequencer, SDRAM control, stages and port state, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
 | Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
@@ -152,14 +153,24 @@ Targets missed:
   next-state logic and the FIFO read side, which the sweep does not change,
   but its doubled FIFO RAM is placed farther from the back end
   (`runs/seq_sweep`).
-- The datapath samples flipped together hung the camera: no frame came after
-  frame 0 for 20 ms. Each of four flipped alone recovered; the register that
-  hangs was not found (`runs/upsets`).
-- 90 reset synchronizer stages are unresolved in the upset campaign
-  (`runs/upsets`). The SDRAM command and mask registers that it left
-  unresolved recovered in their own runs (`runs/sdram_staged`), but most of
-  their flips fell on a NOP, so not every command that they can corrupt was
-  tried.
+- An upset in the link framer's state while it sends lines left it out of
+  step with the back end on the RTL of `8a1a5fa`: the output of the frame
+  after next began with a trailer, outside every window. The cause was not
+  confirmed. On this RTL the datapath run passes, but there the framer's
+  state was flipped after its frame had ended, so that case was not seen
+  again (`runs/upsets_resolved`).
+- An upset in the SDRAM CAS pin of either channel made the SDRAM model of
+  that run stop at a READ to an idle bank, so whether the camera recovers was
+  not seen there. The model now ignores such a READ inside a window, and the
+  runs were not repeated. Every other I/O register and reset synchronizer
+  stage was masked or recovered with only the frames it reaches spoiled
+  (`runs/upsets_resolved`).
+- An upset in the line buffers' burst counts while the front end waits
+  after an abort is cleared only by the next abort, so it spoils the frame
+  that starts next, which its flip does not reach. The client side of SDRAM
+  port 3 (the phase unit's) and the controller side of every port are reset
+  only with `sys`, so an upset in their counts or pointers can still hold the
+  back end. Both were found by reading the RTL and were not flipped.
 - The LUT count of the whole design is above the requirements' estimate of
   51,700: 63,714 LUT equivalents after synthesis. The matcher (about 21,900),
   the sensor receiver with its triplicated alignment (about 8,200 logic cells)
@@ -227,6 +238,10 @@ Checks not done or not complete:
 - The SpaceWire unit meets 133 MHz out of context by 3.2% to 4.8% on seeds 1
   to 4, and was timed alone, not with its copies in their regions
   (`runs/spw_ooc`).
+- The CI upset sample now runs four cases of two and three frames on two
+  workers, about 28 minutes with its build on a loaded machine (estimated
+  from the cases run one at a time), above the 20 that CI aims at
+  (`runs/upsets_resolved`).
 - The full-size runs (`make sim-full`) and the upset campaign are outside CI.
   The warp's ten-subframe case and its full-height cases take over an hour in
   Icarus and are outside CI (`make -C tb/warp test full`).
