@@ -95,6 +95,62 @@ for _ in range(4):
         break
     label.update(added)
 
+# A carry chain or a LUT RAM is placed as one cluster, so all its cells must share a
+# region. A RAM word of a copy is read by the voters of all three copies, so its read
+# cells see three copies and take no region by connection; the cluster decides.
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+def join(a, b):
+    ra, rb = root(a), root(b)
+    if ra != rb:
+        parent[ra] = rb
+
+
+for name, cell in cells.items():
+    if str(cell.type) not in LOGIC:
+        continue
+    if "$DPRAM" in name or "$RAMW" in name:
+        join(name, name.split("$")[0] + "$ram")
+    for port_name, port in cell.ports:
+        if port_name in ("FCI", "FCO") and port.net is not None and port.net.driver.cell is not None:
+            join(name, port.net.driver.cell.name)
+
+groups = {}
+for name in list(parent):
+    if name in cells:
+        groups.setdefault(root(name), []).append(name)
+split = 0
+for members_of_group in groups.values():
+    if len(members_of_group) < 2:
+        continue
+    chosen = {}
+    for name in members_of_group:
+        if name in label and tagged(cells[name]):
+            chosen[label[name].name] = label[name]
+    if not chosen:
+        for name in members_of_group:
+            if name in label:
+                chosen[label[name].name] = label[name]
+    if len(chosen) > 1:
+        split += 1
+        print("regions: cluster of %s touches regions %s" % (members_of_group[0], sorted(chosen)))
+        continue
+    for name in members_of_group:
+        if chosen:
+            label[name] = next(iter(chosen.values()))
+        elif name in label:
+            del label[name]
+if split:
+    raise RuntimeError("regions: %d clusters span several regions" % split)
+
 counts = {}
 for name, region in label.items():
     ctx.constrainCellToRegion(name, region.name)
