@@ -33,6 +33,8 @@ module async_fifo #(
 
   // STORAGE
   logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+  // cleared at configuration, as the LUT RAM is
+  initial for (int i = 0; i < 2**DEPTH_LOG2; i++) mem[i] = '0;
 
   function automatic logic [PTR-1:0] gray(input logic [PTR-1:0] value);
     return value ^ (value >> 1);

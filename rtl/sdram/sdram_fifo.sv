@@ -38,6 +38,8 @@ module sdram_fifo #(
 
   // STORAGE
   logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+  // cleared at configuration, as the LUT RAM is
+  initial for (int i = 0; i < 2**DEPTH_LOG2; i++) mem[i] = '0;
 
   logic [PTR-1:0] wr_bin, wr_gray, wr_gray_ahead;
   logic [PTR-1:0] rd_gray_wsync1, rd_gray_wsync2, full_at;

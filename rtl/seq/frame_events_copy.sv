@@ -61,6 +61,8 @@ module frame_events_copy
   // WRITE SIDE
   logic            wr_do;
   logic [EV_W-1:0] mem [4];
+  // cleared at configuration, as the LUT RAM is
+  initial for (int i = 0; i < 4; i++) mem[i] = '0;
 
   assign wr_do = wr_en && !wr_vote.flag;
 
