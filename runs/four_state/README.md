@@ -96,3 +96,24 @@ and `ci_short` (21.4 ms) about 21 hours.
   checked.
 - Flops in reset synchronizers and the single registers behind the voters
   are checked only through the pins they reach.
+
+## Rerun with the RAMs cleared at configuration
+
+The copy registers that showed X took it from LUT RAM words never written: the
+frame-event FIFO words of the sequencer copies, and the SDRAM client request
+FIFOs whose head address feeds the scheduler's row-match bits. The device
+loads every LUT RAM with zero at configuration, which simulation did not, so
+`async_fifo`, `sdram_fifo` and `frame_events_copy` now clear their words in an
+`initial` block, as the block RAM wrappers already did. The rerun on the RTL
+of commit `0b5b8d1` passed:
+
+```
+four_state: 204 copy registers and words in 12 clock and copy groups
+four-state checks: 2 of 2 planted X's caught
+tb_power_on: resets released at sys 0.720, core 0.716, io 0.727, sensor 7.723 us
+x_checks: 0 of 204 copy registers and register-array words showed X after their reset, 12 clock and copy groups, at least 10671 checked edges each
+tb_power_on: PASS at 150.0 us
+```
+
+Whether the head-match bits could have steered a command before the first
+valid request was not checked, since they no longer take X.
