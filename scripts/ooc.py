@@ -19,6 +19,7 @@ UNITS = {
     "warp": ("delay_warp", "warp", 167),
     "phase": ("phase_unit", "phase", 133),
     "spw": ("spw_rmap", "spw", 133),
+    "sensor": ("sensor_datapath", "sensor", 100),
 }
 
 # SPACEWIRE
@@ -27,10 +28,11 @@ UNITS = {
 # hierarchy through synthesis as in the whole-design flow.
 CLOCKS = {
     "spw": {"clk_sys": 133, "clk_io": 100, "eclk_io": 200},
+    "sensor": {"clk_sensor": 100, "clk_core": 167},
 }
-HIERARCHY = {"spw"}
+HIERARCHY = {"spw", "sensor"}
 STAND_INS = {"spw": ["tb/spw/ooc_primitives.sv"]}
-EXTRA = {"spw": ["reset_sync.sv", "async_fifo.sv", "tmr_vote.sv"]}
+EXTRA = {name: ["reset_sync.sv", "async_fifo.sv", "tmr_vote.sv"] for name in ("spw", "sensor")}
 
 COMMON = ["sync_bit.sv", "bram_tdp.sv", "bram_sdp.sv", "secded_enc.sv", "secded_dec.sv"]
 

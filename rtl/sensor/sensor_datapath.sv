@@ -32,6 +32,7 @@ module sensor_datapath #(
 );
   // LANES
   logic        slot;
+  logic [1:0]  phase;
   logic [2:0]  slot_copy, train_copy;
   logic [95:0] lane_words;
   logic [2:0]  lane_locked [8];
@@ -40,7 +41,7 @@ module sensor_datapath #(
   for (genvar l = 0; l < 8; l++) begin : g_lane
     sensor_lane u_lane (
       .clk(clk_sensor), .rst(rst_sensor), .rst_copy(rst_sensor_copy), .nibble(nibbles[4*l +: 4]),
-      .slot(slot), .slot_copy(slot_copy), .train_copy(train_copy),
+      .slot(slot), .phase(phase), .slot_copy(slot_copy), .train_copy(train_copy),
       .delay_loadn(delay_loadn[l]), .delay_move(delay_move[l]), .delay_down(delay_down[l]),
       .word(lane_words[12*l +: 12]), .locked_copy(lane_locked[l])
     );
@@ -82,7 +83,7 @@ module sensor_datapath #(
   sensor_deframe #(.IMAGE_ROWS(IMAGE_ROWS)) u_deframe (
     .clk(clk_sensor), .rst(rst_sensor), .rst_copy(rst_sensor_copy),
     .lane_words(lane_words), .lane_locked(locked_by_copy), .hold(hold),
-    .slot(slot), .slot_copy(slot_copy), .train_copy(train_copy),
+    .slot(slot), .phase(phase), .slot_copy(slot_copy), .train_copy(train_copy),
     .aligned_copy(aligned_copy),
     .fifo_write(fifo_write), .fifo_data(fifo_wdata)
   );

@@ -12,6 +12,7 @@ module sensor_deframe #(
   input  logic [23:0]  lane_locked,  // copy c in bits 8c+7 to 8c
   input  logic         hold,         // pixel FIFO in reset, deliver nothing
   output logic         slot,         // word slot, one cycle in three
+  output logic [1:0]   phase,        // cycle of the word slot, 2 in the slot cycle
   output logic [2:0]   slot_copy,
   output logic [2:0]   train_copy,   // pulse, restart every lane
   output logic [2:0]   aligned_copy,
@@ -84,7 +85,7 @@ module sensor_deframe #(
 
   // CONSUMER VOTER
   logic [WIDTH-1:0] vote;
-  logic [1:0]       phase, state;
+  logic [1:0]       state;
   logic             retrain;
   logic [15:0]      skew_bits;
   logic [1:0]       skew [8];
@@ -148,19 +149,38 @@ module sensor_deframe #(
     end
 
   // DESKEW
-  logic [11:0] delay [8][MAX_SKEW+1];
+  // Each lane keeps its last four words in distributed RAM, written in turn
+  // at every slot. The word that was delay[k] of a shift register is read
+  // k + 1 places behind the write address.
+  localparam int DELAY_DEPTH = MAX_SKEW + 1;
 
-  always_ff @(posedge clk)
-    if (slot)
-      for (int l = 0; l < 8; l++) begin
-        delay[l][0] <= raw[l];
-        for (int k = 1; k <= MAX_SKEW; k++) delay[l][k] <= delay[l][k-1];
-      end
+  logic [1:0]  delay_write;
+  logic [11:0] delayed [8];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)       delay_write <= '0;
+    else if (slot) delay_write <= delay_write + 2'd1;
+
+  for (genvar l = 0; l < 8; l++) begin : g_delay
+    logic [11:0] delay [DELAY_DEPTH];
+
+    always_ff @(posedge clk)
+      if (slot) delay[delay_write] <= raw[l];
+
+    assign delayed[l] = delay[delay_write - 2'd1 - skew[l]];
+  end
 
   // WORD, FLAGS AND ERROR TERMS
+  // A lane that differs from the majority code differs from lane 0 as well,
+  // and the reverse, so one check of agreement serves the code and the header
+  // words, and all lanes hold a given word exactly when they agree and lane 0
+  // holds it. The row field is read only where a disagreement is already a
+  // line error, so lane 0 stands in for its majority, and only the type field
+  // takes the vote of the lanes. A CRC register equals its CRC word exactly
+  // when the CRC of that word is zero, which shares the update logic.
   logic [11:0] words [8];
   logic        words_valid;
-  logic [7:0]  is_training, is_sync0, is_sync1, matches_lane0, is_zero;
+  logic        lane0_training, lane0_sync0, lane0_sync1, lanes_agree, lanes_crc_bad;
   logic [11:0] code;
   logic        flags_valid;
 
@@ -171,44 +191,47 @@ module sensor_deframe #(
   logic [11:0] line_code;
 
   logic [11:0] crc [8];
+  logic [11:0] crc_next [8];
+
+  for (genvar l = 0; l < 8; l++) begin : g_crc
+    assign crc_next[l] = crc12(crc[l], words[l]);
+  end
 
   always_ff @(posedge clk) begin
     if (second)
-      for (int l = 0; l < 8; l++) words[l] <= delay[l][skew[l]];
+      for (int l = 0; l < 8; l++) words[l] <= delayed[l];
 
     if (third) begin
-      for (int l = 0; l < 8; l++) begin
-        is_training[l]   <= words[l] == TRAINING;
-        is_sync0[l]      <= words[l] == SYNC0;
-        is_sync1[l]      <= words[l] == SYNC1;
-        matches_lane0[l] <= words[l] == words[0];
-        is_zero[l]       <= words[l] == 12'h000;
-      end
-      // bitwise majority of the eight lanes, so one bad lane cannot change the code
+      lane0_training <= words[0] == TRAINING;
+      lane0_sync0    <= words[0] == SYNC0;
+      lane0_sync1    <= words[0] == SYNC1;
+      lanes_agree    <= 1'b1;
+      lanes_crc_bad  <= 1'b0;
+      for (int l = 0; l < 8; l++)
+        if (crc_next[l] != '0) lanes_crc_bad <= 1'b1;
+      // bitwise majority of the type, so one bad lane cannot change the line kind
       for (int b = 0; b < 12; b++) begin
+        logic [7:0] column;
         logic [3:0] ones;
         ones = '0;
-        for (int l = 0; l < 8; l++) ones = ones + {3'd0, words[l][b]};
-        code[b] <= ones >= 4'd5;
+        for (int l = 0; l < 8; l++) begin
+          column[l] = words[l][b];
+          ones      = ones + {3'd0, words[l][b]};
+        end
+        code[b] <= b < 9 ? words[0][b] : ones >= 4'd5;
+        if (column != 8'h00 && column != 8'hFF) lanes_agree <= 1'b0;
       end
     end
 
     if (slot) begin
-      logic code_mismatch, crc_mismatch;
-      code_mismatch = 1'b0;
-      crc_mismatch  = 1'b0;
-      for (int l = 0; l < 8; l++) begin
-        code_mismatch = code_mismatch || words[l] != code;
-        crc_mismatch  = crc_mismatch || words[l] != crc[l];
-      end
-      all_training   <= is_training == 8'hFF;
-      error_sync0    <= is_sync0 != 8'hFF;
-      error_sync1    <= is_sync1 != 8'hFF;
-      error_code     <= code_mismatch;
-      error_crc      <= crc_mismatch;
-      error_subframe <= matches_lane0 != 8'hFF || words[0] > 12'd7;
-      error_frame    <= matches_lane0 != 8'hFF;
-      error_zero     <= is_zero != 8'hFF;
+      all_training   <= lanes_agree && lane0_training;
+      error_sync0    <= !(lanes_agree && lane0_sync0);
+      error_sync1    <= !(lanes_agree && lane0_sync1);
+      error_code     <= !lanes_agree;
+      error_crc      <= lanes_crc_bad;
+      error_subframe <= !lanes_agree || words[0] > 12'd7;
+      error_frame    <= !lanes_agree;
+      error_zero     <= !(lanes_agree && lane0_sync1);
       line_code      <= code;
     end
   end
@@ -246,7 +269,7 @@ module sensor_deframe #(
   assign line_active = terms_valid && (in_line || !all_training);
   assign word_index  = in_line ? index : 8'd0;
 
-  // line kind from the majority code
+  // line kind from the majority type
   logic  type_header, type_image;
   kind_t start_kind;
   logic  start_error;
@@ -321,8 +344,6 @@ module sensor_deframe #(
       header_subframe <= '0;
       header_frame    <= '0;
       fifo_write      <= 1'b0;
-      fifo_data       <= '0;
-      for (int l = 0; l < 8; l++) crc[l] <= '0;
     end else begin
       fifo_write <= 1'b0;
 
@@ -346,21 +367,13 @@ module sensor_deframe #(
         if (word_index == 8'd2) begin
           if (hold) kind <= K_DROP;
           else      kind <= start_kind;
-          for (int l = 0; l < 8; l++) crc[l] <= 12'hFFF;
-        end else if (payload) begin
-          for (int l = 0; l < 8; l++) crc[l] <= crc12(crc[l], words[l]);
         end
 
         if (kind == K_HEADER && word_index == 8'd3) header_subframe <= words[0][2:0];
         if (kind == K_HEADER && word_index == 8'd4) header_frame    <= words[0];
 
         // pixel groups of an image line
-        if (kind == K_IMAGE && !hold && payload) begin
-          fifo_write <= 1'b1;
-          fifo_data  <= {ENTRY_PIXELS, expect_row, word_index - 8'd3,
-                         words[7], words[6], words[5], words[4],
-                         words[3], words[2], words[1], words[0]};
-        end
+        if (kind == K_IMAGE && !hold && payload) fifo_write <= 1'b1;
 
         if (line_last) begin
           error_run <= error_run_next;
@@ -368,18 +381,13 @@ module sensor_deframe #(
 
           case (kind)
             K_IMAGE: begin
-              if (!hold) begin
-                fifo_write <= 1'b1;
-                fifo_data  <= {ENTRY_LINE, expect_row, 8'd0, 95'd0, error_total};
-              end
+              if (!hold) fifo_write <= 1'b1;
               expect_row <= expect_row + 9'd1;
               if (last_row) expect_header <= 1'b1;
             end
             K_HEADER: begin
               if (!hold) begin
                 fifo_write    <= 1'b1;
-                fifo_data     <= {ENTRY_HEADER, 9'd0, 8'd0, 80'd0, error_total,
-                                  header_frame, header_subframe};
                 expect_header <= 1'b0;
                 expect_row    <= '0;
                 discard       <= 1'b0;
@@ -390,6 +398,32 @@ module sensor_deframe #(
           endcase
         end
       end
+    end
+
+  // CRC AND FIFO ENTRY
+  // Neither has a reset. A CRC is set at word 2 before it is checked at the
+  // last word, and an entry is read only with its write. Without the reset
+  // the set of the CRC and the zero fields of an entry use the flop's own
+  // synchronous set and reset.
+  logic line_step;
+
+  assign line_step = !retrain && second && line_active;
+
+  always_ff @(posedge clk)
+    if (line_step) begin
+      if (word_index == 8'd2)
+        for (int l = 0; l < 8; l++) crc[l] <= 12'hFFF;
+      else if (payload)
+        for (int l = 0; l < 8; l++) crc[l] <= crc_next[l];
+
+      if (kind == K_IMAGE && payload)
+        fifo_data <= {ENTRY_PIXELS, expect_row, word_index - 8'd3,
+                      words[7], words[6], words[5], words[4],
+                      words[3], words[2], words[1], words[0]};
+      else if (kind == K_IMAGE && line_last)
+        fifo_data <= {ENTRY_LINE, expect_row, 8'd0, 95'd0, error_total};
+      else if (kind == K_HEADER && line_last)
+        fifo_data <= {ENTRY_HEADER, 9'd0, 8'd0, 80'd0, error_total, header_frame, header_subframe};
     end
 
   logic unused;

@@ -30,28 +30,32 @@ module sensor_eye_search
   logic       run_continues;
   logic [7:0] next_length;
   logic [6:0] next_start;
-  logic [7:0] best_end;
-  logic [7:0] pick;
 
   assign run_continues = check_ok && run_length != 0 && check_offset == run_offset;
   assign next_length   = !check_ok ? 8'd0 : run_continues ? run_length + 8'd1 : 8'd1;
   assign next_start    = run_continues ? run_start : tap;
-  assign best_end      = {1'b0, best_start} + best_length - 8'd1;
 
   // CENTRE
-  always_comb begin
-    if (best_length == 8'd128)
-      pick = 8'd64;
-    else if (best_start == 7'd0)
-      pick = (best_end + 8'd1 >= 8'(HALF_UI_TAPS)) ? best_end + 8'd1 - 8'(HALF_UI_TAPS) : 8'd0;
-    else if (best_end == 8'd127)
-      pick = ({1'b0, best_start} + 8'(HALF_UI_TAPS) - 8'd1 <= 8'd127)
-             ? {1'b0, best_start} + 8'(HALF_UI_TAPS) - 8'd1 : 8'd127;
-    else
-      pick = ({1'b0, best_start} + best_end) >> 1;
-  end
+  // A run from step 0 gives its length less half a bit, one that ends at step
+  // 127 its start plus half a bit less one, and any other run its middle,
+  // start + (length - 1) / 2. The three cases share one adder, whose carry
+  // and top bit give the two limits.
+  logic [7:0] best_sum, best_half, addend_a, addend_b, total;
+  logic       total_carry, at_bottom, at_top;
 
-  assign pick_tap = pick[6:0];
+  assign best_sum  = {1'b0, best_start} + best_length;
+  assign best_half = (best_length - 8'd1) >> 1;
+  assign at_bottom = best_start == 7'd0;
+  assign at_top    = best_sum == 8'd128;
+
+  assign addend_a = at_bottom ? best_length : {1'b0, best_start};
+  assign addend_b = at_bottom ? 8'(256 - HALF_UI_TAPS) : at_top ? 8'(HALF_UI_TAPS - 1) : best_half;
+  assign {total_carry, total} = {1'b0, addend_a} + {1'b0, addend_b};
+
+  assign pick_tap = best_length == 8'd128   ? 7'd64
+                  : at_bottom               ? (total_carry ? total[6:0] : 7'd0)
+                  : at_top && total[7]      ? 7'd127
+                  :                           total[6:0];
 
   // A narrow eye starts the search again. So do many bad steps, which are
   // seen when the sweep began during line data rather than training words,
@@ -109,5 +113,5 @@ module sensor_eye_search
     end
 
   logic unused;
-  assign unused = pick[7];
+  assign unused = best_half[7];
 endmodule

@@ -12,6 +12,7 @@ module sensor_lane
   input  logic [2:0]  rst_copy,
   input  logic [3:0]  nibble,       // from IDDRX2F, first bit received in bit 3
   input  logic        slot,         // one cycle in three, word boundary
+  input  logic [1:0]  phase,        // cycle of the word, 2 in the slot cycle
   input  logic [2:0]  slot_copy,
   input  logic [2:0]  train_copy,   // restart the eye search
   output logic        delay_loadn,
@@ -22,24 +23,43 @@ module sensor_lane
 );
   localparam logic [11:0] TRAINING = 12'h6B5;
 
-  // Newest bit in bit 0. A window of 12 bits starting at any of 12 offsets is
-  // available at every slot, which covers one whole word period.
-  logic [22:0] history;
+  // Newest bit in bit 0. Windows start at offsets 0 to 3 only, the later
+  // offsets are the same windows taken in earlier cycles.
+  logic [14:0] history;
 
   always_ff @(posedge clk)
-    history <= {history[18:0], nibble};
+    history <= {history[10:0], nibble};
 
+  // TRAINING WORD MATCH
+  // The history moves four bits a cycle, so the window at offset b + 4 is the
+  // window at offset b one cycle earlier. Only offsets 0 to 3 are compared and
+  // their results are delayed for the other eight.
+  logic [3:0]  match_now;
+  logic [7:0]  match_late;
   logic [11:0] match;
   logic        single_match;
   logic [3:0]  match_offset;
 
+  always_comb
+    for (int b = 0; b < 4; b++) match_now[b] = history[b +: 12] == TRAINING;
+
+  always_ff @(posedge clk)
+    match_late <= {match_late[3:0], match_now};
+
+  assign match = {match_late, match_now};
+
   always_comb begin
+    logic seen, again;
     match_offset = '0;
-    for (int b = 0; b < 12; b++) begin
-      match[b] = history[b +: 12] == TRAINING;
-      if (match[b]) match_offset = 4'(b);
-    end
-    single_match = match != '0 && (match & (match - 12'd1)) == '0;
+    seen         = 1'b0;
+    again        = 1'b0;
+    for (int b = 0; b < 12; b++)
+      if (match[b]) begin
+        match_offset = 4'(b);
+        again        = again || seen;
+        seen         = 1'b1;
+      end
+    single_match = seen && !again;
   end
 
   // SEARCH CONTROL COPIES
@@ -89,8 +109,20 @@ module sensor_lane
   );
 
   // ALIGNED WORD
-  always_ff @(posedge clk)
-    if (slot) word <= history[5'(offset) +: 12];
+  // An offset of 4q + r is the window at r taken q cycles earlier, so only a
+  // four-way select is needed. For q of 1 or 2 the window is held from the
+  // cycle that has it until the slot.
+  logic [11:0] window, early_window;
+  logic        load_early;
+
+  assign window = history[4'(offset[1:0]) +: 12];
+
+  assign load_early = (offset[3:2] == 2'd1 && phase == 2'd1) || (offset[3:2] == 2'd2 && phase == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (load_early) early_window <= window;
+    if (slot)       word <= offset[3:2] == 2'd0 ? window : early_window;
+  end
 
   logic unused;
   assign unused = ^unused_vote;

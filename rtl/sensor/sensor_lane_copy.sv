@@ -36,9 +36,13 @@ module sensor_lane_copy
   assign locked_vote = locked;
 
   // NEXT STATE
+  // The sweep steps up with DIRECTION low and the return steps down with it
+  // high, so one adder moves the delay code both ways.
   logic [3:0] n_step, n_offset;
-  logic [6:0] n_target, n_tap;
+  logic [6:0] n_target, n_tap, moved_tap;
   logic       n_locked, n_delay_loadn, n_delay_move, n_delay_down;
+
+  assign moved_tap = tap + (delay_down ? 7'h7F : 7'h01);
 
   always_comb begin
     {n_step, n_target, n_tap, n_offset, n_locked, n_delay_loadn, n_delay_move, n_delay_down} = vote;
@@ -73,7 +77,7 @@ module sensor_lane_copy
 
         S_STEP_LOW: begin
           n_delay_move = 1'b0;
-          n_tap        = tap + 7'd1;
+          n_tap        = moved_tap;
           n_step       = S_SETTLE;
         end
 
@@ -99,7 +103,7 @@ module sensor_lane_copy
 
         S_BACK_LOW: begin
           n_delay_move = 1'b0;
-          n_tap        = tap - 7'd1;
+          n_tap        = moved_tap;
           n_step       = S_BACK_HIGH;
         end
 
@@ -127,5 +131,5 @@ module sensor_lane_copy
     else     state <= {n_step, n_target, n_tap, n_offset, n_locked, n_delay_loadn, n_delay_move, n_delay_down};
 
   logic unused;
-  assign unused = ^{offset, delay_loadn, delay_move, delay_down, COPY[0]};
+  assign unused = ^{offset, delay_loadn, delay_move, COPY[0]};
 endmodule

@@ -67,6 +67,24 @@ else
   result primitives_verilator 1
 fi
 
+# EYE CENTRE
+# Every start and length of the best run against the defining cases, once as
+# built and once against a wrong half bit, which must fail.
+if iverilog -g2012 -s tb_eye_centre -o "$out/tb_eye_centre.vvp" "$root/rtl/sensor/sensor_lane_pkg.sv" \
+     "$root/rtl/sensor/sensor_eye_search.sv" "$root/tb/sensor/tb_eye_centre.sv" > "$out/centre_build.log" 2>&1; then
+  timeout 300 vvp -n "$out/tb_eye_centre.vvp" > "$out/centre.log" 2>&1
+  rc=$?
+  [ $rc = 0 ] && grep -q "^32768 passed, 0 failed$" "$out/centre.log" || rc=1
+  result eye_centre $rc
+  timeout 300 vvp -n "$out/tb_eye_centre.vvp" +break > "$out/centre_break.log" 2>&1
+  rc=$?
+  [ $rc != 0 ] && grep -q "^FAIL eye centre" "$out/centre_break.log"
+  result "break_centre caught" $?
+else
+  cat "$out/centre_build.log"
+  result eye_centre 1
+fi
+
 # BUILD
 if ! iverilog -g2012 -s tb_sensor_rx -o "$out/tb_sensor_rx.vvp" $sim $common $sensor \
      "$root/tb/sensor/tb_sensor_rx.sv" > "$out/build.log" 2>&1; then
@@ -86,8 +104,10 @@ run() {
 }
 
 # The Icarus runs are independent, so they run side by side.
+# JOBS limits how many run at once, all of them by default.
 run_bg() {
   local name=$1; shift
+  while [ -n "${JOBS:-}" ] && [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do wait -n; done
   ( run "$name" "$@"; echo $? > "$out/$name.rc" ) &
 }
 rm -f "$out"/*.rc
@@ -100,6 +120,7 @@ run_bg break_flag +break=flag
 rc_of() { cat "$out/$1.rc" 2>/dev/null || echo 1; }
 
 # The same stream on Verilator, whose scheduling differs from Icarus.
+[ -n "${JOBS:-}" ] && wait
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module tb_sensor_rx \
      -Mdir "$out/verilator" -o tb_sensor_rx $sim $common $sensor "$root/tb/sensor/tb_sensor_rx.sv" \
      > "$out/verilator_build.log" 2>&1; then

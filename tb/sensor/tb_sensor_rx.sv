@@ -338,6 +338,64 @@ module tb_sensor_rx;
     .hdr_error(hdr_error), .rx_aligned(rx_aligned), .rx_aligned_copy(rx_aligned_copy)
   );
 
+`ifdef LOCKSTEP
+  // LOCKSTEP REFERENCE
+  // lockstep.sh builds the receiver of another commit under renamed modules.
+  // Both take the same pins and resets, and every port, the recovered clock
+  // and the delay controls must agree at every edge. Upsets land in the
+  // receiver under test only, so there rx_aligned_copy may show one copy
+  // apart for a few cycles, which is counted but not a mismatch.
+  logic        ref_clk_sensor;
+  logic [2:0]  hdr_subframe_ref;
+  logic [11:0] hdr_frame_ref;
+  logic [62:0] ports, ref_ports;
+  logic [23:0] ref_delay, delay_controls;
+  longint      lockstep_edges = 0, lockstep_misses = 0, lockstep_copy_apart = 0;
+
+  ref_sensor_rx #(.IMAGE_ROWS(ROWS)) u_reference (
+    .sen_clk(sen_clk), .sen_data(sen_data), .clk_sensor(ref_clk_sensor), .rst_sensor(rst_sensor),
+    .rst_sensor_copy(rst_sensor_copy), .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
+    .px_valid(ref_ports[0]), .px_tap_a(ref_ports[12:1]), .px_tap_b(ref_ports[24:13]), .px_col(ref_ports[34:25]),
+    .px_row(ref_ports[43:35]), .px_sol(ref_ports[44]), .px_eol(ref_ports[45]),
+    .line_end(ref_ports[46]), .line_end_row(ref_ports[55:47]), .line_end_error(ref_ports[56]),
+    .hdr_valid(ref_ports[57]), .hdr_subframe(hdr_subframe_ref), .hdr_frame(hdr_frame_ref),
+    .hdr_error(ref_ports[58]), .rx_aligned(ref_ports[59]), .rx_aligned_copy(ref_ports[62:60])
+  );
+
+  assign ports = {rx_aligned_copy, rx_aligned, hdr_error, hdr_valid, line_end_error, line_end_row, line_end,
+                  px_eol, px_sol, px_row, px_col, px_tap_b, px_tap_a, px_valid};
+  assign delay_controls = {dut.delay_loadn, dut.delay_move, dut.delay_down};
+  assign ref_delay      = {u_reference.delay_loadn, u_reference.delay_move, u_reference.delay_down};
+
+  always @(posedge clk_core) begin
+    lockstep_edges++;
+    if (upset_mode != "" && ports[59:0] === ref_ports[59:0] && ports[62:60] !== ref_ports[62:60]
+        && {hdr_subframe, hdr_frame} === {hdr_subframe_ref, hdr_frame_ref}) begin
+      lockstep_copy_apart++;
+    end else if (ports !== ref_ports || {hdr_subframe, hdr_frame} !== {hdr_subframe_ref, hdr_frame_ref}) begin
+      lockstep_misses++;
+      if (lockstep_misses <= 5)
+        $display("FAIL %0t ps: lockstep ports %h %h against %h %h", $realtime, ports, {hdr_subframe, hdr_frame},
+                 ref_ports, {hdr_subframe_ref, hdr_frame_ref});
+    end
+  end
+
+  always @(clk_sensor or ref_clk_sensor) begin
+    lockstep_edges++;
+    #1;
+    if (clk_sensor !== ref_clk_sensor) begin
+      lockstep_misses++;
+      if (lockstep_misses <= 5) $display("FAIL %0t ps: lockstep clk_sensor %b against %b", $realtime, clk_sensor,
+                                         ref_clk_sensor);
+    end
+    if (delay_controls !== ref_delay) begin
+      lockstep_misses++;
+      if (lockstep_misses <= 5)
+        $display("FAIL %0t ps: lockstep delay controls %h against %h", $realtime, delay_controls, ref_delay);
+    end
+  end
+`endif
+
   // STREAM CHECKER
   bit in_subframe = 1'b0;
   int cur_frame, cur_sub, next_row, next_col;
@@ -669,6 +727,11 @@ module tb_sensor_rx;
              dut.u_datapath.u_deframe.skew[6], dut.u_datapath.u_deframe.skew[7]);
     $display("rx_aligned fell at %0t, rose at %0t, frame 1 header at %0t", aligned_fall, aligned_rise,
              frame1_header);
+`ifdef LOCKSTEP
+    $display("lockstep: %0d edges, %0d mismatches", lockstep_edges, lockstep_misses);
+    if (upset_mode != "") $display("lockstep: rx_aligned_copy apart at %0d core edges", lockstep_copy_apart);
+    check(lockstep_misses == 0 && lockstep_edges > 0, "lockstep with the reference");
+`endif
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "sensor_rx testbench failed");
     $finish;

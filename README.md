@@ -102,7 +102,7 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
 | clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
 | clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, line buffers, matcher, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/ooc_linebuf_matcher`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, register file, line buffers, matcher, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/ooc_linebuf_matcher`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
@@ -172,11 +172,18 @@ Targets missed:
   only with `sys`, so an upset in their counts or pointers can still hold the
   back end. Both were found by reading the RTL and were not flipped.
 - The LUT count of the whole design is above the requirements' estimate of
-  51,700: 63,714 LUT equivalents after synthesis. The matcher (about 21,900),
-  the sensor receiver with its triplicated alignment (about 8,200 logic cells)
-  and the sequencer, register file, SDRAM and SpaceWire copies are above their
-  rows. The estimates are not targets. The phase unit was folded to one pixel
-  in four cycles and the matcher's windows moved to block RAM to make room.
+  51,700: 62,244 LUT equivalents after synthesis, packed into 68,644 of
+  83,640 logic cells (82%), in the run of `runs/sensor_area`. The
+  matcher (about 21,900), the sensor receiver with its triplicated alignment
+  and the sequencer, register file, SDRAM and SpaceWire copies are above
+  their rows. The estimates are not targets. The phase unit was folded to one
+  pixel in four cycles and the matcher's windows moved to block RAM to make
+  room. The sensor receiver alone now takes 6,340 logic cells out of context,
+  8,219 before its word selects, deskew and line checks were made smaller
+  with its ports unchanged (`runs/sensor_area`). About 2,400 of its LUT
+  equivalents are the 24 lane copies with their voters, each of whose 26
+  bits needs two LUT4 for its vote and next value. The place and route of
+  `runs/pnr_tmr` predates this change.
 - The pin count is 159, not the 177 of the requirements (arithmetic in the
   specification, section *Pins and banks*).
 
