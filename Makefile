@@ -282,6 +282,8 @@ pnr: $(BUILD)/synth/tof_top.json
 	      > $(BUILD)/pnr/seed_$$s.log 2>&1; echo "seed $$s exit $$?" ) & \
 	done; wait
 	@python3 scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS) | tee $(BUILD)/pnr/summary.txt; status=$${PIPESTATUS[0]}; \
+	python3 scripts/crossings.py $< $(CROSSING_ARGS) --out $(BUILD)/pnr/crossings_list.csv --compare constraints/crossings.csv \
+	  > $(BUILD)/pnr/crossings_list.txt || { tail -5 $(BUILD)/pnr/crossings_list.txt; status=1; }; \
 	for s in $(SEEDS); do \
 	  design=$(BUILD)/pnr/routed_$$s.json; [ -f $$design ] || design=$(BUILD)/pnr/placed_$$s.json; \
 	  echo "seed $$s: checks on $$design"; \
@@ -290,7 +292,7 @@ pnr: $(BUILD)/synth/tof_top.json
 	  python3 scripts/check_regions.py $$design constraints/regions.csv --table $(BUILD)/pnr/regions_$$s.csv \
 	    > $(BUILD)/pnr/regions_$$s.txt || { tail -5 $(BUILD)/pnr/regions_$$s.txt; status=1; }; \
 	  tail -1 $(BUILD)/pnr/regions_$$s.txt; \
-	  python3 scripts/check_crossings.py $(BUILD)/pnr/delays_$$s.json $< constraints/crossings.csv $(CROSSING_ARGS) \
+	  python3 scripts/check_crossings.py $(BUILD)/pnr/delays_$$s.json $< $(BUILD)/pnr/crossings_list.csv $(CROSSING_ARGS) \
 	    --report $(BUILD)/pnr/crossings_$$s.csv > $(BUILD)/pnr/crossings_$$s.txt || { tail -5 $(BUILD)/pnr/crossings_$$s.txt; status=1; }; \
 	  python3 scripts/check_io.py $(BUILD)/pnr/delays_$$s.json > $(BUILD)/pnr/io_$$s.txt || { tail -5 $(BUILD)/pnr/io_$$s.txt; status=1; }; \
 	  python3 scripts/unit_usage.py $$design $(BUILD)/pnr/usage_$$s.csv > $(BUILD)/pnr/usage_$$s.txt || status=1; \

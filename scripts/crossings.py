@@ -793,15 +793,25 @@ def main():
     if args.compare:
         with open(args.compare) as handle:
             committed = handle.read()
-        if committed != text:
-            old, new = set(committed.splitlines()), set(text.splitlines())
+        # Yosys names some flops after the LUT that feeds them, with suffixes that
+        # change from run to run, so such names are compared as placeholders.
+        old = collections.Counter(stable(line) for line in committed.splitlines())
+        new = collections.Counter(stable(line) for line in text.splitlines())
+        if old != new:
             print("crossings: the list differs from %s" % args.compare)
-            for line in sorted(old - new):
+            for line in sorted((old - new).elements()):
                 print("crossings: only in %s: %s" % (args.compare, line))
-            for line in sorted(new - old):
+            for line in sorted((new - old).elements()):
                 print("crossings: only in the netlist: %s" % line)
             status = 1
     return status
+
+
+DERIVED = re.compile(r"[\w.\[\]$]*_(?:LUT4|TRELLIS_FF|CCU2C|TRELLIS_DPR16X4)_[\w.\[\]$]*")
+
+
+def stable(line):
+    return DERIVED.sub("<derived>", line)
 
 
 if __name__ == "__main__":
