@@ -44,9 +44,9 @@ def line(y, pixels, status):
 
 def trailer(number, frame, sent, cut):
     statuses = frame["status"][:sent]
-    valid = (not cut) and all(s & 1 for s in statuses)
     line_error = frame["line_errors"] != 0
     memory_error = frame["double"] != 0
+    valid = (not cut) and all(s & 1 for s in statuses) and not memory_error
     status = int(valid) | (int(cut) << 1) | (int(line_error) << 2) | (int(memory_error) << 3)
     body = [0x03] + le(number, 2) + [status] + le(sent, 2) + le(frame["line_errors"], 2) \
         + le(frame["single"], 2) + le(frame["double"], 2) + [0, 0, 0, 0]

@@ -115,7 +115,8 @@ module tb_link_spec;
     bytes_t packet;
     packet.push_back(8'h03);
     put16(packet, number);
-    packet.push_back({4'd0, double_errors != 0, line_errors != 0, cut, valid});
+    // a frame with any double error is never valid
+    packet.push_back({4'd0, double_errors != 0, line_errors != 0, cut, valid && double_errors == 0});
     put16(packet, 16'(lines));
     put16(packet, line_errors);
     put16(packet, single);
