@@ -2,9 +2,7 @@
 module word_corrector (
   input  logic        clk,
   input  logic [71:0] code,
-  output logic [63:0] data,      // two cycles after its code
-  output logic        single,    // three cycles after its code
-  output logic        double
+  output logic [63:0] data      // two cycles after its code
 );
 
   // The syndrome of {s, 0} is s, so the decoder turns a registered syndrome
@@ -39,27 +37,5 @@ module word_corrector (
 
   always_ff @(posedge clk)
     data <= data_q ^ flip;
-
-  // ERROR FLAGS
-  // A single error has an odd syndrome that matches a data column (a bit of
-  // the flip mask) or a check column (weight one). The OR of the 64 compares
-  // is split over two stages.
-  logic [7:0] hit_q;
-  logic       check_hit_q, odd_q, nonzero_q;
-  logic       found;
-
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) hit_q[g] <= |flip[8*g +: 8];
-    check_hit_q <= syndrome_q != '0 && (syndrome_q & (syndrome_q - 8'd1)) == '0;
-    odd_q       <= ^syndrome_q;
-    nonzero_q   <= syndrome_q != '0;
-  end
-
-  assign found = odd_q && (hit_q != '0 || check_hit_q);
-
-  always_ff @(posedge clk) begin
-    single <= found;
-    double <= nonzero_q && !found;
-  end
 
 endmodule

@@ -94,15 +94,14 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Upset units in their own testbenches | register file, sequencer, SDRAM control, stages and port state, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
 | Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
-| Matcher cycles per full-width block row | 11,576 of 12,100, first block row 12,008, with the line-buffer read latency of 4 | `make -C tb/matcher_dev test` |
-| Matcher window errors | one-bit errors in the search copy, refinement copy and current blocks corrected and counted, two-bit errors counted and their blocks marked without a vector | `make -C tb/matcher_dev test` (inject cases) |
+| Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
 | Synthesis, whole design | 47,418 LUT4, 575 distributed RAMs, 6,998 carry cells, 47,742 FFs, 164 DP16KD, 11 MULT18X18D; 63,714 LUT equivalents | `runs/pnr_tmr` |
 | Placed, seed 1 | 70,290 of 83,640 logic cells (84%), 47,622 FFs, 164 of 208 block RAMs, 11 of 156 multipliers; 7,583 cells in each copy region | `runs/pnr_tmr` |
 | Copies in their regions | **not met**: 41 cells of copies 0 and 2 (seed 1) left just outside their bands after legalisation; the copy count on the placed netlist passes | `runs/pnr_tmr` (`scripts/check_regions.py`) |
 | clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
 | clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
 | clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, line buffers, matcher, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/ooc_linebuf_matcher`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher, SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
@@ -130,10 +129,16 @@ Targets missed:
   across them, and legalisation leaves cells outside. The next step is wider
   bands, or regions per unit next to each unit's consumers (`runs/pnr_tmr`).
   The first run before triplication reached 89.7 MHz (`runs/pnr_full`).
-- The line buffers (176.3 and 175.9 MHz) and the matcher (167.20 and
-  176.93 MHz) meet a third above `clk_core` out of context, the matcher by a
-  small margin, and its worst path moves by 10 to 20 MHz with placement from
-  run to run (`runs/ooc_linebuf_matcher`).
+- Out of context the line buffers reach 137.6 and 134.2 MHz and the matcher
+  157.2 and 164.9 MHz (after its windows moved to block RAM), against a third
+  above their clock (167 MHz). Both meet their own clock. The line buffers'
+  limit is the SECDED decode in the single cycle that the fixed read latency
+  leaves (`runs/ooc_units`). A change that gave the decode its own syndrome
+  stage (read latency four cycles) and fixed the matcher's paths reached
+  176.3 and 175.9 MHz and 167.2 and 176.9 MHz, and counted the matcher's
+  window errors, but together with the triplicated SDRAM port state it made
+  the `reset_core` case fail (frame 1 after the core reset differed from the
+  model at its first pixel), and it was reverted. The cause was not found.
 - The SDRAM subsystem reaches 131.8, 130.5 and 120.7 MHz in `clk_sys` out of
   context on seeds 1 to 3, against 133, after its control was staged towards
   both channels and its port state triplicated (139.0 to 133.2 before). The
@@ -189,6 +194,8 @@ Targets missed:
 
 Parts not built or not complete:
 
+- The matcher's window words carry SECDED but their corrections and double
+  errors are not counted, and a double error is used as read.
 - The matcher's block RAM is marked `no_rw_check` on the argument that the
   loader never writes a row while it is read; no test can show a collision.
 - The SDRAM crossing FIFO pointers and the scrub address are single, and an
@@ -202,10 +209,6 @@ Parts not built or not complete:
   copies, which in this tree are the frame-event FIFO words alone. They now
   meet the four-cycle check at the top level (954 flips, `runs/seq_sweep`),
   but the sample was not changed to take them.
-- The matcher's window and current-block memories are not in the top-level
-  upset list, so the campaign never flips them. Their single and double
-  errors are injected only in `tb/matcher_dev`, and the model has no fault of
-  this kind.
 
 Checks not done or not complete:
 
