@@ -20,8 +20,9 @@ unit testbench and the independent ones written from the specification
 (`tb/*_spec`), the RTL-against-model cross-checks, fifteen 64-row top-level
 cases against the model (register access, mid-frame writes, lost clocks and
 links, each domain's reset alone, SDRAM faults), the upset injection sample,
-Yosys synthesis of the whole design with the copy count and nextpnr packing
-for CABGA381, and the planted bugs. Each check keeps its log in
+Yosys synthesis of the whole design with the copy count, the crossing list
+compared with the committed one and nextpnr packing for CABGA381, the
+crossing and I/O checks on two small routed designs, and the planted bugs. Each check keeps its log in
 `build/logs/`, and the run ends with one line per check and a count. On a
 clean clone of commit `850413f`, beside two place-and-route runs, `.ci/run`
 passed 44 of 44 checks in about 27 minutes, the upset sample being the
@@ -34,7 +35,10 @@ timed there.
 | `make sim-full` | top-level testbench, full 640x480 depth frames, plain and with faults |
 | `make sim-case-<name>` | one top-level case of `tests/cases` at 64 rows |
 | `make synth` | Yosys synthesis of the whole design |
-| `make pnr SEEDS="1 2 3 4"` | place and route with the copy regions, one process per seed, then the copy and region checks on each routed netlist |
+| `make pnr SEEDS="1 2 3 4"` | place and route with the copy regions, one process per seed, then the copy, region, crossing and I/O checks, the use per unit and the copy picture of each seed |
+| `make bit SEED=1` | the committed seed's routed design packed by ecppack, with its size |
+| `make crossings` | the crossing list of the synthesized netlist, compared with `constraints/crossings.csv` |
+| `make release` | synthesis, the seeds with their checks, the bitstream, the full-size runs, the upset campaign, coverage, the netlist and four-state runs, one line per stage |
 | `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit or of `spw`, seeds 1 and 2 |
 | `make model` | the two Murphi models (rumur, C at `-O2 -mcx16`), outside CI |
 | `make depth` | depth-error report of the model on the review scenes |
@@ -69,10 +73,11 @@ not committed.
 ## Status
 
 Simulation figures come from the commit that carries this README, except
-where a row names another. Synthesis and place-and-route figures of the
-triplicated design come from the RTL of commit `2601f54` (`runs/pnr_tmr`);
-the first place and route, before triplication, is in `runs/pnr_full`
-(commit `9272f4d`). Each row names its run.
+where a row names another. The place and route with per-unit copy regions
+ran on the RTL of commit `0b5b8d1` (`runs/pnr_regions`); the one with three
+full-width bands on that of `2601f54` (`runs/pnr_tmr`), and the first one,
+before triplication, on that of `9272f4d` (`runs/pnr_full`). Each row names
+its run.
 
 | Item | Figure | Source |
 |---|---|---|
@@ -95,12 +100,12 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
 | Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
 | Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
-| Synthesis, whole design | 47,418 LUT4, 575 distributed RAMs, 6,998 carry cells, 47,742 FFs, 164 DP16KD, 11 MULT18X18D; 63,714 LUT equivalents | `runs/pnr_tmr` |
-| Placed, seed 1 | 70,290 of 83,640 logic cells (84%), 47,622 FFs, 164 of 208 block RAMs, 11 of 156 multipliers; 7,583 cells in each copy region | `runs/pnr_tmr` |
-| Copies in their regions | **not met**: 41 cells of copies 0 and 2 (seed 1) left just outside their bands after legalisation; the copy count on the placed netlist passes | `runs/pnr_tmr` (`scripts/check_regions.py`) |
-| clk_core, target 125 MHz | 56.0 MHz placer estimate (seed 1): **not met**; routing not finished when this was written | `runs/pnr_tmr` |
-| clk_sys, target 100 MHz | 62.7 MHz placer estimate (seed 1): **not met** | `runs/pnr_tmr` |
-| clk_io and clk_sensor, target 75 MHz | 87.0 and 99.1 MHz placer estimates (seed 1) | `runs/pnr_tmr` |
+| Synthesis, whole design | 62,244 LUT equivalents, packed into 68,644 of 83,640 logic cells (82%) | `runs/sensor_area` (`make synth`, `make pack`) |
+| Copy regions | 30 regions of 10 units (three per unit, the SDRAM stages towards each channel included), exclusive, none overlapping, every unit's regions at least two logic tiles apart, 27,177 copy cells | `make pnr`, `scripts/check_regions.py --layout` |
+| Place and route with the copy regions | **not finished**: see the known issues | `runs/pnr_regions` |
+| Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist (RTL of `0b5b8d1`) | `make synth` (`scripts/check_copies.py`) |
+| Clock-domain crossings | 145 crossings drawn from the netlist and classified (Gray pointers, synchronizers, reset synchronizers, held data, FIFO storage, fixed phase, 9 waived resets), compared with the committed list in CI; the routed check is seen to pass and fail on a small routed design | `constraints/crossings.csv`, `make xio-checks`, `runs/xio_checks` |
+| I/O timing budgets | every pin group budgeted, with the assumed part and board figures marked; the routed check passes on a pinned test design and fails on the old 6 ns read lag and on fabric command registers | *I/O timing budgets*, `make xio-checks`, `runs/xio_checks` |
 | Out of context, a third above the clock | met by tap correction, median, warp, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher, SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
@@ -115,20 +120,30 @@ the first place and route, before triplication, is in `runs/pnr_full`
 | Planted bugs | 6 of 6 run caught, 1 listed as equivalent | `make mutants` |
 | Line coverage of the RTL, per unit | every unit at 90% or more, from 90.2% (tapcorr) to 100%, 4,523 of 4,624 lines (97.8%), from the Verilator unit and independent testbenches and ten of the fifteen top-level cases (RTL of `303252e`) | `runs/coverage` (`make coverage`) |
 | Synthesized netlist against the model, one 64-row frame | 66 of 66 packets identical to the model, trailer 1.983 ms after the final sensor line as in the RTL run; Yosys ECP5 cell models, with repository models of DP16KD and MULT18X18D (RTL of `303252e`) | `runs/gate_smoke` (`make gate`) |
-| Four-state power-on run (Icarus), 150 us | no X on any pin after the resets; **failed** on 15 of 153 copy registers: the frame-event FIFO words of the sequencer and the SDRAM scheduler state of all three copies (RTL of `303252e`) | `runs/four_state` (`make sim-4state`) |
+| Four-state power-on run (Icarus), 150 us | no X on any pin after the resets and none in any of 204 copy registers and register-array words after theirs, once the LUT RAMs are cleared as at configuration (RTL of `0b5b8d1`; 15 had shown X before); both planted X's caught | `runs/four_state` (`make sim-4state`) |
 
 ## Known issues
 
 Targets missed:
 
-- Full-device timing is far from closed with the copy regions: the placer
-  estimates 53 to 61 MHz for clk_core against 125 and 52 to 63 MHz for clk_sys
-  against 100 on four seeds, and routing of the triplicated design with
-  router1 did not converge in 17 minutes. The three bands of 12 rows are
-  filled by the copies (7,583 cells each), so the datapath routes around and
-  across them, and legalisation leaves cells outside. The next step is wider
-  bands, or regions per unit next to each unit's consumers (`runs/pnr_tmr`).
-  The first run before triplication reached 89.7 MHz (`runs/pnr_full`).
+- The whole device is not closed, and no seed of the per-unit floorplan has
+  finished placement yet. With exclusive copy regions and nothing bound the
+  static placer's legaliser ran 105 minutes on four seeds without finishing,
+  because its solver pulls the three copies of a unit to one spot. With the
+  plain copy cells bound in their regions first, a LUT RAM cluster split
+  between a copy region and the rest of the die could never be legal. With
+  every chain and RAM given one region, the four seeds of the RTL of
+  `0b5b8d1` were still legalising when this was written
+  (`runs/pnr_regions`). So no clock has a routed figure, the routed copy,
+  region, crossing and I/O checks have not run on the whole device, and
+  `make bit` has no configuration to pack. The three-band floorplan before
+  reached placer estimates of 53 to 63 MHz against 125 and 100
+  (`runs/pnr_tmr`), and the first run before triplication 89.7 MHz
+  (`runs/pnr_full`).
+- Only the SDRAM control has register stages towards a far consumer. The
+  register file, sequencer and back-end control copies drive their consumers
+  across the die without stages, and the matcher is not held in a box beside
+  its line buffers; both wait for the routed paths that would justify them.
 - Out of context the line buffers reach 137.6 and 134.2 MHz and the matcher
   157.2 and 164.9 MHz (after its windows moved to block RAM), against a third
   above their clock (167 MHz). Both meet their own clock. The line buffers'
@@ -195,7 +210,8 @@ Targets missed:
 Parts not built or not complete:
 
 - The matcher's window words carry SECDED but their corrections and double
-  errors are not counted, and a double error is used as read.
+  errors are not counted, and a double error is used as read (the change
+  that counted them was reverted with the timing change above).
 - The matcher's block RAM is marked `no_rw_check` on the argument that the
   loader never writes a row while it is read; no test can show a collision.
 - The SDRAM crossing FIFO pointers and the scrub address are single, and an
@@ -212,15 +228,15 @@ Parts not built or not complete:
 
 Checks not done or not complete:
 
-- nextpnr's routed maximum delay between each pair of clocks is recorded,
-  but not checked against a bound per crossing.
-- The four-state run fails: the four frame-event FIFO words of every
-  sequencer copy have no reset and stay X until written, and 16 head-match
-  bits of the SDRAM scheduler state take X in all three copies from the
-  address of a client request that is not valid, whose registers have no
-  reset. No X reached a pin. A device starts every flop at zero, so neither
-  is seen in hardware, but whether the head-match bits can steer a command
-  before a valid request was not checked (`runs/four_state`).
+- Hold is checked only where nextpnr reports it: nextpnr prints its hold
+  violations when it finds some, and `scripts/pnr_summary.py` fails a seed on
+  them. No seed has been routed, so no hold figure exists.
+- The crossing and I/O checks have run on small routed test designs only.
+  On the pinned test design the SDRAM read capture met setup with a 7.5 ns
+  lag and missed it by 0.77 ns with the 6 ns lag used before, so the lag is
+  now 7.5 ns (`runs/xio_checks`, *I/O timing budgets*).
+- The top-level upset campaign has not been run on this RTL; its figures
+  come from the RTL each row names.
 - The four-state run covers power-on and 142 us after the last reset
   release, with a silent sensor, and compares no packet: the top-level
   testbench and its partner models do not compile in Icarus 13 (queues of
