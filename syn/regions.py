@@ -63,8 +63,8 @@ for name, cell in ctx.cells:
     elif str(cell.type) in LOGIC:
         untagged.append(name)
 
-# Cells that nextpnr adds to a copy's carry chains and LUT RAMs carry no attribute, so
-# they take the region of the copy cells they connect to, when all of them agree.
+# The cells that nextpnr makes of a copy's LUT RAM carry no attribute but keep the
+# name of the tagged RAM, so they take its region by that name.
 def neighbours(cell):
     found = []
     for _, port in cell.ports:
@@ -82,18 +82,14 @@ def neighbours(cell):
         found.extend(users)
     return found
 
-adjacent = {name: neighbours(cells[name]) for name in untagged}
-for _ in range(4):
-    added = {}
-    for name in untagged:
-        if name in label:
-            continue
-        seen = {label[n].name: label[n] for n in adjacent[name] if n in label and n != name}
-        if len(seen) == 1:
-            added[name] = next(iter(seen.values()))
-    if not added:
-        break
-    label.update(added)
+for name in untagged:
+    if "$DPRAM" not in name and "$RAMW" not in name:
+        continue
+    found = floorplan.copy_of(name.split("$")[0])
+    if found and found[0].count("g_tmr") == 0:
+        region = floorplan.region_for(regions, *found)
+        if region is not None:
+            label[name] = region
 
 # A carry chain or a LUT RAM is placed as one cluster, so all its cells must share a
 # region. A RAM word of a copy is read by the voters of all three copies, so its read
@@ -120,13 +116,17 @@ for name, cell in cells.items():
     if "$DPRAM" in name or "$RAMW" in name:
         join(name, name.split("$")[0] + "$ram")
     for port_name, port in cell.ports:
-        if port_name in ("FCI", "FCO") and port.net is not None and port.net.driver.cell is not None:
+        if port.net is None:
+            continue
+        if port_name == "FCI" and port.net.driver.cell is not None:
             join(name, port.net.driver.cell.name)
+        elif port_name == "FCO":
+            for user in port.net.users:
+                join(name, user.cell.name)
 
 groups = {}
-for name in list(parent):
-    if name in cells:
-        groups.setdefault(root(name), []).append(name)
+for name in cells:
+    groups.setdefault(root(name), []).append(name)
 split = 0
 for members_of_group in groups.values():
     if len(members_of_group) < 2:
@@ -292,7 +292,7 @@ for region in regions:
 
 print("regions: %d plain copy cells bound inside their regions before placement, %d flops beside their LUTs" % (bound, paired))
 
-print("regions: %d copy cells in %d regions, %d by connection; %d other cells in the rest of the die"
+print("regions: %d copy cells in %d regions, %d of them by their cluster or RAM name; %d other cells in the rest of the die"
       % (len(label), len(counts), sum(1 for n in untagged if n in label), rest))
 for name in sorted(counts):
     print("regions: %-24s %6d cells" % (name, counts[name]))
