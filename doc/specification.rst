@@ -601,8 +601,12 @@ sdram      108-121, 4-27               92-105, 4-27                76-89, 4-27
   datapath in the lower half and the ``sys`` units, the phase unit and the
   link in the upper rows.
 - A region is sized so that one copy fills about three quarters of its LUT
-  sites. The copies take 2,946 of the 10,455 logic tiles, which leaves the
-  rest at about 87% fill.
+  sites. The copies and the SDRAM stages take 3,330 of the 10,455 logic
+  tiles.
+- The SDRAM control, its port and data-path copies share a region per copy,
+  and the transport stages towards each channel sit in regions of their own:
+  towards channel A at columns 115 to 118 of rows 30 to 41, towards channel B
+  at columns 40 to 55 of rows 2 and 3.
 - The three regions of a unit are at least two logic tiles apart. Block RAM
   and multiplier rows are not counted, because a strike that reaches across
   them reaches the logic on both sides.
@@ -611,12 +615,20 @@ Copy regions are exclusive. The pre-place script ``syn/regions.py`` creates a
 region per copy and a region of every other bel, and constrains every logic,
 block RAM and multiplier cell to one of them. Copy cells are those that
 synthesis tagged with ``tmr_copy``. nextpnr drops the attribute on the cells
-that it adds to carry chains and LUT RAMs, so such a cell takes the region of
-the tagged cells it connects to, where they all agree, and carries
-``tmr_region`` into the routed netlist. Strict legalisation can still leave a
-copy cell outside its region, so the pre-route script ``syn/regions_fix.py``
-moves it to the nearest free bel of the same kind inside the region and writes
-the placement.
+that it makes of a copy's LUT RAM, which keep the RAM's name, and on the feed
+cells that it adds to carry chains. A chain or a LUT RAM is placed as one
+cluster, so every cell of a cluster takes the region of its tagged cells, and
+the script fails if a cluster touches two regions. Such cells carry
+``tmr_region`` into the routed netlist.
+
+The static placer's solver does not see regions, so the script binds the
+plain LUTs and flops of each copy inside its region before placement, in
+order of connection and each flop beside the LUT that feeds it. They are
+fixed points for the solver, and carry chains and LUT RAMs are legalised into
+the free tiles that follow. Strict legalisation can still leave a copy cell
+outside its region, so the pre-route script ``syn/regions_fix.py`` moves it
+to the nearest free bel of the same kind inside the region and writes the
+placement.
 
 ``scripts/check_regions.py`` checks, on the placed or routed netlist of every
 seed, that every copy cell lies in its region, that no other logic cell lies

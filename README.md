@@ -74,7 +74,7 @@ not committed.
 
 Simulation figures come from the commit that carries this README, except
 where a row names another. The place and route with per-unit copy regions
-ran on the RTL of commit `0b5b8d1` (`runs/pnr_regions`); the one with three
+ran on the RTL of commits `303252e` to `dcc6400` (`runs/pnr_regions`); the one with three
 full-width bands on that of `2601f54` (`runs/pnr_tmr`), and the first one,
 before triplication, on that of `9272f4d` (`runs/pnr_full`). Each row names
 its run.
@@ -100,10 +100,10 @@ its run.
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
 | Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
 | Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
-| Synthesis, whole design | 62,244 LUT equivalents, packed into 68,644 of 83,640 logic cells (82%) | `runs/sensor_area` (`make synth`, `make pack`) |
+| Synthesis, whole design | 48,060 LUT4, 659 distributed RAMs, 6,952 carry cells, 48,065 FFs, 164 DP16KD, 11 MULT18X18D; 64,600 LUT equivalents (RTL of `dcc6400`) | `make synth` |
 | Copy regions | 30 regions of 10 units (three per unit, the SDRAM stages towards each channel included), exclusive, none overlapping, every unit's regions at least two logic tiles apart, 27,177 copy cells | `make pnr`, `scripts/check_regions.py --layout` |
 | Place and route with the copy regions | **not finished**: see the known issues | `runs/pnr_regions` |
-| Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist (RTL of `0b5b8d1`) | `make synth` (`scripts/check_copies.py`) |
+| Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist (RTL of `dcc6400`) | `make synth` (`scripts/check_copies.py`) |
 | Clock-domain crossings | 145 crossings drawn from the netlist and classified (Gray pointers, synchronizers, reset synchronizers, held data, FIFO storage, fixed phase, 9 waived resets), compared with the committed list in CI; the routed check is seen to pass and fail on a small routed design | `constraints/crossings.csv`, `make xio-checks`, `runs/xio_checks` |
 | I/O timing budgets | every pin group budgeted, with the assumed part and board figures marked; the routed check passes on a pinned test design and fails on the old 6 ns read lag and on fabric command registers | *I/O timing budgets*, `make xio-checks`, `runs/xio_checks` |
 | Out of context, a third above the clock | met by tap correction, median, warp, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher, SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
@@ -127,13 +127,14 @@ its run.
 Targets missed:
 
 - The whole device is not closed, and no seed of the per-unit floorplan has
-  finished placement yet. With exclusive copy regions and nothing bound the
+  finished placement. With exclusive copy regions and nothing bound, the
   static placer's legaliser ran 105 minutes on four seeds without finishing,
   because its solver pulls the three copies of a unit to one spot. With the
-  plain copy cells bound in their regions first, a LUT RAM cluster split
-  between a copy region and the rest of the die could never be legal. With
-  every chain and RAM given one region, the four seeds of the RTL of
-  `0b5b8d1` were still legalising when this was written
+  plain copy cells bound in their regions first, clusters split between a
+  copy region and the rest of the die could never be legal: a LUT RAM of the
+  event FIFO, whose read cells took no region, and carry chains whose feed-in
+  cells stayed outside. Both are fixed, and four seeds of the RTL of
+  `dcc6400` were started on the fixed script when this was written
   (`runs/pnr_regions`). So no clock has a routed figure, the routed copy,
   region, crossing and I/O checks have not run on the whole device, and
   `make bit` has no configuration to pack. The three-band floorplan before

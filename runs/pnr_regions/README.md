@@ -45,3 +45,60 @@ by connection, while the RAM's write cells took their copy's region. A
 cluster split between two regions can never be legal. The pre-place script
 now joins the cells of every carry chain and LUT RAM and gives the cluster
 one region, and fails if a cluster touches two.
+
+## Run 3: one region per cluster (RTL of `0b5b8d1`, floorplan `869d7e7`)
+
+This run carries the staged SDRAM control with its port state triplicated,
+the swept event FIFO and the faster SpaceWire, so the floorplan has 30
+regions of 10 units: the SDRAM port and data-path copies share the control's
+regions, and the transport stages towards channel A (right edge, rows 30 to
+41) and channel B (top edge, columns 40 to 55) have their own. The copies
+take 2,147 flops each in 26 scopes.
+
+```
+regions: 23746 plain copy cells bound inside their regions before placement, 5856 flops beside their LUTs
+regions: 27177 copy cells in 30 regions, 1095 by connection; 97029 other cells in the rest of the die
+Info: Strict legalising 57787 cells...
+```
+
+No cluster touched two regions. All four seeds legalised the block RAMs and
+multipliers and began the legalisation of the logic cells at about 23:05.
+
+After 40 minutes of legalisation seed 4 was stopped and run again with the
+heap placer, which legalises inside the regions as it spreads, without the
+binding (the heap placer stops on bound cells of a cluster). It stopped at
+once:
+
+```
+ERROR: Unable to find legal placement for cell 'u_sdram.u_data.scrub_buf.1.13$DPRAM_COMB0'
+of type 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
+```
+
+The scrub buffer is a datapath LUT RAM whose write side is fed by one copy of
+the data-path state, so the labels by connection had put it in that copy's
+region, where no tiles were left for it. The small counter of the region
+check then showed the second fault: with the labels by connection gone, it
+timed out, because the feed-in cell that nextpnr adds before a carry chain
+joins the chain only through its own carry out, and the script joined chain
+cells only through their carry in. Such a chain, inside its copy region with
+its feed-in outside, can never be legal, and the same chains were in every
+copy of the whole design. Seeds 1 to 3, which had legalised for 65 minutes,
+were stopped.
+
+The pre-place script now gives a copy's LUT RAM cells the region of the RAM by
+its name, joins chain cells through both carry ports, and gives every cell of
+a cluster the region of its tagged cells. The counter passes again.
+
+## Run 4 (RTL of `dcc6400`, script of `ee2b9da`)
+
+Started at 00:08 on four seeds. The sensor receiver is 22% smaller in this RTL
+(`runs/sensor_area`), and the line-buffer and matcher timing change is not in
+it (reverted, see the README). Its results are not in this record.
+
+## Not done
+
+No seed has finished placement, so there is no placer estimate, routed
+figure, hold report, utilization per unit on the placed netlist, crossing or
+I/O check on the whole device, picture of the placement or bitstream from the
+per-unit floorplan. `make pnr` writes all of them for every seed when the
+seeds finish.
