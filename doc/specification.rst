@@ -7,24 +7,24 @@ architecture of the docking camera, with the departures listed at the end of
 this note. The formats and arithmetic are fixed in the notes under
 ``doc/spec/``:
 
-==========================  ==================================================
-Note                        Contents
-==========================  ==================================================
-``spec/datapath.rst``       sensor lanes, tap correction, matcher, median,
-                            warp, phase unit, memory map, link packets
-``spec/units.rst``          module boundaries, clocks, internal interfaces,
-                            testbench files
-``spec/sdram.rst``          SDRAM part, controller, scheduler, scrub, buffer
-                            ownership, its model check
-``spec/link.rst``           output link protocol, its model check
-``spec/budgets.rst``        derived timing, latency, bandwidth and deadline
-                            figures (generated)
-``spec/crossings.rst``      kinds of clock-domain crossing, their bounds and
-                            the list drawn from the netlist
-``spec/secded_matrices.txt``  check matrices of every SECDED width (generated)
-``interface.rst``           what is seen at the ports and registers
-``design_review.rst``       review findings and the tests that cover them
-==========================  ==================================================
+==============================  ==================================================
+Note                            Contents
+==============================  ==================================================
+``spec/datapath.rst``           sensor lanes, tap correction, matcher, median,
+                                warp, phase unit, memory map, link packets
+``spec/units.rst``              module boundaries, clocks, internal interfaces,
+                                testbench files
+``spec/sdram.rst``              SDRAM part, controller, scheduler, scrub, buffer
+                                ownership, its model check
+``spec/link.rst``               output link protocol, its model check
+``spec/budgets.rst``            derived timing, latency, bandwidth and deadline
+                                figures (generated)
+``spec/crossings.rst``          kinds of clock-domain crossing, their bounds and
+                                the list drawn from the netlist
+``spec/secded_matrices.txt``    check matrices of every SECDED width (generated)
+``interface.rst``               what is seen at the ports and registers
+``design_review.rst``           review findings and the tests that cover them
+==============================  ==================================================
 
 Normal operation
 ----------------
