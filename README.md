@@ -24,10 +24,13 @@ Yosys synthesis of the whole design with the copy count, the crossing list
 compared with the committed one and nextpnr packing for CABGA381, the
 crossing and I/O checks on two small routed designs, and the planted bugs. Each check keeps its log in
 `build/logs/`, and the run ends with one line per check and a count. On a
-clean clone of commit `850413f`, beside two place-and-route runs, `.ci/run`
-passed 44 of 44 checks in about 27 minutes, the upset sample being the
-longest at 26; on an idle machine it is expected to be shorter, but it was not
-timed there.
+clean clone of commit `ee2b9da`, with an empty `HOME` and beside four
+place-and-route seeds, `.ci/run` passed 45 of 45 checks in 31.7 minutes.
+The upset sample is the longest check at 31.6 minutes, because its four
+top-level cases of 15 minutes each run on two workers; the simulation of
+`ci_short` takes 18 minutes and the synthesis with packing 13. CI aims at
+20 minutes and does not reach it. The commits after `ee2b9da` change only
+documents and run records.
 
 | Target | What it does |
 |---|---|
@@ -265,10 +268,9 @@ Checks not done or not complete:
 - The SpaceWire unit meets 133 MHz out of context by 3.2% to 4.8% on seeds 1
   to 4, and was timed alone, not with its copies in their regions
   (`runs/spw_ooc`).
-- The CI upset sample now runs four cases of two and three frames on two
-  workers, about 28 minutes with its build on a loaded machine (estimated
-  from the cases run one at a time), above the 20 that CI aims at
-  (`runs/upsets_resolved`).
+- The CI upset sample runs four cases of two and three frames on two
+  workers and took 31.6 minutes in the last CI run, above the 20 that CI
+  aims at (`runs/upsets_resolved`).
 - The full-size runs (`make sim-full`) and the upset campaign are outside CI.
   The warp's ten-subframe case and its full-height cases take over an hour in
   Icarus and are outside CI (`make -C tb/warp test full`).
