@@ -95,6 +95,25 @@ Started at 00:08 on four seeds. The sensor receiver is 22% smaller in this RTL
 (`runs/sensor_area`), and the line-buffer and matcher timing change is not in
 it (reverted, see the README). Its results are not in this record.
 
+All four seeds bound 23,699 plain copy cells and gave 996 more their region
+by cluster or RAM name, with no cluster split, and began the strict
+legalisation of the remaining 54,497 cells at about 00:35.
+
+```
+regions: 23699 plain copy cells bound inside their regions before placement, 5860 flops beside their LUTs
+regions: 26838 copy cells in 30 regions, 996 of them by their cluster or RAM name; 93253 other cells in the rest of the die
+Info: Strict legalising 54497 cells...
+```
+
+## Next step
+
+The bound copy cells fill their tiles completely from the top of each region,
+so about a quarter of every region is left for the chains and LUT RAMs of its
+copy and is otherwise empty, while the rest of the die holds the datapath at
+about 89% of its LUT sites. If run 4 does not legalise in reasonable time,
+the regions should be cut to what the bound cells, chains and RAMs take plus a
+margin, which gives the datapath about 700 tiles back.
+
 ## Not done
 
 No seed has finished placement, so there is no placer estimate, routed
