@@ -105,6 +105,15 @@ regions: 26838 copy cells in 30 regions, 996 of them by their cluster or RAM nam
 Info: Strict legalising 54497 cells...
 ```
 
+At 01:13, after 38 minutes of legalisation, seed 4 was stopped and run again
+as a diagnosis with the rest of the die left unconstrained, so that only the
+copy cells have regions, as in the three-band run that did legalise. On an
+idle machine it reached legalisation in ten minutes and had not finished it
+after another twenty, while seeds 1 to 3 stayed in legalisation for over an
+hour. So the stall does not come from the region of the rest of the die: it
+comes with the small copy regions and the bound copy cells. The cause is not
+known yet; the legaliser prints nothing while it searches.
+
 ## Next step
 
 The bound copy cells fill their tiles completely from the top of each region,
@@ -112,7 +121,10 @@ so about a quarter of every region is left for the chains and LUT RAMs of its
 copy and is otherwise empty, while the rest of the die holds the datapath at
 about 89% of its LUT sites. If run 4 does not legalise in reasonable time,
 the regions should be cut to what the bound cells, chains and RAMs take plus a
-margin, which gives the datapath about 700 tiles back.
+margin, which gives the datapath about 700 tiles back. Since the stall stays
+without the rest region, the legaliser's handling of the bound cells and of
+the chains and RAMs of the small regions must be found first, on one unit's
+copies alone (a design cut to one triplicated unit, placed with its regions).
 
 ## Not done
 
