@@ -8,7 +8,8 @@ Every copy cell (tagged tmr_copy by synthesis, or given a region by the pre-plac
 script through its connections) must lie in the region of its unit and copy, no other
 logic cell may lie in a copy region, the regions must not overlap, and the three
 regions of a unit, and the placed cells of its three copies, must be at least two
-logic tiles apart, counting logic rows and columns only.
+logic tiles apart, counting logic rows and columns only. The constant drivers
+that the packer adds hold no state and are left where nextpnr puts them.
 """
 
 import argparse
@@ -125,6 +126,8 @@ def main():
             continue
         placed_logic += 1
         x, y = int(match.group(1)), int(match.group(2))
+        if region is None and name.startswith("$PACKER"):
+            continue
         if region is None:
             for other in regions:
                 if other.contains(x, y):

@@ -51,7 +51,8 @@ label = {}
 untagged = []
 cells = {}
 for name, cell in ctx.cells:
-    if str(cell.type) not in PLACED:
+    # the constant drivers that the packer adds are placed by nextpnr itself
+    if str(cell.type) not in PLACED or name.startswith("$PACKER"):
         continue
     cells[name] = cell
     if tagged(cell):
