@@ -114,6 +114,16 @@ def join(a, b):
 for name, cell in cells.items():
     if str(cell.type) not in LOGIC:
         continue
+    # the packer pairs a LUT with the flop that is the only load of its output
+    if str(cell.type) == "TRELLIS_COMB":
+        for port_name, port in cell.ports:
+            if port_name != "F" or port.net is None:
+                continue
+            loads = []
+            for user in port.net.users:
+                loads.append((user.cell, str(user.port)))
+            if len(loads) == 1 and str(loads[0][0].type) == "TRELLIS_FF" and loads[0][1] == "DI":
+                join(name, loads[0][0].name)
     if "$DPRAM" in name or "$RAMW" in name:
         join(name, name.split("$")[0] + "$ram")
     for port_name, port in cell.ports:
