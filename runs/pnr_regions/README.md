@@ -114,6 +114,22 @@ hour. So the stall does not come from the region of the rest of the die: it
 comes with the small copy regions and the bound copy cells. The cause is not
 known yet; the legaliser prints nothing while it searches.
 
+Two heap-placer seeds without binding, run after the chain fix, stopped in
+its main placement:
+
+```
+ERROR: Unable to find legal placement for cell '$PACKER_GND' of type 'TRELLIS_COMB' after 200895601 attempts
+ERROR: Unable to find legal placement for cell 'u_spw.u_codec.run_LUT4_Z' of type 'TRELLIS_COMB' after 200895601 attempts
+```
+
+The constant drivers that the packer adds are now left unconstrained and out
+of the region check (`15caca1`). The second cell is a datapath LUT of the
+SpaceWire codec in the rest of the die; joining every LUT with the flop that
+is the only load of its output, as the packer pairs them, moved no cell
+(`26f33eb`), so its cause is open. A static seed with the constant drivers
+left free (seed 6) was in the legalisation of the logic cells from 02:24
+when this record was last written.
+
 ## Next step
 
 The bound copy cells fill their tiles completely from the top of each region,
