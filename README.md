@@ -136,8 +136,10 @@ Targets missed:
   plain copy cells bound in their regions first, clusters split between a
   copy region and the rest of the die could never be legal: a LUT RAM of the
   event FIFO, whose read cells took no region, and carry chains whose feed-in
-  cells stayed outside. Both are fixed, and four seeds of the RTL of
-  `dcc6400` were started on the fixed script when this was written
+  cells stayed outside. Both are fixed, but four seeds of the RTL of
+  `dcc6400` on the fixed script were still in strict legalisation after 90
+  minutes, also with the rest of the die left unconstrained, and the heap
+  placer stopped on single cells it could not place; the cause is open
   (`runs/pnr_regions`). So no clock has a routed figure, the routed copy,
   region, crossing and I/O checks have not run on the whole device, and
   `make bit` has no configuration to pack. The three-band floorplan before
