@@ -91,12 +91,11 @@ A1 onwards from changes that later work made to the architecture. Where the cove
      - ``make -C tb/common test`` (each side reset alone in mid-traffic, the
        all-ones Gray point, an access in the first cycle after each reset);
        ``make -C tb/sensor test`` (each domain reset alone); at the top level
-       ``sim-case-reset_sensor``, ``reset_core``, ``reset_sys_mid`` and
-       ``reset_io`` (each domain alone in mid-traffic, with bound checks that
-       no crossing FIFO or SDRAM port takes a transfer in reset). No FIFO port
-       there was offered a transfer in the exact first cycle after release.
-       ``sim-case-reset_sys`` fails: a sys reset at the SDRAM clock edge
-       changes the SDRAM pins asynchronously (``runs/top_sim``).
+       ``sim-case-reset_sensor``, ``reset_core``, ``reset_sys``,
+       ``reset_sys_mid`` and ``reset_io`` (each domain alone in mid-traffic,
+       with bound checks that no crossing FIFO or SDRAM port takes a transfer
+       in reset). No FIFO port there was offered a transfer in the exact first
+       cycle after release.
    * - R8
      - No read port for refinement, stall at each row start: 15.85 line
        periods per block row.

@@ -39,13 +39,14 @@ quarter-period delay.
 
 SDRAM timing. The budget of the command, write and read paths, with its
 assumed part figures, is in the SDRAM note. The controller issues deselect
-commands only until the power-up wait has passed.
+commands only while ``clk_sys`` is in reset.
 
 Resets seen at the pins
 -----------------------
 
-- From power-up until PLL A locks and the SDRAM initialization has finished,
-  chip select of both channels is high.
+- From power-up until PLL A locks and ``clk_sys`` leaves reset, chip select
+  of both channels is high. The controller then issues NOP for the 200 us
+  power-up wait.
 - From power-up until PLL B locks, the link lanes send nothing meaningful and
   the return lane is ignored. After lock the transmitter trains (link note).
 - After any loss of the sensor clock the image discards pixels until the next
@@ -55,10 +56,11 @@ Registers
 ---------
 
 Registers are 32-bit words at byte addresses, written and read through RMAP.
-Writes to undefined addresses are ignored and read zero. Every register takes
-effect at the next front-end frame start, when it is copied into the frame
-descriptor. The register file is triplicated, so an upset in one copy of a
-register is never seen at its outputs.
+Writes to undefined addresses are ignored and read zero. Registers ``0x08`` to
+``0x1C`` take effect at the next front-end frame start, when they are copied
+into the frame descriptor. Control (``0x04``) and the trigger period
+(``0x20``) take effect at once. The register file is triplicated, so an upset
+in one copy of a register is never seen at its outputs.
 
 =========  ===========================  =====================  =========================
 Address    Field                        Reset                  Notes
@@ -77,8 +79,15 @@ Address    Field                        Reset                  Notes
            [19:16], ``eshift`` [23:20]
 ``0x1C``   ``tap_bank`` [0],            0, 0                   bank used by the next frame
            ``wig_bank`` [1]
-``0x20``   trigger period               3,333,333              ``sys`` cycles (33.3 ms)
+``0x20``   trigger period [31:0]        3,333,333              ``sys`` cycles (33.3 ms),
+                                                               at least 101, applies at
+                                                               once
 =========  ===========================  =====================  =========================
+
+If the running count is at or past a new trigger period when it is written,
+the next pulse starts in the cycle after the write. Otherwise the period in
+progress takes the new length. Pulses then follow every period. A period of 1
+to 100 cycles holds ``sen_trigger`` high.
 
 Bit 0 of ``0x04`` enables the SDRAM scrub and the wiggling-table scrub. The
 tap-table scrub always runs.
@@ -97,7 +106,8 @@ Address    Bits 15:0                                    Bits 31:16
 ``0x4C``   row-reorder-buffer words corrected           row-reorder-buffer double errors
 ``0x50``   wiggling-table words repaired by the scrub   wiggling-table double errors (scrub
                                                         passes and pixel reads)
-``0x54``   SDRAM channel words corrected                SDRAM words with a double error
+``0x54``   SDRAM channel words corrected                SDRAM channel words with a double
+                                                        error
 ``0x58``   tap-table writes refused (bank in use)       wiggling-table writes refused
 ``0x5C``   tap-table writes lost at the full crossing   zero
            FIFO (during a ``core`` reset)
@@ -108,7 +118,9 @@ Address    Bits 15:0                                    Bits 31:16
 
 The core counts reach these registers through a handshake that repeats every
 few cycles, so a count read over RMAP is at most about 20 ``sys`` cycles old.
-A double error that stays in a table is counted again on every scrub pass.
+A double error that stays in a table is counted again on every scrub pass. A
+64-bit SDRAM word with a double error in both channels counts two at ``0x54``,
+while the trailer counts it once.
 
 Table windows:
 
@@ -140,10 +152,11 @@ Where requests meet
 Case                                                   Outcome
 =====================================================  ==========================================
 Register write in the cycle of a front-end frame       The shadow copy is handed over only
-start                                                  between writes. The frame takes the whole
-                                                       set before or after the write, never a
+start                                                  between RMAP write commands. The frame
+                                                       takes all registers written by one
+                                                       command or none of them, never a
                                                        mixture; which one is free.
-Register write during a frame                          No effect on that frame. The next frame
+Write of ``0x08`` to ``0x1C`` during a frame           No effect on that frame. The next frame
                                                        start takes it.
 Table write to the bank in use                         Refused and counted, table unchanged.
 Table read right after a table write of the same word  The read returns the new word. A

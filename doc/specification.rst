@@ -517,7 +517,7 @@ Address         Contents
 ``0x00048``     delay buffer: corrected, double errors
 ``0x0004C``     row reorder buffer: corrected, double errors
 ``0x00050``     wiggling tables: corrected, double errors
-``0x00054``     SDRAM: corrected, double errors
+``0x00054``     SDRAM channel words: corrected, with a double error
 ``0x00058``     refused table writes: tap (15:0), wiggling (31:16)
 ``0x0005C``     tap table writes lost at the full crossing FIFO
 ``0x00060``     sensor line errors of the last trailer

@@ -103,8 +103,9 @@ Without any host action the camera then comes up in this order:
 #. Until PLL A has locked and ``clk_sys`` has left reset, ``sen_reset_n`` is
    low and the SDRAM chip selects are high. ``sen_reset_n`` then follows
    control bit 1, and ``sen_trigger`` goes high for 1 us every trigger
-   period (33.3 ms after reset) while control bit 2 is set. Both bits are set
-   at reset.
+   period while control bit 2 is set. Both bits are set at reset. The first
+   pulse starts in the first cycle after ``clk_sys`` leaves reset and the
+   next one a period (33.3 ms) later.
 #. The SDRAM controller waits 200 us, then issues PRECHARGE ALL, 8 AUTO
    REFRESH and LOAD MODE REGISTER (``0x023``: burst of 8, sequential, CAS
    latency 2). Its client ports accept nothing until then.
@@ -187,8 +188,10 @@ Registers
 
 Registers ``0x08`` to ``0x1C`` land in shadow registers and are copied into
 the frame descriptor at the next front-end frame start, so a write never
-changes a frame in flight. The frame takes the whole set before or after a
-write, never a mixture.
+changes a frame in flight. The shadow is handed over only between RMAP write
+commands, so a frame takes all registers written by one command or none of
+them. Control (``0x04``) and the trigger period (``0x20``) take effect at
+once.
 
 =========  ================================================  ==============  =====
 Address    Field                                             Reset           Acc.
@@ -203,7 +206,8 @@ Address    Field                                             Reset           Acc
 ``0x18``   [2:0] ``n1``, [6:4] ``n2``, [12:8] ``w1``,        4, 3, 10, 4, 2  RW
            [19:16] ``ashift``, [23:20] ``eshift``
 ``0x1C``   [0] ``tap_bank``, [1] ``wig_bank``                0, 0            RW
-``0x20``   trigger period in ``sys`` cycles                  3,333,333       RW
+``0x20``   [31:0] trigger period in ``sys`` cycles,          3,333,333       RW
+           at least 101, applies at once
 =========  ================================================  ==============  =====
 
 Bits outside the fields are ignored on write and read as zero. Bit 0 of
@@ -228,7 +232,7 @@ Address    Bits 15:0                                     Bits 31:16             
 ``0x48``   delay-buffer words corrected                  delay-buffer double errors                 core
 ``0x4C``   reorder-buffer words corrected                reorder-buffer double errors               sys
 ``0x50``   wiggling-table words repaired by the scrub    wiggling-table double errors               sys
-``0x54``   SDRAM channel words corrected                 SDRAM words with a double error            sys
+``0x54``   SDRAM channel words corrected                 SDRAM channel words with a double error    sys
 ``0x58``   tap-table writes refused (core)               wiggling-table writes refused (sys)
 ``0x5C``   tap-table writes lost at the full crossing    zero                                       sys
            FIFO
@@ -332,7 +336,7 @@ A packet is a start symbol (K27.7) on both lanes, its bytes with byte 2n on
 lane 0 and byte 2n+1 on lane 1, and an end symbol (K29.7) on both lanes.
 Multi-byte fields are little-endian, and every packet ends with the IEEE
 802.3 CRC-32 of the bytes before it. A frame is a header, one line packet per
-row and a trailer.
+row in row order (0 to 479) and a trailer.
 
 Header, 20 bytes:
 
@@ -446,8 +450,10 @@ RMAP write buffer   corrected                           write refused with statu
 A double error is never repaired, so one that stays in a table is counted
 again on every scrub pass. The trailer counts cover the decodes of the
 frame's own data and what the tap and wiggling scrubs find while the frame
-runs. Line status bit 1 marks a line whose input pixels came from a sensor
-line with an error.
+runs. Corrections on the line buffers' SDRAM reads of the band count at
+``0x54`` only. A band word read with a double error counts as a line-buffer
+double error when the matcher reads it. Line status bit 1 marks a line whose
+input pixels came from a sensor line with an error.
 
 Recovery from lost clocks and links
 -----------------------------------

@@ -21,7 +21,7 @@ and mask                 cell                                             clock
 SDRAM write data and     fabric register per bit      ``clk_sys``         as the commands
 enable
 SDRAM read data          input register of the I/O    ``clk_sdr``         read window at the capture edge, then
-                         cell                                             4 ns into ``clk_sys``
+                         cell                                             2.5 ns into ``clk_sys``
 Sensor lanes             IDDRX2F behind a DELAYF      bank 6 edge clock,  eye reachable by the delay line
                                                       ``clk_sensor``
 Sensor reset, trigger    fabric register              ``clk_sys``         driven by a register, no logic after it

@@ -146,11 +146,12 @@ Frames
 
 The back-end sequencer starts a frame with ``lk_frame_start`` and the header
 fields. The framer sends the header at once if the link is up and the last
-triplet said ready. Otherwise the frame is *dropped*. Each line packet starts
-when the first pixel of the row is at the framer and a credit is free, and it
-carries the line status from ``pu_status`` after the pixels. The sequencer
-ends the frame with ``lk_frame_end`` once the phase unit has given its last
-pixel, and the framer then sends the trailer.
+triplet said ready. Otherwise the frame is *dropped*. The line packets follow
+in row order, 0 to ``H - 1``. Each line packet starts when the first pixel of
+the row is at the framer and a credit is free, and it carries the line status
+from ``pu_status`` after the pixels. The sequencer ends the frame with
+``lk_frame_end`` once the phase unit has given its last pixel, and the framer
+then sends the trailer.
 
 Trailer status follows the datapath note. Bit 0 is set when the frame was not
 cut and every line packet sent had status bit 0, bit 1 when it was cut, bit 2

@@ -163,7 +163,9 @@ its grant at the lowest priority, and the next interval counts from the grant.
 The request is registered, and its grant comes in the same cycle or one cycle
 later, depending on where the scheduler's stages stand. With no other traffic,
 consecutive scrub READ commands are therefore ``SCRUB_INTERVAL + 1`` or
-``SCRUB_INTERVAL + 2`` cycles apart; a refresh or a client only widens a gap.
+``SCRUB_INTERVAL + 2`` cycles apart. A refresh or client that delays the grant
+only widens a gap, but one that holds a scrub READ after its grant widens that
+gap and shortens the next one by as much.
 The timer and the request decide what the arbiter does and are triplicated
 (``sdram_scrub_copy``). The address counter is single, like a client's own
 address counter, and advances on the voted grant.
