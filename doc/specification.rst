@@ -583,13 +583,13 @@ drive (``constraints/regions.csv``, tile coordinates, corners included):
 Unit       Copy 0                      Copy 1                      Copy 2
 =========  ==========================  ==========================  ==========================
 link       columns 2-5, rows 12-14     8-11, 12-14                 14-17, 12-14
-resets     2-5, 26-28                  8-11, 26-28                 14-17, 26-28
-spw        2-13, 35-45                 16-27, 35-45                30-41, 35-45
-sensor     2-13, 47-61                 2-13, 64-78                 2-15, 81-93
+resets     2-5, 26-30                  8-11, 26-30                 14-17, 26-30
+spw        2-13, 35-44                 16-27, 35-44                30-41, 35-44
+sensor     2-13, 47-59                 2-13, 64-76                 2-13, 81-93
 backend    40-43, 11-21                46-49, 11-21                52-55, 11-21
-regs       46-51, 23-45                54-59, 23-45                62-67, 23-45
+regs       46-51, 23-42                54-59, 23-42                62-67, 23-42
 seq        70-82, 30-53                85-97, 30-53                100-112, 30-53
-sdram      108-121, 4-27               92-105, 4-27                76-89, 4-27
+sdram      108-121, 4-24               92-105, 4-24                76-89, 4-24
 =========  ==========================  ==========================  ==========================
 
 - The link, SpaceWire and sensor copies sit at the left edge beside their I/O
@@ -600,9 +600,10 @@ sdram      108-121, 4-27               92-105, 4-27                76-89, 4-27
 - The register file, sequencer and back-end control sit between the core
   datapath in the lower half and the ``sys`` units, the phase unit and the
   link in the upper rows.
-- A region is sized so that one copy fills about three quarters of its LUT
-  sites. The copies and the SDRAM stages take 3,330 of the 10,455 logic
-  tiles.
+- A region is sized so that the cells of one copy, bound as below, reach
+  into 80 to 90% of its tiles (the small link, reset, back-end and stage
+  regions less). The copies and the SDRAM stages take 3,066 of the 10,455
+  logic tiles.
 - The SDRAM control, its port and data-path copies share a region per copy,
   and the transport stages towards each channel sit in regions of their own:
   towards channel A at columns 115 to 118 of rows 30 to 41, towards channel B
@@ -621,14 +622,17 @@ cluster, so every cell of a cluster takes the region of its tagged cells, and
 the script fails if a cluster touches two regions. Such cells carry
 ``tmr_region`` into the routed netlist.
 
-The static placer's solver does not see regions, so the script binds the
-plain LUTs and flops of each copy inside its region before placement, in
-order of connection and each flop beside the LUT that feeds it. They are
-fixed points for the solver, and carry chains and LUT RAMs are legalised into
-the free tiles that follow. Strict legalisation can still leave a copy cell
-outside its region, so the pre-route script ``syn/regions_fix.py`` moves it
-to the nearest free bel of the same kind inside the region and writes the
-placement.
+The placers' solvers do not see regions, and their legalisers search outward
+from the solver's spot, which for a copy cell lies beside its consumers and
+far from its region. The script therefore binds every cell of every copy
+inside its region before placement: carry chains first, as whole slices along
+one row from slice A of a tile, then LUT RAMs in slices A to C of a tile,
+then the other LUTs in order of connection, each with the first flop it
+feeds, then the remaining flops beside their driver or in the next free slot.
+It fails, naming the cells, if a copy does not fit its region. The legalisers
+are left with the datapath alone. The pre-route script
+``syn/regions_fix.py`` moves any copy cell found outside its region to the
+nearest free bel of the same kind inside it and writes the placement.
 
 ``scripts/check_regions.py`` checks, on the placed or routed netlist of every
 seed, that every copy cell lies in its region, that no other logic cell lies

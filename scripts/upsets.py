@@ -1325,7 +1325,7 @@ def command_sample(args):
     jobs = [(cases / "upset_sample", plan, "upset_sample", args.rows), (cases / "r2_faults", None, "r2_faults", args.rows),
             (cases / "upset_datapath", datapath, "upset_datapath", args.rows),
             (cases / "upset_flops", fail_plan(targets), "upset_fail", args.rows)]
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    with ThreadPoolExecutor(max_workers=len(jobs)) as pool:
         results = list(pool.map(run_job, jobs))
     passed = 0
     for result in results:

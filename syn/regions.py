@@ -184,71 +184,176 @@ for name, cell in cells.items():
         boxed[target] = boxed.get(target, 0) + 1
 
 # PRE-PLACEMENT
-# The static placer's solver does not see regions, so it pulls the three copies of a
-# unit to the same spot beside their consumers, and its legaliser then searches and
-# rips up for hours to bring them apart. The plain logic cells of each copy are bound
-# inside their region first, in order of connection, which makes them fixed points
-# for the solver. Carry chains and LUT RAMs need whole slices in a row, so they are
-# left to the legaliser in the free tiles that follow.
+# The placers' solvers do not see regions, and their legalisers search outward from the
+# solver's spot, which for a copy cell lies beside its consumers and far from its region.
+# Every cell of every copy is therefore bound inside its region before placement: carry
+# chains first, as whole slices along a row, then LUT RAMs in slices A to C of a tile,
+# then the other LUTs in order of connection with the flop each one feeds, then the
+# remaining flops. The legalisers are left with the datapath alone.
+SLICES = "ABCD"
+RAM_SITES = {"DPRAM_COMB0": "A.K0", "DPRAM_COMB1": "A.K1", "DPRAM_COMB2": "B.K0", "DPRAM_COMB3": "B.K1",
+             "RAMW_BLOCK0": "C.K0", "RAMW_BLOCK1": "C.K1", "RAMW_SLICE": "C.RAMW"}
+
+
 def mode_of(cell):
     for key, value in cell.params:
         if key == "MODE":
             return str(value.as_string()) if hasattr(value, "as_string") else str(value)
     return None
 
-slots = {}
+
+def port_net(cell, wanted):
+    for name, port in cell.ports:
+        if name == wanted:
+            return port.net
+    return None
+
+
+def loads_of(cell, port_name):
+    net = port_net(cell, port_name)
+    found = []
+    if net is not None:
+        for user in net.users:
+            found.append((user.cell.name, str(user.port)))
+    return found
+
+
+def driver_of(cell, port_name):
+    net = port_net(cell, port_name)
+    if net is not None and net.driver.cell is not None:
+        return net.driver.cell.name
+    return None
+
+
+logic_tiles = set()
 for bel in ctx.getBels():
-    kind = str(ctx.getBelType(bel))
-    if kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+    if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
         location = ctx.getBelLocation(bel)
-        slots.setdefault((location.x, location.y), {}).setdefault(kind, []).append(bel)
+        logic_tiles.add((location.x, location.y))
+
+
+def bel_name(x, y, site):
+    return "X%d/Y%d/SLICE%s" % (x, y, site)
+
+
+def try_bind(cell, bel):
+    if not ctx.checkBelAvail(bel):
+        return False
+    ctx.bindBel(bel, cell, STRENGTH_STRONG)
+    if ctx.isBelLocationValid(bel, False):
+        return True
+    ctx.unbindBel(bel)
+    return False
+
 
 members = {}
 for name, region in label.items():
-    cell = cells[name]
-    kind = str(cell.type)
-    if kind == "TRELLIS_FF" or (kind == "TRELLIS_COMB" and mode_of(cell) in (None, "LOGIC")):
-        members.setdefault(region.name, []).append(name)
-
-def driver_of(cell, port_name):
-    for name, port in cell.ports:
-        if name == port_name and port.net is not None and port.net.driver.cell is not None:
-            return port.net.driver.cell.name
-    return None
+    members.setdefault(region.name, []).append(name)
 
 bound = 0
-paired = 0
+unplaced = []
+usage = []
 for region in regions:
     names = members.get(region.name, [])
     if not names:
         continue
     inside = set(names)
-    # A flop fed by a plain LUT of its copy takes that LUT's slice and index, because the
-    # packer pairs them; a flop fed by a carry chain or a LUT RAM stays with it, unbound.
-    luts = [n for n in names if str(cells[n].type) == "TRELLIS_COMB"]
-    flops = {}
-    loose = []
+    x0, y0, x1, y1 = region.box
+    rows = [y for y in range(y0, y1 + 1) if any((x, y) in logic_tiles for x in range(x0, x1 + 1))]
+    tiles = [(x, y) for y in rows for x in range(x0, x1 + 1) if (x, y) in logic_tiles]
+    free = {tile: set(SLICES) for tile in tiles}
+    placed = {}
+
+    def bind(name, bel):
+        global bound
+        if try_bind(cells[name], bel):
+            placed[name] = bel
+            bound += 1
+            return True
+        return False
+
+    # carry chains, each in one row of whole slices from slice A of a tile
+    following = {}
+    heads = []
     for name in names:
-        if str(cells[name].type) != "TRELLIS_FF":
+        cell = cells[name]
+        if str(cell.type) != "TRELLIS_COMB" or mode_of(cell) != "CCU2":
             continue
-        source = driver_of(cells[name], "DI")
-        if source in inside and str(cells[source].type) == "TRELLIS_COMB":
-            flops.setdefault(source, []).append(name)
-        elif source is not None and source in cells and str(cells[source].type) == "TRELLIS_COMB":
+        for other, port in loads_of(cell, "FCO"):
+            if port == "FCI" and other in inside:
+                following[name] = other
+    fed = set(following.values())
+    for name in names:
+        if name in following or (str(cells[name].type) == "TRELLIS_COMB" and mode_of(cells[name]) == "CCU2"):
+            if name not in fed:
+                heads.append(name)
+    chains = []
+    for head in heads:
+        chain = [head]
+        while chain[-1] in following:
+            chain.append(following[chain[-1]])
+        if len(chain) % 2:
+            raise RuntimeError("regions: carry chain of %s has an odd number of cells" % head)
+        chains.append(chain)
+    chains.sort(key=len, reverse=True)
+    for chain in chains:
+        slices = len(chain) // 2
+        width = (slices + 3) // 4
+        spot = None
+        for x, y in tiles:
+            span = [(x + k, y) for k in range(width)]
+            if all(t in free and len(free[t]) == 4 for t in span):
+                spot = (x, y)
+                break
+        if spot is None:
+            unplaced.extend(chain)
             continue
-        else:
-            loose.append(name)
+        for index in range(slices):
+            x, y = spot[0] + index // 4, spot[1]
+            letter = SLICES[index % 4]
+            free[(x, y)].discard(letter)
+            for half in (0, 1):
+                if not bind(chain[2 * index + half], bel_name(x, y, "%s.K%d" % (letter, half))):
+                    unplaced.append(chain[2 * index + half])
 
-    # a LUT that feeds several flops is paired with one of them, and which one is not known
-    # here, so such a LUT and its flops are left to the legaliser
-    shared = {lut for lut, fed in flops.items() if len(fed) > 1}
-    luts = [n for n in luts if n not in shared]
-    for lut in shared:
-        del flops[lut]
+    # LUT RAMs, slices A to C of one tile
+    rams = {}
+    for name in names:
+        if "$" in name:
+            prefix, kind = name.rsplit("$", 1)
+            if kind in RAM_SITES:
+                rams.setdefault(prefix, []).append((kind, name))
+    for prefix in sorted(rams):
+        spot = None
+        for tile in tiles:
+            if {"A", "B", "C"} <= free[tile]:
+                spot = tile
+                break
+        if spot is None:
+            unplaced.extend(name for _, name in rams[prefix])
+            continue
+        free[spot] -= {"A", "B", "C"}
+        for kind, name in rams[prefix]:
+            if not bind(name, bel_name(spot[0], spot[1], RAM_SITES[kind])):
+                unplaced.append(name)
 
-    # breadth-first over the copy's own connections, so neighbours land in nearby tiles
+    # flops beside the chain and RAM outputs that feed them
+    def pair_flop(lut):
+        bel = placed.get(lut)
+        if bel is None or ".K" not in bel:
+            return
+        for other, port in loads_of(cells[lut], "F"):
+            if other in inside and other not in placed and port == "DI" and str(cells[other].type) == "TRELLIS_FF":
+                bind(other, bel.replace(".K", ".FF"))
+                return
+
+    for name in list(placed):
+        pair_flop(name)
+
+    # plain LUTs in order of connection, each with the first flop it feeds
+    luts = [n for n in names if n not in placed and str(cells[n].type) == "TRELLIS_COMB"]
     order, seen = [], set()
-    for first in luts + loose:
+    for first in luts:
         if first in seen:
             continue
         queue = [first]
@@ -257,55 +362,66 @@ for region in regions:
             current = queue.pop(0)
             order.append(current)
             for other in neighbours(cells[current]):
-                if other in inside and other not in seen and (other in flops or other in loose or other in luts):
+                if other in inside and other not in seen and other not in placed \
+                        and str(cells[other].type) == "TRELLIS_COMB":
                     seen.add(other)
                     queue.append(other)
-
-    x0, y0, x1, y1 = region.box
-    tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in slots]
-    start = {"TRELLIS_COMB": 0, "TRELLIS_FF": 0}
-
-    def try_bind(cell, bel):
-        if not ctx.checkBelAvail(bel):
-            return False
-        ctx.bindBel(bel, cell, STRENGTH_STRONG)
-        if ctx.isBelLocationValid(bel, False):
-            return True
-        ctx.unbindBel(bel)
-        return False
-
+    slots = [(tile, letter, half) for tile in tiles for letter in SLICES for half in (0, 1)]
+    cursor = 0
     for name in order:
-        cell = cells[name]
-        kind = str(cell.type)
-        index = start[kind]
-        placed = None
-        while index < len(tiles) and placed is None:
-            for bel in slots[tiles[index]].get(kind, []):
-                if kind == "TRELLIS_FF":
-                    # keep a flop off a slot whose LUT is in use, as the LUT's own flop may need it
-                    lut_bel = bel.replace(".FF", ".K")
-                    if not ctx.checkBelAvail(lut_bel):
-                        continue
-                if try_bind(cell, bel):
-                    placed = bel
-                    break
-            if placed is None:
-                index += 1
-        if placed is None:
+        done = False
+        position = cursor
+        while position < len(slots) and not done:
+            (x, y), letter, half = slots[position]
+            if letter in free[(x, y)] and bind(name, bel_name(x, y, "%s.K%d" % (letter, half))):
+                done = True
+            else:
+                position += 1
+        if not done:
+            unplaced.append(name)
             continue
-        bound += 1
-        start[kind] = max(start[kind], index - 1)
-        if kind == "TRELLIS_COMB":
-            for flop in flops.get(name, [])[:1]:
-                if try_bind(cells[flop], placed.replace(".K", ".FF")):
-                    paired += 1
-                    bound += 1
+        if position > cursor + 16:
+            cursor = position - 16
+        pair_flop(name)
 
-print("regions: %d plain copy cells bound inside their regions before placement, %d flops beside their LUTs" % (bound, paired))
+    # remaining flops, beside their driver where it is inside, otherwise in the first free slot
+    flop_slots = [bel_name(x, y, "%s.FF%d" % (letter, half)) for (x, y), letter, half in slots]
+    flop_cursor = 0
+    for name in names:
+        if name in placed or str(cells[name].type) != "TRELLIS_FF":
+            continue
+        source = placed.get(driver_of(cells[name], "DI"))
+        if source is not None and ".K" in source:
+            x, y = ctx.getBelLocation(source).x, ctx.getBelLocation(source).y
+            if any(bind(name, bel_name(x, y, "%s.FF%d" % (letter, half))) for letter in SLICES for half in (0, 1)):
+                continue
+        done = False
+        while flop_cursor < len(flop_slots) and not done:
+            for offset in range(min(64, len(flop_slots) - flop_cursor)):
+                if bind(name, flop_slots[flop_cursor + offset]):
+                    done = True
+                    break
+            if not done:
+                flop_cursor += 64
+        if not done:
+            unplaced.append(name)
 
+    left = [n for n in names if n not in placed and n not in unplaced]
+    unplaced.extend(left)
+    used = set()
+    for bel in placed.values():
+        location = ctx.getBelLocation(bel)
+        used.add((location.x, location.y))
+    usage.append((region.name, len(names), len(placed), len(used), len(tiles),
+                  max([len(c) // 2 for c in chains] or [0]), len(rams)))
+
+print("regions: %d copy cells bound inside their regions before placement" % bound)
+for name, total, done, used, size, longest, ram_count in usage:
+    print("regions: %-12s %5d cells, %5d bound, %4d of %4d tiles, longest chain %d slices, %d LUT RAMs"
+          % (name, total, done, used, size, longest, ram_count))
 print("regions: %d copy cells in %d regions, %d of them by their cluster or RAM name; %d other cells in the rest of the die"
       % (len(label), len(counts), sum(1 for n in untagged if n in label), rest))
-for name in sorted(counts):
-    print("regions: %-24s %6d cells" % (name, counts[name]))
-for name in sorted(boxed):
-    print("regions: %-24s %6d cells" % (name, boxed[name]))
+if unplaced:
+    for name in unplaced[:20]:
+        print("regions: not bound: %s (%s)" % (name, label[name].name))
+    raise RuntimeError("regions: %d copy cells do not fit their regions" % len(unplaced))
