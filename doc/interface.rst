@@ -85,8 +85,8 @@ Address    Field                        Reset                  Notes
 =========  ===========================  =====================  =========================
 
 If the running count is at or past a new trigger period when it is written,
-the next pulse starts in the cycle after the write. Otherwise the period in
-progress takes the new length. Pulses then follow every period. A period of 1
+the next pulse starts at once, on ``sen_trigger`` 3 ``sys`` cycles after
+the register write. Otherwise the period in progress takes the new length. Pulses then follow every period. A period of 1
 to 100 cycles holds ``sen_trigger`` high.
 
 Bit 0 of ``0x04`` enables the SDRAM scrub and the wiggling-table scrub. The

@@ -12,6 +12,7 @@ module regfile
   input  logic        wr_en,
   input  logic [17:0] wr_addr,        // byte address
   input  logic [31:0] wr_data,
+  input  logic        wr_open,        // a write command is being applied, no hand-over
   input  logic        rd_en,          // taken only while no read is open
   input  logic [17:0] rd_addr,        // byte address
   output logic [31:0] rd_data,
@@ -138,7 +139,8 @@ module regfile
       .ack_far(core_view.ack), .tack_far(core_view.tack),
       .ack_near(ack_sync[c]), .tack_near(tack_sync[c]),
       .ack_in(ack_sync), .tack_in(tack_sync),
-      .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .rd_en(rd_en), .rd_addr(rd_addr[17:12]),
+      .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .wr_open(wr_open),
+      .rd_en(rd_en), .rd_addr(rd_addr[17:12]),
       .writes_drained(writes_drained), .read_timeout(read_timeout), .wig_rd_valid(wig_rd_valid)
     );
 

@@ -24,6 +24,7 @@ module regfile_sys_copy
   input  logic              wr_en,
   input  logic [17:0]       wr_addr,
   input  logic [31:0]       wr_data,
+  input  logic              wr_open,            // a write command is being applied
   input  logic              rd_en,
   input  logic [17:12]      rd_addr,
   input  logic              writes_drained,     // no tap table write for 32 cycles
@@ -72,7 +73,9 @@ module regfile_sys_copy
     end
 
     // shadow handshake
-    if (!voted.busy && !wr_en) begin
+    // The bundle is taken only between write commands, so a frame start
+    // sees every register of a command or none of them.
+    if (!voted.busy && !wr_en && !wr_open) begin
       next.bundle = voted.regs;
       next.req    = !voted.req;
       next.busy   = 1'b1;

@@ -26,6 +26,7 @@ module spw_rmap #(
   output logic        reg_wr_en,
   output logic [17:0] reg_wr_addr,
   output logic [31:0] reg_wr_data,
+  output logic        reg_wr_open,
   output logic        reg_rd_en,
   output logic [17:0] reg_rd_addr,
   input  logic [31:0] reg_rd_data,
@@ -53,7 +54,7 @@ module spw_rmap #(
     .clk(clk_sys), .rst(rst_sys), .rst_copy(rst_sys_copy), .link_run(spw_run),
     .in_valid(rx_valid), .in_data(rx_data), .in_pop(rx_pop),
     .out_valid(tx_valid), .out_data(tx_data), .out_taken(tx_taken),
-    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
+    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data), .reg_wr_open(reg_wr_open),
     .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(reg_rd_data),
     .reg_rd_valid(reg_rd_valid)
   );

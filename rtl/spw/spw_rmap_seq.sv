@@ -28,6 +28,7 @@ module spw_rmap_seq
   output logic        reg_wr_en,
   output logic [17:0] reg_wr_addr,
   output logic [31:0] reg_wr_data,
+  output logic        reg_wr_open,         // the words of one write command are being applied
   output logic        reg_rd_en,
   output logic [17:0] reg_rd_addr,
   input  logic [31:0] reg_rd_data,
@@ -85,6 +86,10 @@ module spw_rmap_seq
   assign reg_wr_addr = now.reg_wr_addr;
   assign reg_wr_data = now.reg_wr_data;
   assign reg_rd_en   = now.reg_rd_en;
+
+  // APPLY waits on no input, so reg_wr_open falls after the last word, at a
+  // double error in the buffer or at the packet time-out, with or without the link.
+  assign reg_wr_open = state == APPLY;
 
   // SINGLE LOGIC
   // An upset here spoils at most one reply or is corrected, so it is not

@@ -64,7 +64,7 @@ module tof_top #(
   );
 
   // REGISTERS
-  logic        reg_wr_en;
+  logic        reg_wr_en, reg_wr_open;
   logic [17:0] reg_wr_addr;
   logic [31:0] reg_wr_data;
   logic        scrub_enable, sensor_enable, trigger_enable;
@@ -108,7 +108,7 @@ module tof_top #(
   regfile u_regs (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
     .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy(rst_core_copy),
-    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
+    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data), .wr_open(reg_wr_open),
     .rd_en(reg_rd_en), .rd_addr(reg_rd_addr), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
     .trigger_period(trigger_period),
@@ -134,6 +134,8 @@ module tof_top #(
   );
 
   // SENSOR CONTROL
+  // The count restarts at or past the end of the period, so a period written
+  // below the running count starts the next pulse at once.
   logic [31:0] trigger_count;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
@@ -143,7 +145,7 @@ module tof_top #(
       trigger_count <= '0;
     end else begin
       sen_reset_n <= sensor_enable;
-      if (!trigger_enable || trigger_count == trigger_period - 32'd1) trigger_count <= '0;
+      if (!trigger_enable || trigger_count >= trigger_period - 32'd1) trigger_count <= '0;
       else trigger_count <= trigger_count + 32'd1;
       sen_trigger <= trigger_enable && trigger_count < 32'd100;
     end
@@ -465,7 +467,7 @@ module tof_top #(
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy(rst_sys_copy),
     .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy(rst_io_copy),
     .spw_din(spw_din), .spw_sin(spw_sin), .spw_dout(spw_dout), .spw_sout(spw_sout),
-    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
+    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data), .reg_wr_open(reg_wr_open),
     .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(reg_rd_data), .reg_rd_valid(reg_rd_valid),
     .spw_run(spw_run)
   );

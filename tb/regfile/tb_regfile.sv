@@ -26,7 +26,7 @@ module tb_regfile;
   always #4.01 clk_core = ~clk_core;
 
   // DUT
-  logic        wr_en = 1'b0, rd_en = 1'b0;
+  logic        wr_en = 1'b0, wr_open = 1'b0, rd_en = 1'b0;
   logic [17:0] wr_addr = '0, rd_addr = '0;
   logic [31:0] wr_data = '0;
   logic [31:0] rd_data;
@@ -60,7 +60,7 @@ module tb_regfile;
   regfile dut (
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
     .clk_core(clk_core), .rst_core(rst_core), .rst_core_copy({3{rst_core}}),
-    .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
+    .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .wr_open(wr_open),
     .rd_en(rd_en), .rd_addr(rd_addr), .rd_data(rd_data), .rd_valid(rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
     .trigger_period(trigger_period),

@@ -89,7 +89,7 @@ module tb_seq;
   wire         rst_core_dut = rst_core || core_reset_alone;
   wire         rst_sys_dut  = rst_sys || sys_reset_alone;
 
-  logic        reg_wr_en = 1'b0;
+  logic        reg_wr_en = 1'b0, reg_wr_open = 1'b0;
   logic [17:0] reg_wr_addr = '0;
   logic [31:0] reg_wr_data = '0;
   logic        scrub_enable, sensor_enable, trigger_enable;
@@ -171,7 +171,7 @@ module tb_seq;
     .core_tap_refused(1'b0), .rob_corrected(1'b0), .rob_double(1'b0), .wig_corrected(3'd0),
     .wig_double(4'd0), .wig_refused(1'b0), .sdram_corrected_count(16'd0), .sdram_double_count(16'd0),
     .trailer_end(1'b0), .trailer_line_errors(16'd0), .trailer_single(16'd0), .trailer_double(16'd0),
-    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
+    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data), .wr_open(reg_wr_open),
     .rd_en(1'b0), .rd_addr('0), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
     .trigger_period(trigger_period),

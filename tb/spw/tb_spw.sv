@@ -25,7 +25,7 @@ module tb_spw;
 
   // DESIGN AND HOST
   logic host_d, host_s, dut_d, dut_s, spw_run;
-  logic        reg_wr_en, reg_rd_en, reg_rd_valid;
+  logic        reg_wr_en, reg_wr_open, reg_rd_en, reg_rd_valid;
   logic [17:0] reg_wr_addr, reg_rd_addr;
   logic [31:0] reg_wr_data, reg_rd_data;
 
@@ -37,7 +37,7 @@ module tb_spw;
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
     .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy({3{rst_io}}),
     .spw_din(host_d), .spw_sin(host_s), .spw_dout(dut_d), .spw_sout(dut_s),
-    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data),
+    .reg_wr_en(reg_wr_en), .reg_wr_addr(reg_wr_addr), .reg_wr_data(reg_wr_data), .reg_wr_open(reg_wr_open),
     .reg_rd_en(reg_rd_en), .reg_rd_addr(reg_rd_addr), .reg_rd_data(target_rd_data),
     .reg_rd_valid(target_rd_valid), .spw_run(spw_run)
   );
@@ -46,7 +46,7 @@ module tb_spw;
   // A second target sees the same pins, resets and register answers but
   // takes no upsets. Its outputs must equal the target's in every cycle,
   // except in the case that flips the single logic on purpose.
-  logic        twin_d, twin_s, twin_run, twin_wr_en, twin_rd_en;
+  logic        twin_d, twin_s, twin_run, twin_wr_en, twin_wr_open, twin_rd_en;
   logic [17:0] twin_wr_addr, twin_rd_addr;
   logic [31:0] twin_wr_data;
   bit          twin_check = 1'b1;
@@ -56,7 +56,7 @@ module tb_spw;
     .clk_sys(clk_sys), .rst_sys(rst_sys), .rst_sys_copy({3{rst_sys}}),
     .clk_io(clk_io), .eclk_io(eclk_io), .rst_io(rst_io), .rst_io_copy({3{rst_io}}),
     .spw_din(host_d), .spw_sin(host_s), .spw_dout(twin_d), .spw_sout(twin_s),
-    .reg_wr_en(twin_wr_en), .reg_wr_addr(twin_wr_addr), .reg_wr_data(twin_wr_data),
+    .reg_wr_en(twin_wr_en), .reg_wr_addr(twin_wr_addr), .reg_wr_data(twin_wr_data), .reg_wr_open(twin_wr_open),
     .reg_rd_en(twin_rd_en), .reg_rd_addr(twin_rd_addr), .reg_rd_data(target_rd_data),
     .reg_rd_valid(target_rd_valid), .spw_run(twin_run)
   );
@@ -64,8 +64,8 @@ module tb_spw;
   always @(negedge clk_sys)
     if (twin_check && !rst_sys) begin
       twin_cycles++;
-      if ({dut_d, dut_s, spw_run, reg_wr_en, reg_wr_addr, reg_wr_data, reg_rd_en, reg_rd_addr} !==
-          {twin_d, twin_s, twin_run, twin_wr_en, twin_wr_addr, twin_wr_data, twin_rd_en, twin_rd_addr}) begin
+      if ({dut_d, dut_s, spw_run, reg_wr_en, reg_wr_open, reg_wr_addr, reg_wr_data, reg_rd_en, reg_rd_addr} !==
+          {twin_d, twin_s, twin_run, twin_wr_en, twin_wr_open, twin_wr_addr, twin_wr_data, twin_rd_en, twin_rd_addr}) begin
         if (twin_mismatches < 5) $display("FAIL outputs differ from the fault-free twin at %0.1f us", $realtime / 1000.0);
         twin_mismatches++;
         failures++;
@@ -118,7 +118,7 @@ module tb_spw;
     .core_tap_refused(1'b0), .rob_corrected(1'b0), .rob_double(1'b0), .wig_corrected(3'd0),
     .wig_double(4'd0), .wig_refused(1'b0), .sdram_corrected_count(16'd0), .sdram_double_count(16'd0),
     .trailer_end(1'b0), .trailer_line_errors(16'd0), .trailer_single(16'd0), .trailer_double(16'd0),
-    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data),
+    .wr_en(reg_wr_en), .wr_addr(reg_wr_addr), .wr_data(reg_wr_data), .wr_open(reg_wr_open),
     .rd_en(reg_rd_en), .rd_addr(reg_rd_addr), .rd_data(reg_rd_data), .rd_valid(reg_rd_valid),
     .scrub_enable(scrub_enable), .sensor_enable(sensor_enable), .trigger_enable(trigger_enable),
     .trigger_period(trigger_period),
