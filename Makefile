@@ -22,10 +22,11 @@ SEED    ?= 1
 # Everything CI runs. The checks are independent, so they run side by side and
 # each keeps its own log under build/logs.
 # Top-level cases beyond ci_short: register access, mid-frame writes, lost
-# clocks and links, and each domain's reset alone. They share one build.
+# clocks and links, each domain's reset alone, the trigger period and the
+# register hand-over at a frame start. They share one build.
 TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_link_loss \
              out_link_silence out_link_cut out_link_cut_held reset_sensor reset_core reset_sys reset_sys_mid \
-             reset_io
+             reset_io trigger_period register_handover
 
 # The longest checks are listed first, so that they start first.
 CHECKS := pack mutants upset-sample unit-sensor sim sim-r2 $(addprefix sim-case-,$(TOP_CASES)) \

@@ -977,6 +977,211 @@ module tb_top #(
   always @(posedge u_dut.clk_sys) if (u_dut.wig_wr_refused) wiggle_refused++;
 `endif
 
+  // TRIGGER PERIOD
+  // tb_trigger = <writes at once> <writes at the period> <pulses>. Every pulse
+  // lasts 100 sys cycles and follows the one before by the period in force. A
+  // new period at or below the running count starts a pulse within four
+  // cycles of reaching the counter, any other ends the period counted from
+  // the last pulse. The count is taken as 1 in the cycle that the pulse rises.
+  localparam longint TRIGGER_WIDTH = 100, TRIGGER_SLACK = 3;
+
+  longint      trigger_cycle = 0, trigger_rise = -1, trigger_early = -1, trigger_due = -1;
+  logic [31:0] trigger_period_seen = 32'd0;
+  bit          trigger_on = 1'b0, trigger_armed = 1'b0, trigger_level = 1'b0, trigger_disabled = 1'b0;
+  int          trigger_at_once = 0, trigger_at_period = 0, trigger_pulses = 0;
+
+  task automatic trigger_cycle_check(input bit level, input logic [31:0] period, input bit enable);
+    trigger_cycle++;
+    if (!enable && !trigger_disabled) begin
+      trigger_disabled = 1'b1;
+      tolerant_error("trigger: trigger enable cleared, which the trigger check does not follow");
+    end
+
+    // pulse edges
+    if (level && !trigger_level) begin
+      if (trigger_due >= 0 && (trigger_cycle < trigger_early || trigger_cycle > trigger_due))
+        tolerant_error($sformatf("trigger: pulse at %0.3f us, %0d cycles after the last, due after %0d to %0d",
+                                 $realtime * 1.0e-3, trigger_cycle - trigger_rise, trigger_early - trigger_rise,
+                                 trigger_due - trigger_rise));
+      trigger_pulses++;
+      trigger_rise = trigger_cycle;
+      trigger_early = trigger_cycle + longint'(period);
+      trigger_due = trigger_early;
+    end else if (trigger_due >= 0 && trigger_cycle > trigger_due) begin
+      tolerant_error($sformatf("trigger: no pulse by %0.3f us, %0d cycles after the last, with period %0d",
+                               $realtime * 1.0e-3, trigger_cycle - trigger_rise, period));
+      trigger_due = -1;
+    end
+    if (!level && trigger_level && trigger_cycle - trigger_rise != TRIGGER_WIDTH)
+      tolerant_error($sformatf("trigger: pulse of %0d cycles at %0.3f us", trigger_cycle - trigger_rise,
+                               $realtime * 1.0e-3));
+    trigger_level = level;
+
+    // new period
+    if (period != trigger_period_seen) begin
+      longint count;
+      trigger_period_seen = period;
+      count = trigger_cycle - trigger_rise + 1;
+      if (trigger_rise < 0)
+        tolerant_error($sformatf("trigger: period %0d written before the first pulse", period));
+      else if (longint'(period) < 2 * TRIGGER_WIDTH || (count + TRIGGER_SLACK >= longint'(period) &&
+                                             count <= longint'(period) + TRIGGER_SLACK))
+        tolerant_error($sformatf("trigger: period %0d written at count %0d, too close to judge", period, count));
+      else if (count >= longint'(period)) begin
+        trigger_at_once++;
+        trigger_early = trigger_cycle + 1;
+        trigger_due = trigger_cycle + 1 + TRIGGER_SLACK;
+        $display("tb_top: trigger period %0d written at count %0d (%0.3f us), pulse due at once", period, count,
+                 $realtime * 1.0e-3);
+      end else begin
+        trigger_at_period++;
+        trigger_early = trigger_rise + longint'(period);
+        trigger_due = trigger_early;
+        $display("tb_top: trigger period %0d written at count %0d (%0.3f us), pulse due at the period", period,
+                 count, $realtime * 1.0e-3);
+      end
+    end
+  endtask
+
+`ifndef TB_NO_INTERNALS
+  always @(posedge u_dut.clk_sys)
+    if (trigger_on) begin
+      if (u_dut.rst_sys) begin
+        trigger_armed = 1'b1;
+        trigger_rise = -1;
+        trigger_due = -1;
+        trigger_level = 1'b0;
+        trigger_disabled = 1'b0;
+        trigger_period_seen = u_dut.trigger_period;
+      end else if (trigger_armed) trigger_cycle_check(sen_trigger, u_dut.trigger_period, u_dut.trigger_enable);
+    end
+`endif
+
+  task automatic trigger_report();
+    int want_at_once, want_at_period, want_pulses;
+    if (!trigger_on) return;
+    if ($sscanf(value_of("tb_trigger"), "%d %d %d", want_at_once, want_at_period, want_pulses) != 3)
+      $fatal(1, "tb_top: tb_trigger needs three counts");
+`ifdef TB_NO_INTERNALS
+    $fatal(1, "tb_top: this design gives the trigger check no register to follow");
+`endif
+    if (!trigger_armed) tolerant_error("trigger: the sys reset was never seen, so no pulse was checked");
+    $display("tb_top: trigger: %0d periods written at once, %0d at the period, %0d pulses", trigger_at_once,
+             trigger_at_period, trigger_pulses);
+    if (trigger_at_once != want_at_once || trigger_at_period != want_at_period || trigger_pulses < want_pulses)
+      tolerant_error($sformatf("trigger: expected %0d periods written at once, %0d at the period, %0d pulses or more",
+                               want_at_once, want_at_period, want_pulses));
+  endtask
+
+  // REGISTER HAND-OVER
+  // tb_handover = <front-end frame>: that frame must start while the words of
+  // one multi-word register write are applied, after one word and before
+  // another, and take the descriptor that the scene gives it. Words less than
+  // 200 ns apart belong to one write.
+  int      handover_frame = -1, handover_starts = 0, handover_back_starts = 0;
+  realtime handover_time = -1.0;
+  realtime word_times [$];
+
+  function automatic longint frame_register(input string name, input int frame, input longint reset_value);
+    words_t lines;
+    longint value;
+    value = has_key(name) ? longint'(number(name, 0.0)) : reset_value;
+    lines = values_of("frame_register");
+    foreach (lines[i]) begin
+      words_t words;
+      longint line_frame, line_value;
+      words = split(lines[i]);
+      if (words.size() == 3 && words[1] == name && to_number(words[0], line_frame) &&
+          to_number(words[2], line_value) && line_frame <= longint'(frame))
+        value = line_value;
+    end
+    return value;
+  endfunction
+
+  task automatic handover_compare(input string name, input longint taken, input longint given);
+    if (taken == given) return;
+    if (name == "ishift")
+      tolerant_error($sformatf("frame %0d took ishift %06h, the scene gives it %06h", handover_frame, taken, given));
+    else tolerant_error($sformatf("frame %0d took %s %0d, the scene gives it %0d", handover_frame, name, taken, given));
+  endtask
+
+`ifndef TB_NO_INTERNALS
+  always @(posedge u_dut.clk_sys)
+    if (handover_frame >= 0 && u_dut.reg_wr_en && u_dut.reg_wr_addr[17:8] == 10'd0) begin
+      word_times.push_back($realtime);
+      $display("tb_top: register %02h written at %0.3f us", u_dut.reg_wr_addr[7:0], $realtime * 1.0e-3);
+    end
+
+  always @(posedge u_dut.clk_core)
+    if (handover_frame >= 0 && u_dut.fe_sf_start && u_dut.fe_subframe == 3'd0) begin
+      if (handover_starts == handover_frame) begin
+        longint ishift;
+        handover_time = $realtime;
+        ishift = frame_register("ishift", handover_frame, 5);
+        $display("tb_top: frame %0d starts at %0.3f us with sat_level %0d, ishift %06h, tex_threshold %0d",
+                 handover_frame, $realtime * 1.0e-3, u_dut.desc_sat_level, u_dut.desc_ishift_all,
+                 u_dut.desc_tex_threshold);
+        handover_compare("sat_level", longint'(u_dut.desc_sat_level), frame_register("sat_level", handover_frame, 4094));
+        handover_compare("ishift", longint'(u_dut.desc_ishift_all), longint'({8{3'(ishift)}}));
+        handover_compare("tex_threshold", longint'(u_dut.desc_tex_threshold),
+                         frame_register("tex_threshold", handover_frame, 2048));
+      end
+      handover_starts++;
+    end
+
+  always @(posedge u_dut.clk_sys)
+    if (handover_frame >= 0 && u_dut.pu_start) begin
+      if (handover_back_starts == handover_frame) begin
+        $display("tb_top: frame %0d back end starts with ur1 %0d, ur2 %0d, n1 %0d, n2 %0d, w1 %0d, ashift %0d, eshift %0d",
+                 handover_frame, u_dut.be_ur1, u_dut.be_ur2, u_dut.be_n1, u_dut.be_n2, u_dut.be_w1,
+                 u_dut.be_ashift, u_dut.be_eshift);
+        handover_compare("ur1", longint'(u_dut.be_ur1), frame_register("ur1", handover_frame, 14990));
+        handover_compare("ur2", longint'(u_dut.be_ur2), frame_register("ur2", handover_frame, 19986));
+        handover_compare("n1", longint'(u_dut.be_n1), frame_register("n1", handover_frame, 4));
+        handover_compare("n2", longint'(u_dut.be_n2), frame_register("n2", handover_frame, 3));
+        handover_compare("w1", longint'(u_dut.be_w1), frame_register("w1", handover_frame, 10));
+        handover_compare("ashift", longint'(u_dut.be_ashift), frame_register("ashift", handover_frame, 4));
+        handover_compare("eshift", longint'(u_dut.be_eshift), frame_register("eshift", handover_frame, 2));
+      end
+      handover_back_starts++;
+    end
+`endif
+
+  // The write around the frame start: the words closer than 200 ns to their
+  // neighbours on each side of it
+  task automatic handover_report();
+    int words_before, words_after, last;
+    if (handover_frame < 0) return;
+`ifdef TB_NO_INTERNALS
+    $fatal(1, "tb_top: this design gives the hand-over check no frame start to follow");
+`endif
+    if (handover_starts <= handover_frame) begin
+      tolerant_error($sformatf("frame %0d never started", handover_frame));
+      return;
+    end
+    if (handover_back_starts <= handover_frame)
+      tolerant_error($sformatf("the back end of frame %0d never started", handover_frame));
+    last = -1;
+    foreach (word_times[i]) if (word_times[i] < handover_time) last = i;
+    words_before = 0;
+    words_after = 0;
+    if (last >= 0 && handover_time - word_times[last] <= 200.0) begin
+      words_before = 1;
+      while (last - words_before >= 0 && word_times[last - words_before + 1] - word_times[last - words_before] <= 200.0)
+        words_before++;
+      while (last + words_after + 1 < word_times.size() &&
+             word_times[last + words_after + 1] - word_times[last + words_after] <= 200.0)
+        words_after++;
+    end
+    if (words_after == 0)
+      tolerant_error($sformatf("frame %0d starts at %0.3f us, not between two words of one register write",
+                               handover_frame, handover_time * 1.0e-3));
+    else
+      $display("tb_top: frame %0d starts %0.0f ns after word %0d of a %0d-word register write and %0.0f ns before word %0d",
+               handover_frame, handover_time - word_times[last], words_before, words_before + words_after,
+               word_times[last + 1] - handover_time, words_before + 1);
+  endtask
+
   bit rmap_done = 1'b0;
 
   initial begin
@@ -996,6 +1201,8 @@ module tb_top #(
              scene_path, value_of("rows"), IMAGE_ROWS);
     read_packets(packets_path);
     index_model_frames();
+    trigger_on = has_key("tb_trigger");
+    if (has_key("tb_handover")) handover_frame = int'(number("tb_handover", 0.0));
     u_sensor.load(lanes_path);
 
     // Partner settings
@@ -1158,6 +1365,8 @@ module tb_top #(
     $display("tb_top: first cycle out of reset: %0d FIFO writes, %0d FIFO reads, %0d SDRAM commands offered",
              reset_port_count::first_writes, reset_port_count::first_reads, reset_port_count::first_requests);
 `endif
+    trigger_report();
+    handover_report();
     if (errors != 0) $fatal(1, "tb_top: FAIL, %0d errors", errors);
     $display("tb_top: PASS at %0.1f us", $realtime * 1.0e-3);
     $finish;
