@@ -98,6 +98,26 @@ for name in untagged:
 parent = {}
 
 
+def parameter(cell, wanted):
+    # a string parameter that looks like bits comes back with a trailing space
+    for key, value in cell.params:
+        if key == wanted:
+            return (str(value.as_string()) if hasattr(value, "as_string") else str(value)).strip()
+    return None
+
+
+def paired_lut(cell):
+    # The packer pairs a flop with the LUT that drives its DI (parameter SD 1) and moves
+    # every other flop's input to M, so the pairs can be read back after packing.
+    if str(cell.type) != "TRELLIS_FF" or parameter(cell, "SD") != "1":
+        return None
+    for port_name, port in cell.ports:
+        if port_name == "DI" and port.net is not None and port.net.driver.cell is not None \
+                and str(port.net.driver.cell.type) == "TRELLIS_COMB" and str(port.net.driver.port) == "F":
+            return port.net.driver.cell.name
+    return None
+
+
 def root(name):
     while parent.get(name, name) != name:
         parent[name] = parent.get(parent[name], parent[name])
@@ -114,16 +134,10 @@ def join(a, b):
 for name, cell in cells.items():
     if str(cell.type) not in LOGIC:
         continue
-    # the packer pairs a LUT with the flop that is the only load of its output
-    if str(cell.type) == "TRELLIS_COMB":
-        for port_name, port in cell.ports:
-            if port_name != "F" or port.net is None:
-                continue
-            loads = []
-            for user in port.net.users:
-                loads.append((user.cell, str(user.port)))
-            if len(loads) == 1 and str(loads[0][0].type) == "TRELLIS_FF" and loads[0][1] == "DI":
-                join(name, loads[0][0].name)
+    # a flop that the packer paired with the LUT driving its DI belongs to that LUT's cluster
+    partner = paired_lut(cell)
+    if partner is not None:
+        join(name, partner)
     if "$DPRAM" in name or "$RAMW" in name:
         join(name, name.split("$")[0] + "$ram")
     for port_name, port in cell.ports:
@@ -188,18 +202,15 @@ for name, cell in cells.items():
 # solver's spot, which for a copy cell lies beside its consumers and far from its region.
 # Every cell of every copy is therefore bound inside its region before placement: carry
 # chains first, as whole slices along a row, then LUT RAMs in slices A to C of a tile,
-# then the other LUTs in order of connection with the flop each one feeds, then the
-# remaining flops. The legalisers are left with the datapath alone.
+# then the other LUTs in order of connection, each with the flop the packer paired
+# with it, then the remaining flops. The legalisers are left with the datapath alone.
 SLICES = "ABCD"
 RAM_SITES = {"DPRAM_COMB0": "A.K0", "DPRAM_COMB1": "A.K1", "DPRAM_COMB2": "B.K0", "DPRAM_COMB3": "B.K1",
              "RAMW_BLOCK0": "C.K0", "RAMW_BLOCK1": "C.K1", "RAMW_SLICE": "C.RAMW"}
 
 
 def mode_of(cell):
-    for key, value in cell.params:
-        if key == "MODE":
-            return str(value.as_string()) if hasattr(value, "as_string") else str(value)
-    return None
+    return parameter(cell, "MODE")
 
 
 def port_net(cell, wanted):
@@ -239,7 +250,7 @@ def bel_name(x, y, site):
 def try_bind(cell, bel):
     if not ctx.checkBelAvail(bel):
         return False
-    ctx.bindBel(bel, cell, STRENGTH_STRONG)
+    ctx.bindBel(bel, cell, STRENGTH_USER)
     if ctx.isBelLocationValid(bel, False):
         return True
     ctx.unbindBel(bel)
@@ -272,6 +283,42 @@ for region in regions:
             return True
         return False
 
+    # flops that the packer paired with a LUT go in the same slice and index as that LUT
+    partner_of = {}
+    for name in list(names):
+        lut = paired_lut(cells[name])
+        if lut is None:
+            continue
+        if lut not in inside and lut.startswith("$PACKER"):
+            # a constant driver paired with a copy flop goes with that flop
+            cells[lut] = ctx.cells[lut]
+            inside.add(lut)
+            names.append(lut)
+        elif lut not in inside:
+            raise RuntimeError("regions: flop %s is paired with %s outside its region" % (name, lut))
+        partner_of[lut] = name
+
+    def with_flops(group):
+        full = list(group)
+        for name, bel in group:
+            if name in partner_of:
+                full.append((partner_of[name], bel.replace(".K", ".FF")))
+        return full
+
+    def bind_group(group):
+        # all or nothing, since a flop that does not fit beside its LUT spoils the spot
+        global bound
+        done = []
+        for name, bel in with_flops(group):
+            if not bind(name, bel):
+                for other, other_bel in done:
+                    ctx.unbindBel(other_bel)
+                    del placed[other]
+                    bound -= 1
+                return False
+            done.append((name, bel))
+        return True
+
     # carry chains, each in one row of whole slices from slice A of a tile
     following = {}
     heads = []
@@ -299,22 +346,23 @@ for region in regions:
     for chain in chains:
         slices = len(chain) // 2
         width = (slices + 3) // 4
-        spot = None
+        done = False
         for x, y in tiles:
             span = [(x + k, y) for k in range(width)]
-            if all(t in free and len(free[t]) == 4 for t in span):
-                spot = (x, y)
+            if not all(t in free and len(free[t]) == 4 for t in span):
+                continue
+            group = []
+            for index in range(slices):
+                letter = SLICES[index % 4]
+                for half in (0, 1):
+                    group.append((chain[2 * index + half], bel_name(x + index // 4, y, "%s.K%d" % (letter, half))))
+            if bind_group(group):
+                for index in range(slices):
+                    free[(x + index // 4, y)].discard(SLICES[index % 4])
+                done = True
                 break
-        if spot is None:
+        if not done:
             unplaced.extend(chain)
-            continue
-        for index in range(slices):
-            x, y = spot[0] + index // 4, spot[1]
-            letter = SLICES[index % 4]
-            free[(x, y)].discard(letter)
-            for half in (0, 1):
-                if not bind(chain[2 * index + half], bel_name(x, y, "%s.K%d" % (letter, half))):
-                    unplaced.append(chain[2 * index + half])
 
     # LUT RAMs, slices A to C of one tile
     rams = {}
@@ -324,33 +372,19 @@ for region in regions:
             if kind in RAM_SITES:
                 rams.setdefault(prefix, []).append((kind, name))
     for prefix in sorted(rams):
-        spot = None
+        done = False
         for tile in tiles:
-            if {"A", "B", "C"} <= free[tile]:
-                spot = tile
+            if not {"A", "B", "C"} <= free[tile]:
+                continue
+            group = [(name, bel_name(tile[0], tile[1], RAM_SITES[kind])) for kind, name in rams[prefix]]
+            if bind_group(group):
+                free[tile] -= {"A", "B", "C"}
+                done = True
                 break
-        if spot is None:
+        if not done:
             unplaced.extend(name for _, name in rams[prefix])
-            continue
-        free[spot] -= {"A", "B", "C"}
-        for kind, name in rams[prefix]:
-            if not bind(name, bel_name(spot[0], spot[1], RAM_SITES[kind])):
-                unplaced.append(name)
 
-    # flops beside the chain and RAM outputs that feed them
-    def pair_flop(lut):
-        bel = placed.get(lut)
-        if bel is None or ".K" not in bel:
-            return
-        for other, port in loads_of(cells[lut], "F"):
-            if other in inside and other not in placed and port == "DI" and str(cells[other].type) == "TRELLIS_FF":
-                bind(other, bel.replace(".K", ".FF"))
-                return
-
-    for name in list(placed):
-        pair_flop(name)
-
-    # plain LUTs in order of connection, each with the first flop it feeds
+    # plain LUTs in order of connection, each with the flop paired with it
     luts = [n for n in names if n not in placed and str(cells[n].type) == "TRELLIS_COMB"]
     order, seen = [], set()
     for first in luts:
@@ -373,7 +407,7 @@ for region in regions:
         position = cursor
         while position < len(slots) and not done:
             (x, y), letter, half = slots[position]
-            if letter in free[(x, y)] and bind(name, bel_name(x, y, "%s.K%d" % (letter, half))):
+            if letter in free[(x, y)] and bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
                 done = True
             else:
                 position += 1
@@ -382,15 +416,15 @@ for region in regions:
             continue
         if position > cursor + 16:
             cursor = position - 16
-        pair_flop(name)
 
     # remaining flops, beside their driver where it is inside, otherwise in the first free slot
     flop_slots = [bel_name(x, y, "%s.FF%d" % (letter, half)) for (x, y), letter, half in slots]
     flop_cursor = 0
+    paired = set(partner_of.values())
     for name in names:
-        if name in placed or str(cells[name].type) != "TRELLIS_FF":
+        if name in placed or name in paired or str(cells[name].type) != "TRELLIS_FF":
             continue
-        source = placed.get(driver_of(cells[name], "DI"))
+        source = placed.get(driver_of(cells[name], "M"))
         if source is not None and ".K" in source:
             x, y = ctx.getBelLocation(source).x, ctx.getBelLocation(source).y
             if any(bind(name, bel_name(x, y, "%s.FF%d" % (letter, half))) for letter in SLICES for half in (0, 1)):
@@ -423,5 +457,5 @@ print("regions: %d copy cells in %d regions, %d of them by their cluster or RAM 
       % (len(label), len(counts), sum(1 for n in untagged if n in label), rest))
 if unplaced:
     for name in unplaced[:20]:
-        print("regions: not bound: %s (%s)" % (name, label[name].name))
+        print("regions: not bound: %s" % name)
     raise RuntimeError("regions: %d copy cells do not fit their regions" % len(unplaced))
