@@ -121,18 +121,29 @@ is in reset, and the SDRAM client ports hold ``cmd_ready`` and
 
 A crossing FIFO (``async_fifo``, and ``sdram_fifo`` in the SDRAM client ports)
 resets both sides when either is reset. The write side's reset reaches the
-read side through a three-flop reset synchronizer, and the read side's reset
-reaches the write side through a two-flop one, so the read side always leaves
-reset after the write side has cleared its pointer. It never decodes a stale
-Gray pointer (design-review finding R7).
+read side three read-clock edges after its release, and the read side's reset
+reaches the write side two write-clock edges after its release, so the read
+side always leaves reset after the write side has cleared its pointer. It
+never decodes a stale Gray pointer (design-review finding R7).
 
 In both FIFOs and in the client reset of ``sdram_port`` the synchronizers
-are filtered (``reset_sync`` with ``FILTER``). The output is the AND of the last
-two stages, and each chain has one flop more, so the release comes after the
-same number of cycles. A single upset flop travels down the chain alone and
-never resets one side by itself. Without the filter such a reset left the
-two pointers apart, which replayed stale commands in an SDRAM port and left
-later write bursts without their words.
+are filtered (``reset_sync`` with ``FILTER``). Three output flops, set with the
+chain, each take the AND of the last two stages, and the reset is their
+majority. A single upset flop travels down the chain alone, or is outvoted at
+the output, and never resets one side by itself. Without the filter such a
+reset left the two pointers apart, which replayed stale commands in an SDRAM
+port and left later write bursts without their words.
+
+The AND is registered because its two inputs move in opposite directions in
+the edge at which an upset stage passes, and the routed delays could then
+pulse an asynchronous reset. The output flops move together except after an
+upset, so their majority cannot glitch, for the same reason as a voted reset.
+The chain before them is one flop shorter than the release count. The
+write-to-read synchronizer (``STAGES`` 4) has three chain flops and releases
+after three edges, and the read-to-write synchronizer and the client reset
+(``STAGES`` 3) have two and release after two. In the two-flop chains the
+AND reads the first stage, so the output flops resolve a release close to an
+edge in one cycle less a LUT delay.
 
 The clock monitor in ``sys`` times the edges of a divide-by-16 toggle of the
 sensor clock. With no edge for 48 ``sys`` cycles (0.48 us, more than four
@@ -460,9 +471,12 @@ request retraining as described below. An off-centre setting that still
 gives no errors stays until the next training.
 
 The capture primitives, the bit history, the aligned word registers and the
-line checks stay single. The delay controls of the ``DELAYF`` primitives
-(``LOADN``, ``MOVE``, ``DIRECTION``) are voted, not registered. With one copy
-upset the other two hold the vote, so ``MOVE`` sees no false edge.
+line checks, with the skew check of the run state, stay single. An upset in
+the skew check can start one retraining at once, which aborts the frame in
+flight and loses the frames that start before the lanes are trained again.
+The delay controls of the ``DELAYF`` primitives (``LOADN``, ``MOVE``,
+``DIRECTION``) are voted, not registered. With one copy upset the other two
+hold the vote, so ``MOVE`` sees no false edge.
 
 The lane aligner still checks the sync words of every lane on every line. A
 mismatch is a line error, and repeated errors request retraining before the

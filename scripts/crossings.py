@@ -511,26 +511,46 @@ class Crossings:
             return cells
         return None
 
+    def earlier_stages(self, cell):
+        """The stages in front of a reset synchronizer stage: the flop on its D
+        input, or the flops of one LUT there (the registered AND of a filtered
+        chain). Each shares the stage's reset. None for anything else."""
+        netlist, design = self.netlist, self.design
+        d = netlist.bit(cell, "DI")
+        if d is None:
+            return []
+        if d in design.source:
+            flops = [design.source[d][0]]
+        else:
+            driver = netlist.driver.get(d)
+            if driver is None or netlist.type_of(driver[0]) != "LUT4":
+                return None
+            inputs = {b for p in "ABCD" for b in netlist.bits(driver[0], p)}
+            if len(inputs) < 2 or not all(b in design.source for b in inputs):
+                return None
+            flops = sorted(design.source[b][0] for b in inputs)
+        lsr = netlist.bit(cell, "LSR")
+        if all(netlist.type_of(f) == "TRELLIS_FF" and self.domain_of(f) == self.domain_of(cell)
+               and netlist.bit(f, "LSR") == lsr for f in flops):
+            return flops
+        return None
+
     def reset_stage(self, cell, domain):
-        # a stage of a reset synchronizer: shared reset, a constant or the previous stage in
+        # a stage of a reset synchronizer: every way back through the earlier stages ends at one that takes a constant
         netlist = self.netlist
         if netlist.type_of(cell) != "TRELLIS_FF" or not self.free_running(cell):
             return False
-        d = netlist.bit(cell, "DI")
-        if d is None:
-            return True
-        source = self.design.source.get(d, (None, None))[0]
-        return (source is not None and netlist.type_of(source) == "TRELLIS_FF" and self.domain_of(source) == domain
-                and netlist.bit(source, "LSR") == netlist.bit(cell, "LSR"))
+        return self.reset_position(cell) is not None
 
-    def reset_position(self, cell):
-        # 1 for the stage that takes the constant, one more for each stage after it
-        position = 1
-        d = self.netlist.bit(cell, "DI")
-        while d is not None and d in self.design.source and position < 16:
-            position += 1
-            d = self.netlist.bit(self.design.source[d][0], "DI")
-        return position
+    def reset_position(self, cell, behind=()):
+        # 1 for the stage that takes the constant, else one more than its deepest earlier stage
+        earlier = self.earlier_stages(cell)
+        if earlier is None or cell in behind or len(behind) >= 16:
+            return None
+        if not earlier:
+            return 1
+        positions = [self.reset_position(stage, behind + (cell,)) for stage in earlier]
+        return None if None in positions else 1 + max(positions)
 
     def signal(self, bit, cell):
         """Name of a source bit as the destination's scope sees it, a Gray name first."""

@@ -148,6 +148,63 @@ module sensor_deframe #(
       endcase
     end
 
+  // SKEW CHECK
+  // In the run state every lane's line start is timed against the first
+  // lane's. A line start is SYNC0, SYNC1 and a header or image type on one
+  // lane, a sequence that no payload or CRC word can make, so a lane whose
+  // SYNC0 is spoiled is missed and not taken as late. A lane that starts more
+  // than MAX_SKEW words after the first asks for training. The window closes
+  // before the next line can start, so a lane late by more than
+  // SKEW_WINDOW words is left to the line errors.
+  localparam int SKEW_WINDOW = LINE_WORDS - 8;
+
+  logic [7:0] after_sync0, after_sync1, line_start;
+  logic [7:0] started, started_next;
+  logic [7:0] window;
+  logic       skew_lost;
+
+  for (genvar l = 0; l < 8; l++) begin : g_start
+    assign line_start[l] = after_sync1[l] && lane_words[12*l + 10 +: 2] == 2'b10;
+  end
+
+  assign started_next = started | line_start;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      after_sync0 <= '0;
+      after_sync1 <= '0;
+      started     <= '1;
+      window      <= '0;
+      skew_lost   <= 1'b0;
+    end else begin
+      if (slot) begin
+        after_sync0 <= raw_sync;
+        for (int l = 0; l < 8; l++) after_sync1[l] <= after_sync0[l] && raw[l] == SYNC1;
+      end
+
+      if (retrain || state != D_RUN) begin
+        window    <= '0;
+        skew_lost <= 1'b0;
+      end else if (slot) begin
+        if (window == '0) begin
+          // all lanes together open no window
+          if (line_start != '0 && line_start != '1) begin
+            started <= line_start;
+            window  <= 8'd1;
+          end
+        end else begin
+          if (window > 8'(MAX_SKEW) && (line_start & ~started) != '0) skew_lost <= 1'b1;
+          if (started_next == '1 || window == 8'(SKEW_WINDOW)) begin
+            started <= '1;
+            window  <= '0;
+          end else begin
+            started <= started_next;
+            window  <= window + 8'd1;
+          end
+        end
+      end
+    end
+
   // DESKEW
   // Each lane keeps its last four words in distributed RAM, written in turn
   // at every slot. The word that was delay[k] of a shift register is read
@@ -323,11 +380,14 @@ module sensor_deframe #(
   assign last_row       = expect_row == 9'(IMAGE_ROWS - 1);
 
   // Training waits for the end of subframe 7, unless the lanes are plainly
-  // lost.
-  assign retrain_request = !retrain && second && line_active && line_last
-                           && (error_run_next >= 5'(LOST_LINES)
-                               || ((retrain_pending || error_run_next >= 5'(RETRAIN_LINES))
-                                   && kind == K_IMAGE && last_row && last_subframe == 3'd7));
+  // lost. A lost skew ends the line in flight first, so that it still
+  // reaches the core whole and no late lane starts a line of its own.
+  assign retrain_request = !retrain && second
+                           && ((line_active && line_last
+                                && (skew_lost || error_run_next >= 5'(LOST_LINES)
+                                    || ((retrain_pending || error_run_next >= 5'(RETRAIN_LINES))
+                                        && kind == K_IMAGE && last_row && last_subframe == 3'd7)))
+                               || (skew_lost && !in_line));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -58,8 +58,10 @@ module sensor_train_copy #(
       if (unaligned_wait != 2'd0) n_unaligned_wait = unaligned_wait - 2'd1;
 
       case (step)
+        // The lanes drop their lock in the cycle after the train pulse, so a
+        // slot in the pulse still sees the lock of the last training.
         D_TRAIN:
-          if (lane_locked == 8'hFF) n_step = D_DESKEW;
+          if (lane_locked == 8'hFF && !train_now) n_step = D_DESKEW;
 
         // The skew settings are taken from the measurement once, when the
         // last lane has shown SYNC0.
