@@ -400,22 +400,38 @@ for region in regions:
                         and str(cells[other].type) == "TRELLIS_COMB":
                     seen.add(other)
                     queue.append(other)
+    # They are spread evenly over the free slices of the region rather than packed from
+    # its top, so that the copies' tiles are no fuller than the rest of the die, which
+    # the router needs.
     slots = [(tile, letter, half) for tile in tiles for letter in SLICES for half in (0, 1)]
-    cursor = 0
+    open_slots = [slot for slot in slots if slot[1] in free[slot[0]]]
+    stride = max(1.0, 0.97 * len(open_slots) / max(1, len(order)))
+    target = 0.0
     for name in order:
         done = False
-        position = cursor
-        while position < len(slots) and not done:
-            (x, y), letter, half = slots[position]
-            if letter in free[(x, y)] and bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
+        position = int(target)
+        while position < len(open_slots) and not done:
+            (x, y), letter, half = open_slots[position]
+            if bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
                 done = True
             else:
                 position += 1
         if not done:
+            # wrap round to the slots skipped on the way
+            position = 0
+            while position < int(target) and not done:
+                (x, y), letter, half = open_slots[position]
+                if bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
+                    done = True
+                else:
+                    position += 1
+        if not done:
             unplaced.append(name)
             continue
-        if position > cursor + 16:
-            cursor = position - 16
+        if position >= int(target):
+            target = max(target + stride, position + 1.0)
+        else:
+            target += stride
 
     # remaining flops, beside their driver where it is inside, otherwise in the first free slot
     flop_slots = [bel_name(x, y, "%s.FF%d" % (letter, half)) for (x, y), letter, half in slots]
