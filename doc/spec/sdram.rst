@@ -228,15 +228,6 @@ head is popped only after its grant. The testbench asserts that P is empty
 whenever a grant is pending and that the flag of P's open bank agrees with
 the table. The hit test of P is then ``open`` and ``match`` of its bank.
 
-A client reset can change a FIFO head between the compare and the grant,
-because the FIFO's read side is reset at once. The granted transaction of
-that client then takes the stale head of the reset FIFO, as it did before,
-but its ``match`` flags belong to the head of the cycle before. It can then
-be issued to the open row of its bank instead of the stale row. Its read
-words and done token are dropped, and the command sequence stays legal for
-the part, but a write of that client lands at a mix of the two addresses
-(a weakness that the testbench does not reach).
-
 Bank timers, one set per bank, each counting down to zero:
 
 ==================  =========================================================
@@ -286,7 +277,8 @@ Rules of one cycle
    the arbiter (``sdram_arbiter_copy``) grants the eligible request of highest
    priority. The grant is registered, the client's FIFO head is popped in the
    next cycle and the transaction enters P one cycle after that. Nothing else
-   pops that FIFO in between, so the head does not change. The order is
+   pops that FIFO in between, so only a reset of the port can change the
+   head (see *Resets*). The order is
    client 0, client 2, client 1, client 3, scrub. A read is eligible when its
    command FIFO is not empty, a write when in addition its staging FIFO holds
    8 words that no selected burst has claimed, and the scrub when its timer
@@ -567,9 +559,14 @@ both sides (the FIFO's own handshake) and is seen in ``clk_sys`` through a
 reset synchronizer. Bursts that the scheduler already holds for those clients
 complete on the SDRAM, writes with their own staged words. Their read words
 and done tokens are counted and dropped, and the staged words of bursts not
-yet selected are discarded. A command given in the first cycle after the
-release waits only for ``cmd_ready``, and runs after the bursts that
-completed the old traffic.
+yet selected are discarded. The reset clears the head of the command FIFO
+at once, so when it comes in the cycle after the arbiter has stored a grant
+for such a client, the grant is withdrawn. The head is then not popped, and
+the scheduler takes nothing in that cycle. A burst is therefore either
+selected with its own address and staged words or not selected at all. A
+reset of ``rst_sys`` withdraws a stored grant in the same way. A command
+given in the first cycle after the release waits only for ``cmd_ready``, and
+runs after the bursts that completed the old traffic.
 
 Triplication
 ------------
@@ -703,19 +700,18 @@ well.
 ==========================  ======================  ==============
 Figure                      Result, seeds 1 to 3    Target
 ==========================  ======================  ==============
-``clk_sys``                 131.8, 130.5, 120.7     133 MHz
-``clk_core``                185.2, 186.8, 175.4     167 MHz
-LUT4, logic, carry and RAM  9,174
+``clk_sys``                 135.1, 136.0, 135.4     133 MHz
+``clk_core``                181.8, 187.8, 178.3     167 MHz
+LUT4, logic, carry and RAM  9,139
 flip-flops                  3,010
 block RAMs                  0
 ==========================  ======================  ==============
 
-``clk_sys`` misses its target on all three seeds (a known issue). Its worst
-path on every seed runs inside a scheduler copy, from the voted bank of P
-through the open-row lookup and the ACT decision into the open-row table,
-with 76% to 78% of its delay in routing. The same path limited the control
-before the stages and the port copies were added, at 139.0, 135.6 and
-133.2 MHz.
+Both clocks meet their targets on all three seeds, with little room in
+``clk_sys``. Its worst path runs inside a scheduler copy, from the voted bank
+of P through the open-row lookup and the ACT decision into the open-row
+table, with about three quarters of its delay in routing. The seeds spread by
+as much as the last changes moved the figures.
 
 Flip-flops of each copy in the netlist:
 
@@ -741,8 +737,9 @@ bit, which is never high. Synthesis keeps 53 of the 56 bits of
 each tag copy. The worst ``clk_core`` path runs from a
 reserved count copy through the voter into the reservation flag of the next
 cycle. With the stages and the port copies the unit grew from 7,320 to
-9,174 LUT cells and from 2,481 to 3,010 flip-flops. The records of the runs
-are in ``runs/sdram_ooc`` and ``runs/sdram_staged``.
+9,139 LUT cells and from 2,481 to 3,010 flip-flops. The records of the runs
+are in ``runs/sdram_ooc``, ``runs/sdram_staged`` and
+``runs/sdram_grant_reset``.
 
 Every store of the controller is a FIFO or a small buffer in distributed RAM or
 flip-flops, so no block RAM is used and none needs SECDED. The routed delay of
@@ -759,7 +756,7 @@ against two instances of the timing-checked SDRAM model, one per channel, with
 model reports fails the case. Every case also checks that both channels get
 the same command, that the command pins and the DQ enables of the two
 channels change in the same cycles, that no response FIFO is pushed while
-full, and that no ``cmd_ready`` or ``wdata_ready`` is high in reset or before
+full outside ``rst_sys``, and that no ``cmd_ready`` or ``wdata_ready`` is high in reset or before
 ``init_done``.
 The cases use a power-up wait of 500 cycles, except ``init``, which uses the
 full 20,000.
@@ -788,6 +785,7 @@ Case              Checks
 ``bandwidth``     four clients streaming without gaps, at least 370 MB/s
 ``upset_*``       single upsets in one unit's copies under traffic, see below
 ``port_*``        single upsets in one copy of the port state, see below
+``grant_*``       a reset in the cycle after a stored grant, see below
 ================  ===========================================================
 
 Every case also asserts that P is empty whenever a grant is pending, which
@@ -841,6 +839,35 @@ effect seen" holds for that run only.
 A count of bursts in flight matters only at a client reset, which these runs
 did not make, so its effect is taken from the logic: the replies of that many
 bursts are dropped or passed after the reset.
+
+The grant cases raise a reset in the cycle after the arbiter has stored a
+grant for one port, while all four clients stream with random gaps. The
+testbench watches the voted grant register and picks a grant past the fourth
+since the port's last reset and away from the command FIFO's first entry, so
+that a stale FIFO head differs from the granted one. A case fails when no such
+grant comes.
+
+==================  ====  =================================================
+Case                Port  Reset
+==================  ====  =================================================
+``grant_client0``   0     ``rst_core``, at the next ``clk_core`` edge
+``grant_client1``   1     ``rst_core``, at the next ``clk_core`` edge
+``grant_client2``   2     ``rst_core``, at the next ``clk_core`` edge
+``grant_client3``   3     ``rst_sys``, 0.3 ns after the grant's edge
+``grant_port0``     0     ``rst_sys``, 0.3 ns after the grant's edge
+``grant_port1``     1     ``rst_sys``, 0.3 ns after the grant's edge
+``grant_port2``     2     ``rst_sys``, 0.3 ns after the grant's edge
+==================  ====  =================================================
+
+Port 3 has no port reset apart from its client reset, which is ``rst_sys``. The
+testbench lists every command that a client hands over, and every READ and
+WRITE on the bus must be the oldest listed burst of its client. Only bursts
+listed before a later reset of that client may be passed over, because the
+reset dropped them. A WRITE must leave exactly its own 8 words in the model,
+unless ``rst_sys`` cut its data. After the reset every client runs a next
+frame in fresh regions, which is read back, and the staging, unclaimed,
+in-flight and reserved counts of every port must be zero once the clients
+are idle.
 
 ``make -C tb/sdram lockstep-selftest``, part of ``test``, builds a subsystem
 whose channel A votes its copies without the stage, so only channel B is

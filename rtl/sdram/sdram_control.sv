@@ -16,6 +16,7 @@ module sdram_control #(
   // CLIENT HEADS
   input  logic [3:0]  head_valid,
   input  logic [23:3] head_addr [4],
+  input  logic [3:0]  head_reset,
   output logic [3:0]  head_pop,
 
   // REGISTERS OF EACH COPY, to the transport stages
@@ -66,7 +67,8 @@ module sdram_control #(
 
     sdram_scheduler_copy #(.READ_LATENCY(READ_LATENCY), .COPY(c)) u_scheduler (
       .clk(clk), .rst(rst_copy[c]), .copies(scheduler_copies), .stored(scheduler_copies[c]),
-      .sel_enable(sel_enable), .grant(grant), .head_addr(head_addr), .scrub_addr(scrub_addr),
+      .sel_enable(sel_enable), .grant(grant), .head_addr(head_addr), .head_reset(head_reset),
+      .scrub_addr(scrub_addr),
       .maint_req(maint_req), .maint_grant(maint_grant), .seq_owns_bus(owns_bus),
       .seq_cmd(seq_cmd), .seq_addr(seq_addr),
       .bundle(bundle_copies[c])
@@ -84,6 +86,7 @@ module sdram_control #(
     .a(init_done_copies[0]), .b(init_done_copies[1]), .c(init_done_copies[2]), .y(init_done)
   );
 
+  // Each port withdraws its own pop while it is reset.
   assign head_pop = grant[3:0];
 
   // SCRUB ADDRESS

@@ -24,6 +24,7 @@ module sdram_port #(
   input  logic        sys_ready,      // initialization finished
   output logic        head_valid,
   output logic [23:3] head_addr,
+  output logic        head_reset,     // either reset, head stale
   input  logic        head_pop,
   output logic [79:0] word,           // write codewords in order, {B, A}
   input  logic        word_pop,
@@ -52,6 +53,7 @@ module sdram_port #(
   // COMMAND FIFO
   logic cmd_full, cmd_empty, cmd_push;
   logic reserve_ok;      // voted
+  logic head_taken;      // the pop, less a withdrawn grant
 
   assign cmd_ready = ready && !cmd_full && reserve_ok;
   assign cmd_push  = cmd_valid && cmd_ready;
@@ -59,7 +61,7 @@ module sdram_port #(
   // The FIFOs ignore a write when full, so their enables leave out the flag.
   sdram_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_cmd (
     .wr_clk(clk), .wr_rst(rst), .wr_en(cmd_valid && ready && reserve_ok), .wr_data(cmd_addr[23:3]), .wr_full(cmd_full),
-    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(head_pop), .rd_data(head_addr), .rd_empty(cmd_empty)
+    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_en(head_taken), .rd_data(head_addr), .rd_empty(cmd_empty)
   );
 
   // CLIENT RESET IN THE CONTROLLER CLOCK
@@ -74,6 +76,12 @@ module sdram_port #(
   // Filtered, because a client reset that the client never had drops the
   // replies that it still waits for.
   reset_sync #(.STAGES(3), .FILTER(1'b1)) u_client_rst (.clk(sys_clk), .rst_in(rst), .rst_out(client_rst));
+
+  // Either reset clears the command FIFO's read side at once, so the head is
+  // stale from the cycle in which it comes. A grant that meets it is
+  // withdrawn here and in the scheduler, and the burst is not counted.
+  assign head_reset = client_rst || sys_rst;
+  assign head_taken = head_pop && !head_reset;
 
   assign complete  = resp_push && (WRITE || resp_last);
   assign resp_take = resp_push && drop_none && !client_rst;
@@ -122,7 +130,7 @@ module sdram_port #(
 
     sdram_flight_copy #(.COPY(c)) u_flight (
       .clk(sys_clk), .rst(sys_rst), .copies(flight_copies), .stored(flight_copies[c]),
-      .head_pop(head_pop), .complete(complete), .client_rst(client_rst)
+      .head_pop(head_taken), .complete(complete), .client_rst(client_rst)
     );
   end
 
@@ -171,7 +179,7 @@ module sdram_port #(
     for (genvar c = 0; c < 3; c++) begin : g_tmr
       sdram_staging_copy #(.STAGE_LOG2(STAGE_LOG2), .COPY(c)) u_staging (
         .clk(sys_clk), .rst(sys_rst), .copies(staging_copies), .stored(staging_copies[c]),
-        .data_empty(data_empty), .word_pop(word_pop), .head_pop(head_pop), .client_rst(client_rst)
+        .data_empty(data_empty), .word_pop(word_pop), .head_pop(head_taken), .client_rst(client_rst)
       );
     end
 

@@ -24,6 +24,7 @@ module sdram_scheduler_copy #(
   output logic            sel_enable,
   input  logic [4:0]      grant,          // clients 0 to 3, scrub
   input  logic [23:3]     head_addr [4],
+  input  logic [3:0]      head_reset,     // the port of that head is reset
   input  logic [23:3]     scrub_addr,
 
   // MAINTENANCE, voted sequencer state
@@ -133,6 +134,14 @@ module sdram_scheduler_copy #(
     sel_write = grant[0] || grant[2];
   end
 
+  // A port reset in the cycle of the pop withdraws its grant, because the
+  // head is already stale. Only P's valid bit takes the withdrawal, to keep
+  // it off the long select paths. The other P fields and the row match flags
+  // are loaded as usual and are unused while P is empty.
+  logic withdrawn;
+
+  assign withdrawn = |(grant[3:0] & head_reset);
+
   // DECISIONS
   logic hit, precharge_idle, column_go, column_write, precharge_go, activate_go, move;
   logic p_blocked, precharge_ready, activate_ready;
@@ -195,7 +204,7 @@ module sdram_scheduler_copy #(
     end
 
     if (sel_valid) begin
-      p_valid_next  = 1'b1;
+      p_valid_next  = !withdrawn;
       p_client_next = sel_client;
       p_write_next  = sel_write;
       p_scrub_next  = sel_client == 3'(SCRUB);

@@ -81,6 +81,7 @@ module sdram_subsystem #(
 );
   // CLIENT PORTS
   logic        head_valid [4];
+  logic [3:0]  head_reset;
   logic [23:3] head_addr [4];
   logic [3:0]  grant;
   logic [79:0] word0, word2;
@@ -96,7 +97,7 @@ module sdram_subsystem #(
     .wdata_valid(c0_wdata_valid), .wdata_ready(c0_wdata_ready), .wdata(c0_wdata),
     .rdata_valid(), .rdata(), .rdata_error(), .rdata_single(), .done(c0_done),
     .sys_clk(clk_sys), .sys_rst(rst_sys), .sys_ready(init_done),
-    .head_valid(head_valid[0]), .head_addr(head_addr[0]), .head_pop(grant[0]),
+    .head_valid(head_valid[0]), .head_addr(head_addr[0]), .head_reset(head_reset[0]), .head_pop(grant[0]),
     .word(word0), .word_pop(word0_pop),
     .resp_push(resp_push[0]), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data)
   );
@@ -107,7 +108,7 @@ module sdram_subsystem #(
     .wdata_valid(1'b0), .wdata_ready(), .wdata('0),
     .rdata_valid(c1_rdata_valid), .rdata(c1_rdata), .rdata_error(c1_rdata_error), .rdata_single(c1_rdata_single), .done(c1_done),
     .sys_clk(clk_sys), .sys_rst(rst_sys), .sys_ready(init_done),
-    .head_valid(head_valid[1]), .head_addr(head_addr[1]), .head_pop(grant[1]),
+    .head_valid(head_valid[1]), .head_addr(head_addr[1]), .head_reset(head_reset[1]), .head_pop(grant[1]),
     .word(), .word_pop(1'b0),
     .resp_push(resp_push[1]), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data)
   );
@@ -118,7 +119,7 @@ module sdram_subsystem #(
     .wdata_valid(c2_wdata_valid), .wdata_ready(c2_wdata_ready), .wdata(c2_wdata),
     .rdata_valid(), .rdata(), .rdata_error(), .rdata_single(), .done(c2_done),
     .sys_clk(clk_sys), .sys_rst(rst_sys), .sys_ready(init_done),
-    .head_valid(head_valid[2]), .head_addr(head_addr[2]), .head_pop(grant[2]),
+    .head_valid(head_valid[2]), .head_addr(head_addr[2]), .head_reset(head_reset[2]), .head_pop(grant[2]),
     .word(word2), .word_pop(word2_pop),
     .resp_push(resp_push[2]), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data)
   );
@@ -130,7 +131,7 @@ module sdram_subsystem #(
     .wdata_valid(1'b0), .wdata_ready(), .wdata('0),
     .rdata_valid(c3_rdata_valid), .rdata(c3_rdata), .rdata_error(c3_rdata_error), .rdata_single(c3_rdata_single), .done(c3_done),
     .sys_clk(clk_sys), .sys_rst(rst_sys), .sys_ready(init_done),
-    .head_valid(head_valid[3]), .head_addr(head_addr[3]), .head_pop(grant[3]),
+    .head_valid(head_valid[3]), .head_addr(head_addr[3]), .head_reset(head_reset[3]), .head_pop(grant[3]),
     .word(), .word_pop(1'b0),
     .resp_push(resp_push[3]), .resp_last(resp_last), .resp_error(resp_error), .resp_single(resp_single), .resp_data(resp_data)
   );
@@ -138,7 +139,7 @@ module sdram_subsystem #(
   // CONTROL
   // The grant is registered and the FIFO head is popped one cycle later, to
   // keep the arbiter out of the FIFO read pointer paths. Nothing else pops
-  // that FIFO in between, so its head does not change.
+  // that FIFO in between, so only a reset of the port can change its head.
   localparam int BUNDLE_BITS = sdram_control_pkg::BUNDLE_BITS;
 
   logic [BUNDLE_BITS-1:0] bundle_copies [3];
@@ -150,6 +151,7 @@ module sdram_subsystem #(
     .clk(clk_sys), .rst(rst_sys), .rst_copy(rst_sys_copy),
     .scrub_enable(scrub_enable), .fe_frame_start(fe_frame_start), .init_done(init_done),
     .head_valid({head_valid[3], head_valid[2], head_valid[1], head_valid[0]}), .head_addr(head_addr),
+    .head_reset(head_reset),
     .head_pop(grant[3:0]),
     .bundle_copies(bundle_copies)
   );

@@ -11,7 +11,8 @@ VFLAGS := --binary --timing -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno
           $(if $(COVERAGE),--coverage-line)
 
 TESTS := write_alone read_alone all_clients ordering ecc refresh scrub frame_starts reset_sys reset_core \
-         bandwidth port_staging port_tags port_flight port_reserve port_lanes
+         bandwidth port_staging port_tags port_flight port_reserve port_lanes \
+         grant_client0 grant_client1 grant_client2 grant_client3 grant_port0 grant_port1 grant_port2
 UPSETS := upset_sequencer upset_arbiter upset_scrub upset_scheduler upset_stage
 
 .PHONY: test build lint lockstep-selftest clean

@@ -21,7 +21,7 @@ def run(binary, name):
         detail = [l for l in lines if l.startswith("ERROR") or "%Fatal" in l or "%Error" in l]
         return False, "; ".join(detail[:4]) or f"exit {result.returncode}"
     summary = next((l for l in lines if l.startswith(f"{name}:")), "")
-    extra = [l for l in lines if l.startswith(("refreshes ", "bandwidth ", "upsets "))]
+    extra = [l for l in lines if l.startswith(("refreshes ", "bandwidth ", "upsets ", "bursts "))]
     return True, " ".join([summary] + extra)
 
 

@@ -306,7 +306,10 @@ module tb_sdram #(
   end
 
   // A response push never meets a full FIFO, the reservation guarantees it.
-  always @(posedge clk_sys) begin
+  // An rst_sys raised at mid-cycle holds every FIFO in reset while the push
+  // register, which has no reset, still shows the push of the last edge. The
+  // FIFO ignores that push, so the check waits for the reset to end.
+  always @(posedge clk_sys) if (!rst_sys) begin
     if (dut.u_port0.resp_take && dut.u_port0.resp_full) fail("client 0 done FIFO full");
     if (dut.u_port1.resp_take && dut.u_port1.resp_full) fail("client 1 read FIFO full");
     if (dut.u_port2.resp_take && dut.u_port2.resp_full) fail("client 2 done FIFO full");
@@ -336,6 +339,126 @@ module tb_sdram #(
       fail("core client ready in reset or init");
   always @(negedge clk_sys)
     if ((rst_sys || !init_done) && c3_cmd_ready) fail("client 3 ready in reset or init");
+
+  // BURSTS ON THE BUS
+  // Every command that a client hands over is listed with its write tag and
+  // the client's reset count. A READ or WRITE on the bus must be the oldest
+  // listed burst of its client, past only bursts that a later reset of the
+  // client dropped, and a WRITE must store that burst's own 8 words.
+  typedef struct packed {
+    logic [23:0] addr;
+    logic [7:0]  tag;
+    logic [15:0] generation;
+  } listed_t;
+
+  typedef struct packed {
+    logic [1:0]  client;
+    logic [23:0] addr;
+    logic [7:0]  tag;
+    logic [3:0]  edges;
+    logic        cut;
+  } written_t;
+
+  bit          bus_watch = 1'b0;
+  listed_t     listed [4][$];
+  written_t    written [$];
+  int          generation [4];
+  int          frame_tag [4];
+  int          bus_bursts = 0, bus_cut = 0;
+  logic [12:0] bus_row [4];
+
+  task automatic list_burst(input int client, input logic [23:0] addr);
+    listed[client].push_back('{addr: addr, tag: 8'(frame_tag[client]), generation: 16'(generation[client])});
+  endtask
+
+  always @(posedge clk_core)
+    if (bus_watch) begin
+      if (c0_cmd_valid && c0_cmd_ready) list_burst(0, c0_cmd_addr);
+      if (c1_cmd_valid && c1_cmd_ready) list_burst(1, c1_cmd_addr);
+      if (c2_cmd_valid && c2_cmd_ready) list_burst(2, c2_cmd_addr);
+    end
+
+  always @(posedge clk_sys)
+    if (bus_watch && c3_cmd_valid && c3_cmd_ready) list_burst(3, c3_cmd_addr);
+
+  // Index of the listed burst at addr, or -1 when a burst of the client's
+  // present generation would be passed over
+  function automatic int listed_index(input int client, input int unsigned addr);
+    foreach (listed[client][i]) begin
+      if (listed[client][i].addr == 24'(addr)) return i;
+      if (listed[client][i].generation == 16'(generation[client])) return -1;
+    end
+    return -1;
+  endfunction
+
+  function automatic string listed_heads(input bit write);
+    string text;
+    text = "";
+    for (int n = write ? 0 : 1; n < 4; n += 2)
+      text = {text, $sformatf(" client %0d next %s", n,
+                              listed[n].size() == 0 ? "none" : $sformatf("%06h", listed[n][0].addr))};
+    return text;
+  endfunction
+
+  function automatic string command_name(input bit write);
+    if (write) return "WRITE";
+    return "READ";
+  endfunction
+
+  task automatic take_burst(input bit write, input int unsigned addr);
+    int client, index;
+    client = -1;
+    index = -1;
+    for (int n = write ? 0 : 1; n < 4 && client < 0; n += 2) begin
+      index = listed_index(n, addr);
+      if (index >= 0) client = n;
+    end
+    bus_bursts++;
+    checks++;
+    if (client < 0) begin
+      fail($sformatf("%s at %06h is not the next burst of its client:%s", command_name(write), addr,
+                     listed_heads(write)));
+      return;
+    end
+    if (write) written.push_back('{client: 2'(client), addr: 24'(addr), tag: listed[client][index].tag, edges: 4'd0,
+                                   cut: rst_sys});
+    repeat (index + 1) void'(listed[client].pop_front());
+  endtask
+
+  // Words are checked in the model one edge after the last of them.
+  task automatic check_written(input written_t burst);
+    logic [63:0] value;
+    int state;
+    if (burst.cut) begin
+      bus_cut++;
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      peek_word(burst.addr + i, value, state);
+      if (state != 0 || value !== pattern(burst.addr + i, burst.tag)) begin
+        fail($sformatf("client %0d: WRITE at %06h stored %016h as word %0d, its own word is %016h",
+                       burst.client, burst.addr, value, i, pattern(burst.addr + i, burst.tag)));
+        break;
+      end
+    end
+  endtask
+
+  always @(posedge sda_clk) begin
+    logic [3:0]  command;
+    logic [1:0]  bank;
+    logic [12:0] pins;
+    command = {sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n};
+    bank = sda_ba;
+    pins = sda_a;
+    foreach (written[i]) begin
+      written[i].edges++;
+      if (rst_sys) written[i].cut = 1'b1;
+    end
+    while (written.size() != 0 && written[0].edges == 4'd8) check_written(written.pop_front());
+    if (command == 4'b0011) bus_row[bank] = pins;
+    if (bus_watch && command[3:2] == 2'b01 && command[1] == 1'b0)
+      take_burst(!command[0], {bus_row[bank], bank, pins[8:0]});
+  end
 
   // SHADOW
   // A second subsystem with the same inputs and its own memories. The upset
@@ -999,6 +1122,120 @@ module tb_sdram #(
              flips_done, item, slowest, errors_before, errors - errors_before);
   endtask
 
+  // GRANT MEETS A RESET
+  // The stored grant is one cycle long, so a reset raised in that cycle
+  // meets the head pop. Grants are counted from each port's last reset,
+  // because a reset brings the command FIFO's read side back to its first
+  // entry.
+  int grants_seen [4];
+  int grant_resets = 0;
+
+  always @(negedge clk_sys)
+    for (int n = 0; n < 4; n++) if (dut.u_control.grant[n]) grants_seen[n]++;
+
+  task automatic check_port_counts();
+    checks++;
+    if (dut.u_port0.g_write.stage_count != 0 || dut.u_port0.g_write.unclaimed != 0)
+      fail($sformatf("port 0: %0d words staged, %0d unclaimed, when idle", dut.u_port0.g_write.stage_count,
+                     dut.u_port0.g_write.unclaimed));
+    if (dut.u_port2.g_write.stage_count != 0 || dut.u_port2.g_write.unclaimed != 0)
+      fail($sformatf("port 2: %0d words staged, %0d unclaimed, when idle", dut.u_port2.g_write.stage_count,
+                     dut.u_port2.g_write.unclaimed));
+    if (!port_copies_agree()) fail("port copies disagree when idle");
+    if ((dut.u_port0.g_tmr[0].u_flight.state_q >> 1) != 0 || (dut.u_port1.g_tmr[0].u_flight.state_q >> 1) != 0
+        || (dut.u_port2.g_tmr[0].u_flight.state_q >> 1) != 0 || (dut.u_port3.g_tmr[0].u_flight.state_q >> 1) != 0)
+      fail("bursts in flight or replies to drop counted when idle");
+    if ((dut.u_port0.g_tmr[0].u_reserve.state_q >> 1) != 0 || (dut.u_port1.g_tmr[0].u_reserve.state_q >> 1) != 0
+        || (dut.u_port2.g_tmr[0].u_reserve.state_q >> 1) != 0 || (dut.u_port3.g_tmr[0].u_reserve.state_q >> 1) != 0)
+      fail("reservations counted when idle");
+  endtask
+
+  // Clients 0 and 2 write and clients 1 and 3 read, each in its own region.
+  task automatic queue_frame(input int unsigned base, input int bursts, input int tag);
+    preload(base + 32'h020000, bursts, tag + 1);
+    preload(base + 32'h030000, bursts, tag + 2);
+    for (int n = 0; n < 4; n++) frame_tag[n] = tag;
+    for (int i = 0; i < bursts; i++) begin
+      write_burst(0, base + 8 * i, tag);
+      write_burst(2, spread(base + 32'h010000, i) & ~32'h7, tag);
+      read_burst(1, base + 32'h020000 + 8 * i);
+      read_burst(3, base + 32'h030000 + 8 * (bursts - 1 - i));
+    end
+  endtask
+
+  // A client reset (rst_core for ports 0 to 2) or a controller reset
+  // (rst_sys, the client reset of port 3 and the port reset of all four) is
+  // raised in the cycle after the arbiter has stored a grant for the port.
+  // Every burst on the bus is then checked, and the next frame must be exact.
+  task automatic test_grant_reset(input int port, input bit controller);
+    int unsigned base;
+    bit found;
+    realtime stored;
+    gap_percent = 20;
+    base = 32'h400000 + 32'h080000 * port;
+    bus_watch = 1'b1;
+    queue_frame(base, 48, 40 + port);
+
+    // Wait for a grant past the first few, away from the FIFO's first entry
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_sys);
+      #0.3;
+      if (dut.u_control.grant[port] && grants_seen[port] >= 4 && grants_seen[port] % 16 != 0) found = 1'b1;
+      else if (cmd_q[port].size() == 0 && listed[port].size() == 0) break;
+    end
+    checks++;
+    if (!found) begin
+      fail($sformatf("port %0d: no stored grant to place the reset against", port));
+      return;
+    end
+    // rst_sys is asserted at once when a PLL loses lock, rst_core for a
+    // flush at the next clk_core edge.
+    stored = $realtime - 0.3;
+    if (controller) rst_sys = 1'b1;
+    else @(posedge clk_core) rst_core <= 1'b1;
+    #0.1;
+    if ($realtime >= stored + 10.0) fail("reset raised after the cycle of the stored grant");
+    else grant_resets++;
+    $display("%s at %0.1f ns, %0.1f ns after grant %0d of port %0d", controller ? "rst_sys " : "rst_core",
+             $realtime - 0.1, $realtime - 0.1 - stored, grants_seen[port], port);
+
+    // The reset clients lose their queues, and the next frame waits.
+    repeat (8) @(posedge clk_sys);
+    for (int n = 0; n < 4; n++)
+      if (controller || n != 3) begin
+        cmd_q[n].delete();
+        word_q[n].delete();
+        read_q[n].delete();
+        issued[n] = 0;
+        done_count[n] = 0;
+        generation[n]++;
+      end
+    queue_frame(base + 32'h040000, 32, 60 + port);
+    if (controller) begin
+      repeat (12) @(posedge clk_sys);
+      @(posedge clk_sys) rst_sys <= 1'b0;
+    end else @(posedge clk_core) rst_core <= 1'b0;
+    for (int n = 0; n < 4; n++) if (controller || n != 3) grants_seen[n] = 0;
+    drain();
+
+    // Next frame read back
+    for (int i = 0; i < 32; i++) begin
+      read_burst(1, base + 32'h040000 + 8 * i);
+      read_burst(3, spread(base + 32'h050000, i) & ~32'h7);
+    end
+    drain();
+    repeat (100) @(posedge clk_sys);
+    check_port_counts();
+    for (int n = 0; n < 4; n++)
+      foreach (listed[n][i])
+        if (listed[n][i].generation == 16'(generation[n]))
+          fail($sformatf("client %0d: burst at %06h never reached the bus", n, listed[n][i].addr));
+    checks++;
+    if (grant_resets != 1) fail("the reset did not meet a stored grant");
+    $display("bursts %0d checked on the bus, %0d cut by the reset", bus_bursts, bus_cut);
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "write_alone";
@@ -1027,6 +1264,13 @@ module tb_sdram #(
       "port_flight":     test_port_upset("flight");
       "port_reserve":    test_port_upset("reserve");
       "port_lanes":      test_port_upset("lanes");
+      "grant_client0":   test_grant_reset(0, 1'b0);
+      "grant_client1":   test_grant_reset(1, 1'b0);
+      "grant_client2":   test_grant_reset(2, 1'b0);
+      "grant_client3":   test_grant_reset(3, 1'b1);
+      "grant_port0":     test_grant_reset(0, 1'b1);
+      "grant_port1":     test_grant_reset(1, 1'b1);
+      "grant_port2":     test_grant_reset(2, 1'b1);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50) @(posedge clk_sys);
