@@ -602,7 +602,7 @@ spw        2-13, 35-44                 16-27, 35-44                30-41, 35-44
 sensor     2-13, 47-59                 2-13, 64-76                 2-13, 81-93
 backend    40-43, 11-21                46-49, 11-21                52-55, 11-21
 regs       46-51, 23-42                54-59, 23-42                62-67, 23-42
-seq        70-82, 30-53                85-97, 30-53                100-112, 30-53
+seq        70-86, 25-43                89-105, 25-43               79-95, 47-65  
 sdram      108-121, 4-24               92-105, 4-24                76-89, 4-24
 =========  ==========================  ==========================  ==========================
 
@@ -613,10 +613,12 @@ sdram      108-121, 4-24               92-105, 4-24                76-89, 4-24
   the logic beside the two channels' pins.
 - The register file, sequencer and back-end control sit between the core
   datapath in the lower half and the ``sys`` units, the phase unit and the
-  link in the upper rows.
+  link in the upper rows. The sequencer's copies form a triangle, two side by
+  side and the third below them, so that no copy's voter nets cross another
+  copy's region.
 - A region is sized so that the cells of one copy, bound as below, reach
   into 80 to 90% of its tiles (the small link, reset, back-end and stage
-  regions less). The copies and the SDRAM stages take 3,066 of the 10,455
+  regions less). The copies and the SDRAM stages take 3,126 of the 10,455
   logic tiles.
 - The SDRAM control, its port and data-path copies share a region per copy,
   and the transport stages towards each channel sit in regions of their own:
