@@ -130,22 +130,79 @@ is the only load of its output, as the packer pairs them, moved no cell
 left free (seed 6) was in the legalisation of the logic cells from 02:24
 when this record was last written.
 
-## Next step
+## Cause of the stalls
 
-The bound copy cells fill their tiles completely from the top of each region,
-so about a quarter of every region is left for the chains and LUT RAMs of its
-copy and is otherwise empty, while the rest of the die holds the datapath at
-about 89% of its LUT sites. If run 4 does not legalise in reasonable time,
-the regions should be cut to what the bound cells, chains and RAMs take plus a
-margin, which gives the datapath about 700 tiles back. Since the stall stays
-without the rest region, the legaliser's handling of the bound cells and of
-the chains and RAMs of the small regions must be found first, on one unit's
-copies alone (a design cut to one triplicated unit, placed with its regions).
+nextpnr's packer pairs a flop with the LUT that drives its DI and makes the
+two one cluster, marking the flop with parameter `SD` 1 (every other flop
+gets its input moved to `M`). The pre-place script bound the first flop that
+a LUT feeds beside it, which is not always the packer's flop, and it read
+`SD` without stripping the space that nextpnr appends to a bit-like string,
+so it never saw the pairs at all. A cluster whose LUT and flop were bound in
+different slices can never be legalised: the static legaliser has no limit
+on its attempts for one cell, so it spun without end, and the heap
+placer's limit produced the errors above. A seed run with the rest of the
+die unconstrained (seed 5) legalised at once and then asserted in the
+annealer (`slot == nullptr`) on such a cluster.
+
+The script now reads the pairs back, binds each paired flop beside its own
+LUT, all or nothing with its LUT, chain or LUT RAM, takes a constant driver
+paired with a copy flop into that copy's region, and binds at user strength,
+because the annealer moved strong-bound copy cells. Chains, LUT RAMs and the
+shared LUTs are now bound too, so the legalisers see only the datapath. The
+reset copies got two more rows for their one-flop clock domains, and the
+SpaceWire, sensor, register-file and SDRAM regions were cut to their copies
+plus about a tenth (3,066 logic tiles instead of 3,330).
+
+## Run 5: every copy cell bound (netlist of `dcc6400`, script of `86ecc19`)
+
+All four seeds bound the 26,846 copy cells, legalised the 54,198 datapath
+cells within minutes and finished placement, a first for the per-unit
+floorplan:
+
+```
+regions: 26846 copy cells bound inside their regions before placement
+Info: Strict legalising 54198 cells...
+Info: HPWL after legalise: 971307.000000 (delta: 164558.062500)
+regions: 0 cells moved back into their regions, 0 could not be moved
+```
+
+The region check passes on the placement of every seed, and the copy count
+passes on seed 1's (2,147 protected bits in 26 scopes, three copies each).
+The placer's estimates:
+
+| Seed | `clk_core` (125) | `clk_sys` (100) | `clk_sensor` (75) | `clk_io` (75) |
+|---|---|---|---|---|
+| 1 | 64.0 MHz | 55.9 MHz | 90.2 MHz | 117.3 MHz |
+| 2 | 56.0 | 55.3 | 69.7 | 110.9 |
+| 3 | 60.4 | 48.6 | 73.1 | 101.2 |
+| 4 | 50.4 | 55.3 | 81.1 | 112.5 |
+
+Routing (router2) did not converge. After five passes of about eight
+minutes every seed still had 72,000 to 79,000 overused wires, no longer
+falling, and the seeds were stopped:
+
+```
+seed 1: iter=2 overused=94800, iter=3 overused=82184, iter=4 overused=78872, iter=5 overused=79098
+seed 3: iter=3 overused=77219, iter=4 overused=72821, iter=5 overused=72790
+```
+
+A run without routing (`--no-route`) writes no critical paths, so this run
+has none. `placement_run5_seed1.png` shows seed 1's placement (copies in
+their unit colours, datapath grey). `scripts/congestion.py` spreads every
+net's bounding box over its tiles, from the synthesized netlist and a
+placement. On seed 1 (`congestion_run5_seed1.png`, red densest) the densest
+tiles lie across copies 1 and 2 of the sequencer, then along the SDRAM and
+register-file copies; the datapath in the lower half is far lighter. The
+copies were packed into the top of their regions at every LUT site, and the
+sequencer's three regions stood in one row over 43 columns, so the voter
+nets between copies 0 and 2 crossed copy 1.
+
+Two changes followed: the plain LUTs of each copy are spread evenly over the
+free slices of its region (`4645fa3`), and the sequencer's regions form a
+triangle, two side by side and the third below (`6099fe5`).
 
 ## Not done
 
-No seed has finished placement, so there is no placer estimate, routed
-figure, hold report, utilization per unit on the placed netlist, crossing or
-I/O check on the whole device, picture of the placement or bitstream from the
-per-unit floorplan. `make pnr` writes all of them for every seed when the
-seeds finish.
+No seed of the per-unit floorplan has been routed yet, so there is no routed
+figure, hold report, crossing or I/O check on the whole device, utilization
+per unit or bitstream from it.
