@@ -94,7 +94,7 @@ tap-table scrub always runs.
 
 Status registers are read only. Each holds two 16-bit counts that saturate at
 65535 and clear only at a reset of the domain that counts them (``core`` for
-the first three and the tap refusals, ``sys`` for the rest):
+the first three, the tap refusals and the matcher, ``sys`` for the rest):
 
 =========  ===========================================  ====================================
 Address    Bits 15:0                                    Bits 31:16
@@ -114,6 +114,8 @@ Address    Bits 15:0                                    Bits 31:16
 ``0x60``   sensor line errors of the last trailer       zero
 ``0x64``   single errors of the last trailer            zero
 ``0x68``   double errors of the last trailer            zero
+``0x6C``   matcher window and current-block words       matcher window and current-block
+           corrected                                    double errors
 =========  ===========================================  ====================================
 
 The core counts reach these registers through a handshake that repeats every

@@ -268,7 +268,9 @@ Protection
 
 Every block RAM word carries SECDED. Single errors are corrected and counted,
 double errors give the invalid pixel code, mark the line status and the
-trailer.
+trailer. In the matcher's window and current blocks a double error instead
+takes away the vector of every block that read the word, as if the block were
+untextured, and counts in the trailer.
 
 ====================================  =========  ==========  =================
 Memory                                Data bits  Codeword    Where
@@ -537,12 +539,13 @@ Address         Contents
 ``0x00060``     sensor line errors of the last trailer
 ``0x00064``     single errors of the last trailer
 ``0x00068``     double errors of the last trailer
+``0x0006C``     matcher window and current blocks: corrected, double errors
 ``0x10000``     correction tables, one 32-bit word per entry,
                 word index ``{bank, table, tap, column}``
 ``0x20000``     wiggling tables, word index ``{bank, frequency, index}``
 ==============  ========================================================
 
-Addresses ``0x00040`` to ``0x00068`` are read only. Their counts run from the
+Addresses ``0x00040`` to ``0x0006C`` are read only. Their counts run from the
 reset of the domain that counts them and saturate at 65535. A table read goes
 through the SECDED decoder, so a single error is corrected in the word
 returned, and bit 31 is set when the word has a double error. Register reads

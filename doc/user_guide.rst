@@ -239,6 +239,8 @@ Address    Bits 15:0                                     Bits 31:16             
 ``0x60``   sensor line errors of the last trailer        zero                                       sys
 ``0x64``   single errors of the last trailer             zero                                       sys
 ``0x68``   double errors of the last trailer             zero                                       sys
+``0x6C``   matcher window and current-block words        matcher window and current-block double    core
+           corrected                                     errors
 =========  ============================================  =========================================  ======
 
 Tables and banks
@@ -433,8 +435,8 @@ Tap tables          corrected on read, repaired and     counted in the front-end
                     counted by the scrub                trailer bit 3
 Line buffers and    corrected and counted               counted in the front-end frame,     ``0x44``
 band                                                    trailer bit 3
-Matcher window      corrected, not counted              used as read, not counted           none
-and blocks
+Matcher window      corrected and counted               block without a vector, counted in  ``0x6C``
+and blocks                                              the front-end frame, trailer bit 3
 Delay buffer        corrected and counted               difference word ``0x8000``, pixel   ``0x48``
                                                         invalid, line status bit 2
 SDRAM               corrected and counted per channel   the word's four pixels invalid,     ``0x54``
@@ -548,8 +550,6 @@ governs. For an integrator the main ones are these:
   outvoted but stay apart longer than the specification's bound.
 - An upset in an SDRAM command pin register, and one combination of
   datapath upsets, were not seen to recover.
-- The matcher's window words do not count their corrections and double
-  errors.
 - The sensor eye centring assumes a 25 ps delay step, and the SDRAM write
   data path to the pins is budgeted but not timed by nextpnr.
 - The pin count is 159, against 177 in the requirements.

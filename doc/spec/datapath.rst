@@ -407,9 +407,10 @@ starting at 0; an aborted front-end frame takes no number.
 
 Status bit 2 is set when the line-error count is nonzero and bit 3 when the
 double-error count is nonzero. The counts saturate at 65535. They cover the
-decodes of the frame's own data, the warp's reads of its subframes and the
-phase unit's reads of its rows, what the tap scrub finds while the frame runs,
-and what the wiggling scrub's start pass finds in the frame's bank.
+decodes of the frame's own data, the matcher's window and current-block
+reads, the warp's reads of its subframes and the phase unit's reads of its
+rows, what the tap scrub finds while the frame runs, and what the wiggling
+scrub's start pass finds in the frame's bank.
 Corrections on the line buffers' SDRAM reads of the band count at ``0x54``
 only. A band word read with a double error counts as a line-buffer double
 error when the matcher reads it. The C++ model follows the start pass but has

@@ -95,7 +95,7 @@ module line_buffers #(
   logic        buffer_select;
   logic [9:0]  write_row;
   logic [55:0] pixels;
-  logic        row_end_q;
+  logic [1:0]  row_end_q;
   logic [5:0]  released;
   logic        pass_fresh;
 
@@ -106,7 +106,7 @@ module line_buffers #(
   logic       writer_done, writer_reading, writer_req, writer_grant, writer_land;
   logic [8:0] writer_row;
   logic [6:0] writer_word;
-  logic [2:0] writer_tag;
+  logic [3:0] writer_tag;
 
   logic        band_wr_en, band_wr_poison, band_row_end;
   logic [5:0]  band_wr_slot;
@@ -176,17 +176,17 @@ module line_buffers #(
     if (rst) begin
       write_row <= '0;
       cur_rows  <= '0;
-      row_end_q <= 1'b0;
+      row_end_q <= '0;
       released  <= '0;
     end else if (abort_q || start) begin
       write_row <= '0;
       cur_rows  <= '0;
-      row_end_q <= 1'b0;
+      row_end_q <= '0;
       released  <= '0;
     end else begin
       if (row_end) write_row <= write_row + 1'b1;
-      row_end_q <= row_end;
-      if (row_end_q) cur_rows <= cur_rows + 1'b1;
+      row_end_q <= {row_end_q[0], row_end};
+      if (row_end_q[1]) cur_rows <= cur_rows + 1'b1;
       if (mt_blockrow_done && mode == MATCH) released <= released + 1'b1;
     end
 
@@ -235,9 +235,9 @@ module line_buffers #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) writer_tag <= '0;
-    else     writer_tag <= {writer_tag[1:0], writer_grant};
+    else     writer_tag <= {writer_tag[2:0], writer_grant};
 
-  assign writer_land = writer_tag[2];
+  assign writer_land = writer_tag[3];
 
   // REFERENCE WRITER
   linebuf_refwrite #(.IMAGE_ROWS(IMAGE_ROWS)) writer (

@@ -40,7 +40,6 @@ module linebuf_prefetch #(
   logic [3:0]  outstanding;
   logic [3:0]  stale;
   logic [2:0]  burst_word;
-  logic        row_end_q;
 
   logic restart, cmd_accept, burst_complete, keep, issue, row_room;
   logic [3:0] outstanding_next;
@@ -149,17 +148,19 @@ module linebuf_prefetch #(
   assign wr_row_end = wr_en && wr_word == 7'd79;
 
   // ROW COUNT
-  // A row is counted one cycle after its last word, when the store has
-  // committed it.
+  // A row is counted one cycle after its last word is in the block RAM,
+  // which the store writes two cycles after wr_en.
+  logic [1:0] row_end_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      row_end_q <= 1'b0;
+      row_end_q <= '0;
       ref_rows  <= '0;
     end else if (restart) begin
-      row_end_q <= 1'b0;
+      row_end_q <= '0;
       ref_rows  <= '0;
     end else begin
-      row_end_q <= wr_row_end;
-      if (row_end_q) ref_rows <= ref_rows + 1'b1;
+      row_end_q <= {row_end_q[0], wr_row_end};
+      if (row_end_q[1]) ref_rows <= ref_rows + 1'b1;
     end
 endmodule

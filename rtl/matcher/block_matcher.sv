@@ -27,13 +27,17 @@ module block_matcher #(
   output logic [4:0]  mv_bj,
   output logic [6:0]  mv_dx,
   output logic [6:0]  mv_dy,
-  output logic        mv_textured
+  output logic        mv_textured,
+
+  output logic        ecc_single,
+  output logic        ecc_double
 );
 
   localparam int BLOCK_COLS = 40;
   localparam int BLOCK_ROWS = IMAGE_ROWS / 16;
   localparam logic [10:0] BLOCKS = 11'(BLOCK_COLS * BLOCK_ROWS);
   localparam logic [9:0] ROWS = 10'(IMAGE_ROWS);
+  localparam int READ_LATENCY = 4;   // line buffer read ports
 
   localparam logic [1:0] OP_HOLD  = 2'd0;
   localparam logic [1:0] OP_UP    = 2'd1;   // rows move up, new row at the bottom
@@ -70,22 +74,58 @@ module block_matcher #(
     threshold_q <= threshold_in;
   end
 
+  // The flush reaches every register of the unit, so the loader, the scan,
+  // the array and the refinement take their own copies of it.
+  logic flush_loader, flush_scan, flush_array, flush_refine;
+
+  control_copy #(.WIDTH(1)) flush_loader_copy (.clk(clk), .d(rst | abort_in | sf_start_in), .q(flush_loader));
+  control_copy #(.WIDTH(1)) flush_scan_copy   (.clk(clk), .d(rst | abort_in | sf_start_in), .q(flush_scan));
+  control_copy #(.WIDTH(1)) flush_array_copy  (.clk(clk), .d(rst | abort_in | sf_start_in), .q(flush_array));
+  control_copy #(.WIDTH(1)) flush_refine_copy (.clk(clk), .d(rst | abort_in | sf_start_in), .q(flush_refine));
+
   // Loading starts four cycles after the subframe start, by which time the
   // line buffers have cleared their row counts for the new subframe.
+  logic active_next;
+  logic scan_active;
+
+  always_comb begin
+    active_next = active;
+    if (flush)
+      active_next = 1'b0;
+    else if (start_wait == 2'd1)
+      active_next = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
+    active <= active_next;
     if (flush) begin
-      active     <= 1'b0;
       start_wait <= 2'd0;
-      if (sf_start_q) begin
-        start_wait    <= (subframe_q != 3'd0) ? 2'd2 : 2'd0;
-        tex_threshold <= threshold_q;
-      end
+      if (sf_start_q)
+        start_wait <= (subframe_q != 3'd0) ? 2'd2 : 2'd0;
     end else if (start_wait != 2'd0) begin
       start_wait <= start_wait - 2'd1;
-      if (start_wait == 2'd1)
-        active <= 1'b1;
     end
   end
+
+  // The threshold is taken a cycle after the start, through a register of
+  // its own, because its flops sit beside the texture compare. The first
+  // result comes thousands of cycles later.
+  logic        threshold_load;
+  logic [16:0] threshold_held;
+
+  always_ff @(posedge clk) begin
+    threshold_load <= sf_start_q;
+    threshold_held <= threshold_q;
+    if (threshold_load)
+      tex_threshold <= threshold_held;
+  end
+
+  // The scan lies far from the loader and takes its own copy of the flag
+  control_copy #(.WIDTH(1)) scan_active_copy (
+    .clk (clk),
+    .d   (active_next),
+    .q   (scan_active)
+  );
 
   // BLOCK COUNTERS
 
@@ -96,7 +136,7 @@ module block_matcher #(
   logic        copy_done;
 
   always_ff @(posedge clk)
-    if (flush)
+    if (flush_loader)
       copies_done <= '0;
     else if (copy_done)
       copies_done <= copies_done + 11'd1;
@@ -129,11 +169,11 @@ module block_matcher #(
   logic        job_start;
   logic        job_finish;
 
-  logic [3:0]  cur_token_valid;
-  logic [4:0]  cur_token_place [4];
-  logic [4:0]  ref_token_valid;
-  logic [5:0]  ref_token_row [5];
-  logic [2:0]  ref_token_bank [5];
+  logic [READ_LATENCY:0]   cur_token_valid;
+  logic [4:0]              cur_token_place [READ_LATENCY+1];
+  logic [READ_LATENCY+1:0] ref_token_valid;
+  logic [5:0]              ref_token_row [READ_LATENCY+2];
+  logic [2:0]              ref_token_bank [READ_LATENCY+2];
   logic [63:0] cur_word_q;
   logic [63:0] ref_word_q;
   logic [71:0] ref_code, ref_code_q;
@@ -158,15 +198,19 @@ module block_matcher #(
   logic job_go;
 
   always_ff @(posedge clk)
-    job_go <= !flush && active && !job_busy && (job_settle == 2'd0) && !job_go
+    job_go <= !flush_loader && active && !job_busy && (job_settle == 2'd0) && !job_go
            && job_row_ready && job_order_ready && job_copy_ready;
 
-  // Every register that job_start moves gives the flush priority, so the
-  // flush is left out of the start itself.
+  // The job state that job_start moves gives the flush priority, and the
+  // read counters are loaded again at every start, so the flush is left out
+  // of the start itself.
   assign job_start = job_go;
 
-  assign job_finish = job_busy && !cur_issuing && !ref_issuing
-                   && (cur_token_valid == 4'd0) && (ref_token_valid == 5'd0);
+  // tokens_busy is registered a cycle ahead from the pipes' next state, so
+  // the finish is one AND of registers.
+  logic tokens_busy;
+
+  assign job_finish = job_busy && !cur_issuing && !ref_issuing && !tokens_busy;
 
   function automatic logic [8:0] clamp_row(input logic signed [10:0] line);
     if (line < 0)
@@ -188,21 +232,30 @@ module block_matcher #(
   end
 
   always_ff @(posedge clk)
-    if (flush)
+    if (flush_loader)
       job_settle <= 2'd0;
     else if (job_start || job_finish)
       job_settle <= 2'd3;
     else if (job_settle != 2'd0)
       job_settle <= job_settle - 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (flush) begin
+  always_ff @(posedge clk)
+    if (flush_loader) begin
       job_busy  <= 1'b0;
       job_count <= '0;
       jobs_done <= '0;
     end else if (job_start) begin
-      job_busy    <= 1'b1;
-      job_count   <= job_count + 11'd1;
+      job_busy  <= 1'b1;
+      job_count <= job_count + 11'd1;
+    end else if (job_finish) begin
+      job_busy  <= 1'b0;
+      jobs_done <= jobs_done + 11'd1;
+    end
+
+  // The read counters leave the flush out of their enables. A flush clears
+  // job_busy, which stops the requests, and the next start loads them all.
+  always_ff @(posedge clk)
+    if (job_start) begin
       job_slot    <= job_count[1:0];
       cur_issue   <= '0;
       cur_issuing <= 1'b1;
@@ -242,12 +295,7 @@ module block_matcher #(
           ref_word <= ref_word + 7'd1;
         end
       end
-      if (job_finish) begin
-        job_busy  <= 1'b0;
-        jobs_done <= jobs_done + 11'd1;
-      end
     end
-  end
 
   // The block position moves a cycle after the finish, because the finish
   // test sits far from these registers. The settle time covers the cycle,
@@ -255,8 +303,8 @@ module block_matcher #(
   logic finish_q;
 
   always_ff @(posedge clk) begin
-    finish_q <= job_finish && !flush;
-    if (flush) begin
+    finish_q <= job_finish && !flush_loader;
+    if (flush_loader) begin
       job_i <= '0;
       job_j <= '0;
     end else if (finish_q) begin
@@ -275,42 +323,58 @@ module block_matcher #(
   always_ff @(posedge clk)
     row_done_q <= job_finish && (job_i == 6'(BLOCK_COLS - 1));
 
-  assign mt_blockrow_done = row_done_q && !flush;
+  assign mt_blockrow_done = row_done_q && !flush_loader;
 
   // Read requests
   always_comb begin
-    cur_rd_en   = cur_issuing && job_busy && !flush;
+    cur_rd_en   = cur_issuing && job_busy && !flush_loader;
     cur_rd_row  = {job_j, cur_issue[4:1]};
     cur_rd_word = {job_i, cur_issue[0]};
-    ref_rd_en   = ref_issuing && job_busy && !flush;
+    ref_rd_en   = ref_issuing && job_busy && !flush_loader;
     ref_rd_word = ref_word;
   end
 
-  // Read returns, exactly three cycles after the request. A reference word
-  // is encoded in the stage after its return and registered once more
+  // Read returns, exactly READ_LATENCY cycles after the request. A reference
+  // word is encoded in the stage after its return and registered once more
   // before it fans out to the banks.
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush_loader) begin
       cur_token_valid <= '0;
       ref_token_valid <= '0;
     end else begin
-      cur_token_valid <= {cur_token_valid[2:0], cur_rd_en};
-      ref_token_valid <= {ref_token_valid[3:0], ref_rd_en};
+      cur_token_valid <= {cur_token_valid[READ_LATENCY-1:0], cur_rd_en};
+      ref_token_valid <= {ref_token_valid[READ_LATENCY:0], ref_rd_en};
     end
+    tokens_busy <= !flush_loader
+                && (cur_token_valid[READ_LATENCY-1:0] != '0 || cur_rd_en
+                    || ref_token_valid[READ_LATENCY:0] != '0 || ref_rd_en);
     cur_token_place[0] <= cur_issue;
     ref_token_row[0]   <= ref_row;
     ref_token_bank[0]  <= ref_word[2:0];
-    for (int s = 1; s < 4; s++) begin
+    for (int s = 1; s <= READ_LATENCY; s++) begin
       cur_token_place[s] <= cur_token_place[s-1];
       ref_token_row[s]   <= ref_token_row[s-1];
       ref_token_bank[s]  <= ref_token_bank[s-1];
     end
-    ref_token_row[4]  <= ref_token_row[3];
-    ref_token_bank[4] <= ref_token_bank[3];
+    ref_token_row[READ_LATENCY+1]  <= ref_token_row[READ_LATENCY];
+    ref_token_bank[READ_LATENCY+1] <= ref_token_bank[READ_LATENCY];
     cur_word_q <= cur_rd_data;
     ref_word_q <= ref_rd_data;
     ref_code_q <= ref_code;
   end
+
+`ifdef VERILATOR
+`define MATCHER_TOKEN_CHECK
+`endif
+`ifdef __ICARUS__
+`define MATCHER_TOKEN_CHECK
+`endif
+`ifdef MATCHER_TOKEN_CHECK
+  always_ff @(posedge clk)
+    if (tokens_busy != (cur_token_valid != '0 || ref_token_valid != '0))
+      $error("block_matcher: tokens_busy disagrees with the token pipes");
+`undef MATCHER_TOKEN_CHECK
+`endif
 
   secded_enc #(.DATA(64)) ref_encoder (
     .data (ref_word_q),
@@ -324,7 +388,7 @@ module block_matcher #(
 
   always_ff @(posedge clk)
     for (int k = 0; k < 32; k++)
-      cur_next_write[k] <= cur_token_valid[2] && cur_token_place[2] == 5'(k);
+      cur_next_write[k] <= cur_token_valid[READ_LATENCY-1] && cur_token_place[READ_LATENCY-1] == 5'(k);
 
   always_ff @(posedge clk)
     for (int k = 0; k < 32; k++)
@@ -355,18 +419,18 @@ module block_matcher #(
     logic [5:0]  refine_write_row;
     logic [71:0] refine_write_code;
 
-    assign bank_write = ref_token_valid[4] && (ref_token_bank[4] == 3'(b));
+    assign bank_write = ref_token_valid[READ_LATENCY+1] && (ref_token_bank[READ_LATENCY+1] == 3'(b));
 
     control_copy #(.WIDTH(78)) search_write_copy (
       .clk (clk),
-      .d   ({bank_write && ref_token_row[4] != 6'd0 && ref_token_row[4] != 6'd33,
-             5'(ref_token_row[4] - 6'd1), ref_code_q}),
+      .d   ({bank_write && ref_token_row[READ_LATENCY+1] != 6'd0 && ref_token_row[READ_LATENCY+1] != 6'd33,
+             5'(ref_token_row[READ_LATENCY+1] - 6'd1), ref_code_q}),
       .q   ({search_write, search_write_row, search_write_code})
     );
 
     control_copy #(.WIDTH(79)) refine_write_copy (
       .clk (clk),
-      .d   ({bank_write, ref_token_row[4], ref_code_q}),
+      .d   ({bank_write, ref_token_row[READ_LATENCY+1], ref_code_q}),
       .q   ({refine_write, refine_write_row, refine_write_code})
     );
 
@@ -419,7 +483,18 @@ module block_matcher #(
 
   logic search_step;
 
-  assign scan_start = active && !scan_busy && scan_ready;
+  // The start is decided a cycle ahead and registered. In the last cycle of
+  // a scan the scan is free in the next, so a waiting block still starts
+  // right after it. scan_ready only falls a few cycles into a scan, so a
+  // value one cycle old never starts a scan early.
+  logic scan_go, scan_ending;
+
+  assign scan_ending = scan_busy && !scan_prefill && (scan_k == 5'd16) && (scan_t == 5'd16);
+
+  always_ff @(posedge clk)
+    scan_go <= !flush_scan && scan_active && scan_ready && ((!scan_busy && !scan_go) || scan_ending);
+
+  assign scan_start = scan_go;
   assign scan_down = ~(scan_k[0] ^ scan_i[0]);
 
   always_comb begin
@@ -470,7 +545,7 @@ module block_matcher #(
   end
 
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush_scan) begin
       scan_busy    <= 1'b0;
       scan_prefill <= 1'b0;
       scan_i       <= '0;
@@ -562,7 +637,7 @@ module block_matcher #(
   end
 
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush_scan) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       ram_valid <= 1'b0;
@@ -612,7 +687,7 @@ module block_matcher #(
   // A scan runs for hundreds of cycles after its first candidate, and a late
   // count only holds a job back.
   always_ff @(posedge clk)
-    search_step <= s3_valid && s3_tag[TAG-2] && !flush;
+    search_step <= s3_valid && s3_tag[TAG-2] && !flush_scan;
 
   // Word lanes with column replication at the image edges. The lane
   // selects are worked out while the store is read, and each lane picks
@@ -659,13 +734,16 @@ module block_matcher #(
     s5_align <= s4_align;
   end
 
-  // Only the three lanes in use are corrected. The store has no count
-  // output, so the lanes give no error flags.
+  // Only the three lanes in use are corrected
+  logic [2:0] lane_single, lane_double;
+
   for (genvar l = 0; l < 3; l++) begin : g_lane_correct
     word_corrector corrector (
-      .clk  (clk),
-      .code (s5_code[l]),
-      .data (s7_lanes[l])
+      .clk        (clk),
+      .code       (s5_code[l]),
+      .data       (s7_lanes[l]),
+      .err_single (lane_single[l]),
+      .err_double (lane_double[l])
     );
   end
 
@@ -676,6 +754,25 @@ module block_matcher #(
     end
     s6_align <= s5_align;
     s7_align <= s6_align;
+  end
+
+  // Lane errors count when the lane's word enters the patch, that is in a
+  // row shift and inside the image. A double error marks the row. The use of
+  // each lane is registered beside the lane's flags, and the events are
+  // registered before they are summed.
+  logic [2:0] lane_used;
+  logic [2:0] lane_event_single, lane_event_double;
+  logic [1:0] search_singles, search_doubles;
+  logic       s9_spoiled;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++)
+      lane_used[l] <= s7_valid && (s7_kind == OP_UP || s7_kind == OP_DOWN) && s7_edge[l][0];
+    lane_event_single <= lane_used & lane_single;
+    lane_event_double <= lane_used & lane_double;
+    search_singles    <= 2'(lane_event_single[0]) + 2'(lane_event_single[1]) + 2'(lane_event_single[2]);
+    search_doubles    <= 2'(lane_event_double[0]) + 2'(lane_event_double[1]) + 2'(lane_event_double[2]);
+    s9_spoiled        <= (lane_used & lane_double) != '0;
   end
 
   // A lane left of the image is only ever lane 0, with word 0 in lane 1. A
@@ -702,15 +799,19 @@ module block_matcher #(
       s9_row[u] <= s8_strip[8*({2'b00, s8_align} + 5'(u)) +: 8];
 
   // Reference patch and current block of the array
-  // Each row of the array gets its own registered copy of the shift controls
-  // {up, down, left, load}, so that no control net spans the whole array.
+  // Each half of each row of the array gets its own registered copy of the
+  // shift controls {shift, up, down, load}, so that no control net spans
+  // the array or a whole row. The shift bit is the OR of the three moves, so
+  // that it drives the clock enables without a LUT, and a shift that is
+  // neither up nor down is the column turn.
   logic [7:0] patch [16][17];
   logic [7:0] cur_active [16][16];
   logic [3:0] s8_control;
-  logic [3:0] row_control [16];
+  logic [3:0] row_control [16];        // columns 0 to 8
+  logic [3:0] row_control_right [16];  // columns 9 to 16
 
-  assign s8_control = {s8_valid && s8_kind == OP_UP, s8_valid && s8_kind == OP_DOWN,
-                       s8_valid && s8_kind == OP_LEFT, s8_valid && s8_tag[TAG-2]};
+  assign s8_control = {s8_valid && s8_kind != OP_HOLD, s8_valid && s8_kind == OP_UP,
+                       s8_valid && s8_kind == OP_DOWN, s8_valid && s8_tag[TAG-2]};
 
   for (genvar w = 0; w < 16; w++) begin : g_row
     control_copy #(.WIDTH(4)) row_copy (
@@ -718,24 +819,43 @@ module block_matcher #(
       .d   (s8_control),
       .q   (row_control[w])
     );
+
+    control_copy #(.WIDTH(4)) right_copy (
+      .clk (clk),
+      .d   (s8_control),
+      .q   (row_control_right[w])
+    );
   end
 
   always_ff @(posedge clk)
-    for (int w = 0; w < 16; w++) begin
-      if (row_control[w][3]) begin
-        for (int u = 0; u < 17; u++)
-          patch[w][u] <= (w == 15) ? s9_row[u] : patch[(w < 15) ? w + 1 : w][u];
-      end else if (row_control[w][2]) begin
-        for (int u = 0; u < 17; u++)
-          patch[w][u] <= (w == 0) ? s9_row[u] : patch[(w > 0) ? w - 1 : w][u];
-      end else if (row_control[w][1]) begin
-        for (int u = 0; u < 16; u++)
-          patch[w][u] <= patch[w][u+1];
+    for (int w = 0; w < 16; w++)
+      for (int u = 0; u < 17; u++) begin
+        logic [3:0] control;
+        control = (u < 9) ? row_control[w] : row_control_right[w];
+        if (control[3]) begin
+          if (control[2])
+            patch[w][u] <= (w == 15) ? s9_row[u] : patch[(w < 15) ? w + 1 : w][u];
+          else if (control[1])
+            patch[w][u] <= (w == 0) ? s9_row[u] : patch[(w > 0) ? w - 1 : w][u];
+          else if (u < 16)
+            patch[w][u] <= patch[w][(u < 16) ? u + 1 : u];
+        end
+        if (control[0] && u < 16)
+          cur_active[w][(u < 16) ? u : 15] <= cur_next[w][(u < 16) ? u : 15];
       end
-      if (row_control[w][0])
-        for (int u = 0; u < 16; u++)
-          cur_active[w][u] <= cur_next[w][u];
-    end
+
+  // A patch row read with a double error stays marked while it is in the
+  // patch, and every candidate that sums over it is marked.
+  logic [15:0] patch_spoiled;
+
+  always_ff @(posedge clk)
+    for (int w = 0; w < 16; w++)
+      if (flush_array)
+        patch_spoiled[w] <= 1'b0;
+      else if (row_control[w][2])
+        patch_spoiled[w] <= (w == 15) ? s9_spoiled : patch_spoiled[(w < 15) ? w + 1 : w];
+      else if (row_control[w][1])
+        patch_spoiled[w] <= (w == 0) ? s9_spoiled : patch_spoiled[(w > 0) ? w - 1 : w];
 
   // Absolute differences and tree
   // A negative difference enters the tree as its ones' complement, and its
@@ -771,10 +891,15 @@ module block_matcher #(
   // Tags follow the tree, ten stages behind the array
   logic [TAG-1:0] tree_tag [10];
 
+  logic tree_spoiled [10];
+
   always_ff @(posedge clk) begin
-    tree_tag[0] <= flush ? '0 : s10_tag;
-    for (int s = 1; s < 10; s++)
-      tree_tag[s] <= flush ? '0 : tree_tag[s-1];
+    tree_tag[0]     <= flush_array ? '0 : s10_tag;
+    tree_spoiled[0] <= patch_spoiled != '0;
+    for (int s = 1; s < 10; s++) begin
+      tree_tag[s]     <= flush_array ? '0 : tree_tag[s-1];
+      tree_spoiled[s] <= tree_spoiled[s-1];
+    end
   end
 
   // BEST CANDIDATE
@@ -782,62 +907,90 @@ module block_matcher #(
   // Key (SAD, |dx|+|dy|, dy, dx), with dx and dy offset by 8 so that the
   // unsigned order of the packed key is the specified order.
   logic               cand_valid, cand_first, cand_last;
-  logic signed [4:0]  cand_dx, cand_dy;
   logic [4:0]         cand_mag;
   logic [30:0]        cand_key;
   logic [30:0]        best_key;
-  logic [30:0]        next_key;
   logic [5:0]         cand_bi;
   logic [4:0]         cand_bj;
 
-  assign {cand_valid, cand_first, cand_last, cand_dx, cand_dy, cand_bi, cand_bj} = tree_tag[9];
+  assign {cand_valid, cand_first, cand_last} = tree_tag[9][TAG-1 -: 3];
+  assign {cand_bi, cand_bj}                   = tree_tag[9][10:0];
 
-  // |dx| + |dy| is worked out one stage ahead of the key
+  // |dx| + |dy| and the offset fields of the key are worked out one stage
+  // ahead, so that the compare starts at registers
   logic signed [4:0] ahead_dx, ahead_dy;
+  logic [4:0]        cand_dy_key, cand_dx_key;
 
   assign ahead_dx = $signed(tree_tag[8][20:16]);
   assign ahead_dy = $signed(tree_tag[8][15:11]);
 
-  always_ff @(posedge clk)
-    cand_mag <= 5'(ahead_dx < 0 ? -ahead_dx : ahead_dx) + 5'(ahead_dy < 0 ? -ahead_dy : ahead_dy);
-  assign cand_key = {sad, cand_mag, 5'(cand_dy + 5'sd8), 5'(cand_dx + 5'sd8)};
-  assign next_key = (cand_first || cand_key < best_key) ? cand_key : best_key;
+  always_ff @(posedge clk) begin
+    cand_mag    <= 5'(ahead_dx < 0 ? -ahead_dx : ahead_dx) + 5'(ahead_dy < 0 ? -ahead_dy : ahead_dy);
+    cand_dy_key <= 5'(ahead_dy + 5'sd8);
+    cand_dx_key <= 5'(ahead_dx + 5'sd8);
+  end
 
+  assign cand_key = {sad, cand_mag, cand_dy_key, cand_dx_key};
+
+  // The compare only enables the best key, and the block's result is read
+  // from the best key a cycle after its last candidate, so that no
+  // multiplexer follows the compare.
+  logic take_key;
+
+  assign take_key = cand_valid && (cand_first || cand_key < best_key);
+
+  // A block is marked when any of its candidates is
+  logic block_spoiled, next_spoiled;
+
+  assign next_spoiled = tree_spoiled[9] || (!cand_first && block_spoiled);
+
+  logic               last_taken;
+  logic [5:0]         last_bi;
+  logic [4:0]         last_bj;
   logic               d0_valid;
   logic signed [4:0]  d0_dx, d0_dy;
   logic [15:0]        d0_sad;
   logic [5:0]         d0_bi;
   logic [4:0]         d0_bj;
+  logic               d0_spoiled;
 
   always_ff @(posedge clk) begin
+    if (take_key)
+      best_key <= cand_key;
     if (cand_valid)
-      best_key <= next_key;
-    d0_valid <= !flush && cand_valid && cand_last;
-    d0_sad   <= next_key[30:15];
-    d0_dy    <= $signed(next_key[9:5]) - 5'sd8;
-    d0_dx    <= $signed(next_key[4:0]) - 5'sd8;
-    d0_bi    <= cand_bi;
-    d0_bj    <= cand_bj;
+      block_spoiled <= next_spoiled;
+    last_taken <= !flush_array && cand_valid && cand_last;
+    last_bi    <= cand_bi;
+    last_bj    <= cand_bj;
+    d0_valid   <= !flush_array && last_taken;
+    d0_spoiled <= block_spoiled;
+    d0_sad     <= best_key[30:15];
+    d0_dy      <= $signed(best_key[9:5]) - 5'sd8;
+    d0_dx      <= $signed(best_key[4:0]) - 5'sd8;
+    d0_bi      <= last_bi;
+    d0_bj      <= last_bj;
   end
 
   // REFINEMENT
 
-  logic result_valid;
+  logic       result_valid;
+  logic [2:0] refine_singles, refine_doubles;
 
-  assign mv_valid = result_valid && !flush;
+  assign mv_valid = result_valid && !flush_refine;
 
   subpixel_refine refine (
     .clk           (clk),
-    .flush         (flush),
+    .flush         (flush_refine),
     .start         (d0_valid),
     .start_dx      (d0_dx),
     .start_dy      (d0_dy),
     .start_sad     (d0_sad),
     .start_bi      (d0_bi),
     .start_bj      (d0_bj),
-    .cur_write       (cur_token_valid[3]),
+    .start_spoiled (d0_spoiled),
+    .cur_write       (cur_token_valid[READ_LATENCY]),
     .cur_write_slot  (job_slot),
-    .cur_write_place (cur_token_place[3]),
+    .cur_write_place (cur_token_place[READ_LATENCY]),
     .cur_write_data  (cur_word_q),
     .tex_threshold (tex_threshold),
     .patch_row     (refine_row),
@@ -848,7 +1001,37 @@ module block_matcher #(
     .mv_bj         (mv_bj),
     .mv_dx         (mv_dx),
     .mv_dy         (mv_dy),
-    .mv_textured   (mv_textured)
+    .mv_textured   (mv_textured),
+    .err_singles   (refine_singles),
+    .err_doubles   (refine_doubles)
   );
+
+  // WINDOW ERROR PULSES
+  // Up to seven corrected reads can come in one cycle, so a backlog gives
+  // them out one pulse a cycle. It holds 63 and drops events beyond that.
+  logic [2:0] new_singles, new_doubles;
+  logic [5:0] single_backlog, double_backlog;
+  logic [6:0] single_total, double_total;
+
+  always_ff @(posedge clk) begin
+    new_singles <= 3'(search_singles) + refine_singles;
+    new_doubles <= 3'(search_doubles) + refine_doubles;
+  end
+
+  assign single_total = 7'(single_backlog) + 7'(new_singles);
+  assign double_total = 7'(double_backlog) + 7'(new_doubles);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      single_backlog <= '0;
+      double_backlog <= '0;
+      ecc_single     <= 1'b0;
+      ecc_double     <= 1'b0;
+    end else begin
+      ecc_single     <= single_total != '0;
+      ecc_double     <= double_total != '0;
+      single_backlog <= (single_total > 7'd64) ? 6'd63 : (single_total == '0) ? 6'd0 : 6'(single_total - 7'd1);
+      double_backlog <= (double_total > 7'd64) ? 6'd63 : (double_total == '0) ? 6'd0 : 6'(double_total - 7'd1);
+    end
 
 endmodule

@@ -9,6 +9,7 @@ module subpixel_refine (
   input  logic [15:0]       start_sad,
   input  logic [5:0]        start_bi,
   input  logic [4:0]        start_bj,
+  input  logic              start_spoiled,     // the search read a double error
 
   input  logic              cur_write,
   input  logic [1:0]        cur_write_slot,
@@ -25,7 +26,10 @@ module subpixel_refine (
   output logic [4:0]        mv_bj,
   output logic [6:0]        mv_dx,
   output logic [6:0]        mv_dy,
-  output logic              mv_textured
+  output logic              mv_textured,
+
+  output logic [2:0]        err_singles,       // corrected reads this cycle
+  output logic [2:0]        err_doubles
 );
 
   localparam logic [2:0] ST_IDLE  = 3'd0;
@@ -35,6 +39,7 @@ module subpixel_refine (
   localparam logic [2:0] ST_OUT   = 3'd4;
 
   logic [2:0]        state;
+  logic              spoiled;               // a read of the block had a double error
   logic [1:0]        slot;                  // block number modulo 4
   logic signed [4:0] int_dx;
   logic [5:0]        block_i;
@@ -95,12 +100,12 @@ module subpixel_refine (
   // as the words arrive. Each half registers its own copy of the write port.
   // The read row is taken at the clock edge, so a row is read a cycle after
   // its step, as it was when the row was registered in front of a
-  // distributed RAM.
+  // distributed RAM. The read index is a register that moves with the step
+  // and stays one below it, so that no decrement sits in front of the block
+  // RAM address.
   logic [3:0]   cur_read_index;
   logic [71:0]  cur_write_code;
   logic [143:0] cur_codes;
-
-  assign cur_read_index = 4'(step - 5'd1);
 
   secded_enc #(.DATA(64)) cur_encoder (
     .data (tex_data),
@@ -286,11 +291,15 @@ module subpixel_refine (
     end
   end
 
+  logic [1:0] copy_single, copy_double;
+
   for (genvar p = 0; p < 2; p++) begin : g_copy_correct
     word_corrector corrector (
-      .clk  (clk),
-      .code (copy3_code[p]),
-      .data (copy5_word[p])
+      .clk        (clk),
+      .code       (copy3_code[p]),
+      .data       (copy5_word[p]),
+      .err_single (copy_single[p]),
+      .err_double (copy_double[p])
     );
   end
 
@@ -447,12 +456,44 @@ module subpixel_refine (
 
   // The current row is taken next to its RAMs, registered again and
   // corrected in the two stages after that
+  logic [1:0] cur_single, cur_double;
+
   for (genvar h = 0; h < 2; h++) begin : g_cur_correct
     word_corrector corrector (
-      .clk  (clk),
-      .code (cur_code1[72*h +: 72]),
-      .data (cur_row3[64*h +: 64])
+      .clk        (clk),
+      .code       (cur_code1[72*h +: 72]),
+      .data       (cur_row3[64*h +: 64]),
+      .err_single (cur_single[h]),
+      .err_double (cur_double[h])
     );
+  end
+
+  // READ ERRORS
+  // A patch copy read counts for its lanes inside the image, and a current
+  // row read for steps 1 to 16, the rows that the lanes take. The flags
+  // come three cycles after the corrector input, and the use of each read
+  // is registered beside them.
+  logic [1:0] copy_used;
+  logic [5:0] cur_probe;
+  logic [1:0] copy_event_single, copy_event_double, cur_event_single, cur_event_double;
+  logic       read_spoiled;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      copy_used[p] <= !flush && copy5_valid && copy_edge[{copy5_pair, 1'(p)}][0];
+    cur_probe <= {cur_probe[4:0], !flush && state == ST_EVAL && step != 5'd0 && step != 5'd17};
+  end
+
+  always_ff @(posedge clk) begin
+    copy_event_single <= copy_used & copy_single;
+    copy_event_double <= copy_used & copy_double;
+    cur_event_single  <= {2{cur_probe[5]}} & cur_single;
+    cur_event_double  <= {2{cur_probe[5]}} & cur_double;
+    err_singles       <= 3'(copy_event_single[0]) + 3'(copy_event_single[1])
+                       + 3'(cur_event_single[0]) + 3'(cur_event_single[1]);
+    err_doubles       <= 3'(copy_event_double[0]) + 3'(copy_event_double[1])
+                       + 3'(cur_event_double[0]) + 3'(cur_event_double[1]);
+    read_spoiled      <= (copy_event_double | cur_event_double) != '0;
   end
 
   // Lane parameters and tags, one register per stage
@@ -582,6 +623,7 @@ module subpixel_refine (
   logic signed [6:0] pending_qy [2];
   logic              compare_lane;
   logic              candidate_valid;
+  logic              compare_valid, compare_less;
   logic [36:0]       candidate_key;
   logic signed [6:0] candidate_qx, candidate_qy;
   logic [36:0]       best_key;
@@ -623,7 +665,7 @@ module subpixel_refine (
     drained <= pipeline_empty;
 
   always_comb begin
-    pipeline_empty = (pending == 2'b00) && !candidate_valid && !evaluate;
+    pipeline_empty = (pending == 2'b00) && !candidate_valid && !compare_valid && !evaluate;
     for (int l = 0; l < 2; l++) begin
       for (int s = 1; s <= 5; s++)
         if (lane_tag_pipe[l][s][2])
@@ -641,28 +683,35 @@ module subpixel_refine (
       slot            <= 2'd0;
       pending         <= 2'b00;
       candidate_valid <= 1'b0;
+      compare_valid   <= 1'b0;
     end else begin
-      // One result taken per cycle, lane 0 first, and compared a cycle later
+      // One result taken every other cycle, lane 0 first. The compare is
+      // registered, and the best key it updates is ready for the next one.
       for (int l = 0; l < 2; l++)
         if (lane_tag_sum[l][4][2] && lane_tag_sum[l][4][0])
           pending[l] <= 1'b1;
-      candidate_valid <= pending != 2'b00;
-      if (pending != 2'b00) begin
+      candidate_valid <= pending != 2'b00 && !candidate_valid;
+      if (pending != 2'b00 && !candidate_valid) begin
         pending[compare_lane] <= 1'b0;
         candidate_key <= pending_key[compare_lane];
         candidate_qx  <= pending_qx[compare_lane];
         candidate_qy  <= pending_qy[compare_lane];
       end
-      if (candidate_valid && candidate_key < best_key) begin
+      compare_valid <= candidate_valid;
+      compare_less  <= candidate_key < best_key;
+      if (compare_valid && compare_less) begin
         best_key <= candidate_key;
         best_qx  <= candidate_qx;
         best_qy  <= candidate_qy;
       end
+      if (read_spoiled)
+        spoiled <= 1'b1;
 
       case (state)
         ST_IDLE:
           if (start) begin
             state      <= ST_COPY;
+            spoiled    <= start_spoiled;
             int_dx     <= start_dx;
             block_i    <= start_bi;
             block_j    <= start_bj;
@@ -681,14 +730,16 @@ module subpixel_refine (
             copy_count <= copy_count + 6'd1;
           else if (!copy0_valid && !copy_ram_valid && !copy1_valid && !copy2_valid && !copy3_valid && !copy4_valid
                    && !copy5_valid && !copy6_valid && !copy7_valid) begin
-            state <= ST_EVAL;
-            pass  <= '0;
-            step  <= '0;
+            state          <= ST_EVAL;
+            pass           <= '0;
+            step           <= '0;
+            cur_read_index <= 4'd15;
           end
         end
         ST_EVAL: begin
           if (step == 5'd17) begin
-            step <= '0;
+            step           <= '0;
+            cur_read_index <= 4'd15;
             if (pass == 3'd4) begin
               pass  <= '0;
               state <= ST_DRAIN;
@@ -696,7 +747,8 @@ module subpixel_refine (
               pass <= pass + 3'd1;
             end
           end else begin
-            step <= step + 5'd1;
+            step           <= step + 5'd1;
+            cur_read_index <= step[3:0];
           end
         end
         ST_DRAIN:
@@ -718,7 +770,7 @@ module subpixel_refine (
           mv_bj       <= block_j;
           mv_dx       <= best_qx;
           mv_dy       <= best_qy;
-          mv_textured <= textured;
+          mv_textured <= textured && !spoiled;
         end
       endcase
     end

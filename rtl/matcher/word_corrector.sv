@@ -2,7 +2,9 @@
 module word_corrector (
   input  logic        clk,
   input  logic [71:0] code,
-  output logic [63:0] data      // two cycles after its code
+  output logic [63:0] data,      // two cycles after its code
+  output logic        err_single,  // three cycles after its code
+  output logic        err_double
 );
 
   // The syndrome of {s, 0} is s, so the decoder turns a registered syndrome
@@ -37,5 +39,46 @@ module word_corrector (
 
   always_ff @(posedge clk)
     data <= data_q ^ flip;
+
+  // ERROR FLAGS
+  // A single error has an odd syndrome that matches a data column (a bit of
+  // the flip mask) or a check column (weight one). The flags take their own
+  // copy of the syndrome register, away from the fanout of the flip, and the
+  // OR of the 64 compares is split into groups of four over two stages.
+  logic [7:0]  flag_syndrome_q;
+  logic [63:0] flag_flip;
+  logic [15:0] hit_q;
+  logic        check_hit_q, odd_q, nonzero_q;
+  logic        found;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        flag_single, flag_double;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    flag_syndrome_q <= code[71:64] ^ recheck;
+
+  secded_dec #(.DATA(64)) classifier (
+    .code       ({flag_syndrome_q, 64'd0}),
+    .data       (flag_flip),
+    .err_single (flag_single),
+    .err_double (flag_double)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) hit_q[g] <= |flag_flip[4*g +: 4];
+    check_hit_q <= 1'b0;
+    for (int b = 0; b < 8; b++)
+      if (flag_syndrome_q == 8'(1 << b)) check_hit_q <= 1'b1;
+    odd_q       <= ^flag_syndrome_q;
+    nonzero_q   <= flag_syndrome_q != '0;
+  end
+
+  assign found = odd_q && (hit_q != '0 || check_hit_q);
+
+  always_ff @(posedge clk) begin
+    err_single <= found;
+    err_double <= nonzero_q && !found;
+  end
 
 endmodule

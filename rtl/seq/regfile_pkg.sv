@@ -50,5 +50,5 @@ package regfile_pkg;
 
   localparam int CORE_W = $bits(core_state_t);
 
-  localparam int STATUS_WORDS = 11;  // from byte address 0x40
+  localparam int STATUS_WORDS = 12;  // from byte address 0x40
 endpackage

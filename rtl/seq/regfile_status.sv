@@ -12,6 +12,8 @@ module regfile_status
   input  logic        tap_double,
   input  logic        lb_corrected,
   input  logic        lb_double,
+  input  logic        mt_corrected,
+  input  logic        mt_double,
   input  logic [15:0] delay_corrected_count,
   input  logic [15:0] delay_double_count,
   input  logic        tap_refused,
@@ -37,7 +39,7 @@ module regfile_status
   endfunction
 
   // CORE COUNTERS
-  localparam int CORE_COUNTS = 7;
+  localparam int CORE_COUNTS = 9;
 
   logic [15:0] core_count [CORE_COUNTS];
   logic [15:0] delay_corrected_prev, delay_double_prev;
@@ -57,6 +59,8 @@ module regfile_status
       core_count[4] <= bump(core_count[4], delay_corrected_count - delay_corrected_prev);
       core_count[5] <= bump(core_count[5], delay_double_count - delay_double_prev);
       core_count[6] <= bump(core_count[6], 16'(tap_refused));
+      core_count[7] <= bump(core_count[7], 16'(mt_corrected));
+      core_count[8] <= bump(core_count[8], 16'(mt_double));
     end
 
   // CORE TO SYS HANDSHAKE
@@ -147,4 +151,5 @@ module regfile_status
   assign status[8]  = {16'd0, last_line_errors};
   assign status[9]  = {16'd0, last_single};
   assign status[10] = {16'd0, last_double};
+  assign status[11] = {core_view[8], core_view[7]};
 endmodule

@@ -96,6 +96,7 @@ module tof_top #(
   logic [11:0] tbl_rd_data;
   logic        tc_ecc_single, tc_ecc_double;
   logic        lb_ecc_single, lb_ecc_double, lb_overrun;
+  logic        mt_ecc_single, mt_ecc_double;
   logic [15:0] warp_ecc_corrected, warp_ecc_double;
   logic [15:0] sdram_single_count, sdram_double_count;
   logic        lk_frame_start, lk_frame_end, lk_cut, lk_frame_done;
@@ -124,6 +125,7 @@ module tof_top #(
     .core_tbl_rd_data(tbl_rd_data), .core_tbl_rd_error(tbl_rd_error),
     .core_tap_corrected(tc_ecc_single), .core_tap_double(tc_ecc_double),
     .core_lb_corrected(lb_ecc_single), .core_lb_double(lb_ecc_double),
+    .core_mt_corrected(mt_ecc_single), .core_mt_double(mt_ecc_double),
     .core_delay_corrected_count(warp_ecc_corrected), .core_delay_double_count(warp_ecc_double),
     .core_tap_refused(tbl_wr_refused),
     .rob_corrected(pu_rob_corrected), .rob_double(pu_rob_double),
@@ -290,7 +292,8 @@ module tof_top #(
     .cur_rd_en(cur_rd_en), .cur_rd_row(cur_rd_row), .cur_rd_word(cur_rd_word), .cur_rd_data(cur_rd_data),
     .ref_rd_en(ref_rd_en), .ref_rd_row(ref_rd_row), .ref_rd_word(ref_rd_word), .ref_rd_data(ref_rd_data),
     .cur_rows(cur_rows), .ref_rows(ref_rows), .mt_blockrow_done(mt_blockrow_done),
-    .mv_valid(mv_valid), .mv_bi(mv_bi), .mv_bj(mv_bj), .mv_dx(mv_dx), .mv_dy(mv_dy), .mv_textured(mv_textured)
+    .mv_valid(mv_valid), .mv_bi(mv_bi), .mv_bj(mv_bj), .mv_dx(mv_dx), .mv_dy(mv_dy), .mv_textured(mv_textured),
+    .ecc_single(mt_ecc_single), .ecc_double(mt_ecc_double)
   );
 
   // VECTOR MEDIAN AND WARP
@@ -343,8 +346,10 @@ module tof_top #(
     end
 
   assign fe_line_error = tc_line_end && tc_line_end_error;
-  assign fe_single_add = 3'(tc_ecc_single) + 3'(lb_ecc_single) + 3'(warp_ecc_corrected != warp_single_prev);
-  assign fe_double_add = 3'(tc_ecc_double) + 3'(lb_ecc_double) + 3'(warp_ecc_double != warp_double_prev);
+  assign fe_single_add = 3'(tc_ecc_single) + 3'(lb_ecc_single) + 3'(mt_ecc_single)
+                       + 3'(warp_ecc_corrected != warp_single_prev);
+  assign fe_double_add = 3'(tc_ecc_double) + 3'(lb_ecc_double) + 3'(mt_ecc_double)
+                       + 3'(warp_ecc_double != warp_double_prev);
 
   // FRAME SEQUENCER
   logic        be_start, be_buf, be_cut, be_done, link_up;

@@ -162,7 +162,7 @@ module tb_line_buffers;
   end
 
   // READ CHECKER
-  // A request seen at one edge must be answered by the data seen three edges
+  // A request seen at one edge must be answered by the data seen four edges
   // later, which checks the latency as well as the contents.
   typedef struct {
     bit          valid;
@@ -172,35 +172,39 @@ module tb_line_buffers;
     int          word;
   } request_t;
 
-  request_t cur_pipe [3];
-  request_t ref_pipe [3];
+  localparam int LATENCY = 4;
+
+  request_t cur_pipe [LATENCY];
+  request_t ref_pipe [LATENCY];
   request_t cur_next, ref_next;
   int       reads_checked = 0;
 
   initial begin
     cur_next.valid = 0;
     ref_next.valid = 0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < LATENCY; i++) begin
       cur_pipe[i].valid = 0;
       ref_pipe[i].valid = 0;
     end
   end
 
   always @(posedge clk) begin
-    if (cur_pipe[2].valid && cur_pipe[2].check && cur_rd_data !== cur_pipe[2].expect_data
-        && !(cur_pipe[2].row == skip_row && cur_pipe[2].word == skip_word))
-      fail($sformatf("cur row %0d word %0d: %h, expected %h", cur_pipe[2].row, cur_pipe[2].word,
-                     cur_rd_data, cur_pipe[2].expect_data));
-    if (ref_pipe[2].valid && ref_pipe[2].check && ref_rd_data !== ref_pipe[2].expect_data)
-      fail($sformatf("ref row %0d word %0d: %h, expected %h", ref_pipe[2].row, ref_pipe[2].word,
-                     ref_rd_data, ref_pipe[2].expect_data));
-    if (cur_pipe[2].valid && cur_pipe[2].check) reads_checked++;
-    if (ref_pipe[2].valid && ref_pipe[2].check) reads_checked++;
-    cur_pipe[2] = cur_pipe[1];
-    cur_pipe[1] = cur_pipe[0];
+    if (cur_pipe[LATENCY-1].valid && cur_pipe[LATENCY-1].check
+        && cur_rd_data !== cur_pipe[LATENCY-1].expect_data
+        && !(cur_pipe[LATENCY-1].row == skip_row && cur_pipe[LATENCY-1].word == skip_word))
+      fail($sformatf("cur row %0d word %0d: %h, expected %h", cur_pipe[LATENCY-1].row,
+                     cur_pipe[LATENCY-1].word, cur_rd_data, cur_pipe[LATENCY-1].expect_data));
+    if (ref_pipe[LATENCY-1].valid && ref_pipe[LATENCY-1].check
+        && ref_rd_data !== ref_pipe[LATENCY-1].expect_data)
+      fail($sformatf("ref row %0d word %0d: %h, expected %h", ref_pipe[LATENCY-1].row,
+                     ref_pipe[LATENCY-1].word, ref_rd_data, ref_pipe[LATENCY-1].expect_data));
+    if (cur_pipe[LATENCY-1].valid && cur_pipe[LATENCY-1].check) reads_checked++;
+    if (ref_pipe[LATENCY-1].valid && ref_pipe[LATENCY-1].check) reads_checked++;
+    for (int i = LATENCY - 1; i > 0; i--) begin
+      cur_pipe[i] = cur_pipe[i-1];
+      ref_pipe[i] = ref_pipe[i-1];
+    end
     cur_pipe[0] = cur_next;
-    ref_pipe[2] = ref_pipe[1];
-    ref_pipe[1] = ref_pipe[0];
     ref_pipe[0] = ref_next;
     if (!cur_rd_en) cur_pipe[0].valid = 0;
     if (!ref_rd_en) ref_pipe[0].valid = 0;

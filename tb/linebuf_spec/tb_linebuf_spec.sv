@@ -207,7 +207,7 @@ module tb_linebuf_spec;
   endtask
 
   // MATCHER STAND-IN
-  // Reads are given one per cycle from a queue and checked exactly 3 cycles
+  // Reads are given one per cycle from a queue and checked exactly 4 cycles
   // later. A release entry pulses mt_blockrow_done.
   typedef struct { bit release_row; bit reference; int row; int word; logic [63:0] data; bit check; } request_t;
   request_t requests [$];
@@ -221,26 +221,26 @@ module tb_linebuf_spec;
     if (lb_overrun) overrun_pulses++;
   end
 
-  logic [2:0] cur_pipe = 0, ref_pipe = 0;
-  request_t   cur_line [4], ref_line [4];   // [0] is set as the request is driven
+  logic [3:0] cur_pipe = 0, ref_pipe = 0;
+  request_t   cur_line [5], ref_line [5];   // [0] is set as the request is driven
 
   always @(posedge clk) begin
-    // the read issued three edges ago is due now
-    if (cur_pipe[2] && cur_line[3].check) begin
+    // the read issued four edges ago is due now
+    if (cur_pipe[3] && cur_line[4].check) begin
       reads_checked++;
-      if (cur_rd_data !== cur_line[3].data)
-        fail($sformatf("current row %0d word %0d read %h, expected %h", cur_line[3].row, cur_line[3].word,
-                       cur_rd_data, cur_line[3].data));
+      if (cur_rd_data !== cur_line[4].data)
+        fail($sformatf("current row %0d word %0d read %h, expected %h", cur_line[4].row, cur_line[4].word,
+                       cur_rd_data, cur_line[4].data));
     end
-    if (ref_pipe[2] && ref_line[3].check) begin
+    if (ref_pipe[3] && ref_line[4].check) begin
       reads_checked++;
-      if (ref_rd_data !== ref_line[3].data)
-        fail($sformatf("band row %0d word %0d read %h, expected %h", ref_line[3].row, ref_line[3].word,
-                       ref_rd_data, ref_line[3].data));
+      if (ref_rd_data !== ref_line[4].data)
+        fail($sformatf("band row %0d word %0d read %h, expected %h", ref_line[4].row, ref_line[4].word,
+                       ref_rd_data, ref_line[4].data));
     end
-    cur_pipe <= {cur_pipe[1:0], cur_rd_en};
-    ref_pipe <= {ref_pipe[1:0], ref_rd_en};
-    for (int i = 3; i > 0; i--) begin
+    cur_pipe <= {cur_pipe[2:0], cur_rd_en};
+    ref_pipe <= {ref_pipe[2:0], ref_rd_en};
+    for (int i = 4; i > 0; i--) begin
       cur_line[i] = cur_line[i - 1];
       ref_line[i] = ref_line[i - 1];
     end

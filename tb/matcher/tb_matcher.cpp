@@ -99,12 +99,12 @@ public:
         check_requests(cur, ref);
         observe_outputs();
 
-        cur_pipe_[cycle_ % 4] = cur;
-        ref_pipe_[cycle_ % 4] = ref;
-        const Request& cur_old = cur_pipe_[(cycle_ + 1) % 4];   // three cycles ago
-        const Request& ref_old = ref_pipe_[(cycle_ + 1) % 4];
-        dut_->cur_rd_data = cycle_ >= 3 ? word_of(cur_old, false) : kGarbage;
-        dut_->ref_rd_data = cycle_ >= 3 ? word_of(ref_old, true) : kGarbage;
+        cur_pipe_[cycle_ % 5] = cur;
+        ref_pipe_[cycle_ % 5] = ref;
+        const Request& cur_old = cur_pipe_[(cycle_ + 1) % 5];   // four cycles ago
+        const Request& ref_old = ref_pipe_[(cycle_ + 1) % 5];
+        dut_->cur_rd_data = cycle_ >= 4 ? word_of(cur_old, false) : kGarbage;
+        dut_->ref_rd_data = cycle_ >= 4 ? word_of(ref_old, true) : kGarbage;
 
         dut_->clk = 0;
         dut_->eval();
@@ -220,7 +220,7 @@ private:
     bool sensor_paced_ = false;
     int released_ = 0;
     uint64_t cycle_ = 0, start_cycle_ = 0, abort_cycle_ = 0;
-    Request cur_pipe_[4], ref_pipe_[4];
+    Request cur_pipe_[5], ref_pipe_[5];
     std::vector<Vector> vectors_;
     std::vector<uint64_t> done_cycles_;
 };

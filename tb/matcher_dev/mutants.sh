@@ -36,8 +36,8 @@ mutant() {
   fi
 }
 
-mutant key_order     block_matcher.sv 's/cand_key = {sad, cand_mag, 5.(cand_dy + 5.sd8), 5.(cand_dx + 5.sd8)}/cand_key = {sad, cand_mag, 5'"'"'(cand_dx + 5'"'"'sd8), 5'"'"'(cand_dy + 5'"'"'sd8)}/' diagonal
-mutant store_row     block_matcher.sv 's/ref_token_row\[4\], ref_code_q/ref_token_row[3], ref_code_q/' shift
+mutant key_order     block_matcher.sv 's/cand_key = {sad, cand_mag, cand_dy_key, cand_dx_key}/cand_key = {sad, cand_mag, cand_dx_key, cand_dy_key}/' diagonal
+mutant store_row     block_matcher.sv 's/ref_token_row\[READ_LATENCY+1\], ref_code_q/ref_token_row[READ_LATENCY], ref_code_q/' shift
 mutant row_ready     block_matcher.sv 's/&& job_row_ready && job_order_ready/\&\& job_order_ready/' shift +pace=820
 mutant early_release block_matcher.sv 's/job_finish \&\& (job_i == 6.(BLOCK_COLS - 1))/job_finish \&\& (job_i == 6'"'"'(BLOCK_COLS - 3))/' shift
 mutant subframe_zero block_matcher.sv "s/(subframe_q != 3'd0) ? 2'd2 : 2'd0/2'd2/" shift
@@ -48,6 +48,9 @@ mutant left_edge     subpixel_refine.sv 's/copy5_lanes\[2\]\[7:0\] : copy5_lanes
 mutant threshold     subpixel_refine.sv 's/texture\[texture_slot\] >= tex_threshold/texture[texture_slot] > tex_threshold/' lowtex
 mutant rounding      subpixel_refine.sv "s/left  = {strip\[u\], 1'b1}/left  = {strip[u], 1'b0}/" shift
 mutant refine_order  subpixel_refine.sv 's/7.(qy + 7.sd40), 7.(qx + 7.sd40)}/7'"'"'(qx + 7'"'"'sd40), 7'"'"'(qy + 7'"'"'sd40)}/' diagonal
+mutant unmarked      subpixel_refine.sv 's/mv_textured <= textured \&\& !spoiled/mv_textured <= textured/' shift +inject=current +bits=2 +at=300
+mutant patch_mark    block_matcher.sv 's/tree_spoiled\[0\] <= patch_spoiled != .0;/tree_spoiled[0] <= 1'"'"'b0;/' shift +inject=search +bits=2 +at=100
+mutant uncounted     block_matcher.sv 's/lane_used\[l\] <= s7_valid/lane_used[l] <= !s7_valid \&\& s7_valid/' shift +inject=search +bits=1 +at=100
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

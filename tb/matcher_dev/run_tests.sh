@@ -40,9 +40,16 @@ check elab_slang yosys -q -p "read_slang $rtl --top block_matcher; hierarchy -ch
 # MODELS
 check golden g++ -O2 -Wall -Wextra -Werror -o "$build/matcher_golden" tb/matcher_dev/golden.cpp
 for rows in 32 480; do
-  check "verilate_$rows" verilator --binary -Wno-fatal --timing -O2 -GIMAGE_ROWS=$rows \
+  check "verilate_$rows" verilator --binary -Wno-fatal --timing -O2 -j "${VJOBS:-2}" -GIMAGE_ROWS=$rows \
     --top-module tb_matcher_dev -Mdir "$build/obj$rows" $rtl tb/matcher_dev/tb_matcher_dev.sv -o vtb
 done
+
+# CORRECTOR, every single and double error
+rm -f "$build/corrector.vvp"
+check build_corrector iverilog -g2012 -o "$build/corrector.vvp" -s tb_word_corrector \
+  rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/matcher/word_corrector.sv tb/matcher_dev/tb_word_corrector.sv
+log_file=$build/logs/corrector.log
+check corrector sim vvp -n "$build/corrector.vvp"
 
 # STIMULUS
 gen() {
@@ -71,10 +78,17 @@ run_case abort_rowend  obj32  edge   +abort=40
 run_case restart       obj32  random +restart=55 +subframe=2
 run_case paced         obj32  shift  +pace=820
 run_case paced_ref     obj32  ties   +pace=300 +refpace=200
+run_case inject_search_single  obj32 shift +inject=search +bits=1 +at=100
+run_case inject_search_double  obj32 shift +inject=search +bits=2 +at=100
+run_case inject_refine_single  obj32 shift +inject=refine +bits=1 +at=100
+run_case inject_refine_double  obj32 shift +inject=refine +bits=2 +at=100
+run_case inject_current_single obj32 shift +inject=current +bits=1 +at=300
+run_case inject_current_double obj32 shift +inject=current +bits=2 +at=300
 run_case full          obj480 full
 run_case full_paced    obj480 fulledge +pace=820
 
 # The same testbench in Icarus on one small case
+rm -f "$build/tb_icarus.vvp"
 check build_icarus iverilog -g2012 -o "$build/tb_icarus.vvp" -s tb_matcher_dev \
   -P tb_matcher_dev.IMAGE_ROWS=32 $rtl tb/matcher_dev/tb_matcher_dev.sv
 log_file=$build/logs/icarus_edge.log

@@ -26,6 +26,7 @@ module tb_matcher_dev #(
   logic [4:0]  mv_bj;
   logic [6:0]  mv_dx, mv_dy;
   logic        mv_textured;
+  logic        ecc_single, ecc_double;
 
   block_matcher #(.IMAGE_ROWS(IMAGE_ROWS)) dut (.*);
 
@@ -87,28 +88,30 @@ module tb_matcher_dev #(
 
   // LINE BUFFER MODEL
 
-  // Reads return exactly three cycles after the request. Any other cycle
+  // Reads return exactly four cycles after the request. Any other cycle
   // carries junk, so a capture on the wrong cycle shows as a mismatch.
-  logic [63:0] cur_pipe [3];
-  logic [63:0] ref_pipe [3];
-  logic [2:0]  cur_pipe_valid = '0, ref_pipe_valid = '0;
+  logic [63:0] cur_pipe [4];
+  logic [63:0] ref_pipe [4];
+  logic [3:0]  cur_pipe_valid = '0, ref_pipe_valid = '0;
   longint      rows_start = 0;
   int          released = 0;
   logic        pacing = 1'b0;
 
   always @(posedge clk) begin
-    cur_pipe_valid <= {cur_pipe_valid[1:0], cur_rd_en};
-    ref_pipe_valid <= {ref_pipe_valid[1:0], ref_rd_en};
+    cur_pipe_valid <= {cur_pipe_valid[2:0], cur_rd_en};
+    ref_pipe_valid <= {ref_pipe_valid[2:0], ref_rd_en};
     cur_pipe[0] <= cur_image[int'(cur_rd_row) * 80 + int'(cur_rd_word)];
     ref_pipe[0] <= ref_image[int'(ref_rd_row) * 80 + int'(ref_rd_word)];
     cur_pipe[1] <= cur_pipe[0];
     ref_pipe[1] <= ref_pipe[0];
     cur_pipe[2] <= cur_pipe[1];
     ref_pipe[2] <= ref_pipe[1];
+    cur_pipe[3] <= cur_pipe[2];
+    ref_pipe[3] <= ref_pipe[2];
   end
 
-  assign cur_rd_data = cur_pipe_valid[2] ? cur_pipe[2] : {$urandom, $urandom};
-  assign ref_rd_data = ref_pipe_valid[2] ? ref_pipe[2] : {$urandom, $urandom};
+  assign cur_rd_data = cur_pipe_valid[3] ? cur_pipe[3] : {$urandom, $urandom};
+  assign ref_rd_data = ref_pipe_valid[3] ? ref_pipe[3] : {$urandom, $urandom};
 
   // Outside a matched subframe every row is held, so that a matcher that
   // wrongly runs there is seen reading.
@@ -152,7 +155,7 @@ module tb_matcher_dev #(
     if (mt_blockrow_done)
       released <= released + 1;
     // The loader must not overwrite the waiting block before the array takes it
-    if (dut.cur_token_valid[3] && ((dut.s1_valid && dut.s1_tag[22]) || (dut.s2_valid && dut.s2_tag[22])
+    if (dut.cur_token_valid[4] && ((dut.s1_valid && dut.s1_tag[22]) || (dut.s2_valid && dut.s2_tag[22])
         || (dut.ram_valid && dut.ram_tag[22])
         || (dut.s3_valid && dut.s3_tag[22]) || (dut.s4_valid && dut.s4_tag[22])
         || (dut.s5_valid && dut.s5_tag[22]) || (dut.s6_valid && dut.s6_tag[22])
@@ -186,13 +189,69 @@ module tb_matcher_dev #(
   // is still seen.
   int searches = 0;
 
+  // WINDOW ERRORS
+  // +inject=search, refine or current flips one data bit (+bits=1) or two
+  // (+bits=2) of a word right after the loader's +at-th write to bank 2 of
+  // the search or refinement copy, or to the first half of the current
+  // blocks. A single error must leave every result as the reference gives
+  // it. A double error must mark every block whose result it changes, and
+  // at most three blocks of one block row.
+  string  inject;
+  int     inject_bits, inject_at;
+  int     inject_writes = 0;
+  logic   inject_pending = 1'b0;
+  logic   inject_done = 1'b0;
+  int     inject_row;
+  longint single_pulses = 0, double_pulses = 0;
+  int     marked = 0, marked_row = -1;
+
+  function automatic logic [71:0] inject_mask();
+    return (inject_bits == 2) ? 72'h10_0000_0020 : 72'h20;
+  endfunction
+
+  always @(posedge clk) begin
+    if (pacing && expecting && inject != "" && !inject_done && !inject_pending) begin
+      if ((inject == "search" && dut.g_bank[2].search_write)
+          || (inject == "refine" && dut.g_bank[2].refine_write)
+          || (inject == "current" && dut.refine.g_cur_half[0].half_write)) begin
+        inject_writes <= inject_writes + 1;
+        if (inject_writes + 1 == inject_at) begin
+          inject_pending <= 1'b1;
+          inject_row <= (inject == "search") ? int'(dut.g_bank[2].search_write_row)
+                      : (inject == "refine") ? int'(dut.g_bank[2].refine_write_row)
+                      : int'(dut.refine.g_cur_half[0].half_write_row);
+        end
+      end
+    end
+    if (pacing && expecting && ecc_single) single_pulses <= single_pulses + 1;
+    if (pacing && expecting && ecc_double) double_pulses <= double_pulses + 1;
+  end
+
+  always @(negedge clk)
+    if (inject_pending && !inject_done) begin
+      if (inject == "search")
+        dut.g_bank[2].bank.search_copy.words[inject_row] ^= inject_mask();
+      else if (inject == "refine")
+        dut.g_bank[2].bank.refine_copy.words[inject_row] ^= inject_mask();
+      else
+        dut.refine.g_cur_half[0].half_store.words[inject_row] ^= inject_mask();
+      inject_done = 1'b1;
+      $display("injected %0d-bit error at cycle %0d into %s row %0d", inject_bits, cycle, inject, inject_row);
+    end
+
+  // With a double error, the results of marked blocks are not compared
+  function automatic logic excused(input int n);
+    return inject_bits == 2 && !mv_textured && expect_tex[n] != 0;
+  endfunction
+
   always @(posedge clk) begin
     if (expecting && dut.d0_valid && !dut.flush) begin
-      if (searches < BLOCKS && int'(dut.d0_sad) != expect_sad[searches])
+      if (searches < BLOCKS && int'(dut.d0_sad) != expect_sad[searches] && !(inject_bits == 2 && dut.d0_spoiled))
         fail($sformatf("search %0d: best SAD %0d, expected %0d", searches, dut.d0_sad, expect_sad[searches]));
       searches <= searches + 1;
     end
-    if (mv_valid && expecting && results < BLOCKS && int'(dut.refine.best_key[36:21]) != expect_sadq[results])
+    if (mv_valid && expecting && results < BLOCKS && int'(dut.refine.best_key[36:21]) != expect_sadq[results]
+        && !excused(results))
       fail($sformatf("block %0d: refined SAD %0d, expected %0d", results, dut.refine.best_key[36:21], expect_sadq[results]));
   end
 
@@ -203,9 +262,16 @@ module tb_matcher_dev #(
       end else begin
         int n;
         n = results;
+        if (excused(n)) begin
+          marked++;
+          if (marked_row >= 0 && marked_row != int'(mv_bj))
+            fail($sformatf("block %0d,%0d marked, another block row %0d marked before", mv_bi, mv_bj, marked_row));
+          marked_row = int'(mv_bj);
+          $display("block %0d,%0d marked by a double error", mv_bi, mv_bj);
+        end
         if (int'(mv_bi) != expect_bi[n] || int'(mv_bj) != expect_bj[n]
-            || int'($signed(mv_dx)) != expect_dx[n] || int'($signed(mv_dy)) != expect_dy[n]
-            || int'(mv_textured) != expect_tex[n])
+            || (!excused(n) && (int'($signed(mv_dx)) != expect_dx[n] || int'($signed(mv_dy)) != expect_dy[n]
+                                || int'(mv_textured) != expect_tex[n])))
           fail($sformatf("block %0d,%0d: got d=(%0d,%0d) tex %0d, expected block %0d,%0d d=(%0d,%0d) tex %0d",
                          mv_bi, mv_bj, $signed(mv_dx), $signed(mv_dy), mv_textured,
                          expect_bi[n], expect_bj[n], expect_dx[n], expect_dy[n], expect_tex[n]));
@@ -249,6 +315,9 @@ module tb_matcher_dev #(
     if (!$value$plusargs("abort=%d", abort_after)) abort_after = 0;
     if (!$value$plusargs("restart=%d", restart_after)) restart_after = 0;
     if (!$value$plusargs("subframe=%d", subframe)) subframe = 1;
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
+    if (!$value$plusargs("bits=%d", inject_bits)) inject_bits = 0;
+    if (!$value$plusargs("at=%d", inject_at)) inject_at = 1;
     load_files();
 
     repeat (10) @(posedge clk);
@@ -306,6 +375,16 @@ module tb_matcher_dev #(
     end
     $display("cycles: first block row %0d, block row period at most %0d, subframe %0d, refinement at most %0d",
              first_row, worst, row_done_cycle[BLOCK_ROWS-1], refine_longest);
+    $display("window errors: %0d single and %0d double pulses, %0d blocks marked", single_pulses, double_pulses,
+             marked);
+    if (inject == "" && (single_pulses != 0 || double_pulses != 0 || marked != 0))
+      fail("error pulses or marked blocks without an injected error");
+    if (inject != "" && !inject_done)
+      fail("the error was never injected");
+    if (inject != "" && inject_bits == 1 && (single_pulses == 0 || double_pulses != 0 || marked != 0))
+      fail("a single error must be corrected and counted as single only");
+    if (inject != "" && inject_bits == 2 && (double_pulses == 0 || single_pulses != 0 || marked == 0 || marked > 3))
+      fail("a double error must be counted as double only and mark one to three blocks");
     if (errors != 0)
       $fatal(1, "FAIL %s: %0d errors", dir, errors);
     $display("PASS %s: %0d blocks", dir, results);

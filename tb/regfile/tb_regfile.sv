@@ -49,6 +49,7 @@ module tb_regfile;
   logic        core_tbl_rd_valid = 1'b0, core_tbl_rd_error = 1'b0;
   logic [11:0] core_tbl_rd_data = '0;
   logic        tap_corrected = 0, tap_double = 0, lb_corrected = 0, lb_double = 0, tap_refused = 0;
+  logic        mt_corrected = 0, mt_double = 0;
   logic [15:0] delay_corrected = 0, delay_double = 0;
   logic        rob_corrected = 0, rob_double = 0, wig_refused = 0;
   logic [2:0]  wig_corrected = 0;
@@ -77,6 +78,7 @@ module tb_regfile;
     .core_tbl_rd_data(core_tbl_rd_data), .core_tbl_rd_error(core_tbl_rd_error),
     .core_tap_corrected(tap_corrected), .core_tap_double(tap_double),
     .core_lb_corrected(lb_corrected), .core_lb_double(lb_double),
+    .core_mt_corrected(mt_corrected), .core_mt_double(mt_double),
     .core_delay_corrected_count(delay_corrected), .core_delay_double_count(delay_double),
     .core_tap_refused(tap_refused),
     .rob_corrected(rob_corrected), .rob_double(rob_double), .wig_corrected(wig_corrected),
@@ -376,11 +378,13 @@ module tb_regfile;
           lb_corrected  <= i < 11;
           lb_double     <= i < 13;
           tap_refused   <= i < 17;
+          mt_corrected  <= i < 19;
+          mt_double     <= i < 23;
           delay_corrected <= delay_corrected + 16'(i % 3);
           delay_double    <= delay_double + 16'(i == 20);
         end
         @(posedge clk_core);
-        {tap_corrected, tap_double, lb_corrected, lb_double, tap_refused} <= '0;
+        {tap_corrected, tap_double, lb_corrected, lb_double, tap_refused, mt_corrected, mt_double} <= '0;
       end
       begin
         for (int i = 0; i < 37; i++) begin
@@ -408,7 +412,7 @@ module tb_regfile;
     join
     repeat (40) @(posedge clk_sys);
     begin
-      logic [31:0] want [11];
+      logic [31:0] want [12];
       want[0]  = {16'd7, 16'd5};
       want[1]  = {16'd13, 16'd11};
       want[2]  = {16'd1, 16'd36};
@@ -420,7 +424,8 @@ module tb_regfile;
       want[8]  = 32'd21;
       want[9]  = 32'd22;
       want[10] = 32'd23;
-      for (int i = 0; i < 11; i++) begin
+      want[11] = {16'd23, 16'd19};
+      for (int i = 0; i < 12; i++) begin
         read_word(18'(18'h40 + 4 * i), value);
         check(value == want[i], $sformatf("status %h: %h want %h", 18'h40 + 4 * i, value, want[i]));
       end
