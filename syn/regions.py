@@ -264,10 +264,11 @@ for name, region in label.items():
 bound = 0
 unplaced = []
 usage = []
-for region in regions:
+def bind_region(region, spread):
+    missing = []
     names = members.get(region.name, [])
     if not names:
-        continue
+        return {}, [], None
     inside = set(names)
     x0, y0, x1, y1 = region.box
     rows = [y for y in range(y0, y1 + 1) if any((x, y) in logic_tiles for x in range(x0, x1 + 1))]
@@ -362,7 +363,7 @@ for region in regions:
                 done = True
                 break
         if not done:
-            unplaced.extend(chain)
+            missing.extend(chain)
 
     # LUT RAMs, slices A to C of one tile
     rams = {}
@@ -382,7 +383,7 @@ for region in regions:
                 done = True
                 break
         if not done:
-            unplaced.extend(name for _, name in rams[prefix])
+            missing.extend(name for _, name in rams[prefix])
 
     # plain LUTs in order of connection, each with the flop paired with it
     luts = [n for n in names if n not in placed and str(cells[n].type) == "TRELLIS_COMB"]
@@ -405,7 +406,7 @@ for region in regions:
     # the router needs.
     slots = [(tile, letter, half) for tile in tiles for letter in SLICES for half in (0, 1)]
     open_slots = [slot for slot in slots if slot[1] in free[slot[0]]]
-    stride = max(1.0, 0.97 * len(open_slots) / max(1, len(order)))
+    stride = max(1.0, 0.97 * len(open_slots) / max(1, len(order))) if spread else 1.0
     target = 0.0
     for name in order:
         done = False
@@ -426,7 +427,7 @@ for region in regions:
                 else:
                     position += 1
         if not done:
-            unplaced.append(name)
+            missing.append(name)
             continue
         if position >= int(target):
             target = max(target + stride, position + 1.0)
@@ -454,16 +455,30 @@ for region in regions:
             if not done:
                 flop_cursor += 64
         if not done:
-            unplaced.append(name)
+            missing.append(name)
 
-    left = [n for n in names if n not in placed and n not in unplaced]
-    unplaced.extend(left)
+    left = [n for n in names if n not in placed and n not in missing]
+    missing.extend(left)
     used = set()
     for bel in placed.values():
         location = ctx.getBelLocation(bel)
         used.add((location.x, location.y))
-    usage.append((region.name, len(names), len(placed), len(used), len(tiles),
-                  max([len(c) // 2 for c in chains] or [0]), len(rams)))
+    row = (region.name, len(names), len(placed), len(used), len(tiles),
+           max([len(c) // 2 for c in chains] or [0]), len(rams))
+    return placed, missing, row
+
+for region in regions:
+    placed_cells, missing, row = bind_region(region, True)
+    if missing:
+        # a region whose flops of rare clock domains found no slice between the spread
+        # LUTs is bound again packed from its top
+        for bel in placed_cells.values():
+            ctx.unbindBel(bel)
+        bound -= len(placed_cells)
+        placed_cells, missing, row = bind_region(region, False)
+    unplaced.extend(missing)
+    if row is not None:
+        usage.append(row)
 
 print("regions: %d copy cells bound inside their regions before placement" % bound)
 for name, total, done, used, size, longest, ram_count in usage:
