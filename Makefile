@@ -16,7 +16,7 @@ SEED    ?= 1
 
 .DELETE_ON_ERROR:
 
-.PHONY: crossings xio-checks tmr-checks test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit release ooc mutants model depth clean \
+.PHONY: crossings xio-checks tmr-checks reset-sources test unit sim-r2 upset-build upset-sample upset-fail upsets lint model-test unit sim sim-full pins synth pack pnr bit release ooc mutants model depth clean \
         spec spec-mutants coverage coverage-selftest gate sim-4state sim-4state-selftest
 
 # Everything CI runs. The checks are independent, so they run side by side and
@@ -31,7 +31,7 @@ TOP_CASES := rmap_access mid_frame_writes clock_loss_line clock_loss_back spw_li
 # The longest checks are listed first, so that they start first.
 CHECKS := pack mutants upset-sample unit-sensor sim sim-r2 $(addprefix sim-case-,$(TOP_CASES)) \
           $(addprefix unit-,$(subst /,_,$(filter-out sensor,$(UNIT_TB)))) $(addprefix spec-,$(SPEC_TB)) \
-          pins lint tmr-checks xio-checks model-test
+          pins lint tmr-checks xio-checks reset-sources model-test
 
 test:
 	@mkdir -p $(BUILD)/logs
@@ -63,6 +63,29 @@ tmr-checks:
 
 model-test:
 	$(MAKE) -C model test BUILD=$(BUILD)/model
+
+# ASYNCHRONOUS RESET SOURCES
+# Every asynchronous reset of the elaborated design comes from one flop or
+# from reset inputs, with the waivers of constraints/reset_waivers.csv. The
+# check is seen to pass on the allowed forms and to fail on an unregistered
+# filter on both sides of a crossing and on two flops gated into a reset.
+RESETS      := $(BUILD)/reset_sources
+RESET_CASES := $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/tests/cases/reset_sources/reset_cases.sv
+reset-sources:
+	mkdir -p $(RESETS)
+	for top in reset_good reset_bad; do \
+	  TOP=$$top FILES="$(RESET_CASES)" OUT=$(RESETS)/$$top.json yosys -q -c syn/elaborate.tcl > $(RESETS)/$$top.log 2>&1 \
+	    || { tail -20 $(RESETS)/$$top.log; exit 1; }; \
+	done
+	python3 scripts/check_reset_sources.py $(RESETS)/reset_good.json
+	! python3 scripts/check_reset_sources.py $(RESETS)/reset_bad.json > $(RESETS)/reset_bad.txt
+	grep -q "^FAIL reset_bad: gated resets u_count_gated.rst\[0\] and comes from 2 flops: armed, hold$$" $(RESETS)/reset_bad.txt
+	grep -q "^FAIL reset_bad.u_sides: rst_a_all resets .* from 2 flops: g_filtered.u_b_to_a.stage\[2\], g_filtered.u_b_to_a.stage\[3\]$$" $(RESETS)/reset_bad.txt
+	grep -q "^FAIL reset_bad.u_sides: rst_b_all resets .* from 2 flops: g_filtered.u_a_to_b.stage\[2\], g_filtered.u_a_to_b.stage\[3\]$$" $(RESETS)/reset_bad.txt
+	test $$(grep -c "^FAIL" $(RESETS)/reset_bad.txt) -eq 3
+	TOP=tof_top FILES="$(RTL)" OUT=$(RESETS)/tof_top.json yosys -q -c syn/elaborate.tcl > $(RESETS)/tof_top.log 2>&1 \
+	  || { tail -20 $(RESETS)/tof_top.log; exit 1; }
+	python3 scripts/check_reset_sources.py $(RESETS)/tof_top.json --waivers constraints/reset_waivers.csv
 
 # CROSSINGS AND I/O TIMING
 # Each check is seen to pass on a small routed design and to fail on it: the

@@ -119,6 +119,14 @@ reports full on its write side and empty on its read side while either side
 is in reset, and the SDRAM client ports hold ``cmd_ready`` and
 ``wdata_ready`` low until initialization is done.
 
+The asynchronous reset of a flop is a reset input of its module, one flop, or
+a vote of three copies, and its logic may combine reset inputs with at most
+one flop. A reset input is checked in the same way in the module above.
+Logic of two flops can pulse when they move in opposite directions in one
+edge. ``make reset-sources`` checks this on a Yosys elaboration of the RTL,
+and ``constraints/reset_waivers.csv`` gives the two waived resets with their
+reasons.
+
 A crossing FIFO (``async_fifo``, and ``sdram_fifo`` in the SDRAM client ports)
 resets both sides when either is reset. The write side's reset reaches the
 read side three read-clock edges after its release, and the read side's reset

@@ -39,7 +39,7 @@ module reset_sync #(
       assign held[c] = filtered;
     end
 
-    assign rst_out = (held[0] & held[1]) | (held[1] & held[2]) | (held[0] & held[2]);
+    tmr_vote #(.WIDTH(1)) u_vote (.a(held[0]), .b(held[1]), .c(held[2]), .y(rst_out));
   end else begin : g_plain
     assign rst_out = stage[CHAIN-1];
   end

@@ -9,7 +9,8 @@ VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O
 
 # case and its run arguments, the skew and phase of the sensor
 RUNS := aligned:+phase=0.0 aligned:+phase=0.5+skew_max aligned:+phase=0.8 line_errors:+phase=0.3 \
-        retrain_late:+phase=0.6 retrain_now:+phase=0.1
+        retrain_late:+phase=0.6 retrain_now:+phase=0.1 skew_late4:+phase=0.2 skew_early4:+phase=0.7 \
+        skew_late8:+phase=0.4 skew_late3:+phase=0.5 skew_early3:+phase=0.9
 
 .PHONY: test build clean mutants
 test: build

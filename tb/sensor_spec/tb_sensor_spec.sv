@@ -4,6 +4,7 @@ module tb_sensor_spec;
   parameter int H = 16;
   localparam int W = 640;
   localparam int PAYLOAD = 160;
+  localparam int LINE = PAYLOAD + 4;
   localparam logic [11:0] TRAINING = 12'h6B5;
   localparam real BIT_NS = 1000.0 / 300.0;
 
@@ -68,6 +69,7 @@ module tb_sensor_spec;
     int row; bit error;
     int subframe; int frame;
     int seed;
+    bit optional;        // a line that may be cut short or missing
   } event_t;
   event_t expected [$];
 
@@ -113,6 +115,31 @@ module tb_sensor_spec;
     slots.push_back(slot);
   endtask
 
+  // One lane sends the line offset words after the others, or before them
+  // when offset is negative. Every lane sends the training word outside its
+  // own line.
+  task automatic put_skewed_line(input logic [11:0] code, input logic [11:0] payload [8][PAYLOAD], input int lane,
+                                 input int offset);
+    logic [11:0] words [8][LINE];
+    logic [11:0] slot [8];
+    int          first [8];
+    int          spread;
+    spread = offset < 0 ? -offset : offset;
+    for (int l = 0; l < 8; l++) begin
+      words[l][0] = 12'hFFF;
+      words[l][1] = 12'h000;
+      words[l][2] = code;
+      for (int i = 0; i < PAYLOAD; i++) words[l][3 + i] = payload[l][i];
+      words[l][LINE - 1] = crc12(payload[l]);
+      first[l] = (l == lane) == (offset > 0) ? spread : 0;
+    end
+    for (int s = 0; s < LINE + spread; s++) begin
+      for (int l = 0; l < 8; l++)
+        slot[l] = s >= first[l] && s < first[l] + LINE ? words[l][s - first[l]] : TRAINING;
+      slots.push_back(slot);
+    end
+  endtask
+
   task automatic emit_header(input int subframe, input int frame, input fault_t fault, input bit error);
     logic [11:0] payload [8][PAYLOAD];
     event_t ev;
@@ -133,27 +160,34 @@ module tb_sensor_spec;
 
   // An image line. deliver is clear for a line that the receiver must drop.
   task automatic emit_image(input int seed, input int row, input fault_t fault, input bit error,
-                            input bit deliver);
+                            input bit deliver, input int skew_lane = -1, input int skew_words = 0,
+                            input bit optional = 1'b0);
     logic [11:0] payload [8][PAYLOAD];
+    logic [11:0] code;
     event_t ev;
     for (int g = 0; g < PAYLOAD; g++)
       for (int l = 0; l < 4; l++) begin
         payload[l][g] = tap_value(seed, row, 4 * g + l, 0);
         payload[l + 4][g] = tap_value(seed, row, 4 * g + l, 1);
       end
-    put_line({fault.code_type >= 0 ? 3'(fault.code_type) : 3'b101,
-              fault.row_field >= 0 ? 9'(fault.row_field) : 9'(row)}, payload, fault);
+    code = {fault.code_type >= 0 ? 3'(fault.code_type) : 3'b101, fault.row_field >= 0 ? 9'(fault.row_field) : 9'(row)};
+    if (skew_lane >= 0) put_skewed_line(code, payload, skew_lane, skew_words);
+    else                put_line(code, payload, fault);
     ev.kind = EV_LINE;
     ev.row = row;
     ev.error = error;
     ev.seed = seed;
+    ev.optional = optional;
     if (deliver) expected.push_back(ev);
   endtask
 
   // The cases describe their lines in a plan, which build() expands once,
   // so the line code is not repeated for every call.
-  typedef enum { PLAN_IDLE, PLAN_HEADER, PLAN_IMAGE } plan_kind_t;
-  typedef struct { plan_kind_t kind; int a; int b; fault_t fault; bit error; bit deliver; } plan_t;
+  typedef enum { PLAN_IDLE, PLAN_HEADER, PLAN_IMAGE, PLAN_SKEWED } plan_kind_t;
+  typedef struct {
+    plan_kind_t kind; int a; int b; fault_t fault; bit error; bit deliver;
+    int lane; int words; bit optional;
+  } plan_t;
   plan_t plan [$];
 
   function automatic void idle(input int words);
@@ -185,12 +219,30 @@ module tb_sensor_spec;
     plan.push_back(step);
   endfunction
 
+  // An image line with one lane skewed. optional marks a line that may be
+  // delivered with its error or cut short by a retraining.
+  function automatic void skewed_line(input int seed, input int row, input int lane, input int words,
+                                      input bit optional);
+    plan_t step;
+    step.kind = PLAN_SKEWED;
+    step.a = seed;
+    step.b = row;
+    step.fault = no_fault();
+    step.error = 1'b1;
+    step.deliver = 1'b1;
+    step.lane = lane;
+    step.words = words;
+    step.optional = optional;
+    plan.push_back(step);
+  endfunction
+
   task automatic build();
     foreach (plan[i])
       case (plan[i].kind)
         PLAN_IDLE:   emit_idle(plan[i].a);
         PLAN_HEADER: emit_header(plan[i].a, plan[i].b, plan[i].fault, plan[i].error);
-        default:     emit_image(plan[i].a, plan[i].b, plan[i].fault, plan[i].error, plan[i].deliver);
+        default:     emit_image(plan[i].a, plan[i].b, plan[i].fault, plan[i].error, plan[i].deliver,
+                                plan[i].kind == PLAN_SKEWED ? plan[i].lane : -1, plan[i].words, plan[i].optional);
       endcase
     plan.delete();
   endtask
@@ -247,17 +299,27 @@ module tb_sensor_spec;
 
   // MONITOR
   // Events leave the receiver in order: a header, then each line's W
-  // pixels and its line_end.
+  // pixels and its line_end. With tail_free set, events after the last
+  // expected one are only listed, and lines checked for their length.
   int     pixel_index = 0;
-  bit     in_line = 1'b0;
+  bit     in_line = 1'b0, in_tail = 1'b0, stray = 1'b0, tail_free = 1'b0;
   int     headers_seen = 0, lines_seen = 0, error_lines = 0;
+  string  tail_rows = "";
   event_t current;
 
   always @(posedge clk_core) begin
     if (px_valid) begin
       if (!in_line) begin
-        if (expected.size() == 0 || expected[0].kind != EV_LINE) fail("pixel while no line is expected");
-        else begin
+        if (expected.size() == 0 && tail_free) begin
+          current.row = px_row;
+          current.error = 1'b1;
+          in_line = 1'b1;
+          in_tail = 1'b1;
+          pixel_index = 0;
+        end else if (expected.size() == 0 || expected[0].kind != EV_LINE) begin
+          if (!stray) fail($sformatf("row %0d reached the core while no line is expected", px_row));
+          stray = 1'b1;
+        end else begin
           current = expected[0];
           in_line = 1'b1;
           pixel_index = 0;
@@ -279,8 +341,15 @@ module tb_sensor_spec;
       end
     end
     if (line_end) begin
-      if (!in_line) fail($sformatf("line_end of row %0d without pixels", line_end_row));
-      else begin
+      if (stray) stray = 1'b0;
+      else if (!in_line) fail($sformatf("line_end of row %0d without pixels", line_end_row));
+      else if (in_tail) begin
+        if (pixel_index != W) fail($sformatf("row %0d: %0d pixels", current.row, pixel_index));
+        tail_rows = $sformatf("%s %0d%s", tail_rows, line_end_row, line_end_error ? "e" : "");
+        lines_seen++;
+        if (line_end_error) error_lines++;
+        in_tail = 1'b0;
+      end else begin
         if (pixel_index != W) fail($sformatf("row %0d: %0d pixels", current.row, pixel_index));
         if (line_end_row != 9'(current.row)) fail($sformatf("line_end row %0d, expected %0d", line_end_row, current.row));
         if (line_end_error != current.error)
@@ -292,7 +361,16 @@ module tb_sensor_spec;
       in_line = 1'b0;
     end
     if (hdr_valid) begin
-      if (expected.size() == 0 || expected[0].kind != EV_HEADER) fail("header while none is expected");
+      while (expected.size() != 0 && expected[0].kind == EV_LINE && expected[0].optional) begin
+        void'(expected.pop_front());
+        in_line = 1'b0;
+      end
+      stray = 1'b0;
+      if (expected.size() == 0 && tail_free) begin
+        tail_rows = $sformatf("%s h%0d%s", tail_rows, hdr_subframe, hdr_error ? "e" : "");
+        in_line = 1'b0;
+        in_tail = 1'b0;
+      end else if (expected.size() == 0 || expected[0].kind != EV_HEADER) fail("header while none is expected");
       else begin
         // The fields of a header with an error are not defined.
         if (hdr_error != expected[0].error ||
@@ -440,6 +518,56 @@ module tb_sensor_spec;
     if (aligned_falls != 1) fail($sformatf("rx_aligned fell %0d times, expected once", aligned_falls));
   endtask
 
+  // Row 4 with lane 6 skewed by words against the other lanes, between good
+  // rows, with no lane skew of the sensor itself. SYNC0 words more than 3
+  // words apart retrain at once, so no row after the skewed one may reach
+  // the core and the next subframe-0 header ends the wait. A skew of 3 words
+  // is an ordinary line error on row 4, and how the late words frame the
+  // rows after it is not given, so the events after it are only listed.
+  task automatic case_skew(input int words);
+    int skew_start, next_line;
+    bit retrain;
+    retrain = words > 3 || words < -3;
+    for (int l = 0; l < 8; l++) skew[l] = 0.0;
+    idle(2300);
+    header_line(0, 7, no_fault(), 1'b0);
+    idle(24);
+    for (int row = 0; row < 4; row++) begin
+      image_line(90, row, no_fault(), 1'b0);
+      idle(24);
+    end
+    build();
+    skew_start = slots.size();
+    skewed_line(90, 4, 6, words, retrain);
+    idle(24);
+    build();
+    next_line = slots.size();
+    for (int row = 5; row < 8; row++) begin
+      image_line(90, row, no_fault(), 1'b0, 1'b0);
+      idle(24);
+    end
+    if (retrain) begin
+      idle(5000);
+      subframe(91, 0, 8);
+    end else begin
+      idle(400);
+      tail_free = 1'b1;
+    end
+    run(5ms);
+    if (retrain) begin
+      if (aligned_falls != 1) fail($sformatf("rx_aligned fell %0d times, expected once", aligned_falls));
+      else begin
+        if (fall_slot[0] < skew_start || fall_slot[0] >= next_line)
+          fail($sformatf("rx_aligned fell at slot %0d, the skewed line was sent from slot %0d and the next from %0d",
+                         fall_slot[0], skew_start, next_line));
+        $display("rx_aligned fell %0d words after the skewed line began", fall_slot[0] - skew_start);
+      end
+    end else begin
+      if (aligned_falls != 0) fail($sformatf("rx_aligned fell %0d times on a skew of 3 words", aligned_falls));
+      $display("events after row 4:%s", tail_rows);
+    end
+  endtask
+
   initial begin
     #20ms;
     fail("simulation time limit");
@@ -457,6 +585,10 @@ module tb_sensor_spec;
       "line_errors":  case_line_errors();
       "retrain_late": case_retrain_late();
       "retrain_now":  case_retrain_now();
+      // one call site, because Verilator inlines the whole case at each
+      "skew_late4", "skew_early4", "skew_late8", "skew_late3", "skew_early3":
+        case_skew(case_name == "skew_late4" ? 4 : case_name == "skew_early4" ? -4 :
+                  case_name == "skew_late8" ? 8 : case_name == "skew_late3" ? 3 : -3);
       default:        fail({"unknown case ", case_name});
     endcase
     $display("RESULT %s %s (%0d errors)", case_name, errors == 0 ? "pass" : "fail", errors);
