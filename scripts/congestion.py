@@ -2,6 +2,10 @@
 """Routing demand estimate of a placement: every net's bounding box spread over its tiles.
 
   congestion.py SYNTH.json PLACED.json OUT.png
+  congestion.py --router HEATMAP.csv OUT.png
+
+The second form draws the overused wires per tile that nextpnr's router2 writes
+with --router2-heatmap (congestion_by_coordinate, one row per column of tiles).
 
 The nets come from the synthesized netlist and the cell positions from a placed or
 routed nextpnr netlist (or the placement that syn/regions_fix.py writes). Packed cells
@@ -11,6 +15,7 @@ Prints the wirelength per top-level scope and the densest tiles, and writes a he
 """
 
 import collections
+import csv
 import json
 import struct
 import sys
@@ -59,7 +64,28 @@ def write_png(path, grid, peak):
                      + chunk(b"IEND", b""))
 
 
+def router_map(path, out):
+    try:
+        columns = [[int(v) for v in row if v != ""] for row in csv.reader(open(path))]
+    except (OSError, ValueError) as error:
+        sys.exit(f"congestion: {error}")
+    grid = [[0.0] * HEIGHT for _ in range(WIDTH)]
+    for x, column in enumerate(columns[:WIDTH]):
+        for y, value in enumerate(column[:HEIGHT]):
+            grid[x][y] = float(value)
+    peak = max(max(column) for column in grid)
+    if peak == 0:
+        sys.exit("congestion: no overused wire in " + path)
+    densest = sorted(((grid[x][y], x, y) for x in range(WIDTH) for y in range(HEIGHT)), reverse=True)[:8]
+    print(f"congestion: heat map total {int(sum(sum(c) for c in grid))}")
+    print("congestion: densest tiles " + ", ".join(f"X{x}/Y{y} {value:.0f}" for value, x, y in densest))
+    write_png(out, grid, 0.9 * peak)
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--router":
+        router_map(sys.argv[2], sys.argv[3])
+        return
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     try:

@@ -201,8 +201,75 @@ Two changes followed: the plain LUTs of each copy are spread evenly over the
 free slices of its region (`4645fa3`), and the sequencer's regions form a
 triangle, two side by side and the third below (`6099fe5`).
 
+## Run 6: copies spread, sequencer in a triangle (RTL of `e67f77f`, script of `ccdbf8c`)
+
+This netlist carries the SDRAM grant withdrawal, the trigger and register
+hand-over mends, the sensor skew check, the registered reset filter and the
+line-buffer and matcher timing change: 49,432 LUT4, 659 distributed RAMs,
+7,021 carry cells and 48,866 flops, 66,110 LUT equivalents. Seeds 1 to 3 ran
+the static placer, seed 1 with `--router2-heatmap`, and seed 4 the heap
+placer. The first heap attempt stopped on a line-buffer flop after its 10,001
+attempts (`Unable to find legal placement for cell
+'u_linebuf.current.held[0]_TRELLIS_FF_Q_92'`); run again with
+`--placer-heap-cell-placement-timeout 0` it placed in 811 s. The reset
+copies did not fit spread and were bound packed, as the script now does for
+any region that does not fit. Every seed placed, and the region check passes
+on the placements of seeds 1 and 4, the copy count on seed 1's.
+
+| Seed | Placer | `clk_core` (125) | `clk_sys` (100) | `clk_sensor` (75) | `clk_io` (75) |
+|---|---|---|---|---|---|
+| 1 | static | 47.8 MHz | 59.4 MHz | 65.9 MHz | 110.9 MHz |
+| 2 | static | 57.0 | 56.5 | 83.8 | 99.9 |
+| 3 | static | 58.9 | 66.6 | 76.2 | 117.4 |
+| 4 | heap | 58.1 | 48.5 | 80.0 | 111.6 |
+
+Routing stalled as in run 5, at 80,700 to 83,200 overused wires after four
+and five passes of the static seeds; the heap seed began at 135,657. Seeds 2
+and 3 were stopped at their fourth pass.
+
+```
+seed 1: iter=1 overused=123550, iter=2 overused=94840, iter=4 overused=81611, iter=5 overused=83194
+seed 4: iter=1 overused=135657
+```
+
+`router_congestion_run6_seed1.png` draws router2's own heat map after the
+second pass (`scripts/congestion.py --router`). Its densest tiles are
+X89/Y44, X88/Y39 and X86/Y47, the space between the three sequencer copies,
+where the placer puts the sequencer's output voters and their consumers, with
+the SDRAM copies and the register-file copies next. Spreading the copies did
+not lower the overuse, so the density inside the copies was not the cause.
+
+The use per unit on seed 1's placement (`scripts/unit_usage.py`):
+
+| Unit | Logic cells | of them in copies | Flops | Block RAMs |
+|---|---|---|---|---|
+| matcher | 22,780 | | 26,349 | 36 |
+| SDRAM | 8,710 | 5,331 | 3,035 | |
+| sensor receiver | 6,075 | 2,754 | 2,209 | |
+| phase unit | 6,009 | | 4,821 | 14 |
+| sequencer | 5,896 | 5,550 | 1,904 | |
+| top level and nextpnr's cells | 5,902 | | 161 | |
+| SpaceWire | 3,782 | 2,418 | 1,030 | |
+| warp | 3,447 | | 3,091 | 76 |
+| register file | 2,778 | 2,289 | 1,583 | |
+| line buffers | 2,034 | | 1,621 | 30 |
+| median | 1,919 | | 631 | |
+| link | 1,408 | 168 | 667 | |
+| tap correction | 1,081 | | 1,287 | 8 |
+| back-end control | 891 | 696 | 243 | |
+| reset control | 170 | 168 | 114 | |
+| total | 72,882 of 83,640 (87%) | 19,374 | 48,746 | 164 |
+
+Of the "top level and nextpnr's cells", 5,374 are the carry feed cells that
+nextpnr adds at the ends of chains (`$nextpnr_CCU2C_*`), 7.4% of the logic
+cells used. At 87% of the logic cells, with the voter nets of eight
+triplicated units on top, router2 does not find a legal routing.
+
 ## Not done
 
-No seed of the per-unit floorplan has been routed yet, so there is no routed
-figure, hold report, crossing or I/O check on the whole device, utilization
-per unit or bitstream from it.
+No seed of the per-unit floorplan has been routed, so there is no routed
+figure, hold report, crossing or I/O check on the whole device, or
+bitstream from it. The next steps are to take the voted outputs of a unit
+from one copy's own voter instead of a voter between the copies, and to find
+out why so many chains need feed cells, which would give back up to 5,374
+logic cells.
