@@ -261,8 +261,11 @@ The use per unit on seed 1's placement (`scripts/unit_usage.py`):
 | total | 72,882 of 83,640 (87%) | 19,374 | 48,746 | 164 |
 
 Of the "top level and nextpnr's cells", 5,374 are the carry feed cells that
-nextpnr adds at the ends of chains (`$nextpnr_CCU2C_*`), 7.4% of the logic
-cells used. At 87% of the logic cells, with the voter nets of eight
+nextpnr adds at the ends of chains (`$nextpnr_CCU2C_*`, 2,687 carry cells),
+7.4% of the logic cells used. In the synthesized netlist 1,329 of the 6,968
+carry cells start a chain (997 with a constant carry-in, 332 fed from
+logic), and 89 carry-outs feed logic, so nextpnr adds about two feed cells
+to every chain. At 87% of the logic cells, with the voter nets of eight
 triplicated units on top, router2 does not find a legal routing.
 
 ## Not done
