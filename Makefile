@@ -288,14 +288,14 @@ crossings: $(BUILD)/synth/tof_top.json
 pack: $(BUILD)/synth/tof_top.json
 	python3 scripts/crossings.py $< $(CROSSING_ARGS) --out $(BUILD)/synth/crossings.csv --compare constraints/crossings.csv
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $< --lpf constraints/tof_top.lpf \
-	  --pack-only > $(BUILD)/synth/pack.log 2>&1 || { tail -30 $(BUILD)/synth/pack.log; exit 1; }
+	  --pre-pack syn/prepack.py --pack-only > $(BUILD)/synth/pack.log 2>&1 || { tail -30 $(BUILD)/synth/pack.log; exit 1; }
 	grep -A40 "Device utilisation" $(BUILD)/synth/pack.log | head -45
 
 # PLACE AND ROUTE, outside CI, one process per seed
 # The placement is written before routing, so the region check also runs on a seed
 # whose routing does not finish.
 PNR_FLAGS := --85k --package CABGA381 --speed 8 --lpf constraints/tof_top.lpf --placer static --router router2 \
-             --pre-place syn/regions.py --pre-route syn/regions_fix.py --post-route syn/route_delays.py
+             --pre-pack syn/prepack.py --pre-place syn/regions.py --pre-route syn/regions_fix.py --post-route syn/route_delays.py
 
 pnr: $(BUILD)/synth/tof_top.json
 	@mkdir -p $(BUILD)/pnr

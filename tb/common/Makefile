@@ -2,7 +2,7 @@ ROOT   := $(abspath ../..)
 BUILD  ?= $(ROOT)/build/seqtest/common
 SEED   ?= 1
 
-COMMON := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv sync_bit.sv async_fifo.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/,tmr_vote.sv reset_sync.sv sync_bit.sv async_fifo.sv)
 VFLAGS := --binary --timing -Wall -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-SYNCASYNCNET \
           -Wno-ZERODLY -Wno-TIMESCALEMOD -O2 -j 4 $(if $(COVERAGE),--coverage-line)
 

@@ -73,7 +73,7 @@ mutant() {
     return
   fi
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 --top-module tb_async_fifo \
-       --Mdir "$dir/obj" -o tb "$root/rtl/common/reset_sync.sv" "$dir/async_fifo.sv" \
+       --Mdir "$dir/obj" -o tb "$root/rtl/common/tmr_vote.sv" "$root/rtl/common/reset_sync.sv" "$dir/async_fifo.sv" \
        "$here/tb_async_fifo.sv" > "$dir/build.log" 2>&1; then
     tail -5 "$dir/build.log"
     result "mutant $name caught" 1

@@ -83,7 +83,7 @@ CHECK_DIR := $(BUILD)/reset_check_selftest
 checkself:
 	mkdir -p $(CHECK_DIR)
 	verilator --binary --timing -Wno-fatal --top-module reset_check_selftest -Mdir $(CHECK_DIR) -o selftest \
-	  $(addprefix $(ROOT)/rtl/,common/reset_sync.sv common/async_fifo.sv sim/ODDRX2F.sv) \
+	  $(addprefix $(ROOT)/rtl/,common/tmr_vote.sv common/reset_sync.sv common/async_fifo.sv sim/ODDRX2F.sv) \
 	  reset_check.sv reset_check_selftest.sv > $(CHECK_DIR)/build.log 2>&1 || { tail -20 $(CHECK_DIR)/build.log; exit 1; }
 	cd $(CHECK_DIR) && ./selftest +case=good 2>&1 | grep -q "good ran to the end"
 	cd $(CHECK_DIR) && ./selftest +case=write_in_reset 2>&1 | grep -q "write taken while a side of the FIFO is in reset"
