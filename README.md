@@ -15,22 +15,22 @@ make test
 ```
 
 It runs side by side the pin check, lint (Verilator and Icarus), the copy and
-region checks on a small triplicated counter, the C++ model's tests, every
-unit testbench and the independent ones written from the specification
-(`tb/*_spec`), the RTL-against-model cross-checks, fifteen 64-row top-level
-cases against the model (register access, mid-frame writes, lost clocks and
-links, each domain's reset alone, SDRAM faults), the upset injection sample,
-Yosys synthesis of the whole design with the copy count, the crossing list
-compared with the committed one and nextpnr packing for CABGA381, the
-crossing and I/O checks on two small routed designs, and the planted bugs. Each check keeps its log in
-`build/logs/`, and the run ends with one line per check and a count. On a
-clean clone of commit `ee2b9da`, with an empty `HOME` and beside four
-place-and-route seeds, `.ci/run` passed 45 of 45 checks in 31.7 minutes.
-The upset sample is the longest check at 31.6 minutes, because its four
-top-level cases of 15 minutes each run on two workers; the simulation of
-`ci_short` takes 18 minutes and the synthesis with packing 13. CI aims at
-20 minutes and does not reach it. The commits after `ee2b9da` change only
-documents and run records.
+region checks on a small triplicated counter, the asynchronous reset-source
+check, the C++ model's tests, every unit testbench and the independent ones
+written from the specification (`tb/*_spec`), the RTL-against-model
+cross-checks, seventeen 64-row top-level cases against the model (register
+access, mid-frame writes, lost clocks and links, each domain's reset alone,
+the trigger period, a register write at a frame start, SDRAM faults), the
+upset injection sample, Yosys synthesis of the whole design with the copy
+count, the crossing list compared with the committed one and nextpnr packing
+for CABGA381, the crossing and I/O checks on two small routed designs, and
+the planted bugs. Each check keeps its log in `build/logs/`, and the run ends
+with one line per check and a count. On a clean clone of commit `ee8b26f`,
+with an empty `HOME` and beside four place-and-route seeds, `.ci/run` passed
+48 of 48 checks in 16.5 minutes. The longest checks were the upset sample
+(12.0 minutes, its four cases now side by side), the simulation of
+`ci_short` (11.6) and the synthesis with packing (7.9). The commits after
+`ee8b26f` change only this README and run records.
 
 | Target | What it does |
 |---|---|
@@ -41,6 +41,7 @@ documents and run records.
 | `make pnr SEEDS="1 2 3 4"` | place and route with the copy regions, one process per seed, then the copy, region, crossing and I/O checks, the use per unit and the copy picture of each seed |
 | `make bit SEED=1` | the committed seed's routed design packed by ecppack, with its size |
 | `make crossings` | the crossing list of the synthesized netlist, compared with `constraints/crossings.csv` |
+| `make reset-sources` | every asynchronous reset of the elaborated RTL traced to one flop, one vote or reset inputs, with `constraints/reset_waivers.csv` (in CI) |
 | `make release` | synthesis, the seeds with their checks, the bitstream, the full-size runs, the upset campaign, coverage, the netlist and four-state runs, one line per stage |
 | `make ooc UNIT=linebuf` | out-of-context timing of one datapath unit or of `spw`, seeds 1 and 2 |
 | `make model` | the two Murphi models (rumur, C at `-O2 -mcx16`), outside CI |
@@ -69,7 +70,7 @@ not committed.
 - `doc/user_guide.rst`: bring-up, pins, registers and tables, link packets and recovery, for integrators
 - `doc/release_notes.rst`: draft notes of release 1.0, what it contains and what it does not
 - `constraints/pins.csv`: the pin and bank plan, with `scripts/check_pins.py`
-- `constraints/regions.csv`: the three copy regions, with `syn/regions.py`,
+- `constraints/regions.csv`: the copy regions of every protected unit, with `syn/regions.py`,
   `syn/regions_fix.py` and `scripts/check_regions.py`
 - `runs/`: a record of each run that decided something
 
@@ -77,7 +78,8 @@ not committed.
 
 Simulation figures come from the commit that carries this README, except
 where a row names another. The place and route with per-unit copy regions
-ran on the RTL of commits `303252e` to `dcc6400` (`runs/pnr_regions`); the one with three
+ran on the RTL of commits `303252e` to `dcc6400`, `e67f77f` (run 6) and
+`ee8b26f`, the RTL of this README (run 7, `runs/pnr_regions`); the one with three
 full-width bands on that of `2601f54` (`runs/pnr_tmr`), and the first one,
 before triplication, on that of `9272f4d` (`runs/pnr_full`). Each row names
 its run.
@@ -86,7 +88,12 @@ its run.
 |---|---|---|
 | Top level against the bit-exact model | 198 of 198 packets identical, 3 depth frames of 64 rows, with a line error, clock drift, lane skew and withheld credits | `runs/top_sim` (`make sim`) |
 | SDRAM double error late in a frame (R2) | invalid pixel, line status and trailer counts identical to the model | `runs/top_sim` (`make sim-r2`) |
-| RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone | 13 of 13 cases pass, every frame outside a disturbance window identical to the model | `runs/top_sim` (`make sim-case-<name>`, in CI) |
+| RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone, trigger period, register hand-over | 15 of 15 cases pass, every frame outside a disturbance window identical to the model | `runs/top_sim` (`make sim-case-<name>`, in CI) |
+| Trigger period written below the running count | pulse 3 `sys` cycles after the write, then every period; 2 periods taken at once, 3 at the period, 30 pulses of 100 cycles | `runs/trigger_period` (`make sim-case-trigger_period`) |
+| RMAP write of 5 registers meeting a frame start | the frame takes all five old values, the next frame all five new ones | `runs/register_handover` (`make sim-case-register_handover`) |
+| SDRAM grant meeting a client or port reset | 7 of 7 directed cases, one per port and reset, every burst with its own address and words or not run (3 failed before the mend) | `runs/sdram_grant_reset` (`make -C tb/sdram test`) |
+| SYNC0 words more than 3 words apart | lane 4 late, 4 early, 8 late: retrain, no row after the skewed line; 3 words: no retrain (3 failed before the mend) | `runs/sync0_skew` (`make spec-sensor`) |
+| Asynchronous reset sources | 446 reset nets of the elaborated RTL, each from one flop, one vote or reset inputs, 2 waived; the check fails on its bad case and failed on 30 crossing-FIFO resets before the filter was registered | `runs/reset_sources` (`make reset-sources`, in CI) |
 | Full size, two 640x480 depth frames | 964 of 964 packets identical to the model, frames complete 13.1 and 12.8 ms after the final sensor line, of 20 (RTL of `2601f54`, and the same on the staged SDRAM control of `d69c9f9`) | `runs/top_sim`, `runs/sdram_staged` (`make sim-full`) |
 | Full size with withheld credits, SDRAM double and single errors, mid-frame table writes | 964 of 964 packets identical, complete 14.4 and 12.8 ms after the final sensor line (RTL of `2601f54`, and the same on `d69c9f9`) | `runs/top_sim`, `runs/sdram_staged` (`make sim-full`) |
 | SDRAM channels in lockstep (F2) | one stage per control copy towards each channel, voted at each pin group; both channels' command pins and DQ enables change in the same cycle in every SDRAM case, and the check fails on a subsystem with only channel B staged | `runs/sdram_staged` (`make -C tb/sdram test`) |
@@ -101,15 +108,19 @@ its run.
 | Single registers and datapath samples | 202 of 212 I/O registers recovered with only the frames they reach spoiled, 8 SDRAM command and mask pins and 120 of 120 reset synchronizer stages masked, the CAS pins of both channels blocked by the SDRAM model (RTL of `8a1a5fa`); 25 control registers of every datapath unit, top and bottom bit, flipped one at a time, the back end's while frame 0 is sent and the front end's in frame 1: frame 2 exact; on the RTL of `8a1a5fa` a flip of the link framer's state while it sent lines made frame 2 begin with a trailer | `runs/upsets_resolved` (`upset_datapath`) |
 | Upset units in their own testbenches | register file, sequencer, SDRAM control, stages and port state, SpaceWire, link, reset control and lane alignment: every single upset masked, copies agree within four cycles | `make -C tb/<unit> test` |
 | RTL units against the model | tap correction, median, warp and phase unit: 0 mismatches | `make -C tb/xcheck test` |
-| Independent unit testbenches | sensor 6, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
+| Independent unit testbenches | sensor 11, line buffers 6, SDRAM 10, link 6, SpaceWire 6, model counterexamples 2 cases pass | `make spec` |
 | Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
-| Synthesis, whole design | 48,060 LUT4, 659 distributed RAMs, 6,952 carry cells, 48,065 FFs, 164 DP16KD, 11 MULT18X18D; 64,600 LUT equivalents (RTL of `dcc6400`) | `make synth` |
-| Copy regions | 30 regions of 10 units (three per unit, the SDRAM stages towards each channel included), exclusive, none overlapping, every unit's regions at least two logic tiles apart, 27,177 copy cells | `make pnr`, `scripts/check_regions.py --layout` |
-| Place and route with the copy regions | **not finished**: see the known issues | `runs/pnr_regions` |
-| Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist (RTL of `dcc6400`) | `make synth` (`scripts/check_copies.py`) |
-| Clock-domain crossings | 145 crossings drawn from the netlist and classified (Gray pointers, synchronizers, reset synchronizers, held data, FIFO storage, fixed phase, 9 waived resets), compared with the committed list in CI; the routed check is seen to pass and fail on a small routed design | `constraints/crossings.csv`, `make xio-checks`, `runs/xio_checks` |
+| Synthesis, whole design | 49,477 LUT4, 659 distributed RAMs, 7,024 carry cells, 48,866 FFs, 164 DP16KD, 11 MULT18X18D; 66,161 LUT equivalents; packed into 70,439 of 83,640 logic cells (84%) after the 1,249 unused carry-outs are disconnected | `make synth`, `make pack` |
+| Copy regions | 30 regions of 10 units (three per unit, the SDRAM stages towards each channel included), exclusive, none overlapping, every unit's regions at least two logic tiles apart, 3,126 logic tiles | `make pnr`, `scripts/check_regions.py --layout` |
+| Placement with the copy regions | every seed of runs 5, 6 and 7 placed, the 26,519 copy cells of run 7 bound in their regions before placement; the region check passes on every placement checked and the copy count on seed 1's; placer estimates 46.2 to 64.0 MHz in `clk_core` (125) and 48.5 to 66.6 MHz in `clk_sys` (100) | `runs/pnr_regions` |
+| Use per unit, placed | 72,882 of 83,640 logic cells (87%), 19,374 of them in copies; matcher 22,780, SDRAM 8,710, sensor receiver 6,075, phase unit 6,009 (run 6, seed 1) | `runs/pnr_regions` (`scripts/unit_usage.py`) |
+| Routing of the whole device | **not finished**: router2 stalls above 72,000 overused wires (see the known issues) | `runs/pnr_regions` |
+| Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist | `make synth` (`scripts/check_copies.py`) |
+| Clock-domain crossings | 152 crossings drawn from the netlist and classified (Gray pointers, synchronizers, 44 reset synchronizers, held data, FIFO storage, fixed phase, 9 waived resets), compared with the committed list in CI; the routed check is seen to pass and fail on a small routed design | `constraints/crossings.csv`, `make xio-checks`, `runs/xio_checks` |
 | I/O timing budgets | every pin group budgeted, with the assumed part and board figures marked; the routed check passes on a pinned test design and fails on the old 6 ns read lag and on fabric command registers | *I/O timing budgets*, `make xio-checks`, `runs/xio_checks` |
-| Out of context, a third above the clock | met by tap correction, median, warp, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire; missed by the line buffers, matcher, SDRAM and the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/sdram_staged`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, line buffers, matcher, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire, and SDRAM at its clock's third (133 MHz); missed by the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/datapath_timing`, `runs/sdram_grant_reset`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
+| Line buffers and matcher out of context | line buffers 176.3, 175.9, 174.2, 171.5 MHz and matcher 175.6, 184.7, 178.6, 178.2 MHz on seeds 1 to 4 against 167 (137.6/134.2 and 157.2/164.9 before, seeds 1 and 2) | `runs/datapath_timing` (`make ooc UNIT=linebuf`, `UNIT=matcher`) |
+| Matcher window errors | every single and double error of a window word classified by the corrector bench; one- and two-bit injections counted at `0x6C` and in the trailer, a double error marks the frame | `runs/datapath_timing` (`make -C tb/matcher_dev test`) |
 | SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
@@ -129,42 +140,33 @@ its run.
 
 Targets missed:
 
-- The whole device is not closed, and no seed of the per-unit floorplan has
-  finished placement. With exclusive copy regions and nothing bound, the
-  static placer's legaliser ran 105 minutes on four seeds without finishing,
-  because its solver pulls the three copies of a unit to one spot. With the
-  plain copy cells bound in their regions first, clusters split between a
-  copy region and the rest of the die could never be legal: a LUT RAM of the
-  event FIFO, whose read cells took no region, and carry chains whose feed-in
-  cells stayed outside. Both are fixed, but four seeds of the RTL of
-  `dcc6400` on the fixed script were still in strict legalisation after 90
-  minutes, also with the rest of the die left unconstrained, and the heap
-  placer stopped on single cells it could not place; the cause is open
-  (`runs/pnr_regions`). So no clock has a routed figure, the routed copy,
-  region, crossing and I/O checks have not run on the whole device, and
-  `make bit` has no configuration to pack. The three-band floorplan before
-  reached placer estimates of 53 to 63 MHz against 125 and 100
-  (`runs/pnr_tmr`), and the first run before triplication 89.7 MHz
-  (`runs/pnr_full`).
+- The whole device is not closed: no seed has been routed, so no clock has
+  a routed figure. Three floorplans have been tried. Three full-width bands
+  (`runs/pnr_tmr`) placed with copy cells pushed out of their bands and did
+  not finish routing. Per-unit copy regions with every copy cell bound inside
+  its region before placement now place on every seed, and the region check
+  passes on the placements, but router2 stalls above 72,000 overused wires:
+  with the copies packed (run 5, `runs/pnr_regions`) and with the copies
+  spread over their regions, the sequencer's copies in a triangle and a heap
+  placer seed (run 6), and with the 1,249 unused carry feed-out cells
+  removed (run 7). The best placer estimates are 64.0 MHz for `clk_core`
+  against 125 (run 5, seed 1) and 66.6 MHz for `clk_sys` against 100 (run 6,
+  seed 3); `clk_sensor` (90.2 against 75) and `clk_io` (117.4 against 75)
+  pass there. The first run before triplication reached 89.7 MHz
+  (`runs/pnr_full`). The cause is the fill, 72,882 of 83,640 logic cells
+  (87%), with the voter nets of the triplicated units on top: router2's heat
+  map is densest between the sequencer's copies, where its output voters
+  sit. nextpnr added 5,374 logic cells of carry feed cells, about two per
+  chain; the unused feed-outs among them are now removed before packing, and
+  the 1,329 feed-ins remain. So the routed copy, region, crossing and I/O checks, hold and
+  `make bit` have not run on the whole device.
 - Only the SDRAM control has register stages towards a far consumer. The
   register file, sequencer and back-end control copies drive their consumers
   across the die without stages, and the matcher is not held in a box beside
   its line buffers; both wait for the routed paths that would justify them.
-- Out of context the line buffers reach 137.6 and 134.2 MHz and the matcher
-  157.2 and 164.9 MHz (after its windows moved to block RAM), against a third
-  above their clock (167 MHz). Both meet their own clock. The line buffers'
-  limit is the SECDED decode in the single cycle that the fixed read latency
-  leaves (`runs/ooc_units`). A change that gave the decode its own syndrome
-  stage (read latency four cycles) and fixed the matcher's paths reached
-  176.3 and 175.9 MHz and 167.2 and 176.9 MHz, and counted the matcher's
-  window errors, but together with the triplicated SDRAM port state it made
-  the `reset_core` case fail (frame 1 after the core reset differed from the
-  model at its first pixel), and it was reverted. The cause was not found.
-- The SDRAM subsystem reaches 131.8, 130.5 and 120.7 MHz in `clk_sys` out of
-  context on seeds 1 to 3, against 133, after its control was staged towards
-  both channels and its port state triplicated (139.0 to 133.2 before). The
-  limit on every seed is the scheduler copy's path from the voted bank of P
-  to the open-row table, about 77% routing (`runs/sdram_staged`).
+- Out of context the SDRAM subsystem meets 133 MHz in `clk_sys` by 1.6% to
+  2.3% only (135.1, 136.0, 135.4 MHz on seeds 1 to 3, `runs/sdram_grant_reset`),
+  its limit the scheduler copy's path into the open-row table.
 - In the campaign on `f0379f4` the RMAP command words inside copies were
   outvoted on every read but stayed until rewritten, and 31 synchronizer
   stages inside copies agreed again only after 5 to 8 cycles, so those bits
@@ -198,9 +200,10 @@ Targets missed:
   only with `sys`, so an upset in their counts or pointers can still hold the
   back end. Both were found by reading the RTL and were not flipped.
 - The LUT count of the whole design is above the requirements' estimate of
-  51,700: 62,244 LUT equivalents after synthesis, packed into 68,644 of
-  83,640 logic cells (82%), in the run of `runs/sensor_area`. The
-  matcher (about 21,900), the sensor receiver with its triplicated alignment
+  51,700: 66,110 LUT equivalents after synthesis, placed in 72,882 of
+  83,640 logic cells (87%) in run 6 of `runs/pnr_regions`, 5,374 of them
+  carry feed cells that nextpnr adds. The
+  matcher (22,780 logic cells placed), the sensor receiver with its triplicated alignment
   and the sequencer, register file, SDRAM and SpaceWire copies are above
   their rows. The estimates are not targets. The phase unit was folded to one
   pixel in four cycles and the matcher's windows moved to block RAM to make
@@ -208,18 +211,37 @@ Targets missed:
   8,219 before its word selects, deskew and line checks were made smaller
   with its ports unchanged (`runs/sensor_area`). About 2,400 of its LUT
   equivalents are the 24 lane copies with their voters, each of whose 26
-  bits needs two LUT4 for its vote and next value. The place and route of
-  `runs/pnr_tmr` predates this change.
+  bits needs two LUT4 for its vote and next value.
 - The pin count is 159, not the 177 of the requirements (arithmetic in the
   specification, section *Pins and banks*).
 
 Parts not built or not complete:
 
-- The matcher's window words carry SECDED but their corrections and double
-  errors are not counted, and a double error is used as read (the change
-  that counted them was reverted with the timing change above).
+- The matcher's window memories are not in the top-level upset list. Their
+  counts and marks are checked by the matcher's own testbench and the
+  corrector bench only.
 - The matcher's block RAM is marked `no_rw_check` on the argument that the
   loader never writes a row while it is read; no test can show a collision.
+- SYNC0 words 1 to 3 words apart beyond the trained skew still frame a late
+  lane's last words as an extra line, which the line-error rules handle, and
+  lanes more than 156 words late are left to those rules too. An upset in
+  the single skew check can force one needless retrain.
+- A trigger period of 1 to 100 cycles holds `sen_trigger` high, and 0 gives
+  one pulse every 2^32 cycles. An RMAP write ended early by a double error in
+  the write buffer or by the packet time-out is applied in part, so a frame
+  can take part of such a command.
+- The `clk_core` client reset of SDRAM ports 0 to 2 rises asynchronously to
+  `clk_sys`. A reset inside the setup window of the pop edge can split the
+  flops that decide the pop, as it can for `head_valid` and the staging and
+  flight copies; RTL simulation cannot reach it.
+- In the filtered reset synchronizers of three stages the registered AND
+  reads the first stage, which leaves its flops one LUT less than a cycle to
+  resolve. The link transmitter's `sys` reset synchronizer is single and
+  unfiltered, so an upset there resets the link's `io` side for one cycle.
+- Found by reading the RTL, not run: if the SpaceWire link drops while a
+  reply-address byte waits to be sent, the RMAP sequencer returns to idle
+  with that byte still offered, and after the restart it keeps being sent
+  until a later command with a reply reaches its reply state.
 - The SDRAM crossing FIFO pointers and the scrub address are single, and an
   upset there lasts until a reset (a lost or repeated entry, or a skipped part
   of a scrub pass).
@@ -270,9 +292,6 @@ Checks not done or not complete:
 - The SpaceWire unit meets 133 MHz out of context by 3.2% to 4.8% on seeds 1
   to 4, and was timed alone, not with its copies in their regions
   (`runs/spw_ooc`).
-- The CI upset sample runs four cases of two and three frames on two
-  workers and took 31.6 minutes in the last CI run, above the 20 that CI
-  aims at (`runs/upsets_resolved`).
 - The full-size runs (`make sim-full`) and the upset campaign are outside CI.
   The warp's ten-subframe case and its full-height cases take over an hour in
   Icarus and are outside CI (`make -C tb/warp test full`).
