@@ -99,9 +99,9 @@ Release run                                Command                         Recor
 =========================================  ==============================  =============================
 Full-size depth frames against the model,  ``make sim-full``               ``runs/top_sim``
 with faults and mid-frame table writes
-Place and route, committed seed and three  ``make pnr SEEDS="1 2 3 4"``    ``runs/pnr_tmr``
+Place and route, committed seed and three  ``make pnr SEEDS="1 2 3 4"``    ``runs/pnr_regions``
 others, every clock with hold
-Bitstream of the committed seed            ``make bit``                    ``runs/pnr_tmr``
+Bitstream of the committed seed            ``make bit``                    ``runs/pnr_regions``
 Upset campaign                             ``make upsets``                 ``runs/upsets``
 Link and SDRAM protocol models             ``make model``                  ``runs/formal_link``,
                                                                            ``runs/formal_sdram``
@@ -116,7 +116,7 @@ What 1.0 does not contain
 - Every missed target, failing test, unfinished part and check not done is
   in the README's known-issues list, with its reason and current figure.
   That list is part of these notes. At the time of this draft it holds,
-  among others, the timing of the whole device with the copy regions, copy
-  cells outside their regions, the upset bounds of register arrays inside
-  copies, the routed crossing delays against a bound per crossing, the line
-  coverage, the netlist smoke test and the four-state run.
+  among others, the routing and timing of the whole device with the copy
+  regions, the upset bounds of register arrays inside copies, the routed
+  crossing delays against a bound per crossing, the line coverage, the
+  netlist smoke test and the four-state run.
