@@ -80,8 +80,8 @@ module frame_seq
   // Every copy votes the registered state of all three. The FIFO and the
   // synchronizers of copy c carry the signals of copy c only, and their
   // outputs are voted after them.
-  logic [FE_BITS-1:0]  fe_copy [3], fe_voted [3];
-  logic [BE_BITS-1:0]  be_copy [3], be_voted [3];
+  logic [FE_BITS-1:0]  fe_copy [3];
+  logic [BE_BITS-1:0]  be_copy [3];
   logic [PTR_BITS-1:0] wr_copy [3], rd_copy [3];
   logic [EV_W-1:0]     ev_copy [3];
   logic                ev_empty_copy [3];
@@ -108,8 +108,7 @@ module frame_seq
       .core_ur1(core_ur1), .core_ur2(core_ur2), .core_n1(core_n1), .core_n2(core_n2), .core_w1(core_w1),
       .core_ashift(core_ashift), .core_eshift(core_eshift), .core_tap_bank(core_tap_bank),
       .core_wig_bank(core_wig_bank),
-      .release_toggle(back.release_toggle), .state_in(fe_copy), .state(fe_copy[c]), .voted(fe_voted[c]),
-      .event_data(event_data)
+      .release_toggle(back.release_toggle), .state_in(fe_copy), .state(fe_copy[c]), .event_data(event_data)
     );
 
     frame_events_copy #(.COPY(c)) u_events (
@@ -126,19 +125,16 @@ module frame_seq
       .clk(clk_sys), .rst(rst_sys_copy[c]), .link_up(link_up), .be_done(be_done),
       .ev_data_in(ev_copy), .ev_empty_in(ev_empty_copy),
       .rows_gray(front.rows_gray), .start_toggle(front.start_toggle),
-      .state_in(be_copy), .state(be_copy[c]), .voted(be_voted[c])
+      .state_in(be_copy), .state(be_copy[c])
     );
   end
 
-  // OUTPUTS
-  // The outputs are copy 0's own vote of the three copies. A voter of their
-  // own would sit between the copies' regions, where their voter nets already
-  // crowd the routing, and would vote the same inputs.
+  // OUTPUT VOTERS
   fe_state_t fe;
   be_state_t be;
 
-  assign fe = fe_voted[0];
-  assign be = be_voted[0];
+  tmr_vote #(.WIDTH(FE_BITS)) u_vote_front (.a(fe_copy[0]), .b(fe_copy[1]), .c(fe_copy[2]), .y(fe));
+  tmr_vote #(.WIDTH(BE_BITS)) u_vote_back (.a(be_copy[0]), .b(be_copy[1]), .c(be_copy[2]), .y(be));
 
   assign fe_sf_start          = fe.sf_start;
   assign fe_subframe          = fe.subframe;

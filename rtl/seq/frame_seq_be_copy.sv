@@ -16,8 +16,7 @@ module frame_seq_be_copy
   input  logic               start_toggle,
 
   input  logic [BE_BITS-1:0] state_in [3],
-  output logic [BE_BITS-1:0] state,
-  output logic [BE_BITS-1:0] voted             // this copy's vote of all three
+  output logic [BE_BITS-1:0] state
 );
   // VOTERS
   be_state_t       v, n, own;
@@ -35,8 +34,6 @@ module frame_seq_be_copy
   end
 
   tmr_vote #(.WIDTH(BE_BITS)) u_vote (.a(state_in[0]), .b(state_in[1]), .c(state_in[2]), .y(v));
-
-  assign voted = v;
   tmr_vote #(.WIDTH(EV_W)) u_vote_event (.a(ev_data_in[0]), .b(ev_data_in[1]), .c(ev_data_in[2]), .y(ev_out));
   tmr_vote #(.WIDTH(1)) u_vote_empty (.a(ev_empty_in[0]), .b(ev_empty_in[1]), .c(ev_empty_in[2]), .y(ev_empty));
 

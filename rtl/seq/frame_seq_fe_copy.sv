@@ -39,7 +39,6 @@ module frame_seq_fe_copy
   input  logic [1:0]         release_toggle,   // this copy's back end, clk_sys
   input  logic [FE_BITS-1:0] state_in [3],
   output logic [FE_BITS-1:0] state,
-  output logic [FE_BITS-1:0] voted,            // this copy's vote of all three
   output logic [EV_W-1:0]    event_data        // payload of this copy's event register
 );
   // VOTER
@@ -48,8 +47,6 @@ module frame_seq_fe_copy
   logic [1:0]  release_seen;
 
   tmr_vote #(.WIDTH(FE_BITS)) u_vote (.a(state_in[0]), .b(state_in[1]), .c(state_in[2]), .y(v));
-
-  assign voted = v;
 
   // The release toggles are voted after the three synchronizers.
   logic [1:0] release_copy [3];

@@ -123,8 +123,8 @@ module regfile
   // crosses through the synchronizer in the receiving copy of the same index,
   // and the three synchronized toggles are voted after. A held bus is taken
   // from the copy of the same index.
-  logic [SYS_W-1:0]    sys_copy [3], sys_vote [3];
-  logic [CORE_W-1:0]   core_copy [3], core_vote [3];
+  logic [SYS_W-1:0]    sys_copy [3];
+  logic [CORE_W-1:0]   core_copy [3];
   logic [2:0]          ack_sync, tack_sync, req_sync, treq_sync;
 
   for (genvar c = 0; c < 3; c++) begin : g_tmr
@@ -138,7 +138,7 @@ module regfile
 
     regfile_sys_copy #(.COPY(c)) u_sys (
       .clk(clk_sys), .rst(rst_sys_copy[c]),
-      .state_in(sys_copy), .state(sys_copy[c]), .vote_out(sys_vote[c]),
+      .state_in(sys_copy), .state(sys_copy[c]),
       .ack_far(core_view.ack), .tack_far(core_view.tack),
       .ack_near(ack_sync[c]), .tack_near(tack_sync[c]),
       .ack_in(ack_sync), .tack_in(tack_sync),
@@ -149,7 +149,7 @@ module regfile
 
     regfile_core_copy #(.COPY(c)) u_core (
       .clk(clk_core), .rst(rst_core_copy[c]),
-      .state_in(core_copy), .state(core_copy[c]), .vote_out(core_vote[c]),
+      .state_in(core_copy), .state(core_copy[c]),
       .req_far(sys_view.req), .treq_far(sys_view.treq),
       .req_near(req_sync[c]), .treq_near(treq_sync[c]),
       .req_in(req_sync), .treq_in(treq_sync),
@@ -158,16 +158,14 @@ module regfile
     );
   end
 
-  // CONSUMERS
-  // The consumers take copy 0's own vote of the three copies, so that no
-  // voter of their own sits between the copies' regions.
+  // CONSUMER VOTERS
   /* verilator lint_off UNUSEDSIGNAL */
   sys_state_t  sys_state;
   core_state_t core_state;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sys_state  = sys_vote[0];
-  assign core_state = core_vote[0];
+  tmr_vote #(.WIDTH(SYS_W))  u_sys_vote  (.a(sys_copy[0]), .b(sys_copy[1]), .c(sys_copy[2]), .y(sys_state));
+  tmr_vote #(.WIDTH(CORE_W)) u_core_vote (.a(core_copy[0]), .b(core_copy[1]), .c(core_copy[2]), .y(core_state));
 
   assign scrub_enable   = sys_state.scrub_enable;
   assign sensor_enable  = sys_state.sensor_enable;

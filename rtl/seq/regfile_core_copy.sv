@@ -12,7 +12,6 @@ module regfile_core_copy
 
   input  logic [CORE_W-1:0]   state_in [3],
   output logic [CORE_W-1:0]   state,
-  output logic [CORE_W-1:0]   vote_out,         // this copy's vote of all three
 
   // requests from sys copy COPY, and the synchronized copies of all three
   input  logic                req_far,
@@ -35,8 +34,6 @@ module regfile_core_copy
   logic [1:0]  reqs;
 
   tmr_vote #(.WIDTH(CORE_W)) u_vote (.a(state_in[0]), .b(state_in[1]), .c(state_in[2]), .y(voted));
-
-  assign vote_out = voted;
   tmr_vote #(.WIDTH(2)) u_req_vote (
     .a({req_in[0], treq_in[0]}), .b({req_in[1], treq_in[1]}), .c({req_in[2], treq_in[2]}), .y(reqs)
   );

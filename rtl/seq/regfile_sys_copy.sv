@@ -12,7 +12,6 @@ module regfile_sys_copy
 
   input  logic [SYS_W-1:0]  state_in [3],
   output logic [SYS_W-1:0]  state,
-  output logic [SYS_W-1:0]  vote_out,           // this copy's vote of all three
 
   // handshakes from core copy COPY, and the synchronized copies of all three
   input  logic              ack_far,
@@ -42,8 +41,6 @@ module regfile_sys_copy
   logic [1:0] acks;
 
   tmr_vote #(.WIDTH(SYS_W)) u_vote (.a(state_in[0]), .b(state_in[1]), .c(state_in[2]), .y(voted));
-
-  assign vote_out = voted;
   tmr_vote #(.WIDTH(2)) u_ack_vote (
     .a({ack_in[0], tack_in[0]}), .b({ack_in[1], tack_in[1]}), .c({ack_in[2], tack_in[2]}), .y(acks)
   );
