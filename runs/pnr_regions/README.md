@@ -268,6 +268,60 @@ logic), and 89 carry-outs feed logic, so nextpnr adds about two feed cells
 to every chain. At 87% of the logic cells, with the voter nets of eight
 triplicated units on top, router2 does not find a legal routing.
 
+## Run 7: unused carry feed-outs removed (RTL of `ee8b26f`, flow of `ee8b26f`)
+
+nextpnr's packer adds a feed-out cell, a whole slice, at the end of every
+chain whose last carry-out has a net, and synthesis leaves the unused
+carry-out of most chains on a net of its own. `syn/prepack.py` now
+disconnects the carry-outs that nothing reads before packing:
+
+```
+prepack: 1249 unused carry-outs disconnected
+Info:         TRELLIS_COMB:   70439/  83640    84%
+```
+
+The packed logic cells fell from 72,882 to 70,439, and the copies to 26,519
+cells. All four seeds placed; the region check passes on the placement of
+every seed and the copy count on seed 1's
+(`placement_run7_seed1.png`).
+
+| Seed | `clk_core` (125) | `clk_sys` (100) | `clk_sensor` (75) | `clk_io` (75) |
+|---|---|---|---|---|
+| 1 | 53.3 MHz | 63.2 MHz | 81.2 MHz | 112.5 MHz |
+| 2 | 46.2 | 53.6 | 77.4 | 117.3 |
+| 3 | 50.1 | 65.5 | 81.6 | 99.9 |
+| 4 | 54.3 | 56.5 | 84.3 | 112.6 |
+
+Routing stalled as before. Seeds 2 and 4 were stopped in their second pass
+to free the machine, seeds 1 and 3 after their third and fourth passes:
+
+```
+seed 1: iter=1 overused=121623, iter=2 overused=94936, iter=3 overused=82652
+seed 3: iter=1 overused=123741, iter=2 overused=97178, iter=3 overused=86653, iter=4 overused=85980
+```
+
+Three percent fewer logic cells did not change the router's course, so the
+fill alone is not the cause either.
+
+## Diagnosis: the same netlist without any region
+
+One seed (seed 1, static placer, `syn/prepack.py`, RTL of `ee8b26f`) ran
+without the pre-place script, so the copies were free to sit beside their
+consumers. Placement legalised 74,254 cells and estimated 53.6 MHz in
+`clk_core` and 46.4 MHz in `clk_sys`, no better than with the regions, but
+its wirelength after annealing was 640,532 against about 845,000 with the
+regions, and router2 got much further:
+
+```
+iter=1 overused=98621, iter=2 overused=59703, iter=4 overused=27587, iter=7 overused=15938,
+iter=11 overused=12910, iter=13 overused=13907, iter=16 overused=16968
+```
+
+The overuse bottomed out at 12,910 and then rose again, so this design at
+84% of the logic cells does not route with router2 even without regions.
+The copy regions cost a quarter more wirelength and keep the router near
+80,000 overused wires.
+
 ## Not done
 
 No seed of the per-unit floorplan has been routed, so there is no routed
