@@ -153,13 +153,16 @@ Targets missed:
   against 125 (run 5, seed 1) and 66.6 MHz for `clk_sys` against 100 (run 6,
   seed 3); `clk_sensor` (90.2 against 75) and `clk_io` (117.4 against 75)
   pass there. The first run before triplication reached 89.7 MHz
-  (`runs/pnr_full`). The cause is the fill, 72,882 of 83,640 logic cells
-  (87%), with the voter nets of the triplicated units on top: router2's heat
-  map is densest between the sequencer's copies, where its output voters
-  sit. nextpnr added 5,374 logic cells of carry feed cells, about two per
-  chain; the unused feed-outs among them are now removed before packing, and
-  the 1,329 feed-ins remain. So the routed copy, region, crossing and I/O checks, hold and
-  `make bit` have not run on the whole device.
+  (`runs/pnr_full`). The cause is the fill: the same netlist placed without
+  any region still did not route (router2's overuse bottomed out at 12,910
+  and rose again), and the regions add a quarter to the wirelength, which
+  keeps the router near 80,000 overused wires. The packed design takes
+  70,439 of 83,640 logic cells (84%), the matcher 22,780 of them; router2's
+  heat map is densest between the sequencer's copies, where its output
+  voters sit. nextpnr added 5,374 logic cells of carry feed cells, about two
+  per chain; the unused feed-outs among them are now removed before packing,
+  and the 1,329 feed-ins remain. So the routed copy, region, crossing and
+  I/O checks, hold and `make bit` have not run on the whole device.
 - Only the SDRAM control has register stages towards a far consumer. The
   register file, sequencer and back-end control copies drive their consumers
   across the die without stages, and the matcher is not held in a box beside
