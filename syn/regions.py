@@ -407,26 +407,20 @@ def bind_region(region, spread):
     slots = [(tile, letter, half) for tile in tiles for letter in SLICES for half in (0, 1)]
     open_slots = [slot for slot in slots if slot[1] in free[slot[0]]]
     stride = max(1.0, 0.97 * len(open_slots) / max(1, len(order))) if spread else 1.0
-    target = 0.0
-    for name in order:
-        done = False
-        position = int(target)
-        while position < len(open_slots) and not done:
+    def first_fit(name, positions):
+        for position in positions:
             (x, y), letter, half = open_slots[position]
             if bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
-                done = True
-            else:
-                position += 1
-        if not done:
-            # wrap round to the slots skipped on the way
-            position = 0
-            while position < int(target) and not done:
-                (x, y), letter, half = open_slots[position]
-                if bind_group([(name, bel_name(x, y, "%s.K%d" % (letter, half)))]):
-                    done = True
-                else:
-                    position += 1
-        if not done:
+                return position
+        return None
+
+    target = 0.0
+    for name in order:
+        # from the target on, then round to the slots skipped on the way
+        position = first_fit(name, range(int(target), len(open_slots)))
+        if position is None:
+            position = first_fit(name, range(0, min(int(target), len(open_slots))))
+        if position is None:
             missing.append(name)
             continue
         if position >= int(target):
