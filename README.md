@@ -112,7 +112,7 @@ its run.
 | Matcher cycles per full-width block row | 11,576 of 12,100 | `make -C tb/matcher_dev test` |
 | Synthesis, whole design | 49,477 LUT4, 659 distributed RAMs, 7,024 carry cells, 48,866 FFs, 164 DP16KD, 11 MULT18X18D; 66,161 LUT equivalents; packed into 70,439 of 83,640 logic cells (84%) after the 1,249 unused carry-outs are disconnected | `make synth`, `make pack` |
 | Copy regions | 30 regions of 10 units (three per unit, the SDRAM stages towards each channel included), exclusive, none overlapping, every unit's regions at least two logic tiles apart, 3,126 logic tiles | `make pnr`, `scripts/check_regions.py --layout` |
-| Placement with the copy regions | every seed of runs 5, 6 and 7 placed, the 26,519 copy cells of run 7 bound in their regions before placement; the region check passes on every placement checked and the copy count on seed 1's; placer estimates 46.2 to 64.0 MHz in `clk_core` (125) and 48.5 to 66.6 MHz in `clk_sys` (100) | `runs/pnr_regions` |
+| Placement with the copy regions | every seed of runs 5 to 8 placed, the 26,519 copy cells of run 7 bound in their regions before placement; the region check passes on every placement checked and the copy count on seed 1's; placer estimates 46.2 to 64.0 MHz in `clk_core` (125) and 48.5 to 66.6 MHz in `clk_sys` (100) | `runs/pnr_regions` |
 | Use per unit, placed | 72,882 of 83,640 logic cells (87%), 19,374 of them in copies; matcher 22,780, SDRAM 8,710, sensor receiver 6,075, phase unit 6,009 (run 6, seed 1) | `runs/pnr_regions` (`scripts/unit_usage.py`) |
 | Routing of the whole device | **not finished**: router2 stalls above 72,000 overused wires (see the known issues) | `runs/pnr_regions` |
 | Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist | `make synth` (`scripts/check_copies.py`) |
@@ -148,15 +148,16 @@ Targets missed:
   passes on the placements, but router2 stalls above 72,000 overused wires:
   with the copies packed (run 5, `runs/pnr_regions`) and with the copies
   spread over their regions, the sequencer's copies in a triangle and a heap
-  placer seed (run 6), and with the 1,249 unused carry feed-out cells
-  removed (run 7). The best placer estimates are 64.0 MHz for `clk_core`
+  placer seed (run 6), with the 1,249 unused carry feed-out cells removed
+  (run 7), and with the datapath allowed into the copy regions (run 8). The best placer estimates are 64.0 MHz for `clk_core`
   against 125 (run 5, seed 1) and 66.6 MHz for `clk_sys` against 100 (run 6,
   seed 3); `clk_sensor` (90.2 against 75) and `clk_io` (117.4 against 75)
   pass there. The first run before triplication reached 89.7 MHz
   (`runs/pnr_full`). The cause is the fill: the same netlist placed without
   any region still did not route (router2's overuse bottomed out at 12,910
-  and rose again), and the regions add a quarter to the wirelength, which
-  keeps the router near 80,000 overused wires. The packed design takes
+  and rose again), and holding the copies in their regions adds a quarter
+  to the wirelength, which keeps the router near 80,000 overused wires
+  whether or not the datapath may use the copy regions. The packed design takes
   70,439 of 83,640 logic cells (84%), the matcher 22,780 of them; router2's
   heat map is densest between the sequencer's copies, where its output
   voters sit. nextpnr added 5,374 logic cells of carry feed cells, about two

@@ -322,11 +322,31 @@ The overuse bottomed out at 12,910 and then rose again, so this design at
 The copy regions cost a quarter more wirelength and keep the router near
 80,000 overused wires.
 
+## Run 8: copies bound, the rest of the die unconstrained (netlist of `e67f77f`, flow of `ee8b26f`)
+
+To tell the exclusive regions from the fixed places of the copies, seeds 1
+to 3 ran with the copy cells bound as in run 7 but the datapath free to use
+the slices left in the copy regions (the pre-place script with the rest of
+the die's region left out, not committed). Placement gave 53.8, 57.4 and
+54.0 MHz in `clk_core` and 56.9, 53.3 and 55.3 MHz in `clk_sys`, and
+routing went as with exclusive regions:
+
+```
+seed 1: iter=1 overused=117494, iter=2 overused=90918, iter=3 overused=78697, iter=4 overused=75822
+seed 3: iter=1 overused=117376, iter=2 overused=91020, iter=3 overused=78237, iter=4 overused=75187
+```
+
+So the stall comes from where the copies are held, not from keeping the
+datapath out of their regions. The region check flags the datapath cells
+inside the copy regions on these placements, as it must.
+
 ## Not done
 
 No seed of the per-unit floorplan has been routed, so there is no routed
 figure, hold report, crossing or I/O check on the whole device, or
-bitstream from it. The next steps are to take the voted outputs of a unit
-from one copy's own voter instead of a voter between the copies, and to find
-out why so many chains need feed cells, which would give back up to 5,374
-logic cells.
+bitstream from it. Taking a unit's outputs from copy 0's own vote instead of
+a voter between the copies was tried in the RTL and reverted before a run,
+because the copies' kept hierarchy then kept the voters of unread fields and
+the sequencer's synchronizers lost their single reader. The design must
+take fewer logic cells before it can route: the matcher alone is 22,780
+logic cells and 26,349 flops, and the 1,329 carry feed-in slices remain.
