@@ -25,12 +25,12 @@ upset injection sample, Yosys synthesis of the whole design with the copy
 count, the crossing list compared with the committed one and nextpnr packing
 for CABGA381, the crossing and I/O checks on two small routed designs, and
 the planted bugs. Each check keeps its log in `build/logs/`, and the run ends
-with one line per check and a count. On a clean clone of commit `ee8b26f`,
-with an empty `HOME` and beside four place-and-route seeds, `.ci/run` passed
-48 of 48 checks in 16.5 minutes. The longest checks were the upset sample
-(12.0 minutes, its four cases now side by side), the simulation of
-`ci_short` (11.6) and the synthesis with packing (7.9). The commits after
-`ee8b26f` change only this README and run records.
+with one line per check and a count. On a clean clone of commit `31ab5f0`,
+with an empty `HOME` and nothing else running, `.ci/run` passed 48 of 48
+checks in 15.3 minutes. The longest checks were the simulation of
+`ci_short` and the upset sample (10.9 minutes each, the sample's four cases
+now side by side), `sim-r2` (7.1) and the synthesis with packing (7.1). The
+commits after `31ab5f0` change only this README.
 
 | Target | What it does |
 |---|---|
