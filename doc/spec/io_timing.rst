@@ -156,9 +156,9 @@ Limits of the check
 Results
 -------
 
-The check has not been run on the whole design on this branch. Every
-place-and-route seed runs it on its own dump (Makefile, target ``pnr``), and
-its figures belong in the record of that run.
+The check has not run on the whole design, because no seed has been routed.
+Every place-and-route seed runs it on its own dump (Makefile, target
+``pnr``), and its figures belong in the record of that run.
 
 On the small pinned design of the I/O check's own test, which places every
 pin of the sensor, link, SpaceWire and SDRAM channel A groups at its site
