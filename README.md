@@ -30,7 +30,9 @@ with an empty `HOME` and nothing else running, `.ci/run` passed 48 of 48
 checks in 15.3 minutes. The longest checks were the simulation of
 `ci_short` and the upset sample (10.9 minutes each, the sample's four cases
 now side by side), `sim-r2` (7.1) and the synthesis with packing (7.1). The
-commits after `31ab5f0` change only this README.
+commits after `31ab5f0` change only this README and two sentences of the
+crossing and I/O timing notes (`make xio-checks`, which reads the latter's
+figures, passed after them).
 
 | Target | What it does |
 |---|---|
