@@ -50,7 +50,8 @@ def place(out, seed, freq, clocks):
     report.unlink(missing_ok=True)
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                "--out-of-context", "--placer", "static", "--seed", str(seed), "--freq", str(freq),
-               "--json", str(out / "synth.json"), "--report", str(report), "--log", str(log)]
+               "--json", str(out / "synth.json"), "--report", str(report), "--log", str(log),
+               "--write", str(out / f"routed_seed{seed}.json")]
     if clocks:
         command += ["--pre-pack", str(out / "clocks.py")]
     # nextpnr exits non-zero on a missed frequency, so the report decides
