@@ -24,7 +24,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 ${COVE
 fi
 [ -z "${COVERAGE:-}" ] || python3 "$root/scripts/coverage.py" wrap "$out/obj/tb_spw" || exit 1
 
-for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit upset_rmap upset_held upset_single upset_link upset_words slow_read}; do
+for name in ${CASES:-start registers tables header_crc data_crc cut restart timeout parity status credit reply_cut upset_rmap upset_held upset_single upset_link upset_words slow_read}; do
   timeout 600 "$out/obj/tb_spw" +case="$name" > "$out/$name.log" 2>&1
   if grep -qx PASS "$out/$name.log" && ! grep -q FAIL "$out/$name.log"; then
     echo "PASS $name"

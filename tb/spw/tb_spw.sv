@@ -582,6 +582,90 @@ module tb_spw;
     check(data.size() == 40 && data[0] == 8'h54 && data[39] == 8'h00, "reply completes with new credit");
   endtask
 
+  // A reply byte waits for credit when the link drops. Each step starts the
+  // link with a known credit and gives no more, sends commands until the
+  // reply waits in the named state, holds the host's lines still for 2 us
+  // 20 us later, and restores credit with the restart. Nothing of the cut
+  // reply may follow the restart, and the next command's reply is whole.
+  task automatic reply_cut(input string where, input int credit, input state_t wanted, input bytes_t packet,
+                           input bit fill = 1'b0);
+    bytes_t data;
+    realtime start;
+    u_host.credit_limit = credit;
+    if (spw_run) begin
+      // a restart, so that the credit starts from the limit above
+      u_host.hold = 1'b1;
+      #2us;
+      u_host.hold = 1'b0;
+    end
+    wait_link(200_000);
+    start = $realtime;
+    while (u_host.outstanding != credit && $realtime - start < 20_000) #100;
+    check(u_host.outstanding == credit, $sformatf("%s: host gave %0d credits", where, credit));
+    u_host.credit_limit = 0;
+    if (fill) begin
+      // Two writes and a refused read with their replies take 9, 9 and 14
+      // of the 32 credits.
+      write_word(32'h10, 32'h0000_0777, 8'h78);
+      write_word(32'h14, 32'h1234_5678, 8'h78);
+      transaction++;
+      u_host.send_packet(command(8'h4C, 32'h9, none, 4));
+      get_reply(8'h4C, 10, data);
+      #2us;
+      check(dut.u_codec.tx_credit == 0, $sformatf("%s: target credit %0d", where, dut.u_codec.tx_credit));
+    end
+    transaction++;
+    u_host.send_packet(packet);
+    start = $realtime;
+    while (!(dut.u_seq.state == wanted && dut.u_seq.out_valid && dut.u_codec.tx_credit == 0) &&
+           $realtime - start < 50_000) #100;
+    check(dut.u_seq.state == wanted && dut.u_seq.out_valid && dut.u_codec.tx_credit == 0,
+          $sformatf("%s: reply byte waits for credit in %s", where, wanted.name()));
+    #20us;
+    u_host.freeze = 1'b1;
+    u_host.hold = 1'b1;
+    #2us;
+    check(!spw_run, $sformatf("%s: link down", where));
+    u_host.credit_limit = 56;
+    u_host.freeze = 1'b0;
+    u_host.hold = 1'b0;
+    wait_link(200_000);
+    // What arrived of the cut reply before the cut is closed by the host's
+    // own reset with an EEP.
+    foreach (u_host.packet_eep[i]) check(u_host.packet_eep[i], $sformatf("%s: cut reply ended by EEP", where));
+    u_host.packets = {};
+    u_host.packet_eep = {};
+    #50us;
+    check(u_host.packets.size() == 0 && u_host.packet.size() == 0,
+          $sformatf("%s: %0d packets and %0d N-chars in the 50 us after the restart", where,
+                    u_host.packets.size(), u_host.packet.size()));
+    check(dut.u_seq.state == IDLE && !dut.u_seq.out_valid, $sformatf("%s: sequencer idle, nothing offered", where));
+    u_host.packets = {};
+    u_host.packet_eep = {};
+    u_host.packet = {};
+    transaction++;
+    u_host.send_packet(command(8'h4D, 32'h14, none, 4, 0, KEY, TARGET, '{8'h00, 8'h00, 8'h21, 8'h22}));
+    get_reply(8'h4D, 0, data, '{8'h21, 8'h22});
+    check(data.size() == 4 && {data[0], data[1], data[2], data[3]} == 32'h1234_5678,
+          $sformatf("%s: next reply whole", where));
+    check(u_host.packets.size() == 0 && u_host.packet.size() == 0, $sformatf("%s: nothing after that reply", where));
+  endtask
+
+  task automatic case_reply_cut();
+    // the reported sequence: the first reply-address byte waits at credit 0
+    reply_cut("reply address", 32, REPLY_ADDRESS,
+              command(8'h4D, 32'h10, none, 4, 0, KEY, TARGET, '{8'h00, 8'h00, 8'h21, 8'h22}), 1'b1);
+    // the ninth byte of the reply header
+    reply_cut("reply header", 8, REPLY_HEADER, command(8'h4C, 32'h10, none, 4));
+    // the first byte of the second data word
+    reply_cut("read data", 16, READ_DATA, command(8'h4C, 32'h10, none, 8));
+    // the data CRC
+    reply_cut("data CRC", 16, REPLY_CRC, command(8'h4C, 32'h10, none, 4));
+    // the EOP of a write reply
+    reply_cut("reply end", 8, REPLY_END, command(8'h78, 32'h14, word_bytes(32'h1234_5678)));
+    check(u_host.restarts == 9, $sformatf("host restarts %0d", u_host.restarts));
+  endtask
+
   // UPSETS
   // One bit of one copy is flipped by hierarchical reference between clock
   // edges. The copies must agree again within four cycles of their clock.
@@ -1118,9 +1202,10 @@ module tb_spw;
       "upset_link": case_upset_link();
       "upset_words": case_upset_words();
       "slow_read":  case_slow_read();
+      "reply_cut":  case_reply_cut();
       default:      check(1'b0, {"known case ", name});
     endcase
-    if (name != "cut" && name != "restart" && name != "parity")
+    if (name != "cut" && name != "restart" && name != "parity" && name != "reply_cut")
       check(u_host.restarts == 0 && link_resets == 0, "no link restart");
     check(u_host.protocol_errors == 0, $sformatf("host saw %0d protocol errors", u_host.protocol_errors));
     check(!twin_check || twin_cycles > 1000, $sformatf("twin compared in %0d cycles", twin_cycles));
