@@ -285,9 +285,13 @@ module spw_rmap_seq_copy
           count_step       = 1'b1;
         end
 
+      // A reply state that returns to IDLE withdraws its byte, because the
+      // codec sends an offered byte whenever it has credit and out_data is
+      // loaded only while none is offered. READ_FETCH offers none.
       REPLY_ADDRESS:
         if (!wants_reply || !now.link_up) begin
-          next.state = IDLE;
+          next.out_valid = 1'b0;
+          next.state     = IDLE;
         end else if (now.index == fixed - 5'd4 || !reply_found) begin
           next.index = '0;
           next.state = REPLY_HEADER;
@@ -375,7 +379,10 @@ module spw_rmap_seq_copy
           next.out_armed = 1'b1;
         end
 
-      default: next.state = IDLE;
+      default: begin
+        next.out_valid = 1'b0;
+        next.state     = IDLE;
+      end
     endcase
 
     // The count is cleared or stepped after the case, so the adder stays

@@ -18,6 +18,8 @@ while IFS=$'\t' read -r name file original mutated; do
   if ! python3 - "$tree/spw/$file" "$original" "$mutated" <<'PY'
 import sys
 path, original, mutated = sys.argv[1:]
+# \n in a column stands for a line break, for a fault that spans lines
+original, mutated = (column.replace("\\n", "\n") for column in (original, mutated))
 text = open(path).read()
 if text.count(original) != 1:
     sys.exit(f"{path}: the original line is found {text.count(original)} times")

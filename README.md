@@ -120,10 +120,10 @@ its run.
 | Triplicated state, netlist | 2,147 flops in each of three copies in 26 scopes, copy count passed on the synthesized netlist | `make synth` (`scripts/check_copies.py`) |
 | Clock-domain crossings | 152 crossings drawn from the netlist and classified (Gray pointers, synchronizers, 44 reset synchronizers, held data, FIFO storage, fixed phase, 9 waived resets), compared with the committed list in CI; the routed check is seen to pass and fail on a small routed design | `constraints/crossings.csv`, `make xio-checks`, `runs/xio_checks` |
 | I/O timing budgets | every pin group budgeted, with the assumed part and board figures marked; the routed check passes on a pinned test design and fails on the old 6 ns read lag and on fabric command registers | *I/O timing budgets*, `make xio-checks`, `runs/xio_checks` |
-| Out of context, a third above the clock | met by tap correction, median, warp, line buffers, matcher, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire, and SDRAM at its clock's third (133 MHz); missed by the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/datapath_timing`, `runs/sdram_grant_reset`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/spw_ooc` |
+| Out of context, a third above the clock | met by tap correction, median, warp, line buffers, matcher, register file, back-end control, output link, reset control, phase unit, sensor receiver and SpaceWire, and SDRAM at its clock's third (133 MHz); missed by the sequencer with the event sweep (below) | `runs/ooc_units`, `runs/regs_ooc`, `runs/datapath_timing`, `runs/sdram_grant_reset`, `runs/phase_ooc`, `runs/matcher_area`, `runs/tmr_sensor_resets`, `runs/sensor_area`, `runs/rmap_reply_cut` |
 | Line buffers and matcher out of context | line buffers 176.3, 175.9, 174.2, 171.5 MHz and matcher 175.6, 184.7, 178.6, 178.2 MHz on seeds 1 to 4 against 167 (137.6/134.2 and 157.2/164.9 before, seeds 1 and 2) | `runs/datapath_timing` (`make ooc UNIT=linebuf`, `UNIT=matcher`) |
 | Matcher window errors | every single and double error of a window word classified by the corrector bench; one- and two-bit injections counted at `0x6C` and in the trailer, a double error marks the frame | `runs/datapath_timing` (`make -C tb/matcher_dev test`) |
-| SpaceWire out of context | `clk_sys` 137.3 and 138.7 MHz against 133 (126.6 and 128.0 before), `clk_io` 160.8 and 184.8 against 100, seeds 1 and 2; seeds 3 and 4 139.5 and 138.6 MHz | `runs/spw_ooc` (`make ooc UNIT=spw`) |
+| SpaceWire out of context | `clk_sys` 133.0, 138.8, 134.9 and 140.9 MHz against 133 on seeds 1 to 4, `clk_io` 159.0 to 162.9 against 100; the RTL before the reply-withdrawal change gave 131.8, 126.4, 137.8 and 129.3 MHz | `runs/rmap_reply_cut` (`make ooc UNIT=spw OOC_SEEDS="1 2 3 4"`) |
 | Phase unit, one pixel in four cycles | 5,836 logic cells, 14,172 before, bit-exact | `runs/phase_ooc` |
 | Delay-buffer depth needed | 57 of 60 rows | `make -C tb/warp test` (full case) |
 | Pins | 159 of 205, in the banks the requirements give | `make pins` |
@@ -244,10 +244,6 @@ Parts not built or not complete:
   reads the first stage, which leaves its flops one LUT less than a cycle to
   resolve. The link transmitter's `sys` reset synchronizer is single and
   unfiltered, so an upset there resets the link's `io` side for one cycle.
-- Found by reading the RTL, not run: if the SpaceWire link drops while a
-  reply-address byte waits to be sent, the RMAP sequencer returns to idle
-  with that byte still offered, and after the restart it keeps being sent
-  until a later command with a reply reaches its reply state.
 - The SDRAM crossing FIFO pointers and the scrub address are single, and an
   upset there lasts until a reset (a lost or repeated entry, or a skipped part
   of a scrub pass).
@@ -295,9 +291,10 @@ Checks not done or not complete:
   the SDRAM bandwidth, or SpaceWire time codes. The SDRAM note gave exactly
   `SCRUB_INTERVAL + 1` cycles between scrub READs; the independent test found
   `+ 2` in 9 of 10 gaps, and the note now gives both.
-- The SpaceWire unit meets 133 MHz out of context by 3.2% to 4.8% on seeds 1
-  to 4, and was timed alone, not with its copies in their regions
-  (`runs/spw_ooc`).
+- The SpaceWire unit meets 133 MHz out of context by 0.0% to 5.9% on seeds 1
+  to 4, and the RTL just before missed it on three of four seeds, so the
+  unit sits at its target within placement noise. It was timed alone, not
+  with its copies in their regions (`runs/rmap_reply_cut`).
 - The full-size runs (`make sim-full`) and the upset campaign are outside CI.
   The warp's ten-subframe case and its full-height cases take over an hour in
   Icarus and are outside CI (`make -C tb/warp test full`).
