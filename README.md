@@ -25,14 +25,12 @@ upset injection sample, Yosys synthesis of the whole design with the copy
 count, the crossing list compared with the committed one and nextpnr packing
 for CABGA381, the crossing and I/O checks on two small routed designs, and
 the planted bugs. Each check keeps its log in `build/logs/`, and the run ends
-with one line per check and a count. On a clean clone of commit `31ab5f0`,
+with one line per check and a count. On a clean clone of commit `38730e2`,
 with an empty `HOME` and nothing else running, `.ci/run` passed 48 of 48
-checks in 15.3 minutes. The longest checks were the simulation of
-`ci_short` and the upset sample (10.9 minutes each, the sample's four cases
-now side by side), `sim-r2` (7.1) and the synthesis with packing (7.1). The
-commits after `31ab5f0` change only this README and two sentences of the
-crossing and I/O timing notes (`make xio-checks`, which reads the latter's
-figures, passed after them).
+checks in 15.5 minutes. The longest checks were the upset sample and the
+simulation of `ci_short` (10.8 and 10.7 minutes, the sample's four cases
+side by side), `sim-r2` (6.8) and the synthesis with packing (6.5). The
+commit after `38730e2` changes only this README.
 
 | Target | What it does |
 |---|---|
@@ -81,7 +79,8 @@ not committed.
 Simulation figures come from the commit that carries this README, except
 where a row names another. The place and route with per-unit copy regions
 ran on the RTL of commits `303252e` to `dcc6400`, `e67f77f` (run 6) and
-`ee8b26f`, the RTL of this README (run 7, `runs/pnr_regions`); the one with three
+`ee8b26f` (run 7, `runs/pnr_regions`), whose RTL differs from this README's
+only by the RMAP reply withdrawal of `38730e2`; the one with three
 full-width bands on that of `2601f54` (`runs/pnr_tmr`), and the first one,
 before triplication, on that of `9272f4d` (`runs/pnr_full`). Each row names
 its run.
@@ -93,6 +92,7 @@ its run.
 | RMAP access, mid-frame writes, lost sensor clock, lost SpaceWire and output links, each domain reset alone, trigger period, register hand-over | 15 of 15 cases pass, every frame outside a disturbance window identical to the model | `runs/top_sim` (`make sim-case-<name>`, in CI) |
 | Trigger period written below the running count | pulse 3 `sys` cycles after the write, then every period; 2 periods taken at once, 3 at the period, 30 pulses of 100 cycles | `runs/trigger_period` (`make sim-case-trigger_period`) |
 | RMAP write of 5 registers meeting a frame start | the frame takes all five old values, the next frame all five new ones | `runs/register_handover` (`make sim-case-register_handover`) |
+| RMAP reply byte waiting for credit at a link loss | 5 of 5 steps (REPLY_ADDRESS at credit 0, REPLY_HEADER, READ_DATA, REPLY_CRC, REPLY_END): no N-char in the 50 us after the restart, next reply whole (the REPLY_ADDRESS step sent 497 N-chars before the mend) | `runs/rmap_reply_cut` (`make -C tb/spw test`, in CI) |
 | SDRAM grant meeting a client or port reset | 7 of 7 directed cases, one per port and reset, every burst with its own address and words or not run (3 failed before the mend) | `runs/sdram_grant_reset` (`make -C tb/sdram test`) |
 | SYNC0 words more than 3 words apart | lane 4 late, 4 early, 8 late: retrain, no row after the skewed line; 3 words: no retrain (3 failed before the mend) | `runs/sync0_skew` (`make spec-sensor`) |
 | Asynchronous reset sources | 446 reset nets of the elaborated RTL, each from one flop, one vote or reset inputs, 2 waived; the check fails on its bad case and failed on 30 crossing-FIFO resets before the filter was registered | `runs/reset_sources` (`make reset-sources`, in CI) |
